@@ -1,0 +1,204 @@
+Interface
+=========
+
+Both levels are described here as a user of the block sees them: ports, handshakes, registers, and the outcome
+wherever requests meet on one address or resource. Bus bits of port ``p`` sit at ``[W*p + W-1 : W*p]``.
+
+Top level ``bmrx_top``
+----------------------
+
+Clocks, resets and samples
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================  ======  =====  ==========  ====================================================
+port                 dir     width  clock       function
+===================  ======  =====  ==========  ====================================================
+``clk_core``         in      1                  core clock, 709 ps
+``core_rst_n``       in      1      async       core reset, active low
+``rx_clk0..7``       in      1                  receive clock of port N, 1280 ps
+``rx_rst0_n..7``     in      1      async       receive reset of port N, active low
+``rx_data0..7``      in      192    rx_clkN     32 samples, lane j at bits 6j+5:6j, lane 0 first
+``clk_fabric``       in      1                  AHB-Lite clock, 2500 ps
+``hresetn``          in      1      clk_fabric  AHB-Lite reset, active low, released on a clock edge
+===================  ======  =====  ==========  ====================================================
+
+Grants
+~~~~~~
+
+===============  ===  =====  =====================================================================
+port             dir  width  function
+===============  ===  =====  =====================================================================
+``gnt_valid``    in   8      a grant for port p is offered
+``gnt_ready``    out  8      port p takes the grant in this cycle
+``gnt_onu``      in   56     ONU of the grant, 7 bits a port
+``gnt_start``    in   256    start time in PON time (with the loaded offset), 32 bits a port
+``gnt_len``      in   128    payload length in 32-bit words, 16 bits a port, 1 or more
+===============  ===  =====  =====================================================================
+
+A grant is taken when ``gnt_valid`` and ``gnt_ready`` are both high at a clk_core edge. Each port queues two grants.
+``gnt_ready`` is low while the queue is full, while the core is in reset, and while the port's receive side is in
+reset. Grants of a port must be given in the order of their bursts, and a grant's window must open before its preamble
+arrives and not before the previous burst's payload has begun.
+
+Payload
+~~~~~~~
+
+===============  ===  =====  ===================================================
+port             dir  width  function
+===============  ===  =====  ===================================================
+``pay_valid``    out  8      a word of port p is delivered in this cycle
+``pay_data``     out  256    the word, bit j is lane j, 32 bits a port
+``pay_tag``      out  56     kind in bits 6:5, boundary offset in bits 4:0
+===============  ===  =====  ===================================================
+
+Every receive cycle of a port produces one word, whether or not a burst is present, so ``pay_valid`` of a port is high
+in about 55% of clk_core cycles. There is no ready: the MAC takes every word.
+
+Reports
+~~~~~~~
+
+================  ===  =====  ==================================================================
+port              dir  width  function
+================  ===  =====  ==================================================================
+``rpt_valid``     out  1      a report is sent in this cycle
+``rpt_port``      out  3      port of the burst
+``rpt_onu``       out  7      ONU of the burst
+``rpt_stamp``     out  32     PON time of the delimiter (0 without one)
+``rpt_flags``     out  4      bit 0 delimiter found, 1 A locked, 2 B locked, 3 B selected
+``rpt_acq``       out  8      selected engine's acquisition counter (0 when not locked)
+``rpt_margin``    out  16     low-margin count of the burst
+================  ===  =====  ==================================================================
+
+Reports from several ports in one cycle are queued (two a port) and sent one a cycle by round robin. Reports of one
+port keep the order of its bursts. The order across ports is free.
+
+PON time
+~~~~~~~~
+
+===============  ===  =====  =====================================================
+port             dir  width  function
+===============  ===  =====  =====================================================
+``ptm_valid``    in   1      a PON time load is offered
+``ptm_ready``    out  1      the load is taken in this cycle
+``ptm_time``     in   32     PON time that holds from the cycle of the load
+===============  ===  =====  =====================================================
+
+A load changes only the offset between the raw count and PON time. A grant taken in the cycle of a load or in the two
+cycles after it is converted with the old offset. ``ptm_ready`` is low during the core reset and for 32768 counts after each load.
+
+AHB-Lite
+~~~~~~~~
+
+``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
+``hwdata[31:0]`` and ``hready`` are inputs; ``hreadyout``, ``hresp`` and ``hrdata[31:0]`` are outputs. Only 32-bit
+accesses (``hsize`` 2) to word addresses in the map below are accepted; any other access, and every access while the
+core is in reset, ends with a two-cycle ERROR response. ``hburst`` and ``hprot`` are not used. Every accepted access
+waits (``hreadyout`` low) until the core side has performed it, which takes two to four clk_fabric cycles.
+
+Scan
+~~~~
+
+``scan_en``, ``scan_in[17:0]`` and ``scan_out[17:0]`` are used in scan shift only. Chain ``2p`` is port p's receive
+chain and chain ``2p+1`` its core chain; chain 16 is the top's clk_core chain and chain 17 its clk_fabric chain.
+``scan_en`` must be low in functional mode. SRAM writes are blocked while it is high.
+
+Registers
+---------
+
+=======  ==============  ======  ==========================================================================
+address  name            access  fields
+=======  ==============  ======  ==========================================================================
+0x000    ``ID``          RO      0x424D5258
+0x004    ``STATUS``      RO      7:0 ``rx_active`` of each port, 8 ``ptm_ready``
+0x008    ``PON_TIME``    RO      current PON time (raw count plus offset)
+0x010    ``DELIM``       RW      delimiter pattern, bit 0 first; reset 0xB2C50FA1
+0x014    ``ACQ``         RW      2:0 ``DELIM_THR`` (2), 7:4 ``LOCK_CNT`` (4), 12:8 ``SIG_THR`` (4),
+                                 23:16 ``MAX_ACQ`` (64); other bits read 0
+0x020    ``CTX_CMD``     WO      6:0 ONU, 10:8 port, 16 invalidate, 17 read
+0x024    ``CTX_STATUS``  RO      0 read pending, 1 valid flop of the context read last
+0x030    ``CTX_DATA0``   RO      context bits 31:0 of the last read (state half 31:0)
+0x034    ``CTX_DATA1``   RO      context bits 63:32
+0x038    ``CTX_DATA2``   RO      context bits 95:64 (statistics half 31:0)
+0x03C    ``CTX_DATA3``   RO      context bits 127:96
+0x040+4p ``COUNT_A[p]``  RO      15:0 bursts reported by port p, 31:16 bursts that wrote a state
+0x060+4p ``COUNT_B[p]``  RO      15:0 bursts without a delimiter, 31:16 write-backs discarded
+=======  ==============  ======  ==========================================================================
+
+A write to ``DELIM`` or ``ACQ`` sends the whole configuration to every port. A port applies it from a word boundary
+within eight receive cycles; a burst in progress may see the old or the new configuration, so the host changes it only
+while no burst is in progress. The counters saturate and are cleared by the core reset.
+
+``CTX_CMD`` with bit 16 set invalidates the context at once. With bit 17 set it starts a read, which completes within
+40 clk_core cycles of the write; ``CTX_STATUS`` bit 0 is high until then. A write with both bits set invalidates
+and then reads. The outcome against the port's other requests:
+
+* A host read and a seed read of the port in one cycle: the seed read goes first, and the host read is performed in
+  the next cycle without a seed read.
+* A host read and a write-back of the same ONU in one cycle: the read returns the written context.
+* A host invalidate and a write-back of the same ONU in one cycle: the write-back writes nothing.
+* A host invalidate and a seed of the same ONU queued in the top: the seed is sent without a valid context and with
+  ``seed_inval`` set.
+* A host invalidate and a grant of the same ONU already delivered to the partition: that burst uses the context it was
+  sent with, its write-back writes nothing, and its report is sent.
+
+Resets seen at the ports
+------------------------
+
+==============  =======================================================  ===========================================
+reset alone     what it does                                             first cycle after its release
+==============  =======================================================  ===========================================
+core_rst_n      every partition and the top's core logic return to       ``gnt_ready``, ``ptm_ready`` low until the
+                reset; counters, queues, valid flops and PON time clear;  synchronizers see the release (3 to 5
+                the AHB slave answers ERROR                               cycles); an AHB access gets ERROR until the
+                                                                         fabric side sees it (up to 3 cycles)
+rx_rstN_n       port N's receive side and crossings reset; its queued    ``gnt_ready[N]`` low until ``rx_active[N]``
+                grants are dropped and it sends no report for them;      rises, about 3 core cycles after the
+                its words stop; other ports are unaffected               receive side leaves reset
+hresetn         AHB slave and bridge reset; no other effect              an access in the first cycle is taken
+==============  =======================================================  ===========================================
+
+Partition ``bmrx_port``
+-----------------------
+
+All north ports are synchronous to ``clk_core``, except ``ptm_gray``, which is a Gray count launched on clk_core and
+synchronized inside the partition.
+
+====================  ===  =====  ==================================================================
+port                  dir  width  function
+====================  ===  =====  ==================================================================
+``rx_clk``            in   1      receive clock (south)
+``rx_rst_n``          in   1      receive reset, raw, active low (south)
+``rx_data``           in   192    samples (south)
+``clk_core``          in   1      core clock
+``core_rst_n``        in   1      core reset, already synchronized to clk_core by the top
+``rx_active``         out  1      receive side and crossings out of reset, as seen on clk_core
+``seed_valid``        in   1      a grant with its seed is offered
+``seed_ready``        out  1      the partition takes it in this cycle
+``seed_onu``          in   7      ONU
+``seed_start``        in   32     start time, raw PON count
+``seed_len``          in   16     payload words
+``seed_ctx_valid``    in   1      the context's valid flop
+``seed_inval``        in   1      first seed of the ONU after a host invalidate
+``seed_ctx``          in   128    context, state half in 63:0
+``cfg_valid``         in   1      a configuration is offered
+``cfg_ready``         out  1      the partition takes it in this cycle
+``cfg_data``          in   52     31:0 DELIM, 34:32 DELIM_THR, 38:35 LOCK_CNT, 43:39 SIG_THR, 51:44 MAX_ACQ
+``rpt_valid``         out  1      a report is offered
+``rpt_ready``         in   1      the top takes it in this cycle
+``rpt_onu``           out  7      ONU
+``rpt_stamp``         out  32     raw stamp
+``rpt_flags``         out  4      as at the top
+``rpt_state_valid``   out  1      the state half is to be written
+``rpt_ctx``           out  128    context to write back
+``pay_valid``         out  1      a word is delivered
+``pay_data``          out  32     word
+``pay_tag``           out  7      tag
+``ptm_gray``          in   32     raw PON count in Gray code
+``scan_en``           in   1      scan shift enable
+``scan_in``           in   2      chain 0 receive side, chain 1 core side
+``scan_out``          out  2      chain outputs
+====================  ===  =====  ==================================================================
+
+``seed_*``, ``cfg_*`` and ``rpt_*`` transfer when valid and ready are both high at a clk_core edge, and the offering
+side holds its bus stable from valid until the transfer. ``seed_ready`` and ``cfg_ready`` are low while ``rx_active``
+is low.

@@ -1,0 +1,335 @@
+Aracaju-BMRX specification
+==========================
+
+Aracaju-BMRX is the upstream burst-mode receive equalizer of an eight-port 50G-PON OLT, built in the ASAP7 kit.
+Each PON port has its own partition, ``bmrx_port``, which turns 32 six-bit samples per receive cycle into one equalized
+32-bit word per receive cycle. The top level, ``bmrx_top``, places eight copies of the partition (``u_port0`` to
+``u_port7``) in one row and holds the context memory (16 ``fakeregfile_128x64`` macros), the grant sequencer, the
+output pipelines, the PON time counter and the AHB-Lite registers.
+
+This document is the specification. Port and register tables are in the interface description, and what the chip must
+provide is in the integration notes. Numbers that verification needs are given here once.
+
+Notation
+--------
+
+Samples are 6-bit two's complement numbers, -32 to 31. Sample ``x(n)`` is the n-th sample of a port since its receive
+reset, and sample ``n`` belongs to word ``w = n div 32`` at lane ``j = n mod 32``. In ``rx_data``, lane ``j`` occupies
+bits ``6j+5`` to ``6j``, and lane 0 is the earliest in time. Output bit ``j`` of a word belongs to lane ``j``.
+
+``s(v)`` is +1 when ``v >= 0`` and -1 otherwise. ``sat_N(v)`` clamps ``v`` to the range of an N-bit signed number.
+Division by a power of two is an arithmetic right shift (rounds toward minus infinity).
+
+Burst format
+------------
+
+An upstream burst at the sample pins is a guard, a preamble, a delimiter and a payload, one bit per sample:
+
+* The guard is at least 64 bit times of silence, in which the samples are 0.
+* The preamble is an alternating pattern of at least 16 words. The engines acquire on it.
+* The delimiter is the 32-bit pattern ``DELIM`` of the configuration, bit 0 first. Its default is ``0xB2C50FA1``.
+* The payload is ``len`` words of 32 bits, ``len`` being the grant's length. It starts on the bit after the
+  delimiter, which can be any lane.
+
+A bit of value 1 is sent as a positive sample and a 0 as a negative sample. Bursts of one port follow each other at the
+guard time, so the preamble of the next burst arrives two words after the last payload bit of the previous one.
+
+Data path of the partition
+--------------------------
+
+Interpolator
+~~~~~~~~~~~~
+
+The four-step interpolator forms, for a phase ``p`` from 0 to 3::
+
+    xi_p(n) = ((4 - p) * x(n) + p * x(n+1)) / 4
+
+The result lies in -32 to 31.
+
+Equalizer
+~~~~~~~~~
+
+A state is a set of ``TAPS`` coefficients ``c(0)`` to ``c(TAPS-1)`` (6-bit signed), a gain ``g`` (6-bit unsigned) and a
+phase ``p`` (2-bit). ``TAPS`` is the sizing parameter, from 3 to 7, and is 6 in this build. Tap 0 is the pre-cursor and
+tap 1 the main cursor::
+
+    y(n) = sum over k of c(k) * xi_p(n + 1 - k)
+
+``y`` is a 14-bit signed number. The payload equalizer (``port_ffe``) applies the state loaded at the last boundary to
+every sample. It does not adapt.
+
+The cold state has ``c(1) = 16``, all other taps 0, ``g = 16`` and ``p = 0``. The payload equalizer starts from the
+cold state after reset.
+
+Slicer and tags
+~~~~~~~~~~~~~~~
+
+The output bit of sample ``n`` is 1 when ``y(n) >= 0`` and 0 otherwise, so silence gives words of all ones. Every word
+carries a 7-bit tag: the word kind in bits 6:5 and the boundary offset in bits 4:0.
+
+==========  ======  ================================================  ===============
+kind        value   word                                              offset field
+==========  ======  ================================================  ===============
+idle        0       outside every burst window                       0
+preamble    1       in acquisition (window open, boundary not found)  0
+payload     2       later word of a payload                           boundary offset
+first       3       the word that holds the boundary                  boundary offset
+==========  ======  ================================================  ===============
+
+Output words keep the lane alignment of the input words: the first payload bit sits at lane ``o`` of the first
+payload word, ``o`` being the boundary offset. With ``o = 0`` the payload occupies words ``w`` to ``w+len-1``;
+otherwise it occupies words ``w`` to ``w+len``, and only lanes 0 to ``o-1`` of the last of them are payload. Every
+word of that range is tagged first or payload.
+
+Delimiter correlator
+~~~~~~~~~~~~~~~~~~~~
+
+The hard decision of a sample is ``h(n) = 1`` when ``x(n) >= 0``. For word ``w`` and each offset ``o`` from 0 to 31
+the correlator compares ``DELIM`` bit ``i`` with ``h(32(w-1) + o + i)`` for ``i`` from 0 to 31, so a delimiter that
+ends at lane ``o-1`` of word ``w`` (or at lane 31 of word ``w-1`` for ``o = 0``) is found at offset ``o``. Offset ``o``
+hits when the number of mismatches is at most ``DELIM_THR``. A hit counts only in a word in acquisition. The boundary
+is the lowest offset that hits, and each lane's select is the prefix OR of the hit vector: lanes at or above the
+boundary use the new state and lanes below it the old one.
+
+Acquisition engines
+~~~~~~~~~~~~~~~~~~~
+
+Engine A starts each burst from the seed (the ONU's stored context) when the seed is valid, and from the cold state
+otherwise. Engine B always starts from the cold state. Each engine also holds a lock flag, a run counter (4 bits), a
+phase accumulator (3-bit signed) and an acquisition counter (8 bits), all cleared at the start of a burst.
+
+An engine uses one decimated sample a word, the one at lane 0, ``n = 32v`` for word ``v``. With its own phase ``p`` it
+forms ``xe(i) = xi_p(32v + i)`` for ``i`` from ``2 - TAPS`` to 1. The word is gated, and changes nothing, when
+``|xe(0)| < SIG_THR``. A gated-in word gives these directions:
+
+* Output and error: ``ye = sum over k of c(k) * xe(1-k)``, target ``t = 16 g``, and
+  ``e = ye - t`` when ``ye >= 0``, ``e = ye + t`` otherwise.
+* Taps (sign-sign LMS): tap ``k`` steps by ``-s(e) * s(xe(1-k))``.
+* Gain: +1 when ``|xe(0)| > g``, -1 when ``|xe(0)| < g``, 0 otherwise.
+* Phase detector: ``z = s(xe(0)) * xe(-1) - s(xe(-1)) * xe(0)``; the accumulator steps by +1 when ``z > 0`` and -1
+  when ``z < 0``.
+* Error small: ``|e| < t / 2``.
+
+Applying a word's directions to a state: each tap is ``sat_6(c(k) + step)``; the gain is clamped to 0 to 63; the
+accumulator moves by its step, and on reaching +4 it returns to 0 and the phase rises by one (at most 3), while on
+reaching -4 it returns to 0 and the phase falls by one (at least 0); the run counter becomes ``min(run + 1, 15)`` when
+the error was small and 0 otherwise; the lock flag is set, and stays set for the burst, once the new run counter is at
+least ``LOCK_CNT``; and the acquisition counter rises by one (at most 255) while the lock flag was clear before the
+word.
+
+Pipeline timing of the engines is part of the function. Let ``a`` be the first word of acquisition and ``S(v)`` the
+state with which word ``v`` is processed. Then ``S(a) = S(a+1) = S(a+2)`` is the starting state, and
+``S(v+1)`` is ``S(v)`` with the directions of word ``v-2`` applied (when that word was gated in), so that a word's
+directions reach the state three words later. Directions are always computed from the word's own state ``S(v)``.
+
+Arbiter
+~~~~~~~
+
+At a boundary in word ``w`` the new state is taken from ``S_A(w)`` when engine A's lock flag is set in it, else from
+``S_B(w)``. The burst is locked when either flag is set. The arbiter keeps this choice, and the interpolated samples
+for both engines' phases, ready every cycle, so that only a mux is left at the boundary. From word ``w+1`` on the
+payload equalizer uses the new state on every lane.
+
+Burst control
+~~~~~~~~~~~~~
+
+A partition holds one pending grant (ONU, start time, length and seed) and runs one burst at a time. It has three
+states: idle, acquisition and payload.
+
+* A burst starts at the first word at which the state is idle, a grant is pending, and its window is open: the receive
+  side's PON count has reached the grant's start time (``(now - start) mod 2^32 < 2^31``). That word is the burst's
+  first word of acquisition, and the grant leaves the pending slot.
+* Acquisition ends at a boundary, which starts the payload, or after ``MAX_ACQ`` words without one (0 means 256), which
+  ends the burst without a delimiter.
+* The payload lasts ``len`` words when the boundary offset is 0 and ``len + 1`` otherwise. The burst ends with its last
+  payload word.
+* A new burst can start at the word after the last payload word, so the next burst's acquisition overlaps the drain of
+  the previous payload through the pipeline.
+
+Because the window is opened by a count that crosses from the core clock, the word at which acquisition starts is
+known only to within a few words. The function does not depend on it while the samples before the preamble are silent
+(engines gate out zero samples), which is how the upstream line behaves. Only the tags of the silent words at the start
+of a window can be idle or preamble.
+
+The stamp of a burst is the receive side's PON count (raw, without the offset) in the cycle in which the boundary is
+found. Every port uses the same synchronizer depth and pipeline, so bursts whose delimiters reach all ports at one
+instant are stamped within one count. The stamp lies between one count before and three counts after the PON count at
+which the word holding the end of the delimiter was at the sample pins.
+
+Context word and write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A context is 128 bits, held as two 64-bit halves in the two macros of a port: the state half (macro 0) and the
+statistics half (macro 1).
+
+=====  ==========  ===============================================================
+half   bits        field
+=====  ==========  ===============================================================
+state  6k+5:6k     tap k, k from 0 to 6 (taps above ``TAPS-1`` are 0)
+state  47:42       gain
+state  49:48       phase
+state  63:50       0
+stats  15:0        bursts seen (saturating)
+stats  31:16       bursts that wrote a state (saturating)
+stats  39:32       bursts without a delimiter (saturating)
+stats  47:40       acquisition counter of the last locked burst
+stats  63:48       low-margin count of the last burst
+=====  ==========  ===============================================================
+
+The low-margin count is the number of words tagged first or payload whose lane-31 output has ``|y| < 8 g``, ``g``
+being the new state's gain; it saturates at 65535.
+
+At the end of every burst the partition sends a report: the ONU, the raw stamp (0 without a delimiter), the flags (bit 0
+delimiter found, bit 1 A locked, bit 2 B locked, bit 3 B selected), a state-valid bit and the 128-bit context. The state is written back only when the delimiter
+was found and the burst was locked (state-valid). The report's state half is then the new state, and 0 otherwise. The statistics half is always written. The new statistics are the
+burst's seed statistics with bursts increased by one, state bursts increased when state-valid, bursts without a
+delimiter increased when no delimiter was found, the acquisition counter replaced by the selected engine's when
+state-valid, and the low-margin count replaced (0 without a delimiter). Without a delimiter the flags show no lock.
+
+Seed freshness
+~~~~~~~~~~~~~~
+
+A seed is always its ONU's newest state. Three rules together give that:
+
+1. The top forwards every write-back into queued seeds of the same ONU, from the SRAM read until the seed is taken by
+   the partition. A state write-back sets the seed's valid bit and replaces its state half; every write-back replaces
+   its statistics half.
+2. The partition takes a new grant (``seed_ready``) only when its pending slot is empty and every report older than its
+   latest finished burst has been taken by the top at least two clk_core cycles before. Reports of the two latest
+   finished bursts may still be in flight.
+3. When a burst starts, the partition merges its seed with those of its two latest finished bursts that have the same
+   ONU and are still reusable: the statistics come from the newest of these, and the state from the newest that wrote a
+   state (for the seed, when its valid bit is set). A seed without a valid bit has statistics of zero unless a local
+   burst replaces them.
+
+A seed that arrives with ``seed_inval`` set makes every saved burst of its ONU, and the running burst if it has the same
+ONU, not reusable. The top sets ``seed_inval`` on the first seed of an ONU delivered after a host invalidate.
+
+The top and the host
+~~~~~~~~~~~~~~~~~~~~
+
+* Each port has 128 valid flops, cleared by the core reset and by a host invalidate, and set by a state write-back. A
+  statistics-only write-back leaves the flop and the state half unchanged.
+* A host invalidate of ONU ``u`` of port ``p`` clears the valid flop and the valid bit of every seed of ``u`` queued in
+  the top, sets the ONU's invalidated flag, and marks every grant of ``u`` that was delivered to the partition and has
+  not yet reported. The write-back of a marked grant writes nothing, and is still reported to the MAC. A grant
+  delivered before the invalidate keeps the context it was sent with.
+* A host context read is performed by the port's read port in a cycle in which no seed is read, and returns the
+  context as it is after every write-back accepted up to and including that cycle, with the valid flop.
+* A seed read and a write-back of one ONU in one cycle: the write data is forwarded to the read.
+* A host invalidate and a write-back of the same ONU in one cycle: the write-back belongs to a grant delivered before
+  the invalidate, so it writes nothing.
+
+PON time
+~~~~~~~~
+
+The raw PON count is a free-running 32-bit count that advances every fourth clk_core cycle (2.837 ns) from the release
+of the core reset. It is never loaded. A load from the MAC (``ptm_valid`` with ``ptm_ready``) sets
+``offset = ptm_time - raw`` in the cycle of the load, keeps the previous offset, and records the raw count of the load.
+Grant start times are converted to raw counts with the offset in force when the grant is accepted. A report's stamp is
+converted back with the new offset when the raw stamp is at or after the load's raw count, and with the previous
+offset otherwise. ``ptm_ready`` is low during the core reset and for 32768 counts after a load, which is longer than
+the longest burst (65535 words, 29,600 counts), so every stamp meets at most one load.
+
+Report stream
+~~~~~~~~~~~~~
+
+The top queues up to two reports a port and sends one report a clk_core cycle on ``rpt_*`` by round robin: after port
+``p`` is sent, the search starts at port ``p+1``. Reports of one port leave in the order of their bursts. There is no
+ready on the stream.
+
+Clocking and crossings
+----------------------
+
+===============  =========  ========================================================
+clock            period     contents
+===============  =========  ========================================================
+clk_core         709 ps     top logic, SRAMs, each partition's core side
+rx_clk0 to 7     1280 ps    each partition's data path (``rx_clk`` at the partition)
+clk_fabric       2500 ps    AHB-Lite slave and the fabric side of its bridge
+scan_clk         5000 ps    every scan flop, in scan shift only
+===============  =========  ========================================================
+
+Every pair of functional clocks is asynchronous. No data bus is sampled across domains: buses cross as a Gray pointer
+or as a held bus behind a synchronized single-bit toggle request with a toggle acknowledge.
+
+=============================  ==================  ===================================================
+crossing                       from, to            scheme
+=============================  ==================  ===================================================
+``ptm_gray``                   clk_core to rx      Gray count, two-flop synchronizer, then binary
+elastic buffer pointers        rx to core, back    Gray pointers (4 bits, 8 entries)
+seed and grant                 core to rx          held bus, toggle request, toggle acknowledge
+configuration                  core to rx          held bus, toggle request, toggle acknowledge
+report                         rx to core          held bus, toggle request, toggle acknowledge
+AHB bridge                     fabric to core      held bus, toggle request, toggle acknowledge
+reset states                   each to the others  two-flop synchronizer
+=============================  ==================  ===================================================
+
+Each crossing is constrained by ``set_max_delay -ignore_clock_latency`` at 600 ps or less with
+``set_false_path -hold``, never a false path. The elastic buffer words are read under the synchronized write pointer.
+Its depth of 8 covers the round trip: a write reaches the core side after at most three core cycles (2.1 ns), the read
+returns to the receive side after at most three receive cycles (3.8 ns), which is under five words in flight.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset. Every flop resets synchronously (the ASAP7 scan flop has no reset pin).
+``core_rst_n``, each ``rx_rstN_n`` and (only for the reset-state synchronizers of the bridge) the core's reset state
+enter plain two-flop synchronizers, and each domain's clock must run while its reset is asserted. ``hresetn`` is used as
+delivered, released on a clk_fabric edge.
+
+* Core reset: resets the whole top except the AHB slave, and each partition entirely. A partition's receive side learns
+  it through a synchronizer and stays in reset for four receive cycles after it sees the release, so that the restarted
+  PON count has passed the time synchronizer before any window can open. The AHB slave ends every access with an ERROR
+  response while the core is in reset, including the cycles until the release has been seen (up to three clk_fabric
+  cycles).
+* Receive reset of port N: resets that partition's receive side, and the core halves of its crossings once the core
+  side sees it. The receive side stops writing the elastic buffer and requesting at once, and clears its pointers and
+  held buses four receive cycles later, after the core side has stopped reading them. The top then shows ``rx_active``
+  low for that port, holds ``gnt_ready`` low, drops the port's queued grants and its delivered-grant list, and sends no
+  report from it. Other ports are not affected.
+* hresetn: resets the AHB slave and the fabric half of the bridge; the core half follows through a synchronizer. An
+  access in the first cycle after the release is taken and completes normally.
+
+Both halves of every elastic buffer and handshake are held in reset while either side is, and leave it together, so no
+pointer or held bus is seen torn. An interface refuses transfers while the logic behind it is in reset:
+``gnt_ready`` and ``ptm_ready`` are low, and the AHB slave answers ERROR.
+
+Latency budget
+--------------
+
+The budget from the sample pin to the first word equalized with the new state is 8 receive cycles, counted in rising
+edges of ``rx_clk`` from the edge that registers the boundary word at the pins to the edge that writes it, equalized,
+into the slicer's output register.
+
+=====  ========================================================================
+edge   stage
+=====  ========================================================================
+1      input register (word ``w``)
+2      correlator, mismatch counts; word ``w+1`` registered (look-ahead)
+3      correlator, hit vector
+4      per-lane select (prefix OR); interpolated samples for the current phase
+       and both engines' phases; arbiter's choice
+5      coefficient and sample mux per lane, products
+6      partial sums
+7      sums ``y``
+8      slicer, tags and word register
+=====  ========================================================================
+
+The look-ahead of the pre-cursor tap and the interpolator (lane 31 needs lanes 0 and 1 of word ``w+1``) is absorbed at
+edge 2. The bench asserts the latency at every offset.
+
+Floorplan
+---------
+
+The die is about 5:1, with the partitions in one row along the south edge and the top's logic and SRAMs in a strip
+along the north edge. Samples and receive clocks enter from the south, payload and grant ports face north, and AHB-Lite
+is on the west edge. Inside a partition the rows from south to north hold the input registers and correlator, the
+engines and arbiter, the equalizer lanes in lane order, the slicer, the elastic buffer and the core-side logic. Each
+port's two SRAMs stand upright above its partition (R0 and MY) with their pins toward the slice logic between them. The
+clk_core pin and the PON time counter are in the centre, between slices 3 and 4.
+
+Partitions route on M1 to M6 with supply pins on M6 straps. The top routes signals on M1 to M7, and its grid adds M7
+straps onto the partitions' M6 pins and M8 and M9 straps fed at the bumps, each rail on a 50 um grid, the two rails
+offset by half a pitch. The 3% static drop is split 0.5% inside a partition and 2.5% from the bumps to the partition
+pins, with 1.5 mW for each SRAM.
