@@ -1,0 +1,3 @@
+proc tool_after_constraints {} {
+  set_signoff_aim
+}
