@@ -92,8 +92,11 @@ AHB-Lite
 ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
 ``hwdata[31:0]`` and ``hready`` are inputs; ``hreadyout``, ``hresp`` and ``hrdata[31:0]`` are outputs. Only 32-bit
 accesses (``hsize`` 2) to word addresses in the map below are accepted; any other access, and every access while the
-core is in reset, ends with a two-cycle ERROR response. ``hburst`` and ``hprot`` are not used. Every accepted access
-waits (``hreadyout`` low) until the core side has performed it, which takes two to four clk_fabric cycles.
+core is in reset, ends with a two-cycle ERROR response. ``hburst``, ``hprot`` and ``htrans[0]`` are not used (SEQ is
+taken as NONSEQ). Every accepted access waits (``hreadyout`` low) until the core side has performed it, which takes
+four or five clk_fabric cycles (six when both synchronizers resolve late). Writes to read-only words are accepted and
+ignored, ``CTX_CMD`` reads as 0, and a ``CTX_CMD`` write with neither bit 16 nor 17 set does nothing. The read part of a
+``CTX_CMD`` write while a read is pending is dropped, so the host waits for ``CTX_STATUS`` bit 0 to fall first.
 
 Scan
 ~~~~
@@ -199,6 +202,7 @@ port                  dir  width  function
 ``scan_out``          out  2      chain outputs
 ====================  ===  =====  ==================================================================
 
-``seed_*``, ``cfg_*`` and ``rpt_*`` transfer when valid and ready are both high at a clk_core edge, and the offering
-side holds its bus stable from valid until the transfer. ``seed_ready`` and ``cfg_ready`` are low while ``rx_active``
+``seed_*``, ``cfg_*`` and ``rpt_*`` transfer when valid and ready are both high at a clk_core edge. The partition
+holds ``rpt_*`` stable from valid until the transfer. The top may change the seed's context while ``seed_valid`` is
+high (forwarding), and may drop ``seed_valid`` for a few cycles without a transfer while it reads the context again. ``seed_ready`` and ``cfg_ready`` are low while ``rx_active``
 is low.

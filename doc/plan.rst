@@ -17,7 +17,8 @@ Samples are 6-bit two's complement numbers, -32 to 31. Sample ``x(n)`` is the n-
 reset, and sample ``n`` belongs to word ``w = n div 32`` at lane ``j = n mod 32``. In ``rx_data``, lane ``j`` occupies
 bits ``6j+5`` to ``6j``, and lane 0 is the earliest in time. Output bit ``j`` of a word belongs to lane ``j``.
 
-``s(v)`` is +1 when ``v >= 0`` and -1 otherwise. ``sat_N(v)`` clamps ``v`` to the range of an N-bit signed number.
+``s(v)`` is +1 when ``v >= 0`` and -1 otherwise. ``sat_N(v)`` clamps ``v`` to the range of an N-bit signed number. Samples before word 0 of a port (after its receive
+reset) read as 0.
 Division by a power of two is an arithmetic right shift (rounds toward minus infinity).
 
 Burst format
@@ -26,7 +27,9 @@ Burst format
 An upstream burst at the sample pins is a guard, a preamble, a delimiter and a payload, one bit per sample:
 
 * The guard is at least 64 bit times of silence, in which the samples are 0.
-* The preamble is an alternating pattern of at least 16 words. The engines acquire on it.
+* The preamble is at least 16 words of a training pattern with transitions at every spacing (the testbench uses a
+  PRBS-7 sequence). The engines acquire on it. A purely alternating pattern would show the engines, which take one
+  sample a word at an even lane, the same input vector every time, so the taps would not converge.
 * The delimiter is the 32-bit pattern ``DELIM`` of the configuration, bit 0 first. Its default is ``0xB2C50FA1``.
 * The payload is ``len`` words of 32 bits, ``len`` being the grant's length. It starts on the bit after the
   delimiter, which can be any lane.
@@ -50,7 +53,8 @@ Equalizer
 ~~~~~~~~~
 
 A state is a set of ``TAPS`` coefficients ``c(0)`` to ``c(TAPS-1)`` (6-bit signed), a gain ``g`` (6-bit unsigned) and a
-phase ``p`` (2-bit). ``TAPS`` is the sizing parameter, from 3 to 7, and is 6 in this build. Tap 0 is the pre-cursor and
+phase ``p`` (2-bit). ``TAPS`` is the sizing parameter, from 3 to 7. This build uses 4, which gives about 36,000 cells a partition at the
+first synthesis (6 gave 47,900 and 3 gave 30,700). Tap 0 is the pre-cursor and
 tap 1 the main cursor::
 
     y(n) = sum over k of c(k) * xi_p(n + 1 - k)
@@ -126,7 +130,8 @@ Arbiter
 ~~~~~~~
 
 At a boundary in word ``w`` the new state is taken from ``S_A(w)`` when engine A's lock flag is set in it, else from
-``S_B(w)``. The burst is locked when either flag is set. The arbiter keeps this choice, and the interpolated samples
+``S_B(w)``. The burst is locked when either flag is set. Flag bit 3 of the report (B selected) is set whenever the delimiter was
+found and A was not locked, even when B was not locked either. The arbiter keeps this choice, and the interpolated samples
 for both engines' phases, ready every cycle, so that only a mux is left at the boundary. From word ``w+1`` on the
 payload equalizer uses the new state on every lane.
 
@@ -141,8 +146,8 @@ states: idle, acquisition and payload.
   first word of acquisition, and the grant leaves the pending slot.
 * Acquisition ends at a boundary, which starts the payload, or after ``MAX_ACQ`` words without one (0 means 256), which
   ends the burst without a delimiter.
-* The payload lasts ``len`` words when the boundary offset is 0 and ``len + 1`` otherwise. The burst ends with its last
-  payload word.
+* The payload lasts ``len`` words when the boundary offset is 0 and ``len + 1`` otherwise (``len`` is at least 1). The
+  burst ends with its last payload word, and its report is sent when that word has left the slicer.
 * A new burst can start at the word after the last payload word, so the next burst's acquisition overlaps the drain of
   the previous payload through the pipeline.
 
@@ -196,11 +201,12 @@ A seed is always its ONU's newest state. Three rules together give that:
    its statistics half.
 2. The partition takes a new grant (``seed_ready``) only when its pending slot is empty and every report older than its
    latest finished burst has been taken by the top at least two clk_core cycles before. Reports of the two latest
-   finished bursts may still be in flight.
+   finished bursts may still be in flight. A burst counts as finished once its last word has passed burst control, and
+   the count of reports not yet taken includes those still waiting for their last word to leave the slicer.
 3. When a burst starts, the partition merges its seed with those of its two latest finished bursts that have the same
    ONU and are still reusable: the statistics come from the newest of these, and the state from the newest that wrote a
    state (for the seed, when its valid bit is set). A seed without a valid bit has statistics of zero unless a local
-   burst replaces them.
+   burst replaces them, so statistics forwarded into such a seed by rule 1 are not used.
 
 A seed that arrives with ``seed_inval`` set makes every saved burst of its ONU, and the running burst if it has the same
 ONU, not reusable. The top sets ``seed_inval`` on the first seed of an ONU delivered after a host invalidate.

@@ -1,7 +1,7 @@
 package bmrx_pkg;
 
   // sizing
-  parameter int TAPS = 6;
+  parameter int TAPS = 4;
   parameter int LANES = 32;
   parameter int SAMPLE_W = 6;
   parameter int COEF_W = 6;

@@ -1,0 +1,16 @@
+module top_ahb_counter (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        increment,
+  output logic [15:0] count
+);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= 16'd0;
+    end else if (increment && count != 16'hFFFF) begin
+      count <= count + 16'd1;
+    end
+  end
+
+endmodule

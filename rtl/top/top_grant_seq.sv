@@ -1,0 +1,207 @@
+module top_grant_seq
+  import bmrx_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              rx_active,
+  input  logic [TIME_W-1:0] offset,
+
+  input  logic              gnt_valid,
+  output logic              gnt_ready,
+  input  logic [ONU_W-1:0]  gnt_onu,
+  input  logic [TIME_W-1:0] gnt_start,
+  input  logic [LEN_W-1:0]  gnt_len,
+
+  output logic              seed_read,
+  output logic              deliver,
+  input  logic [CTX_W-1:0]  read_ctx,
+  input  logic              read_ctx_valid,
+  input  logic              read_inval,
+  input  logic              read_busy,
+  input  logic              host_issue,
+
+  input  logic              host_inval,
+  input  logic [ONU_W-1:0]  host_onu,
+
+  input  logic              wb_write_stats,
+  input  logic [ONU_W-1:0]  wb_onu,
+
+  input  logic              report_pop,
+  output logic              list_valid,
+  output logic [ONU_W-1:0]  list_onu,
+  output logic              list_discard,
+
+  output logic              seed_valid,
+  input  logic              seed_ready,
+  output logic [ONU_W-1:0]  seed_onu,
+  output logic [TIME_W-1:0] seed_start,
+  output logic [LEN_W-1:0]  seed_len,
+  output logic              seed_ctx_valid,
+  output logic              seed_inval,
+  output logic [CTX_W-1:0]  seed_ctx
+);
+
+  localparam int QUEUE = 2;
+  localparam int LIST = 4;
+
+  typedef enum logic [1:0] {
+    SEED_NONE,
+    SEED_READ,
+    SEED_HELD
+  } seed_state_t;
+
+  logic [1:0]                   count_q;
+  logic [QUEUE-1:0][ONU_W-1:0]  onu_q;
+  logic [QUEUE-1:0][TIME_W-1:0] start_q;
+  logic [QUEUE-1:0][LEN_W-1:0]  len_q;
+  logic [QUEUE-1:0][ONU_W-1:0]  onu_shift;
+  logic [QUEUE-1:0][TIME_W-1:0] start_shift;
+  logic [QUEUE-1:0][LEN_W-1:0]  len_shift;
+  logic                         push;
+  logic [1:0]                   slot;
+  logic [TIME_W-1:0]            start_raw;
+  seed_state_t                  state_q;
+  logic                         head_valid;
+  logic                         head_written;
+  logic                         head_inval;
+  logic                         reread;
+  logic [2:0]                   list_count_q;
+  logic [LIST-1:0][ONU_W-1:0]   list_onu_q;
+  logic [LIST-1:0]              list_discard_q;
+  logic [LIST-1:0]              list_mark;
+  logic [LIST-1:0]              list_marked;
+  logic [LIST-1:0][ONU_W-1:0]   list_onu_shift;
+  logic [LIST-1:0]              list_marked_shift;
+  logic [2:0]                   list_slot;
+
+  // grant queue, head first
+  assign gnt_ready = ~rst & rx_active & (count_q != 2'(QUEUE));
+  assign push = gnt_valid & gnt_ready;
+  assign deliver = seed_valid & seed_ready;
+  assign slot = count_q - 2'(deliver);
+  assign start_raw = gnt_start - offset;
+  assign onu_shift = onu_q >> ONU_W;
+  assign start_shift = start_q >> TIME_W;
+  assign len_shift = len_q >> LEN_W;
+
+  always_ff @(posedge clk) begin
+    if (rst || !rx_active) begin
+      count_q <= 2'd0;
+    end else begin
+      count_q <= count_q + 2'(push) - 2'(deliver);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE; i++) begin
+      if (rst) begin
+        onu_q[i] <= '0;
+        start_q[i] <= '0;
+        len_q[i] <= '0;
+      end else if (push && slot == 2'(i)) begin
+        onu_q[i] <= gnt_onu;
+        start_q[i] <= start_raw;
+        len_q[i] <= gnt_len;
+      end else if (deliver) begin
+        onu_q[i] <= onu_shift[i];
+        start_q[i] <= start_shift[i];
+        len_q[i] <= len_shift[i];
+      end
+    end
+  end
+
+  // head seed: the macro output is the seed itself, so a write of the head's ONU (also in the
+  // read cycle) or a host read on the port makes the sequencer read the array again
+  assign head_valid = (count_q != 2'd0);
+  assign head_written = head_valid & wb_write_stats & (wb_onu == onu_q[0]);
+  assign head_inval = head_valid & host_inval & (host_onu == onu_q[0]);
+  assign reread = head_written | host_issue;
+  assign seed_read = (state_q == SEED_NONE) & head_valid & rx_active & ~read_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst || !rx_active) begin
+      state_q <= SEED_NONE;
+    end else begin
+      case (state_q)
+        SEED_NONE: begin
+          if (seed_read && !head_written) begin
+            state_q <= SEED_READ;
+          end
+        end
+        SEED_READ: begin
+          if (reread) begin
+            state_q <= SEED_NONE;
+          end else begin
+            state_q <= SEED_HELD;
+          end
+        end
+        SEED_HELD: begin
+          if (deliver || reread) begin
+            state_q <= SEED_NONE;
+          end
+        end
+        default: begin
+          state_q <= SEED_NONE;
+        end
+      endcase
+    end
+  end
+
+  assign seed_valid = (state_q == SEED_HELD);
+  assign seed_onu = onu_q[0];
+  assign seed_start = start_q[0];
+  assign seed_len = len_q[0];
+  assign seed_ctx_valid = read_ctx_valid;
+  assign seed_inval = read_inval;
+  assign seed_ctx = read_ctx;
+
+  // delivered grants, oldest first
+  always_comb begin
+    for (int i = 0; i < LIST; i++) begin
+      list_mark[i] = host_inval & (list_onu_q[i] == host_onu);
+    end
+  end
+
+  assign list_marked = list_discard_q | list_mark;
+  assign list_onu_shift = list_onu_q >> ONU_W;
+  assign list_marked_shift = list_marked >> 1;
+  assign list_slot = list_count_q - 3'(report_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst || !rx_active) begin
+      list_count_q <= 3'd0;
+    end else begin
+      list_count_q <= list_count_q + 3'(deliver) - 3'(report_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LIST; i++) begin
+      if (rst) begin
+        list_onu_q[i] <= '0;
+        list_discard_q[i] <= 1'b0;
+      end else if (deliver && list_slot == 3'(i)) begin
+        list_onu_q[i] <= onu_q[0];
+        list_discard_q[i] <= head_inval;
+      end else if (report_pop) begin
+        list_onu_q[i] <= list_onu_shift[i];
+        list_discard_q[i] <= list_marked_shift[i];
+      end else begin
+        list_discard_q[i] <= list_marked[i];
+      end
+    end
+  end
+
+  assign list_valid = (list_count_q != 3'd0);
+  assign list_onu = list_onu_q[0];
+  assign list_discard = list_discard_q[0];
+
+  // checks
+  a_queue_push : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    push |-> count_q != 2'(QUEUE));
+  a_list_push : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !rx_active)
+    deliver |-> list_count_q != 3'(LIST));
+  a_list_pop : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !rx_active)
+    report_pop |-> list_count_q != 3'd0);
+
+endmodule

@@ -1,0 +1,202 @@
+module top_slice_stage
+  import bmrx_pkg::*;
+#(
+  parameter int PORT = 0,
+  parameter int EAST_PORTS = PORTS - 1 - PORT,
+  parameter int EAST_W = (EAST_PORTS > 0) ? EAST_PORTS : 1
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+
+  input  logic                          cfg_send_in,
+  input  logic [CFG_W-1:0]              cfg_data_in,
+  output logic                          cfg_send_out,
+  output logic [CFG_W-1:0]              cfg_data_out,
+
+  output logic                          cfg_valid,
+  input  logic                          cfg_ready,
+  output logic [CFG_W-1:0]              cfg_data,
+
+  input  logic                          host_cmd_in,
+  input  logic [2:0]                    host_port_in,
+  input  logic [ONU_W-1:0]              host_onu_in,
+  input  logic                          host_inval_in,
+  input  logic                          host_read_in,
+  output logic                          host_cmd_out,
+  output logic [2:0]                    host_port_out,
+  output logic [ONU_W-1:0]              host_onu_out,
+  output logic                          host_inval_out,
+  output logic                          host_read_out,
+
+  output logic                          host_inval,
+  output logic                          host_read,
+  output logic [ONU_W-1:0]              host_onu,
+
+  input  logic                          read_beat_in,
+  input  logic                          read_first_in,
+  input  logic                          read_valid_in,
+  input  logic [31:0]                   read_data_in,
+  input  logic                          local_beat,
+  input  logic                          local_first,
+  input  logic                          local_valid,
+  input  logic [31:0]                   local_data,
+  output logic                          read_beat_out,
+  output logic                          read_first_out,
+  output logic                          read_valid_out,
+  output logic [31:0]                   read_data_out,
+
+  input  logic [4*EAST_W-1:0]           count_in,
+  input  logic [3:0]                    count_local,
+  output logic [4*(EAST_PORTS+1)-1:0]   count_out,
+
+  input  logic [EAST_W-1:0]             active_in,
+  input  logic                          rx_active,
+  output logic [EAST_PORTS:0]           active_out
+);
+
+  localparam logic [CFG_W-1:0] CFG_DEFAULT = {
+    MAX_ACQ_DEFAULT, SIG_THR_DEFAULT, LOCK_CNT_DEFAULT, DELIM_THR_DEFAULT, DELIM_DEFAULT
+  };
+
+  logic                        send_q;
+  logic [CFG_W-1:0]            data_q;
+  logic                        pending_q;
+  logic                        again_q;
+  logic [CFG_W-1:0]            hold_q;
+  logic                        active_rise;
+  logic                        refresh;
+  logic                        take;
+  logic                        cmd_q;
+  logic [2:0]                  port_q;
+  logic [ONU_W-1:0]            onu_q;
+  logic                        inval_q;
+  logic                        read_q;
+  logic                        beat_q;
+  logic                        first_q;
+  logic                        valid_q;
+  logic [31:0]                 data_beat_q;
+  logic [4*(EAST_PORTS+1)-1:0] count_q;
+  logic [EAST_PORTS:0]         active_q;
+
+  // configuration toward the east
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_q <= 1'b0;
+      data_q <= CFG_DEFAULT;
+    end else begin
+      send_q <= cfg_send_in;
+      data_q <= cfg_data_in;
+    end
+  end
+
+  assign cfg_send_out = send_q;
+  assign cfg_data_out = data_q;
+
+  // offered word, held until taken. a send that arrives meanwhile is offered after the
+  // transfer, and a rise of rx_active offers it again because the receive reset lost it.
+  assign active_rise = rx_active & ~active_q[0];
+  assign refresh = send_q | active_rise;
+  assign take = pending_q & cfg_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_q <= 1'b0;
+      again_q <= 1'b0;
+      hold_q <= CFG_DEFAULT;
+    end else if (!pending_q || take) begin
+      if (refresh || again_q) begin
+        pending_q <= 1'b1;
+        again_q <= 1'b0;
+        hold_q <= data_q;
+      end else begin
+        pending_q <= 1'b0;
+      end
+    end else if (refresh) begin
+      again_q <= 1'b1;
+    end
+  end
+
+  assign cfg_valid = pending_q;
+  assign cfg_data = hold_q;
+
+  // host commands toward the east
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_q <= 1'b0;
+      port_q <= 3'd0;
+      onu_q <= '0;
+      inval_q <= 1'b0;
+      read_q <= 1'b0;
+    end else begin
+      cmd_q <= host_cmd_in;
+      port_q <= host_port_in;
+      onu_q <= host_onu_in;
+      inval_q <= host_inval_in;
+      read_q <= host_read_in;
+    end
+  end
+
+  assign host_cmd_out = cmd_q;
+  assign host_port_out = port_q;
+  assign host_onu_out = onu_q;
+  assign host_inval_out = inval_q;
+  assign host_read_out = read_q;
+
+  assign host_inval = cmd_q & (port_q == 3'(PORT)) & inval_q;
+  assign host_read = cmd_q & (port_q == 3'(PORT)) & read_q;
+  assign host_onu = onu_q;
+
+  // host read beats, counter pulses and receive status toward the west
+  if (EAST_PORTS > 0) begin : g_chain
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        beat_q <= 1'b0;
+        first_q <= 1'b0;
+        valid_q <= 1'b0;
+        data_beat_q <= '0;
+        count_q <= '0;
+        active_q <= '0;
+      end else begin
+        beat_q <= local_beat | read_beat_in;
+        first_q <= local_beat ? local_first : read_first_in;
+        valid_q <= local_beat ? local_valid : read_valid_in;
+        data_beat_q <= local_beat ? local_data : read_data_in;
+        count_q <= {count_in, count_local};
+        active_q <= {active_in, rx_active};
+      end
+    end
+
+    a_read_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(local_beat && read_beat_in));
+  end else begin : g_east_end
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        beat_q <= 1'b0;
+        first_q <= 1'b0;
+        valid_q <= 1'b0;
+        data_beat_q <= '0;
+        count_q <= '0;
+        active_q <= '0;
+      end else begin
+        beat_q <= local_beat;
+        first_q <= local_first;
+        valid_q <= local_valid;
+        data_beat_q <= local_data;
+        count_q <= count_local;
+        active_q <= rx_active;
+      end
+    end
+
+    // east end
+    logic unused_east;
+    assign unused_east = ^{read_beat_in, read_first_in, read_valid_in, read_data_in, count_in, active_in};
+  end
+
+  assign read_beat_out = beat_q;
+  assign read_first_out = first_q;
+  assign read_valid_out = valid_q;
+  assign read_data_out = data_beat_q;
+  assign count_out = count_q;
+  assign active_out = active_q;
+
+endmodule
