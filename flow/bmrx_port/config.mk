@@ -1,0 +1,36 @@
+PORT_BUILD := build/bmrx_port
+PORT_REPORTS := $(PORT_BUILD)/reports
+
+# synthesis
+PORT_SOURCES = rtl/bmrx_pkg.sv $(sort $(wildcard rtl/common/bmrx_*.sv)) $(sort $(wildcard rtl/port/*.sv)) rtl/bmrx_port.sv
+PORT_SDC_FUNC := constraints/bmrx_port.func.sdc
+PORT_SDC = $(if $(wildcard $(PORT_SDC_FUNC)),$(PORT_SDC_FUNC),$(PORT_BUILD)/minimal.sdc)
+PORT_SDC_FILES = $(PORT_SDC) $(wildcard constraints/bmrx_common.sdc constraints/bmrx_port.crossings.sdc)
+PORT_SDC_DIR := /opt/signoff
+
+# floorplan: outline from the synthesized area, all sizes in um
+export FP_UTILIZATION := 68
+export FP_ASPECT := 1.25
+export FP_GROWTH := 0.03
+export FP_CORE_SPACE := 1.08
+export FP_PIN_LAYER := M5
+export FP_TAP_DISTANCE := 25
+
+# power grid
+export PDN_M5_WIDTH := 0.12
+export PDN_M5_PITCH := 5.4
+export PDN_M6_WIDTH := 0.288
+export PDN_M6_PITCH := 5.4
+
+# placement
+export PLACE_DENSITY := 0.72
+export PLACE_GUIDES := flow/bmrx_port/guides.tcl
+
+# scan: chain number and its clock; no chain may end on a synchronizer's first stage
+export SCAN_CHAINS := 0 rx_clk 1 clk_core
+export SCAN_BAND_HEIGHT := 2.7
+export SCAN_NO_CHAIN_END := *stage1*
+
+# routing
+export ROUTE_SIGNAL_LAYERS := M2-M6
+export ROUTE_CLOCK_LAYERS := M4-M6

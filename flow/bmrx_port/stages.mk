@@ -1,0 +1,85 @@
+include flow/bmrx_port/config.mk
+
+PORT_STAGE = $(PYTHON) flow/common/stage.py --stamps $(PORT_BUILD)/stamps
+PORT_COMMON_TCL = flow/common/session.tcl $(PNR_HOOK) $(PORT_SDC_FILES)
+
+PORT_ENV = env FLOW_DESIGN=bmrx_port FLOW_RESULTS=$(PORT_BUILD) FLOW_REPORTS=$(PORT_REPORTS) FLOW_SDC=$(PORT_SDC)
+PORT_STAGE_ENV = $(PORT_ENV) FLOW_STAGE_IN=$(1) FLOW_STAGE_OUT=$(2)
+
+.PHONY: synth-port floorplan-port scan-swap-port pdn-port global-place-port scan-stitch-port \
+  detail-place-port place-port views-port picture-port clean-port
+
+$(PORT_BUILD)/minimal.sdc:
+	mkdir -p $(PORT_BUILD)
+	$(PYTHON) flow/bmrx_port/minimal_sdc.py $@
+
+synth-port: $(if $(wildcard $(PORT_SDC_FUNC)),,$(PORT_BUILD)/minimal.sdc)
+	@$(PORT_STAGE) --name synth --log $(PORT_REPORTS)/synth.log \
+	  --inputs $(PORT_SOURCES) $(PORT_SDC_FILES) $(SYNTH_SCRIPT) \
+	  --outputs $(PORT_BUILD)/synth.v \
+	  --variables SYNTH_EFFORT SYNTH_LEAK_PRICE SYNTH_DONT_USE SYNTH_LIBS -- \
+	  env SYNTH_TOP=bmrx_port SYNTH_NETLIST=$(PORT_BUILD)/synth.v SYNTH_REPORTS=$(PORT_REPORTS) \
+	  SYNTH_THREADS=$(PNR_THREADS) SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RC_TCL=$(RC_TCL) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BLACKBOXES= SYNTH_SOURCES="$(PORT_SOURCES)" \
+	  SYNTH_SDC=$(PORT_SDC) SYNTH_SDC_DIR=$(PORT_SDC_DIR) $(SYNTH_RUN)
+
+floorplan-port: synth-port
+	@$(PORT_STAGE) --name floorplan --log $(PORT_REPORTS)/floorplan_stage.log \
+	  --inputs $(PORT_BUILD)/synth.v flow/bmrx_port/floorplan.py flow/common/pnr_session.py \
+	  flow/common/tracks.tcl $(PORT_COMMON_TCL) \
+	  --outputs $(PORT_BUILD)/2_floorplan.odb \
+	  --variables FP_UTILIZATION FP_ASPECT FP_GROWTH FP_CORE_SPACE FP_PIN_LAYER FP_TAP_DISTANCE -- \
+	  $(PORT_ENV) FLOW_NETLIST=$(PORT_BUILD)/synth.v $(PYTHON) flow/bmrx_port/floorplan.py
+
+scan-swap-port: floorplan-port
+	@$(PORT_STAGE) --name scan_swap --log $(PORT_REPORTS)/scan_swap.log \
+	  --inputs $(PORT_BUILD)/2_floorplan.odb flow/common/scan_swap.tcl $(PORT_COMMON_TCL) \
+	  --outputs $(PORT_BUILD)/3_scan_swap.odb -- \
+	  $(call PORT_STAGE_ENV,2_floorplan,3_scan_swap) $(PNR_RUN) flow/common/scan_swap.tcl
+
+pdn-port: scan-swap-port
+	@$(PORT_STAGE) --name pdn --log $(PORT_REPORTS)/pdn.log \
+	  --inputs $(PORT_BUILD)/3_scan_swap.odb flow/bmrx_port/pdn.tcl $(PORT_COMMON_TCL) \
+	  --outputs $(PORT_BUILD)/4_pdn.odb \
+	  --variables PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH -- \
+	  $(call PORT_STAGE_ENV,3_scan_swap,4_pdn) $(PNR_RUN) flow/bmrx_port/pdn.tcl
+
+global-place-port: pdn-port
+	@$(PORT_STAGE) --name global_place --log $(PORT_REPORTS)/global_place.log \
+	  --inputs $(PORT_BUILD)/4_pdn.odb flow/bmrx_port/global_place.tcl $(PLACE_GUIDES) $(PORT_COMMON_TCL) \
+	  --outputs $(PORT_BUILD)/5_global_place.odb \
+	  --variables PLACE_DENSITY -- \
+	  $(call PORT_STAGE_ENV,4_pdn,5_global_place) $(PNR_RUN) flow/bmrx_port/global_place.tcl
+
+scan-stitch-port: global-place-port
+	@$(PORT_STAGE) --name scan_stitch --log $(PORT_REPORTS)/scan_stitch.log \
+	  --inputs $(PORT_BUILD)/5_global_place.odb flow/common/scan_stitch.tcl $(PORT_COMMON_TCL) \
+	  --outputs $(PORT_BUILD)/6_scan_stitch.odb \
+	  --variables SCAN_CHAINS SCAN_BAND_HEIGHT SCAN_NO_CHAIN_END -- \
+	  $(call PORT_STAGE_ENV,5_global_place,6_scan_stitch) $(PNR_RUN) flow/common/scan_stitch.tcl
+
+detail-place-port: scan-stitch-port
+	@$(PORT_STAGE) --name place --log $(PORT_REPORTS)/place.log \
+	  --inputs $(PORT_BUILD)/6_scan_stitch.odb flow/bmrx_port/detail_place.tcl $(PORT_COMMON_TCL) \
+	  --outputs $(PORT_BUILD)/7_place.odb $(PORT_BUILD)/placed.def \
+	  --variables ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS -- \
+	  $(call PORT_STAGE_ENV,6_scan_stitch,7_place) $(PNR_RUN) flow/bmrx_port/detail_place.tcl
+
+views-port: detail-place-port
+	@$(PORT_STAGE) --name views --log $(PORT_REPORTS)/views.log \
+	  --inputs $(PORT_BUILD)/7_place.odb flow/bmrx_port/views.tcl $(PORT_COMMON_TCL) \
+	  --outputs $(PORT_BUILD)/bmrx_port.lef $(PORT_BUILD)/bmrx_port_SS.lib $(PORT_BUILD)/bmrx_port_FF.lib -- \
+	  $(call PORT_STAGE_ENV,7_place,) $(PYTHON) flow/bmrx_port/views.py
+
+place-port: detail-place-port views-port
+
+picture-port: detail-place-port
+	@$(PORT_STAGE) --name picture --log $(PORT_REPORTS)/picture.log \
+	  --inputs $(PORT_BUILD)/placed.def flow/common/picture.tcl \
+	  --outputs doc/images/bmrx_port_placed.png -- \
+	  env FLOW_DEF=$(PORT_BUILD)/placed.def FLOW_IMAGE=doc/images/bmrx_port_placed.png FLOW_PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl
+
+clean-port:
+	rm -rf $(PORT_BUILD)

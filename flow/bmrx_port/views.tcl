@@ -1,0 +1,17 @@
+source $::env(FLOW_COMMON)/session.tcl
+
+# the views carry the library's own delays, without the router's sign-off factors
+proc flow_hook {name} {}
+
+# the top times its own drivers, so the partition's ports take none
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+
+set corner $::env(VIEW_CORNER)
+flow_open $::env(FLOW_STAGE_IN) $corner
+estimate_parasitics -placement
+write_timing_model -library_name bmrx_port_$corner -cell_name bmrx_port $::flow_results/bmrx_port_$corner.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::flow_results/bmrx_port.lef
+}

@@ -1,0 +1,84 @@
+export TOP_BUILD := build/bmrx_top
+export TOP_REPORTS := $(TOP_BUILD)/reports
+export TOP_SCRIPTS := flow/bmrx_top
+export TOP_COMMON := flow/common
+
+# kit views, slow corner for placement
+export TOP_PLATFORM := $(PLATFORM_DIR)
+export TOP_TECH_LEF := $(TECH_LEF)
+export TOP_CELL_LEFS := $(CELL_LEFS)
+export TOP_SS_LIBS := $(LIBS_SS)
+export TOP_SITE := $(SITE)
+export TOP_DONT_USE := $(DONT_USE)
+
+export TOP_SRAM_CELL := fakeregfile_128x64
+export TOP_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export TOP_SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+
+# the partition's own views once written, else a stand-in of its outline and pins
+export TOP_PORT_CELL := bmrx_port
+TOP_PORT_VIEWS = $(if $(wildcard build/bmrx_port/bmrx_port.lef),build/bmrx_port,$(TOP_BUILD)/stub)
+export TOP_PORT_LEF = $(TOP_PORT_VIEWS)/bmrx_port.lef
+export TOP_PORT_LIB = $(TOP_PORT_VIEWS)/bmrx_port_SS.lib
+TOP_STUB_SIZE := 90 112
+
+# synthesis, the partition a black box
+TOP_SOURCES = rtl/bmrx_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+  rtl/bmrx_port.sv rtl/bmrx_top.sv
+TOP_SDC_FUNC := constraints/bmrx_top.func.sdc
+export TOP_SDC = $(if $(wildcard $(TOP_SDC_FUNC)),$(TOP_SDC_FUNC),$(TOP_BUILD)/minimal.sdc)
+TOP_SDC_DIR := /opt/signoff
+export TOP_NETLIST := $(TOP_BUILD)/synth.v
+
+# floorplan, in um
+export TOP_PORT_COUNT := 8
+export TOP_CORE_MARGIN := 1.08
+export TOP_CHANNEL := 8.0
+export TOP_CHANNEL_MAX := 12.0
+export TOP_GROWTH := 15
+export TOP_MACRO_HALO := 1.08
+export TOP_TRUNK_BAND := 8.64
+export TOP_NORTH_BAND := 2.16
+export TOP_SRAM_GAP := 0.432
+export TOP_SRAM_WEST := *u_state*
+export TOP_SRAM_EAST := *u_stats*
+export TOP_AHB_PATTERN := u_ahb_regs.*
+export TOP_WEST_UTILIZATION := 50
+export TOP_CENTRE_WIDTH := 40
+export TOP_TAP_CELL := $(TAP_CELL)
+export TOP_TAP_DISTANCE := 25
+
+# row pieces narrower than this get no tap and are dropped, which also keeps the channels free of rows;
+# the west column is at least that wide plus its halo
+export TOP_ROW_MIN_WIDTH := 14
+export TOP_WEST_COLUMN_MIN := 15.12
+
+# pins
+export TOP_PIN_LAYER_VERTICAL := M5
+export TOP_PIN_LAYER_HORIZONTAL := M4
+export TOP_WEST_PIN_PITCH := 0.48
+
+# power grid
+export TOP_RAIL_STRAP_PITCH := 10.8
+export TOP_M7_WIDTH := 0.544
+export TOP_M7_PITCH := 10.8
+export TOP_BUMP_PITCH := 50.0
+export TOP_BUMP_OFFSET := 12.5
+export TOP_BUMP_STRAP_WIDTH := 1.6
+export TOP_BUMP_PAD := 16.0
+
+# placement: the AHB unit held to the west column, the PON counter's own registers to the centre
+export TOP_PLACE_DENSITY := 0.55
+export TOP_AHB_FENCE := u_ahb_regs.*
+export TOP_CENTRE_FENCE := u_core_rst_sync.* u_pon_time.raw_q* u_pon_time.prescale_q* u_pon_time.offset_q* \
+  u_pon_time.prev_q* u_pon_time.load_raw_q* u_pon_time.recent_q* u_pon_time.ready_q* u_pon_time.pon_time_q*
+
+# scan: chain number and its clock; no chain may end on a synchronizer's first stage
+export TOP_SCAN_CHAINS := 16 clk_core 17 clk_fabric
+export TOP_SCAN_NO_CHAIN_END := *stage1*
+export TOP_SCAN_BUFFER := BUFx2_ASAP7_75t_R
+export TOP_SCAN_BIN := 10.0
+
+# routing
+export TOP_SIGNAL_LAYERS := M2-M7
+export TOP_CLOCK_LAYERS := M4-M7

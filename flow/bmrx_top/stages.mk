@@ -1,0 +1,113 @@
+include flow/bmrx_top/config.mk
+
+TOP_STAGE = $(PYTHON) flow/common/stage.py --stamps $(TOP_BUILD)/stamps
+TOP_TCL = flow/bmrx_top/load.tcl $(PNR_HOOK) $(TOP_SDC) $(TOP_PORT_LEF) $(TOP_PORT_LIB)
+TOP_PYTHON = flow/bmrx_top/top_session.py flow/common/pnr_session.py
+TOP_PLACED_DEF := $(TOP_BUILD)/placed.def
+TOP_IMAGE := doc/images/bmrx_top_placed.png
+
+TOP_DB = env TOP_DB_IN=$(TOP_BUILD)/$(1).odb TOP_DB_OUT=$(TOP_BUILD)/$(2).odb
+
+# the common scan swap opens its database through the shared session
+TOP_COMMON_ENV = env FLOW_DESIGN=bmrx_top FLOW_RESULTS=$(TOP_BUILD) FLOW_REPORTS=$(TOP_REPORTS) FLOW_SDC=$(TOP_SDC) \
+  FLOW_STAGE_IN=$(1) FLOW_STAGE_OUT=$(2)
+
+.PHONY: stub-top synth-top floorplan-top pins-top scan-swap-top pdn-top global-place-top scan-stitch-top \
+  detail-place-top report-top place-top picture-top clean-top
+
+$(TOP_BUILD)/minimal.sdc:
+	mkdir -p $(TOP_BUILD)
+	$(PYTHON) flow/bmrx_top/minimal_sdc.py $@
+
+# stand-in views of the partition, from its port list and its floorplan's outline
+stub-top:
+	@$(if $(filter $(TOP_BUILD)/stub,$(TOP_PORT_VIEWS)), \
+	  $(TOP_STAGE) --name stub --log $(TOP_REPORTS)/stub.log \
+	  --inputs rtl/bmrx_port.sv rtl/bmrx_pkg.sv flow/bmrx_top/make_stub.py \
+	    $(wildcard build/bmrx_port/reports/floorplan.rpt) \
+	  --outputs $(TOP_PORT_LEF) $(TOP_PORT_LIB) -- \
+	  $(PYTHON) flow/bmrx_top/make_stub.py --rtl rtl/bmrx_port.sv --package rtl/bmrx_pkg.sv \
+	    --report build/bmrx_port/reports/floorplan.rpt --size $(TOP_STUB_SIZE) --out $(TOP_BUILD)/stub, \
+	  echo "stub: the partition's own views are used")
+
+synth-top: $(if $(wildcard $(TOP_SDC_FUNC)),,$(TOP_BUILD)/minimal.sdc)
+	@$(TOP_STAGE) --name synth --log $(TOP_REPORTS)/synth.log \
+	  --inputs $(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT) \
+	  --outputs $(TOP_NETLIST) \
+	  --variables SYNTH_EFFORT SYNTH_LEAK_PRICE TOP_SS_LIBS TOP_DONT_USE -- \
+	  env SYNTH_TOP=bmrx_top SYNTH_NETLIST=$(TOP_NETLIST) SYNTH_REPORTS=$(TOP_REPORTS) \
+	  SYNTH_THREADS=$(PNR_THREADS) SYNTH_LIBS="$(TOP_SS_LIBS) $(TOP_SRAM_LIB)" \
+	  SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SRAM_LEF)" \
+	  SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_RC_TCL=$(RC_TCL) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BLACKBOXES=bmrx_port SYNTH_SOURCES="$(TOP_SOURCES)" \
+	  SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(TOP_SDC_DIR) $(SYNTH_RUN)
+
+floorplan-top: synth-top stub-top
+	@$(TOP_STAGE) --name floorplan --log $(TOP_REPORTS)/floorplan_stage.log \
+	  --inputs $(TOP_NETLIST) flow/bmrx_top/floorplan.py flow/common/tracks.tcl $(TOP_PYTHON) $(TOP_TCL) \
+	  --outputs $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/2_2_macros.odb $(TOP_BUILD)/regions.tcl \
+	  --variables TOP_CORE_MARGIN TOP_CHANNEL TOP_CHANNEL_MAX TOP_GROWTH TOP_AHB_PATTERN TOP_WEST_UTILIZATION \
+	    TOP_WEST_COLUMN_MIN TOP_TRUNK_BAND TOP_NORTH_BAND TOP_MACRO_HALO TOP_SRAM_GAP TOP_SRAM_WEST \
+	    TOP_SRAM_EAST TOP_TAP_DISTANCE TOP_ROW_MIN_WIDTH TOP_CENTRE_WIDTH -- \
+	  $(PYTHON) flow/bmrx_top/floorplan.py
+
+pins-top: floorplan-top
+	@$(TOP_STAGE) --name pins --log $(TOP_REPORTS)/pins_stage.log \
+	  --inputs $(TOP_BUILD)/2_2_macros.odb $(TOP_BUILD)/regions.tcl flow/bmrx_top/pins.py $(TOP_PYTHON) $(TOP_TCL) \
+	  --outputs $(TOP_BUILD)/2_3_pins.odb \
+	  --variables TOP_PIN_LAYER_VERTICAL TOP_PIN_LAYER_HORIZONTAL TOP_WEST_PIN_PITCH -- \
+	  $(PYTHON) flow/bmrx_top/pins.py
+
+scan-swap-top: pins-top
+	@$(TOP_STAGE) --name scan_swap --log $(TOP_REPORTS)/scan_swap.log \
+	  --inputs $(TOP_BUILD)/2_3_pins.odb flow/common/scan_swap.tcl flow/common/session.tcl $(TOP_TCL) \
+	  --outputs $(TOP_BUILD)/2_4_scan_swap.odb -- \
+	  $(call TOP_COMMON_ENV,2_3_pins,2_4_scan_swap) $(PNR_RUN) flow/common/scan_swap.tcl
+
+pdn-top: scan-swap-top
+	@$(TOP_STAGE) --name pdn --log $(TOP_REPORTS)/pdn.log \
+	  --inputs $(TOP_BUILD)/2_4_scan_swap.odb flow/bmrx_top/pdn.tcl $(TOP_TCL) \
+	  --outputs $(TOP_BUILD)/2_5_pdn.odb $(TOP_BUILD)/power_sources.toml \
+	  --variables TOP_RAIL_STRAP_PITCH TOP_M7_WIDTH TOP_M7_PITCH TOP_BUMP_PITCH TOP_BUMP_OFFSET \
+	    TOP_BUMP_STRAP_WIDTH TOP_BUMP_PAD -- \
+	  $(call TOP_DB,2_4_scan_swap,2_5_pdn) $(PNR_RUN) flow/bmrx_top/pdn.tcl
+
+global-place-top: pdn-top
+	@$(TOP_STAGE) --name global_place --log $(TOP_REPORTS)/global_place.log \
+	  --inputs $(TOP_BUILD)/2_5_pdn.odb $(TOP_BUILD)/regions.tcl flow/bmrx_top/global_place.tcl $(TOP_TCL) \
+	  --outputs $(TOP_BUILD)/3_1_global_place.odb \
+	  --variables TOP_PLACE_DENSITY TOP_AHB_FENCE TOP_CENTRE_FENCE TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS -- \
+	  $(call TOP_DB,2_5_pdn,3_1_global_place) $(PNR_RUN) flow/bmrx_top/global_place.tcl
+
+scan-stitch-top: global-place-top
+	@$(TOP_STAGE) --name scan_stitch --log $(TOP_REPORTS)/scan_stitch.log \
+	  --inputs $(TOP_BUILD)/3_1_global_place.odb flow/bmrx_top/scan_stitch.tcl $(TOP_TCL) \
+	  --outputs $(TOP_BUILD)/3_2_scan_stitch.odb \
+	  --variables TOP_SCAN_CHAINS TOP_SCAN_NO_CHAIN_END TOP_SCAN_BUFFER TOP_SCAN_BIN -- \
+	  $(call TOP_DB,3_1_global_place,3_2_scan_stitch) $(PNR_RUN) flow/bmrx_top/scan_stitch.tcl
+
+detail-place-top: scan-stitch-top
+	@$(TOP_STAGE) --name detail_place --log $(TOP_REPORTS)/detail_place.log \
+	  --inputs $(TOP_BUILD)/3_2_scan_stitch.odb flow/bmrx_top/detail_place.tcl $(TOP_TCL) \
+	  --outputs $(TOP_BUILD)/3_3_place.odb $(TOP_PLACED_DEF) -- \
+	  $(call TOP_DB,3_2_scan_stitch,3_3_place) TOP_DEF_OUT=$(TOP_PLACED_DEF) $(PNR_RUN) flow/bmrx_top/detail_place.tcl
+
+report-top: detail-place-top
+	@$(TOP_STAGE) --name report --log $(TOP_REPORTS)/report.log \
+	  --inputs $(TOP_BUILD)/3_3_place.odb flow/bmrx_top/report.tcl $(TOP_TCL) \
+	  --outputs $(TOP_REPORTS)/placed.rpt -- \
+	  env TOP_DB_IN=$(TOP_BUILD)/3_3_place.odb $(PNR_RUN) flow/bmrx_top/report.tcl
+	@cat $(TOP_REPORTS)/placed.rpt
+	@sed -n '/Final congestion report/,/^Total/p' $(TOP_REPORTS)/report.log
+
+place-top: report-top
+
+picture-top: detail-place-top
+	@$(TOP_STAGE) --name picture --log $(TOP_REPORTS)/picture.log \
+	  --inputs $(TOP_PLACED_DEF) flow/bmrx_top/image.tcl \
+	  --outputs $(TOP_IMAGE) -- \
+	  env TOP_DEF_IN=$(TOP_PLACED_DEF) TOP_IMAGE=$(TOP_IMAGE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/bmrx_top/image.tcl
+
+clean-top:
+	rm -rf $(TOP_BUILD)
