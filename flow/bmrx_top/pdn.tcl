@@ -16,8 +16,8 @@ set rail_pitch $::env(TOP_RAIL_STRAP_PITCH)
 add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch $rail_pitch -offset [expr {$rail_pitch / 4.0}]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch $rail_pitch -offset [expr {$rail_pitch / 4.0}]
 
-# M7 crosses the partitions and lands on their M6 straps. Its pitch divides the partition pitch and its
-# offset keeps every strap clear of the partition edges, so each partition gets the same set of vias.
+# M7 lands on the partitions' M6 straps, at a pitch that divides the partition pitch and an offset that
+# keeps every strap clear of the partition edges, so each partition gets the same vias
 set west [[$block findInst u_port0] getBBox]
 set port_pitch [expr {([[[$block findInst u_port1] getBBox] xMin] - [$west xMin]) / double($dbu)}]
 set port_width [expr {[$west dx] / double($dbu)}]

@@ -130,8 +130,8 @@ for port in range(port_count):
             sys.exit(f"{name} feeds no south pin of its partition")
 
 
+# evenly over a stretch of the north edge, on every n-th vertical track
 def spread(names, x_low, x_high, y):
-    """Pins across a stretch of an edge, on every n-th vertical track."""
     if not names:
         return
     step = math.floor((x_high - x_low) / len(names) / track) * track

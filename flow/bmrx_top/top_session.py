@@ -14,8 +14,8 @@ def setting(name):
     return float(os.environ[name])
 
 
+# every view of the top, then the netlist or a database
 def open_tcl(db=None):
-    """Tcl lines that open the top with every view it needs, from the netlist or a database."""
     lines = []
     if db is not None:
         lines.append(f"set db_in {db}")
@@ -31,8 +31,8 @@ def run(name, body, db=None):
     )
 
 
+# the session writes one line of words per object to $query_out
 def query(name, body, db=None):
-    """Run a session whose Tcl writes one line of words per object to $query_out, and return the lines."""
     out = os.path.join(build, f"{name}.txt")
     run(name, f"set query_out [open {out} w]\n{body}\nclose $query_out\n", db)
     with open(out) as handle:
