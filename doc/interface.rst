@@ -108,24 +108,24 @@ chain and chain ``2p+1`` its core chain; chain 16 is the top's clk_core chain an
 Registers
 ---------
 
-=======  ==============  ======  ==========================================================================
-address  name            access  fields
-=======  ==============  ======  ==========================================================================
-0x000    ``ID``          RO      0x424D5258
-0x004    ``STATUS``      RO      7:0 ``rx_active`` of each port, 8 ``ptm_ready``
-0x008    ``PON_TIME``    RO      current PON time (raw count plus offset)
-0x010    ``DELIM``       RW      delimiter pattern, bit 0 first; reset 0xB2C50FA1
-0x014    ``ACQ``         RW      2:0 ``DELIM_THR`` (2), 7:4 ``LOCK_CNT`` (4), 12:8 ``SIG_THR`` (4),
-                                 23:16 ``MAX_ACQ`` (64); other bits read 0
-0x020    ``CTX_CMD``     WO      6:0 ONU, 10:8 port, 16 invalidate, 17 read
-0x024    ``CTX_STATUS``  RO      0 read pending, 1 valid flop of the context read last
-0x030    ``CTX_DATA0``   RO      context bits 31:0 of the last read (state half 31:0)
-0x034    ``CTX_DATA1``   RO      context bits 63:32
-0x038    ``CTX_DATA2``   RO      context bits 95:64 (statistics half 31:0)
-0x03C    ``CTX_DATA3``   RO      context bits 127:96
-0x040+4p ``COUNT_A[p]``  RO      15:0 bursts reported by port p, 31:16 bursts that wrote a state
-0x060+4p ``COUNT_B[p]``  RO      15:0 bursts without a delimiter, 31:16 write-backs discarded
-=======  ==============  ======  ==========================================================================
+========  ==============  ======  ==========================================================================
+address   name            access  fields
+========  ==============  ======  ==========================================================================
+0x000     ``ID``          RO      0x424D5258
+0x004     ``STATUS``      RO      7:0 ``rx_active`` of each port, 8 ``ptm_ready``
+0x008     ``PON_TIME``    RO      current PON time (raw count plus offset)
+0x010     ``DELIM``       RW      delimiter pattern, bit 0 first; reset 0xB2C50FA1
+0x014     ``ACQ``         RW      2:0 ``DELIM_THR`` (2), 7:4 ``LOCK_CNT`` (4), 12:8 ``SIG_THR`` (4),
+                                  23:16 ``MAX_ACQ`` (64); other bits read 0
+0x020     ``CTX_CMD``     WO      6:0 ONU, 10:8 port, 16 invalidate, 17 read
+0x024     ``CTX_STATUS``  RO      0 read pending, 1 valid flop of the context read last
+0x030     ``CTX_DATA0``   RO      context bits 31:0 of the last read (state half 31:0)
+0x034     ``CTX_DATA1``   RO      context bits 63:32
+0x038     ``CTX_DATA2``   RO      context bits 95:64 (statistics half 31:0)
+0x03C     ``CTX_DATA3``   RO      context bits 127:96
+0x040+4p  ``COUNT_A[p]``  RO      15:0 bursts reported by port p, 31:16 bursts that wrote a state
+0x060+4p  ``COUNT_B[p]``  RO      15:0 bursts without a delimiter, 31:16 write-backs discarded
+========  ==============  ======  ==========================================================================
 
 A write to ``DELIM`` or ``ACQ`` sends the whole configuration to every port. A port applies it from a word boundary
 within eight receive cycles; a burst in progress may see the old or the new configuration, so the host changes it only
@@ -147,18 +147,19 @@ and then reads. The outcome against the port's other requests:
 Resets seen at the ports
 ------------------------
 
-==============  =======================================================  ===========================================
-reset alone     what it does                                             first cycle after its release
-==============  =======================================================  ===========================================
-core_rst_n      every partition and the top's core logic return to       ``gnt_ready``, ``ptm_ready`` low until the
-                reset; counters, queues, valid flops and PON time clear;  synchronizers see the release (3 to 5
-                the AHB slave answers ERROR                               cycles); an AHB access gets ERROR until the
-                                                                         fabric side sees it (up to 3 cycles)
-rx_rstN_n       port N's receive side and crossings reset; its queued    ``gnt_ready[N]`` low until ``rx_active[N]``
-                grants are dropped and it sends no report for them;      rises, about 3 core cycles after the
-                its words stop; other ports are unaffected               receive side leaves reset
-hresetn         AHB slave and bridge reset; no other effect              an access in the first cycle is taken
-==============  =======================================================  ===========================================
+=============  ==========================================================  ==============================================
+reset alone    what it does                                                first cycle after its release
+=============  ==========================================================  ==============================================
+core_rst_n     every partition and the top's core logic return to reset;   ``gnt_ready`` and ``ptm_ready`` rise five
+               counters, queues, valid flops and PON time clear; the AHB   clk_core edges after the first edge that
+               slave answers ERROR                                         samples the release; an AHB access gets ERROR
+                                                                           until the fabric side sees it (three to six
+                                                                           clk_fabric edges)
+rx_rstN_n      port N's receive side and crossings reset; its queued       ``gnt_ready[N]`` stays low until
+               grants are dropped and it sends no report for them; its     ``rx_active[N]`` rises, four or five clk_core
+               words stop; other ports are unaffected                      edges after the receive side leaves reset
+hresetn        AHB slave and bridge reset; no other effect                 an access in the first cycle is taken
+=============  ==========================================================  ==============================================
 
 Partition ``bmrx_port``
 -----------------------

@@ -71,14 +71,14 @@ Slicer and tags
 The output bit of sample ``n`` is 1 when ``y(n) >= 0`` and 0 otherwise, so silence gives words of all ones. Every word
 carries a 7-bit tag: the word kind in bits 6:5 and the boundary offset in bits 4:0.
 
-==========  ======  ================================================  ===============
-kind        value   word                                              offset field
-==========  ======  ================================================  ===============
-idle        0       outside every burst window                       0
-preamble    1       in acquisition (window open, boundary not found)  0
-payload     2       later word of a payload                           boundary offset
-first       3       the word that holds the boundary                  boundary offset
-==========  ======  ================================================  ===============
+==========  ======  ==================================================  ===============
+kind        value   word                                                offset field
+==========  ======  ==================================================  ===============
+idle        0       outside every burst window                          0
+preamble    1       in acquisition (window open, boundary not found)    0
+payload     2       later word of a payload                             boundary offset
+first       3       the word that holds the boundary                    boundary offset
+==========  ======  ==================================================  ===============
 
 Output words keep the lane alignment of the input words: the first payload bit sits at lane ``o`` of the first
 payload word, ``o`` being the boundary offset. With ``o = 0`` the payload occupies words ``w`` to ``w+len-1``;
@@ -285,8 +285,12 @@ enter plain two-flop synchronizers, and each domain's clock must run while its r
 delivered, released on a clk_fabric edge.
 
 * Core reset: resets the whole top except the AHB slave, and each partition entirely. A partition's receive side learns
-  it through a synchronizer and stays in reset for four receive cycles after it sees the release, so that the restarted
-  PON count has passed the time synchronizer before any window can open. The AHB slave ends every access with an ERROR
+  it through a synchronizer and stays in reset for four receive cycles after it sees the release. Its time synchronizer
+  is cleared with it and shows 0 for three cycles after the release, and a grant needs about five receive cycles to
+  reach the receive side, so no window can open on a count from before the reset. Until the receive side sees the core
+  reset (at most three receive cycles) it can see a seed or configuration bus already cleared by the core side. That
+  state never leaves the partition, because the receive reset follows before any report or word could be formed from
+  it. The AHB slave ends every access with an ERROR
   response while the core is in reset, including the cycles until the release has been seen (up to three clk_fabric
   cycles).
 * Receive reset of port N: resets that partition's receive side, and the core halves of its crossings once the core
@@ -297,8 +301,11 @@ delivered, released on a clk_fabric edge.
 * hresetn: resets the AHB slave and the fabric half of the bridge; the core half follows through a synchronizer. An
   access in the first cycle after the release is taken and completes normally.
 
-Both halves of every elastic buffer and handshake are held in reset while either side is, and leave it together, so no
-pointer or held bus is seen torn. An interface refuses transfers while the logic behind it is in reset:
+Both halves of every elastic buffer and handshake are held in reset while either side is, and leave it together, so the
+core side never sees a pointer or held bus torn. A core reset is held until the receive side has been seen in reset, so
+even a one-cycle core reset reaches it, and a receive pin reset is stretched to four receive cycles for the same reason.
+After a receive reset the configuration returns to its defaults until the top sends it again, which it does when the
+port's ``rx_active`` rises. An interface refuses transfers while the logic behind it is in reset:
 ``gnt_ready`` and ``ptm_ready`` are low, and the AHB slave answers ERROR.
 
 Latency budget
