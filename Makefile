@@ -25,6 +25,8 @@ ifneq ($(TOP_FRAGMENT),)
 include $(TOP_FRAGMENT)
 endif
 
+include flow/common/checks.mk
+
 CI_BUILD := build/ci
 LEVELS := bmrx_port $(if $(TOP_FRAGMENT),bmrx_top)
 

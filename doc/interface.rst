@@ -35,9 +35,11 @@ port             dir  width  function
 ``gnt_len``      in   128    payload length in 32-bit words, 16 bits a port, 1 or more
 ===============  ===  =====  =====================================================================
 
-A grant is taken when ``gnt_valid`` and ``gnt_ready`` are both high at a clk_core edge. Each port queues two grants.
-``gnt_ready`` is low while the queue is full, while the core is in reset, and while the port's receive side is in
-reset. Grants of a port must be given in the order of their bursts, and a grant's window must open before its preamble
+A grant is taken when ``gnt_valid`` and ``gnt_ready`` are both high at a clk_core edge. Each port holds two grants,
+counted from their transfer until they are delivered to the partition. ``gnt_ready`` is a register: it is low while
+two grants are held, while the core is in reset, and in the cycle after the port's ``rx_active`` falls; with one grant
+held and none delivered it is high every other cycle. A grant taken in the cycle in which ``rx_active`` falls is
+dropped with the rest of the port's queue. Grants of a port must be given in the order of their bursts, and a grant's window must open before its preamble
 arrives and not before the previous burst's payload has begun.
 
 Payload
@@ -69,7 +71,9 @@ port              dir  width  function
 ``rpt_margin``    out  16     low-margin count of the burst
 ================  ===  =====  ==================================================================
 
-Reports from several ports in one cycle are queued (two a port) and sent one a cycle by round robin. Reports of one
+Reports from several ports in one cycle are queued (two a port) and sent one a cycle by round robin. With no other
+report waiting, a report leaves eight clk_core cycles after the partition hands it over (nine for ports 0, 1, 6
+and 7). Reports of one
 port keep the order of its bursts. The order across ports is free.
 
 PON time
@@ -83,7 +87,8 @@ port             dir  width  function
 ``ptm_time``     in   32     PON time that holds from the cycle of the load
 ===============  ===  =====  =====================================================
 
-A load changes only the offset between the raw count and PON time. A grant taken in the cycle of a load or in the two
+A load changes only the offset between the raw count and PON time. ``ptm_ready`` is a register and is high at most
+every other cycle. A grant taken in the cycle of a load or in the two
 cycles after it is converted with the old offset. ``ptm_ready`` is low during the core reset and for 32768 counts after each load.
 
 AHB-Lite

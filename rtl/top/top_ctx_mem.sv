@@ -31,18 +31,34 @@ module top_ctx_mem
 );
 
   localparam int ONUS = 1 << ONU_W;
+  localparam int GROUPS = 8;
+  localparam int MEMBERS = ONUS / GROUPS;
+  localparam int MEMBER_W = $clog2(MEMBERS);
 
-  logic             host_pending_q;
-  logic [ONU_W-1:0] host_onu_q;
-  logic             beating_q;
-  logic [1:0]       beat_q;
-  logic             read_en;
-  logic [ONU_W-1:0] read_addr;
-  logic [ONUS-1:0]  valid_q;
-  logic [ONUS-1:0]  inval_q;
-  logic [ONUS-1:0]  set_hot;
-  logic [ONUS-1:0]  inval_hot;
-  logic [ONUS-1:0]  clear_hot;
+  logic               host_pending_q;
+  logic [ONU_W-1:0]   host_onu_q;
+  logic               beating_q;
+  logic [1:0]         beat_q;
+  logic               read_en;
+  logic [ONU_W-1:0]   read_addr;
+  logic [ONUS-1:0]    valid_q;
+  logic [ONUS-1:0]    inval_q;
+  logic [ONUS-1:0]    set_hot;
+  logic [ONUS-1:0]    inval_hot;
+  logic [ONUS-1:0]    clear_hot;
+  logic [ONUS-1:0]    valid_next;
+  logic [ONUS-1:0]    inval_next;
+  logic [ONUS-1:0]    inval_set;
+  logic [GROUPS-1:0]  host_group_q;
+  logic [MEMBERS-1:0] host_member_q;
+  logic [GROUPS-1:0]  host_group_valid;
+  logic               host_valid_q;
+  logic [GROUPS-1:0]  seed_group_valid_q;
+  logic [GROUPS-1:0]  seed_group_inval_q;
+  logic               seed_written;
+  logic               seed_cleared;
+  logic               seed_valid_q;
+  logic               seed_inval_q;
 
   // read port: a seed read goes first. a host read also waits out any report transfer, as the
   // array returns the old word to a read that meets a write of its address; testing every
@@ -55,9 +71,13 @@ module top_ctx_mem
     if (rst) begin
       host_pending_q <= 1'b0;
       host_onu_q <= '0;
+      host_group_q <= '0;
+      host_member_q <= '0;
     end else if (host_read) begin
       host_pending_q <= 1'b1;
       host_onu_q <= host_onu;
+      host_group_q <= GROUPS'(1) << host_onu[ONU_W-1:MEMBER_W];
+      host_member_q <= MEMBERS'(1) << host_onu[MEMBER_W-1:0];
     end else if (host_issue) begin
       host_pending_q <= 1'b0;
     end
@@ -116,14 +136,73 @@ module top_ctx_mem
       valid_q <= '0;
       inval_q <= '0;
     end else begin
-      valid_q <= (valid_q | set_hot) & ~inval_hot;
-      inval_q <= (inval_q & ~clear_hot) | inval_hot;
+      valid_q <= valid_next;
+      inval_q <= inval_next;
     end
   end
 
-  // sampled with the first beat, after the invalidate of a command that also reads
-  assign host_valid = valid_q[host_onu_q];
-  assign seed_ctx_valid = valid_q[seed_onu];
-  assign seed_inval = inval_q[seed_onu];
+  assign valid_next = (valid_q | set_hot) & ~inval_hot;
+  assign inval_next = (inval_q & ~clear_hot) | inval_hot;
+  assign inval_set = inval_q | inval_hot;
+
+  // sampled with the first beat, after the invalidate of a command that also reads. the register
+  // lags the flops by a cycle, which is safe because a host read issues only in a cycle without a
+  // write-back and the next command waits for the read. the ONU is kept decoded to keep the
+  // 128-way select short.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      host_group_valid[g] = host_group_q[g] & ((valid_q[MEMBERS*g +: MEMBERS] & host_member_q) != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_valid_q <= 1'b0;
+    end else begin
+      host_valid_q <= (host_group_valid != '0);
+    end
+  end
+
+  assign host_valid = host_valid_q;
+
+  // the seed's flags go to the partition from registers, in two steps: the flops' next state for
+  // the head's low ONU bits in each group, then the group with this cycle's updates. they are right
+  // two cycles after the head changes, which happens only on a delivery or into an empty queue, and
+  // the sequencer takes exactly those two cycles (seed read, then read data) before it offers the head.
+  // the first step leaves out the clear by a delivery, which is a change of head in any case.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (rst) begin
+        seed_group_valid_q[g] <= 1'b0;
+        seed_group_inval_q[g] <= 1'b0;
+      end else begin
+        seed_group_valid_q[g] <= valid_next[MEMBERS*g + int'(seed_onu[MEMBER_W-1:0])];
+        seed_group_inval_q[g] <= inval_set[MEMBERS*g + int'(seed_onu[MEMBER_W-1:0])];
+      end
+    end
+  end
+
+  assign seed_written = wb_write_state & (wb_onu == seed_onu);
+  assign seed_cleared = host_inval & (host_onu == seed_onu);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seed_valid_q <= 1'b0;
+      seed_inval_q <= 1'b0;
+    end else begin
+      seed_valid_q <= (seed_group_valid_q[seed_onu[ONU_W-1:MEMBER_W]] | seed_written) & ~seed_cleared;
+      seed_inval_q <= (seed_group_inval_q[seed_onu[ONU_W-1:MEMBER_W]] & ~deliver) | seed_cleared;
+    end
+  end
+
+  assign seed_ctx_valid = seed_valid_q;
+  assign seed_inval = seed_inval_q;
+
+  // checks
+  a_host_valid : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    host_first |-> host_valid_q == valid_q[host_onu_q]);
+  a_seed_flags : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $stable(seed_onu) && $past(seed_onu, 2) == seed_onu && !$past(deliver, 2)
+      |-> seed_valid_q == valid_q[seed_onu] && seed_inval_q == inval_q[seed_onu]);
 
 endmodule

@@ -50,6 +50,20 @@ module top_grant_seq
     SEED_HELD
   } seed_state_t;
 
+  logic                         in_valid_q;
+  logic [ONU_W-1:0]             in_onu_q;
+  logic [TIME_W-1:0]            in_start_q;
+  logic [LEN_W-1:0]             in_len_q;
+  logic                         ready_q;
+  logic                         ready_seen_q;
+  logic                         take;
+  logic                         conv_valid_q;
+  logic [ONU_W-1:0]             conv_onu_q;
+  logic [LEN_W-1:0]             conv_len_q;
+  logic [16:0]                  conv_low_q;
+  logic [15:0]                  conv_start_high_q;
+  logic [15:0]                  conv_offset_high_q;
+  logic [2:0]                   held;
   logic [1:0]                   count_q;
   logic [QUEUE-1:0][ONU_W-1:0]  onu_q;
   logic [QUEUE-1:0][TIME_W-1:0] start_q;
@@ -74,12 +88,78 @@ module top_grant_seq
   logic [LIST-1:0]              list_marked_shift;
   logic [2:0]                   list_slot;
 
+  // grant pins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid_q <= 1'b0;
+      in_onu_q <= '0;
+      in_start_q <= '0;
+      in_len_q <= '0;
+    end else begin
+      in_valid_q <= gnt_valid;
+      in_onu_q <= gnt_onu;
+      in_start_q <= gnt_start;
+      in_len_q <= gnt_len;
+    end
+  end
+
+  assign take = in_valid_q & ready_seen_q;
+
+  // start time to raw count, in two halves over two cycles, with the offset of the cycle after the
+  // transfer
+  always_ff @(posedge clk) begin
+    if (rst || !rx_active) begin
+      conv_valid_q <= 1'b0;
+    end else begin
+      conv_valid_q <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      conv_onu_q <= '0;
+      conv_len_q <= '0;
+      conv_low_q <= '0;
+      conv_start_high_q <= '0;
+      conv_offset_high_q <= '0;
+    end else begin
+      conv_onu_q <= in_onu_q;
+      conv_len_q <= in_len_q;
+      conv_low_q <= {1'b0, in_start_q[15:0]} - {1'b0, offset[15:0]};
+      conv_start_high_q <= in_start_q[31:16];
+      conv_offset_high_q <= offset[31:16];
+    end
+  end
+
+  assign start_raw = {conv_start_high_q - conv_offset_high_q - 16'(conv_low_q[16]), conv_low_q[15:0]};
+
+  // gnt_ready is a register, so a grant offered in its cycle is seen only one cycle later. every
+  // grant counts as queued from its transfer, and so does a possible one in a cycle in which gnt_ready
+  // is high, which leaves gnt_ready low every other cycle while one grant is queued.
+  assign held = 3'(count_q) + 3'(conv_valid_q) + 3'(take) - 3'(deliver);
+
+  always_ff @(posedge clk) begin
+    if (rst || !rx_active) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= (held + 3'(ready_q) <= 3'(QUEUE - 1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_seen_q <= 1'b0;
+    end else begin
+      ready_seen_q <= ready_q;
+    end
+  end
+
+  assign gnt_ready = ready_q;
+
   // grant queue, head first
-  assign gnt_ready = ~rst & rx_active & (count_q != 2'(QUEUE));
-  assign push = gnt_valid & gnt_ready;
+  assign push = conv_valid_q;
   assign deliver = seed_valid & seed_ready;
   assign slot = count_q - 2'(deliver);
-  assign start_raw = gnt_start - offset;
   assign onu_shift = onu_q >> ONU_W;
   assign start_shift = start_q >> TIME_W;
   assign len_shift = len_q >> LEN_W;
@@ -99,9 +179,9 @@ module top_grant_seq
         start_q[i] <= '0;
         len_q[i] <= '0;
       end else if (push && slot == 2'(i)) begin
-        onu_q[i] <= gnt_onu;
+        onu_q[i] <= conv_onu_q;
         start_q[i] <= start_raw;
-        len_q[i] <= gnt_len;
+        len_q[i] <= conv_len_q;
       end else if (deliver) begin
         onu_q[i] <= onu_shift[i];
         start_q[i] <= start_shift[i];

@@ -19,41 +19,80 @@ module top_pon_time
   output logic [TIME_W-1:0]            pon_time
 );
 
-  // longer than the longest burst, so a stamp meets at most one load
-  localparam logic [TIME_W-1:0] HOLD_COUNTS = 32'd32768;
+  // 2^15 counts, longer than the longest burst, so a stamp meets at most one load
+  localparam int HOLD_BITS = 15;
+  localparam int ELAPSED_W = HOLD_BITS + 1;
 
+  logic                         in_valid_q;
+  logic [TIME_W-1:0]            in_time_q;
+  logic                         ready_q;
+  logic                         ready_seen_q;
   logic [1:0]                   prescale_q;
   logic [TIME_W-1:0]            raw_q;
+  logic [TIME_W-1:0]            raw_last_q;
+  logic                         tick;
+  logic                         tick_last_q;
+  logic [ELAPSED_W-1:0]         elapsed_q;
   logic [TIME_W-1:0]            offset_q;
   logic [TIME_W-1:0]            prev_q;
   logic [TIME_W-1:0]            load_raw_q;
   logic                         recent_q;
+  logic [16:0]                  pon_low_q;
+  logic [15:0]                  raw_high_q;
+  logic [15:0]                  offset_high_q;
   logic [TIME_W-1:0]            pon_time_q;
   logic                         load;
-  logic [TIME_W-1:0]            since_load;
   logic                         recent_next;
   logic [1:0]                   half_rst;
   logic [1:0][TIME_W-1:0]       bin_mid_q;
   logic [1:0][TIME_W-1:0]       offset_mid_q;
 
-  // raw count
+  // raw count; raw_last_q is the count of the cycle before, in which a load seen now was taken
+  assign tick = (prescale_q == 2'd3);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       prescale_q <= 2'd0;
       raw_q <= '0;
+      raw_last_q <= '0;
+      tick_last_q <= 1'b0;
     end else begin
       prescale_q <= prescale_q + 2'd1;
-      if (prescale_q == 2'd3) begin
+      if (tick) begin
         raw_q <= raw_q + 1'b1;
       end
+      raw_last_q <= raw_q;
+      tick_last_q <= tick;
     end
   end
 
-  // offset load
-  assign ptm_ready = ~rst & ~recent_q;
-  assign load = ptm_valid & ptm_ready;
-  assign since_load = raw_q - load_raw_q;
-  assign recent_next = load | (recent_q & (since_load < HOLD_COUNTS));
+  // load pins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid_q <= 1'b0;
+      in_time_q <= '0;
+    end else begin
+      in_valid_q <= ptm_valid;
+      in_time_q <= ptm_time;
+    end
+  end
+
+  // offset load, performed one cycle after the transfer. ptm_ready is a register and a load in its
+  // cycle is seen only in the next, so it is low in every cycle after one in which it was high.
+  assign load = in_valid_q & ready_seen_q;
+  assign recent_next = load | (recent_q & ~elapsed_q[HOLD_BITS]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+      ready_seen_q <= 1'b0;
+    end else begin
+      ready_q <= ~recent_next & ~ready_q;
+      ready_seen_q <= ready_q;
+    end
+  end
+
+  assign ptm_ready = ready_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -61,9 +100,20 @@ module top_pon_time
       prev_q <= '0;
       load_raw_q <= '0;
     end else if (load) begin
-      offset_q <= ptm_time - raw_q;
+      offset_q <= in_time_q - raw_last_q;
       prev_q <= offset_q;
-      load_raw_q <= raw_q;
+      load_raw_q <= raw_last_q;
+    end
+  end
+
+  // counts since the load, kept apart from the raw count so that the end of the hold is one bit
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      elapsed_q <= '0;
+    end else if (load) begin
+      elapsed_q <= ELAPSED_W'(tick_last_q) + ELAPSED_W'(tick);
+    end else if (recent_q && tick) begin
+      elapsed_q <= elapsed_q + 1'b1;
     end
   end
 
@@ -75,11 +125,18 @@ module top_pon_time
     end
   end
 
+  // PON_TIME, added in two halves
   always_ff @(posedge clk) begin
     if (rst) begin
+      pon_low_q <= '0;
+      raw_high_q <= '0;
+      offset_high_q <= '0;
       pon_time_q <= '0;
     end else begin
-      pon_time_q <= raw_q + offset_q;
+      pon_low_q <= {1'b0, raw_q[15:0]} + {1'b0, offset_q[15:0]};
+      raw_high_q <= raw_q[31:16];
+      offset_high_q <= offset_q[31:16];
+      pon_time_q <= {raw_high_q + offset_high_q + 16'(pon_low_q[16]), pon_low_q[15:0]};
     end
   end
 
@@ -123,5 +180,11 @@ module top_pon_time
     assign ptm_gray[p] = gray_q;
     assign slice_offset[p] = slice_offset_q;
   end
+
+  // checks
+  a_one_load : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    load |-> !recent_q);
+  a_elapsed : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    recent_q |-> TIME_W'(elapsed_q) == raw_q - load_raw_q);
 
 endmodule

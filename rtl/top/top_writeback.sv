@@ -35,6 +35,16 @@ module top_writeback
   input  logic                credit_return
 );
 
+  logic                in_valid_q;
+  logic [ONU_W-1:0]    in_onu_q;
+  logic [TIME_W-1:0]   in_stamp_q;
+  logic [FLAGS_W-1:0]  in_flags_q;
+  logic                in_state_valid_q;
+  logic [CTX_W-1:0]    in_ctx_q;
+  logic                ready_q;
+  logic                ready_seen_q;
+  logic                centre_full;
+  logic [2:0]          in_use;
   logic                accept;
   logic                discard;
   logic [7:0]          acq;
@@ -44,29 +54,68 @@ module top_writeback
   logic                credit_q;
   logic                send;
 
-  // one report waits here, the other in the centre's queue, whose entry the credit stands for
+  // partition pins; the partition holds its report until the transfer, so the copy is taken every cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid_q <= 1'b0;
+      in_onu_q <= '0;
+      in_stamp_q <= '0;
+      in_flags_q <= '0;
+      in_state_valid_q <= 1'b0;
+      in_ctx_q <= '0;
+    end else begin
+      in_valid_q <= rpt_valid;
+      in_onu_q <= rpt_onu;
+      in_stamp_q <= rpt_stamp;
+      in_flags_q <= rpt_flags;
+      in_state_valid_q <= rpt_state_valid;
+      in_ctx_q <= rpt_ctx;
+    end
+  end
+
+  // one report waits here, the other in the centre's queue, whose entry the credit stands for. a
+  // report offered while rpt_ready is high is seen a cycle later, so that cycle counts as a slot in use.
   assign send = held_q & credit_q;
-  assign rpt_ready = ~rst & rx_active & (~held_q | credit_q);
-  assign accept = rpt_valid & rpt_ready;
+  assign centre_full = ~credit_q;
+  assign in_use = 3'(held_q) + 3'(centre_full) + 3'(accept) + 3'(ready_q);
+
+  always_ff @(posedge clk) begin
+    if (rst || !rx_active) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= (in_use <= 3'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_seen_q <= 1'b0;
+    end else begin
+      ready_seen_q <= ready_q;
+    end
+  end
+
+  assign rpt_ready = ready_q;
+  assign accept = in_valid_q & ready_seen_q;
   assign report_pop = accept;
 
-  // write at the transfer, from the partition's held bus; a marked grant, or an invalidate of
-  // the ONU in this cycle, writes nothing
-  assign discard = list_discard | (host_inval & (host_onu == rpt_onu));
-  assign wb_write_state = accept & rpt_state_valid & ~discard;
+  // write one cycle after the transfer, from the copy; a marked grant, or an invalidate of the ONU in
+  // this cycle, writes nothing
+  assign discard = list_discard | (host_inval & (host_onu == in_onu_q));
+  assign wb_write_state = accept & in_state_valid_q & ~discard;
   assign wb_write_stats = accept & ~discard;
-  assign wb_onu = rpt_onu;
-  assign wb_ctx = rpt_ctx;
+  assign wb_onu = in_onu_q;
+  assign wb_ctx = in_ctx_q;
 
   // burst, state written, no delimiter, discarded
   assign count_pulse[0] = accept;
   assign count_pulse[1] = wb_write_state;
-  assign count_pulse[2] = accept & ~rpt_flags[0];
+  assign count_pulse[2] = accept & ~in_flags_q[0];
   assign count_pulse[3] = accept & discard;
 
   // acquisition counter and low-margin count from the statistics half
-  assign acq = rpt_state_valid ? rpt_ctx[111:104] : 8'd0;
-  assign margin = rpt_ctx[127:112];
+  assign acq = in_state_valid_q ? in_ctx_q[111:104] : 8'd0;
+  assign margin = in_ctx_q[127:112];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -74,7 +123,7 @@ module top_writeback
       report_q <= '0;
     end else if (accept) begin
       held_q <= 1'b1;
-      report_q <= {rpt_onu, rpt_stamp, rpt_flags, acq, margin};
+      report_q <= {in_onu_q, in_stamp_q, in_flags_q, acq, margin};
     end else if (send) begin
       held_q <= 1'b0;
     end
@@ -95,8 +144,10 @@ module top_writeback
 
   // checks
   a_list_match : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    accept |-> list_valid && list_onu == rpt_onu);
+    accept |-> list_valid && list_onu == in_onu_q);
   a_credit : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     credit_return |-> !credit_q);
+  a_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    accept |-> !held_q || credit_q);
 
 endmodule

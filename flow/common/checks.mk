@@ -1,0 +1,100 @@
+include $(TOOLS_DIR)/sim_checks.mk
+
+CHECK_BUILD := build/checks
+CHECK_PORTS := 0 1 2 3 4 5 6 7
+CHECK_LEFS = $(CELL_LEFS) $(TOP_SRAM_LEF)
+SRAM_MODEL := rtl/models/fakeregfile_128x64.sv
+
+# the kit has cell models of the RVT flavour only, so the checks copy them to the other flavours at run time
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+
+# the checks run the flow's stages first, unless the AFTER variables are set empty
+SCAN_CHECK_AFTER ?= flow
+RESET_PORT_AFTER ?= synth-port
+RESET_TOP_AFTER ?= synth-port synth-top
+
+.PHONY: checks check-scan check-scan-port check-scan-top check-scan-bad check-reset check-reset-port \
+  check-reset-top check-reset-bad
+
+checks: check-scan check-scan-bad check-reset check-reset-bad
+
+# scan shift, on the stitched netlists of the placed databases (final.odb once routed)
+SCAN_PORT_DB ?= $(PORT_BUILD)/7_place.odb
+SCAN_TOP_DB ?= $(TOP_BUILD)/3_3_place.odb
+
+SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --lef $(CHECK_LEFS) --cell-models $(CELL_MODELS) \
+  --flavours $(VT_TAGS) --simulator '$(SIM_NETLIST_RUN)' --timeout 1800
+
+# chains 2p and 2p+1 of the top are those of partition p
+SCAN_PORT_CHAIN_CLOCKS := 0 rx_clk0 1 clk_core 2 rx_clk1 3 clk_core 4 rx_clk2 5 clk_core 6 rx_clk3 7 clk_core \
+  8 rx_clk4 9 clk_core 10 rx_clk5 11 clk_core 12 rx_clk6 13 clk_core 14 rx_clk7 15 clk_core
+
+write_netlist = env CHECK_DB=$(1) CHECK_NETLIST=$(2) $(PNR_RUN) scripts/write_netlist.tcl > $(2:.v=.log)
+
+check-scan: check-scan-port check-scan-top
+
+check-scan-port: $(SCAN_CHECK_AFTER)
+	@mkdir -p $(CHECK_BUILD)/scan_port
+	$(call write_netlist,$(SCAN_PORT_DB),$(CHECK_BUILD)/scan_port/bmrx_port.v)
+	$(SCAN_SIM) --top bmrx_port --netlist $(CHECK_BUILD)/scan_port/bmrx_port.v --chain-clock $(SCAN_CHAINS) \
+	  --out $(CHECK_BUILD)/scan_port
+
+check-scan-top: $(SCAN_CHECK_AFTER)
+	@mkdir -p $(CHECK_BUILD)/scan_top
+	$(call write_netlist,$(SCAN_TOP_DB),$(CHECK_BUILD)/scan_top/bmrx_top.v)
+	$(call write_netlist,$(SCAN_PORT_DB),$(CHECK_BUILD)/scan_top/bmrx_port.v)
+	$(SCAN_SIM) --top bmrx_top --netlist $(CHECK_BUILD)/scan_top/bmrx_top.v $(CHECK_BUILD)/scan_top/bmrx_port.v \
+	  --model $(SRAM_MODEL) --chain-clock $(SCAN_PORT_CHAIN_CLOCKS) $(TOP_SCAN_CHAINS) --out $(CHECK_BUILD)/scan_top
+
+# the check must refuse a chain cut in its middle and a flop whose SE is tied low
+SCAN_BAD := $(CHECK_BUILD)/scan_bad
+
+check-scan-bad: $(SCAN_CHECK_AFTER)
+	@mkdir -p $(SCAN_BAD)
+	$(call write_netlist,$(SCAN_PORT_DB),$(SCAN_BAD)/bmrx_port.v)
+	$(PYTHON) scripts/break_netlist.py si --netlist $(SCAN_BAD)/bmrx_port.v --top bmrx_port --lef $(CHECK_LEFS) \
+	  --chain 0 --out $(SCAN_BAD)/si/bmrx_port.v
+	! $(SCAN_SIM) --top bmrx_port --netlist $(SCAN_BAD)/si/bmrx_port.v --chain-clock $(SCAN_CHAINS) \
+	  --out $(SCAN_BAD)/si > $(SCAN_BAD)/si.txt
+	@cat $(SCAN_BAD)/si.txt
+	grep -q "^  chain 0 stops after" $(SCAN_BAD)/si.txt
+	grep -q "^  chain 0: .* bits wrong" $(SCAN_BAD)/si.txt
+	$(PYTHON) scripts/break_netlist.py se --netlist $(SCAN_BAD)/bmrx_port.v --top bmrx_port --lef $(CHECK_LEFS) \
+	  --chain 0 --out $(SCAN_BAD)/se/bmrx_port.v
+	! $(SCAN_SIM) --top bmrx_port --netlist $(SCAN_BAD)/se/bmrx_port.v --chain-clock $(SCAN_CHAINS) \
+	  --out $(SCAN_BAD)/se > $(SCAN_BAD)/se.txt
+	@cat $(SCAN_BAD)/se.txt
+	grep -q "^  1 flop took D while scan_en was high" $(SCAN_BAD)/se.txt
+	@echo "check-scan-bad: the cut chain and the flop off scan_en were refused"
+
+# four-state reset check of the synthesized netlists, partitions as their own netlists at the top
+RESET_CHECK = $(PYTHON) scripts/reset_x_check.py --cell-models $(CELL_MODELS) --flavours $(VT_TAGS) \
+  --qualify pay_data=pay_valid 'rpt_*=rpt_valid' --simulator '$(SIM_NETLIST_RUN)' --timeout 1800
+
+RESET_PORT_ARGS = --top bmrx_port --clock rx_clk=1280 clk_core=709 --reset rx_rst_n=rx_clk core_rst_n=clk_core \
+  --input rpt_ready=1
+RESET_TOP_ARGS = --top bmrx_top --clock clk_core=709 clk_fabric=2500 $(foreach port,$(CHECK_PORTS),rx_clk$(port)=1280) \
+  --reset core_rst_n=clk_core hresetn=clk_fabric $(foreach port,$(CHECK_PORTS),rx_rst$(port)_n=rx_clk$(port)) \
+  --input hready=1 --model $(SRAM_MODEL)
+
+check-reset: check-reset-port check-reset-top
+
+check-reset-port: $(RESET_PORT_AFTER)
+	$(RESET_CHECK) $(RESET_PORT_ARGS) --netlist $(PORT_BUILD)/synth.v --out $(CHECK_BUILD)/reset_port
+
+check-reset-top: $(RESET_TOP_AFTER)
+	$(RESET_CHECK) $(RESET_TOP_ARGS) --netlist $(TOP_NETLIST) $(PORT_BUILD)/synth.v --out $(CHECK_BUILD)/reset_top
+
+# the check must refuse a partition whose rx_active flop has lost its reset
+RESET_BAD := $(CHECK_BUILD)/reset_bad
+
+check-reset-bad: $(RESET_PORT_AFTER)
+	@mkdir -p $(RESET_BAD)
+	$(PYTHON) scripts/break_netlist.py reset --netlist $(PORT_BUILD)/synth.v --top bmrx_port --lef $(CHECK_LEFS) \
+	  --output rx_active --out $(RESET_BAD)/bmrx_port.v
+	! $(RESET_CHECK) $(RESET_PORT_ARGS) --netlist $(RESET_BAD)/bmrx_port.v --out $(RESET_BAD) > $(RESET_BAD).txt
+	@cat $(RESET_BAD).txt
+	grep -q "^  rx_active is unknown" $(RESET_BAD).txt
+	@echo "check-reset-bad: the partition without its rx_active reset was refused"
