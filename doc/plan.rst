@@ -346,3 +346,137 @@ Partitions route on M1 to M6 with supply pins on M6 straps. The top routes signa
 straps onto the partitions' M6 pins and M8 and M9 straps fed at the bumps, each rail on a 50 um grid, the two rails
 offset by half a pitch. The 3% static drop is split 0.5% inside a partition and 2.5% from the bumps to the partition
 pins, with 1.5 mW for each SRAM.
+
+Port budgets and constraints
+----------------------------
+
+Each level is constrained in two modes, ``func`` and ``scan_shift``, by one SDC file a mode in ``constraints/``. The
+files are in ps and fF. Both levels share ``bmrx_common.sdc``, which holds the derates, the drivers and loads at the
+ports, and the procedures that find crossing registers, and each level keeps its crossing exceptions in a file of its
+own that both of its modes read. Port delays count from the mean clock arrival at the level's registers
+(``at_mean_arrival``), so that they stay right once the clock tree is built.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+==================  ==========  ================================  ======  ========================
+clock               mode        pins                              period  setup / hold uncertainty
+==================  ==========  ================================  ======  ========================
+clk_core            func        ``clk_core``                      709     20 / 8
+rx_clk              func        ``rx_clk`` (partition)            1280    35 / 8
+rx_clk0 to rx_clk7  func        ``rx_clk0`` to ``rx_clk7`` (top)  1280    35 / 8
+clk_fabric          func        ``clk_fabric`` (top)              2500    60 / 8
+scan_clk            scan_shift  every clock pin of the level      5000    60 / 8
+==================  ==========  ================================  ======  ========================
+
+In ``func``, ``scan_en`` and ``scan_in`` are held at 0 by case analysis. The scan inputs reach only the SI pins of
+scan flops, which capture nothing while ``scan_en`` is low. In ``scan_shift``, ``scan_en`` is held at 1 and one clock,
+``scan_clk``, is defined on all clock pins together, because the chip's test controller drives the shift clock onto
+them and the block has no scan clock pin or clock mux.
+
+Every cell and net is derated by 5% early and late. The ``fakeregfile_128x64`` macros have a typical view only and are
+derated by 10%. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF.
+
+Top-level budgets
+~~~~~~~~~~~~~~~~~
+
+The top's pins take the budgets of the integration notes. ``hresetn`` is released on a clk_fabric edge and is timed
+with the AHB-Lite inputs at 1250 ps. The raw resets ``core_rst_n`` and ``rx_rst0_n`` to ``rx_rst7_n`` have no budget.
+Each is bounded by a maximum delay into its synchronizer, as the crossings below are. In ``func`` a scan output carries
+no data, but it is timed against the clock of its chain with a 284 ps budget so that no output is left untimed. In
+``scan_shift`` every port other than the clocks, ``scan_en`` and the raw resets has 1000 ps each way against
+``scan_clk``.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+``rx_data`` keeps the top's 576 ps, because the top takes ``rx_dataN`` from its south pins straight to the partition's
+south pins, which lie above them. The north ports are clk_core ports, registered on the top side in the port's slice
+of the strip. Their budgets are derived from the terms in the table, at the slow corner with the 5% derate.
+
+======================================================================  =====  ======
+term                                                                    input  output
+======================================================================  =====  ======
+clock offset between a slice register and the partition's mean arrival  60     60
+clock to output of the slice register (SDFHx1, about 5 fF)              115
+gate behind the slice register (ready terms, inverted reset)            40
+strip wire and one buffer between the slice and the north pin           45     45
+logic behind the pin in the slice (queues, handshakes)                         150
+setup of the slice register                                                    45
+budget outside the partition                                            260    300
+left inside the partition, after the 20 ps setup margin                 429    389
+======================================================================  =====  ======
+
+The clock offset is half of the 120 ps clk_core skew allowed across the hierarchy, because the top's tree is balanced
+against the mean latency of the partitions' registers from their timing views. Note that the flat timing of the whole
+die, not either level alone, shows whether the two halves of a budget add up.
+
+=======================================================================================  ========  =====  ======
+ports                                                                                    clock     input  output
+=======================================================================================  ========  =====  ======
+``rx_data``                                                                              rx_clk    576
+``core_rst_n``, ``seed_*``, ``cfg_valid``, ``cfg_data``, ``rpt_ready``                   clk_core  260
+``rx_active``, ``seed_ready``, ``cfg_ready``, ``rpt_*`` outputs, ``pay_*``               clk_core         300
+``scan_out[0]`` in ``func``                                                              rx_clk           300
+``scan_out[1]`` in ``func``                                                              clk_core         300
+every port in ``scan_shift`` but the clocks, ``scan_en``, ``rx_rst_n`` and ``ptm_gray``  scan_clk  1000   1000
+=======================================================================================  ========  =====  ======
+
+The two asynchronous inputs share their 600 ps between the levels. ``ptm_gray`` has 250 ps at the top, from the slice's
+Gray register to the partition pin, and 350 ps inside, from the pin to the first synchronizer stage. ``rx_rst_n`` is
+split the same way from the top's ``rx_rstN_n`` pin. The Gray bus spread of 150 ps is measured on the flat die by the
+project's own script.
+
+Crossing exceptions
+~~~~~~~~~~~~~~~~~~~
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` from the launching register's clock pin to the
+capturing register's D pin, and its hold check is removed by ``set_false_path -hold`` on the same path. No crossing is
+cut by a false path or a clock group. Registers are named by their RTL path. Synthesis reads the constraints while it
+keeps the modules apart, so ``rtl_registers`` tries the path with dots (the flat netlist) and then with slashes. A
+renamed register then makes the early sign-off run fail on a name that matches nothing.
+
+=========  =============================================  =======================================================  ===
+level      launched by                                    captured by                                              ps
+=========  =============================================  =======================================================  ===
+partition  pin ``rx_rst_n``                               ``u_reset_ctl.u_pin_rst_sync.stage1_n``                  350
+partition  pin ``ptm_gray``                               ``u_time_sync.u_time_sync.stage1``                       350
+partition  ``u_reset_ctl.core_rst_state``                 ``u_reset_ctl.u_core_state_sync.stage1``                 600
+partition  ``u_reset_ctl.rx_rst_state``                   ``u_reset_ctl.u_rx_state_sync.stage1``                   600
+partition  ``u_elastic_buf.wr_gray``                      ``u_elastic_buf.u_wr_sync.stage1``                       600
+partition  ``u_elastic_buf.rd_gray``                      ``u_elastic_buf.u_rd_sync.stage1``                       600
+partition  ``u_elastic_buf.word_held``                    ``u_elastic_buf.pay_data``, ``u_elastic_buf.pay_tag``    600
+partition  ``u_seed_xfer.req_toggle``                     ``u_seed_xfer.u_req_sync.stage1``                        600
+partition  ``u_seed_xfer.ack_toggle``                     ``u_seed_xfer.u_ack_sync.stage1``                        600
+partition  ``u_seed_xfer.allow_state``                    ``u_seed_xfer.u_allow_sync.stage1``                      600
+partition  ``u_seed_xfer.seed_held``                      ``u_burst_ctl.grant_*``                                  600
+partition  ``u_cfg_xfer.req_toggle``                      ``u_cfg_xfer.u_req_sync.stage1``                         600
+partition  ``u_cfg_xfer.ack_toggle``                      ``u_cfg_xfer.u_ack_sync.stage1``                         600
+partition  ``u_cfg_xfer.cfg_held``                        ``u_cfg_xfer.cfg_rx``                                    600
+partition  ``u_report_xfer.req_toggle``                   ``u_report_xfer.u_req_sync.stage1``                      600
+partition  ``u_report_xfer.ack_toggle``                   ``u_report_xfer.u_ack_sync.stage1``                      600
+partition  ``u_report_xfer.report_held``                  ``u_report_xfer.rpt_bus``                                600
+top        pin ``core_rst_n``                             ``u_core_rst_sync.stage1_n``                             600
+top        pins ``rx_rst0_n`` to ``rx_rst7_n``            partition pins ``rx_rst_n``                              250
+top        ``u_pon_time.g_port[p].gray_q``                partition pins ``ptm_gray``                              250
+top        ``u_ahb_regs.u_slave.fabric_rst_state_n``      ``u_ahb_regs.u_bridge_core.u_fabric_rst_sync.stage1_n``  600
+top        ``u_ahb_regs.u_bridge_core.core_rst_state_n``  ``u_ahb_regs.u_slave.u_core_rst_sync.stage1_n``          600
+top        ``u_ahb_regs.u_slave.req_toggle``              ``u_ahb_regs.u_bridge_core.u_req_sync.stage1``           600
+top        ``u_ahb_regs.u_bridge_core.ack_toggle``        ``u_ahb_regs.u_slave.u_ack_sync.stage1``                 600
+top        ``u_ahb_regs.u_slave.req_held_*``              ``u_ahb_regs.u_bridge_core.access_w*``                   600
+top        ``u_ahb_regs.u_bridge_core.rsp_held``          ``u_ahb_regs.u_slave.hrdata``                            600
+=========  =============================================  =======================================================  ===
+
+Sign-off's crossing check takes the pointers, toggles and reset states as synchronizers, which the reset controller
+of each level may clear, and the held buses and elastic buffer words as data qualified by them. At the top, the
+receive resets and the Gray count end on synchronizers inside the partitions, which only the partition's own run can
+see.
+
+Scan shift
+~~~~~~~~~~
+
+With one clock on every pin, each functional crossing becomes a path inside ``scan_clk`` between trees that are not
+balanced against each other. The ASAP7 scan flop keeps its D setup and hold checks while SE is high, so these paths
+would fail hold for no reason. The ``scan_shift`` files therefore read the same crossing exceptions, each keeping its
+maximum delay without a hold check, because no scan flop captures D while ``scan_en`` is high. The scan shift
+simulation asserts that. The shift paths themselves end on SI pins and keep every check.

@@ -1,0 +1,26 @@
+set here [file dirname [info script]]
+source /opt/signoff/sdc.tcl
+
+# the test clock controller drives the shift clock onto every clock pin
+create_clock -name scan_clk -period 5000 [get_ports {clk_core rx_clk* clk_fabric}]
+set_clock_uncertainty -setup 60 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# every scan flop shifts in this mode
+set_case_analysis 1 [get_ports scan_en]
+
+source $here/bmrx_common.sdc
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# the tester drives and reads every port on the shift clock
+set scan_outside [at_mean_arrival scan_clk]
+set shift_inputs [get_ports {rx_data* gnt_valid* gnt_onu* gnt_start* gnt_len* ptm_valid ptm_time* hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in*}]
+set_input_delay {*}$scan_outside -max 1000 $shift_inputs
+set_input_delay {*}$scan_outside -min 0 $shift_inputs
+set_output_delay {*}$scan_outside -max 1000 [all_outputs]
+set_output_delay {*}$scan_outside -min 0 [all_outputs]
+
+# The functional crossings become paths inside scan_clk between unbalanced trees. They keep their max delay without
+# a hold check, because no scan flop captures D while scan_en is high, which the scan shift simulation asserts.
+source $here/bmrx_top.crossings.sdc

@@ -1,0 +1,103 @@
+include = "signoff/bmrx_port.limits.toml"
+design = "designs/bmrx_port.json"
+
+[files]
+synth = "build/bmrx_port/synth.v"
+def = "build/bmrx_port/final.def"
+gds = "build/bmrx_port/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bmrx_port.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/bmrx_port.scan_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after placement"
+
+# port budgets
+[[timing.port]]
+name = "rx_data"
+modes = ["func"]
+input_ns = [0.0, 0.576]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["seed_*", "cfg_*", "rpt_*", "core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.26]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["pay_*", "rx_active", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Crossings, by the registers that launch them. Synchronizers are cleared by the reset controller's outputs, which
+# hold both halves of a crossing in reset while either side is.
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+reason = "raw receive reset pin into a plain two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ptm_gray"]
+reason = "PON count in Gray code from the top's register, one bit changing a count, two flops per bit"
+gated_by = ["u_reset_ctl.*"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctl.core_rst_state", "u_reset_ctl.rx_rst_state"]
+reason = "reset state of each side, held until the other side has seen it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buf.wr_gray", "u_elastic_buf.rd_gray"]
+reason = "elastic buffer pointers in Gray code"
+gated_by = ["u_reset_ctl.*"]
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_buf.word_held"]
+reason = "elastic buffer words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seed_xfer.req_toggle", "u_seed_xfer.ack_toggle", "u_seed_xfer.allow_state", "u_cfg_xfer.req_toggle", "u_cfg_xfer.ack_toggle", "u_report_xfer.req_toggle", "u_report_xfer.ack_toggle"]
+reason = "request and acknowledge toggles of the held buses, and the pending slot state"
+gated_by = ["u_reset_ctl.*"]
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_seed_xfer.seed_held", "u_cfg_xfer.cfg_held", "u_report_xfer.report_held"]
+reason = "held seed, configuration and report, stable from the request toggle until the acknowledge"
