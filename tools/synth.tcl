@@ -36,7 +36,13 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_SOURCES)
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+set synth_options [list -effort $::env(SYNTH_EFFORT)]
+
+# inner stages guide the equivalence check and leave the netlist as it is
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  lappend synth_options -stages $::env(SYNTH_STAGES)
+}
+synthesize {*}$synth_options
 
 report_results > $report_dir/synth_results.txt
 report_cell_usage > $report_dir/synth_cells.txt
