@@ -26,6 +26,7 @@ include $(TOP_FRAGMENT)
 endif
 
 include flow/common/checks.mk
+include flow/common/equiv.mk
 
 CI_BUILD := build/ci
 LEVELS := bmrx_port $(if $(TOP_FRAGMENT),bmrx_top)
@@ -66,7 +67,7 @@ check-floorplan-bad:
 	grep -q "rx_data pins leave lane order" $(CI_BUILD)/bad_pins.txt
 	@echo "check-floorplan-bad: the bad pins were refused"
 
-ci: bench-check flow early check-floorplan check-floorplan-bad
+ci: bench-check flow early check-floorplan check-floorplan-bad equiv
 	@echo "ci: $(words $^) passed, 0 failed"
 
 versions:
