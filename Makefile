@@ -13,6 +13,7 @@ export FLOW_TECH_LEF := $(TECH_LEF)
 export FLOW_CELL_LEFS := $(CELL_LEFS)
 export FLOW_LIBS_SS := $(LIBS_SS)
 export FLOW_LIBS_FF := $(LIBS_FF)
+export FLOW_LIBS_TT := $(LIBS_TT)
 export FLOW_RC_TCL := $(RC_TCL)
 export FLOW_SITE := $(SITE)
 export FLOW_TAP_CELL := $(TAP_CELL)
@@ -67,7 +68,7 @@ check-floorplan-bad:
 	grep -q "rx_data pins leave lane order" $(CI_BUILD)/bad_pins.txt
 	@echo "check-floorplan-bad: the bad pins were refused"
 
-ci: bench-check flow early check-floorplan check-floorplan-bad equiv
+ci: bench-check flow early check-floorplan check-floorplan-bad checks equiv
 	@echo "ci: $(words $^) passed, 0 failed"
 
 versions:

@@ -33,4 +33,23 @@ export SCAN_NO_CHAIN_END := *stage1*
 
 # routing
 export ROUTE_SIGNAL_LAYERS := M2-M6
-export ROUTE_CLOCK_LAYERS := M4-M6
+export ROUTE_CLOCK_LAYERS := M5-M6
+
+# clock tree: strong buffers, trunks priced and routed on M5 and M6
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS := BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CTS_WIRE_LAYER := M5
+export CTS_MAX_SKEW := 30
+
+# repair after the tree, margins in ps
+export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_R
+export REPAIR_SETUP_MARGIN := 0
+export REPAIR_HOLD_MARGIN := 6
+
+# detailed routing starts only above this worst slack at global route, in ps
+export ROUTE_START_SLACK := -10
+
+# fill after routing, with a filler of each flavour for its own implant and no decap cells, whose M1 shapes may
+# meet routed wires
+export FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

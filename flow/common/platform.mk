@@ -6,7 +6,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VT_NAMES := RVT LVT SLVT
 VT_TAGS := R L SL
 
-# liberty of one corner (SS or FF), first flavour first
+# liberty of one corner (SS, TT or FF), first flavour first
 corner_libs = $(foreach vt,$(VT_NAMES),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -16,6 +16,7 @@ corner_libs = $(foreach vt,$(VT_NAMES),\
 
 LIBS_SS := $(call corner_libs,SS)
 LIBS_FF := $(call corner_libs,FF)
+LIBS_TT := $(call corner_libs,TT)
 
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)

@@ -1,0 +1,11 @@
+source $::env(FLOW_COMMON)/session.tcl
+source [file dirname [info script]]/corners.tcl
+
+# parasitics come before the constraints, so that the port delays refer to the routed tree
+corner_open final $::flow_results/final.spef
+
+corner_report final
+
+set out $::flow_reports/final_wires.rpt
+report_wire_length -summary -detailed_route > $out
+report_cell_usage >> $out
