@@ -95,22 +95,50 @@ foreach {chain clock} $::env(SCAN_CHAINS) {
     set previous [output_net $inst QN]
   }
 
-  # the rtl ties the scan output low; the tie cell goes with its net
+  # the rtl ties the scan output low, straight from a tie cell or through a buffer; a buffer stays as the port's driver
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$out_port getNet]
+  set constant ""
+  set driver ""
   if {$tied ne "NULL"} {
-    $out_port disconnect
     foreach iterm [$tied getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-        odb::dbInst_destroy $driver
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-      odb::dbNet_destroy $tied
+  }
+  if {$driver ne "" && ![string match TIE* [[$driver getMaster] getName]]} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set constant [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $previous
+      }
+    }
+  } else {
+    if {$tied ne "NULL"} {
+      $out_port disconnect
+      set constant $tied
+    }
+    $out_port connect $previous
+  }
+
+  # the tie cell goes once nothing else reads it
+  if {$constant ne "" && $constant ne "NULL"} {
+    set loads 0
+    set tie ""
+    foreach iterm [$constant getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tie [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$tie ne "" && $loads == 0 && [llength [$constant getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $constant
     }
   }
-  $out_port connect $previous
   puts "scan chain $chain ($clock): [llength $order] flops"
 }
 
