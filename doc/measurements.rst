@@ -1,0 +1,177 @@
+Measurements
+============
+
+The sign-off command times each level on its own and takes the partition into the top through its Liberty view. The
+targets that need both levels at once, and a few that the command does not judge at all, are measured by the
+project's own scripts in ``scripts/``. Each is run by a make target of ``flow/common/measure.mk``, names the files
+it read, prints its figures, and ends with one line that says PASS or FAIL. A script that cannot run (a missing
+file, a report it cannot read, a crash of the timing session, a time-out) prints FAIL with the cause and exits 1.
+
+=======================  ============================  ==============================================================
+target                   script                        measures
+=======================  ============================  ==============================================================
+``measure-timing``       ``measure_timing.py``         setup and hold slack of the whole die, by clock, mode and
+                                                       corner
+``measure-clocks``       ``measure_clocks.py``         clock skew by domain and insertion delay, flat
+``measure-gray``         ``measure_gray.py``           spread and arrival of every Gray bus at its first
+                                                       synchronizer stage, flat
+``measure-floorplan``    ``measure_floorplan.py``      partition utilization, channels between the partitions and
+                                                       the SLVT share of each level
+``measure-clocks-port``  ``measure_clocks.py``         the partition's own skew and rx_clk insertion, before the top
+                                                       is routed
+``measure-gray-port``    ``measure_gray.py``           the partition's elastic buffer pointers, before the top is
+                                                       routed
+=======================  ============================  ==============================================================
+
+``make measure`` runs the four flat measurements and fails if any of them fails. None of the targets starts the
+flow: they read what the flow has written and fail if it is not there.
+
+Limits
+------
+
+==================================================  =================================  =====================
+figure                                              limit                              corners
+==================================================  =================================  =====================
+setup and hold slack of every clock and mode        not negative                       SS and FF
+skew of rx_clk and of clk_core inside a partition   60 ps                              SS and FF
+skew of clk_core over the top and all partitions    120 ps                             SS and FF
+rx_clk insertion from the partition pin             380 ps                             SS and FF
+clk_core insertion from the top pin                 650 ps                             SS and FF
+Gray bus spread at the first synchronizer stage     150 ps                             SS and FF
+Gray bus arrival at the first synchronizer stage    600 ps (``max_delay_ns``)          SS and FF
+partition utilization                               68%, within 3 points               placed and final DEF
+channel between neighbouring partitions             at most 12 um, and no cell in it   top DEF
+SLVT share of the cells of each level               at most 32%                        partition and top DEF
+==================================================  =================================  =====================
+
+SS is 0.63 V and 100 C, FF the fast corner. Every cell and net carries the 5% derates of ``bmrx_common.sdc``. The
+Gray bus arrival limit is read from the locked ``max_delay_ns`` of the top, in ``signoff/bmrx_top.limits.toml``.
+
+Inputs
+------
+
+The timing scripts read each level's routed netlist and SPEF, ``final.v`` and ``final.spef`` in its build folder.
+Where the flow has not written them, or they are older than the level's ``final.odb``, they are written from that
+database into ``build/measure/levels/`` with the kit's extraction rules (``scripts/write_parasitics.tcl``). The kit
+has one set of rules, so one SPEF serves both corners.
+
+The libraries are the slow and fast corners of the three threshold flavours of the kit, with the
+``fakeregfile_128x64`` view for both corners. The partition's Liberty view is not read: the top's netlist links to the
+partition's own netlist, so every partition register is timed as a register of the die.
+
+``measure-floorplan`` reads ``build/bmrx_port/placed.def``, ``build/bmrx_port/final.def`` and
+``build/bmrx_top/final.def``, with the kit's LEF, the SRAM's LEF and the partition's LEF. ``MEASURE_PORT_DEFS`` and
+``MEASURE_TOP_DEF`` take other DEFs, for example the top's ``placed.def`` before the top is routed.
+
+Timing sessions
+---------------
+
+Each timing script writes its settings to a Tcl file and runs ``scripts/measure_load.tcl`` and its own measurement
+script in one session of the router's timer (``PNR_RUN`` of ``tools/tools.mk``, at ``MEASURE_THREADS`` threads, 3 by
+default). The session defines one scene for each mode and corner, reads the netlists and links the top, reads the
+top's SPEF and each partition's SPEF with ``-path u_portN``, and then reads the top's SDC of each mode with
+``clock_tree_built`` set, so that the port delays follow the built tree. Clocks are propagated. The router's own
+sign-off forecast is not applied, so delays are the libraries' with the SDC's derates. That reading is the closer
+one: on the routed partition it gave 38.4 ps of setup slack at SS where the sign-off command gave 51.9 ps and the
+forecast 12.5 ps.
+
+In a flat die the top's exceptions that end on partition pins match no path, and the partition's own exceptions are
+not in the top's SDC. The session therefore reads the partition's crossing file once below each instance
+(``u_port0`` to ``u_port7``): its register names resolve inside the instance, and a crossing that enters at a
+partition pin (``ptm_gray`` and ``rx_rst_n``) is bounded from its launch in the top through that pin, at the sum of
+the two levels' shares. That sum is the 600 ps of ``max_delay_ns``.
+
+The timer counts the drivers whose nets are annotated only in part. On the flat die these are the nets that cross a
+partition pin, whose two halves come from two SPEF files. The count is printed with each timing result.
+
+Flat timing
+~~~~~~~~~~~
+
+``measure_timing.py`` times both modes (``func`` and ``scan_shift``) at both corners. For each path group (one for
+each clock, and ``path delay`` for the crossings) it prints the number of endpoints, the worst slack, the total
+negative slack and the number of failing endpoints, for setup and for hold. The endpoints of all groups must add up to
+the endpoints of the whole die, or the script fails. The five worst endpoints and the worst full path of each scene
+are written to ``build/measure/timing/MODE_CORNER.rpt``.
+
+Clock skew and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``measure_clocks.py`` takes the functional mode at both corners. The sinks of a clock are the clock pins of the
+registers that its rising edge triggers, without macros and clock gates. The latency of a sink is taken midway
+between its early and late arrival, as the sign-off's own clock figures are. Skew is the latest latency less the
+earliest over a set of sinks, and insertion is the latest latency less the arrival at the pin of the level.
+
+==================  ==============================================  ===========================================
+clock               sinks                                           insertion from
+==================  ==============================================  ===========================================
+clk_core            every clk_core register of the top and of the   top pin ``clk_core``
+                    eight partitions
+clk_core            the registers of one partition                  partition pin ``u_portN/clk_core`` (shown)
+rx_clkN             the registers of partition N                    partition pin ``u_portN/rx_clk``
+clk_fabric          the registers of the top                        top pin (shown)
+==================  ==============================================  ===========================================
+
+With ``--level port`` the partition is timed alone from its own SDC, whose clocks are defined at its pins.
+
+Gray buses
+~~~~~~~~~~
+
+``measure_gray.py`` measures every Gray bus from the clock pins of its launching registers to the D pins of its first
+synchronizer stage:
+
+* ``ptm_grayN``: ``u_pon_time.g_port[N].gray_q`` in the top through ``u_portN/ptm_gray`` to
+  ``u_portN/u_time_sync.u_time_sync.stage1``, 32 bits.
+* ``wr_grayN``: ``u_portN/u_elastic_buf.wr_gray`` to ``u_portN/u_elastic_buf.u_wr_sync.stage1``, 4 bits.
+* ``rd_grayN``: ``u_portN/u_elastic_buf.rd_gray`` to ``u_portN/u_elastic_buf.u_rd_sync.stage1``, 4 bits.
+
+The session bounds each bus with ``set_max_delay -ignore_clock_latency`` and ``set_min_delay -ignore_clock_latency``
+on exactly these paths, in place of the crossing exceptions, whose ``set_false_path -hold`` would leave no early
+arrival to read. Every bit must have a late and an early path. The arrival is the latest late arrival of the bus, and
+the spread is that arrival less the earliest early arrival of any bit, both at the same corner. The spread therefore
+holds the derates' difference between late and early as well as the difference between the bits. With
+``--level port`` only the partition's two pointers are measured.
+
+That the burst stamps of all ports agree within one count is checked by the testbench (``+test=time``), not by
+these scripts.
+
+Utilization, channels and SLVT share
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``measure_floorplan.py`` reads the COMPONENTS and ROW statements of the DEFs. Fillers, decaps and taps are not
+counted as cells. Utilization is the area of the cells and taps over the area of the rows. A channel is the gap
+between the east edge of one partition and the west edge of the next, over the height of the row of partitions, and
+must hold no cell. The SLVT share is the number of cells whose name ends in ``_SL`` over all cells of the level,
+partitions and SRAMs left out at the top.
+
+Failing cases
+-------------
+
+``make measure-bad`` shows that each script refuses a bad input. The timing cases use a stand-in top
+(``tests/cases/measure/stand_in.py``) that instantiates the routed partition eight times, wires its pins straight to
+pins of its own, and has the 256 Gray registers of the real top under their real names. Its SPEF annotates only
+``clk_core``, and its SDC (``tests/cases/measure/stand_in.func.sdc``, ``stand_in.scan_shift.sdc``) defines clk_core
+and rx_clk0 to rx_clk7 as the top's does and reads ``bmrx_common.sdc``.
+
+=========================  ==========================================================================================
+target                     bad input and the line it must fail on
+=========================  ==========================================================================================
+``measure-timing-bad``     the stand-in with clk_core at 350 ps (``fast_core.func.sdc``), refused for setup of
+                           clk_core in ``func`` at SS
+``measure-clocks-bad``     the stand-in with eight buffers before the clk_core pin of ``u_port5``, refused for the
+                           clk_core skew of the whole die at SS
+``measure-gray-bad``       the stand-in with twelve buffers on bit 7 of ``ptm_gray2``, refused for the spread of
+                           ``ptm_gray2`` at SS
+``measure-floorplan-bad``  the partition's placed DEF with every cell in its SLVT flavour, and the top's placed DEF
+                           with ``u_port7`` moved 10 um east (``tests/cases/measure/bad_floorplan.py``), refused for
+                           the SLVT share and for the channel west of ``u_port7``
+=========================  ==========================================================================================
+
+A missing level fails every flat script at once, naming the file that is missing.
+
+Limitations
+-----------
+
+* The nets that cross a partition pin are not joined between the two SPEF files. Inside the partition each of them
+  runs from the pin to a buffer beside it, at most 0.7 fF, so the part that the timer cannot join is small.
+* The scripts run in the router's timer only. OpenSTA 3.1.0 (``sta``) stopped with a segmentation fault when it read
+  the SDC after the scenes had been defined, so it does not stand in.

@@ -1,0 +1,120 @@
+MEASURE_BUILD := build/measure
+MEASURE_THREADS ?= 3
+MEASURE_TIMEOUT ?= 1800
+MEASURE_TOP_BUILD ?= build/bmrx_top
+MEASURE_SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+MEASURE_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# floorplan figures come from the as-built DEFs; the partition's placed DEF is judged too
+MEASURE_PORT_DEFS ?= $(PORT_BUILD)/placed.def $(PORT_BUILD)/final.def
+MEASURE_TOP_DEF ?= $(MEASURE_TOP_BUILD)/final.def
+MEASURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MEASURE_SRAM_LEF) $(PORT_BUILD)/bmrx_port.lef
+
+# timing sessions read each level's netlist and SPEF, written from its routed database where the flow has not
+MEASURE_SESSION = --libs-ss $(LIBS_SS) $(MEASURE_SRAM_LIB) --libs-ff $(LIBS_FF) $(MEASURE_SRAM_LIB) \
+  --timer '$(PNR_RUN)' --timeout $(MEASURE_TIMEOUT) --port $(PORT_BUILD) \
+  --crossings constraints/bmrx_port.crossings.sdc --limits signoff/bmrx_top.limits.toml \
+  --writer '$(PNR_RUN)' --rcx-rules $(RCX_RULES)
+MEASURE_FLAT = $(MEASURE_SESSION) --top $(MEASURE_TOP_BUILD)
+MEASURE_TOP_MODES = func=constraints/bmrx_top.func.sdc scan_shift=constraints/bmrx_top.scan_shift.sdc
+
+MEASURE_CHECKS := measure-timing measure-clocks measure-gray measure-floorplan
+MEASURE_BAD_CHECKS := measure-timing-bad measure-clocks-bad measure-gray-bad measure-floorplan-bad
+
+.PHONY: measure $(MEASURE_CHECKS) measure-clocks-port measure-gray-port measure-bad $(MEASURE_BAD_CHECKS)
+
+measure $(MEASURE_CHECKS) measure-clocks-port measure-gray-port $(MEASURE_BAD_CHECKS): PNR_THREADS = $(MEASURE_THREADS)
+
+MEASURE_RUN_TIMING = $(PYTHON) scripts/measure_timing.py $(MEASURE_FLAT) --sdc $(MEASURE_TOP_MODES) \
+  --out $(MEASURE_BUILD)/timing
+MEASURE_RUN_CLOCKS = $(PYTHON) scripts/measure_clocks.py $(MEASURE_FLAT) --sdc constraints/bmrx_top.func.sdc \
+  --out $(MEASURE_BUILD)/clocks
+MEASURE_RUN_GRAY = $(PYTHON) scripts/measure_gray.py $(MEASURE_FLAT) --sdc constraints/bmrx_top.func.sdc \
+  --out $(MEASURE_BUILD)/gray
+MEASURE_RUN_FLOORPLAN = $(PYTHON) scripts/measure_floorplan.py --port-def $(MEASURE_PORT_DEFS) \
+  --top-def $(MEASURE_TOP_DEF) --lef $(MEASURE_LEFS)
+
+# every measurement runs, and the target fails if any of them did
+measure:
+	@failed=0; \
+	$(MEASURE_RUN_TIMING) || failed=$$((failed + 1)); \
+	$(MEASURE_RUN_CLOCKS) || failed=$$((failed + 1)); \
+	$(MEASURE_RUN_GRAY) || failed=$$((failed + 1)); \
+	$(MEASURE_RUN_FLOORPLAN) || failed=$$((failed + 1)); \
+	echo "measure: $$failed of $(words $(MEASURE_CHECKS)) failed"; \
+	test $$failed -eq 0
+
+measure-timing:
+	$(MEASURE_RUN_TIMING)
+
+measure-clocks:
+	$(MEASURE_RUN_CLOCKS)
+
+measure-gray:
+	$(MEASURE_RUN_GRAY)
+
+measure-floorplan:
+	$(MEASURE_RUN_FLOORPLAN)
+
+# the partition alone, before the top is routed
+measure-clocks-port:
+	$(PYTHON) scripts/measure_clocks.py $(MEASURE_SESSION) --level port --sdc constraints/bmrx_port.func.sdc \
+	  --out $(MEASURE_BUILD)/clocks_port
+
+measure-gray-port:
+	$(PYTHON) scripts/measure_gray.py $(MEASURE_SESSION) --level port --sdc constraints/bmrx_port.func.sdc \
+	  --out $(MEASURE_BUILD)/gray_port
+
+# Bad inputs. A stand-in top places the routed partition eight times and wires it straight to its own pins, with the
+# Gray registers of the real top and, where asked, a chain of buffers on one clock or one Gray bit.
+MEASURE_BAD := $(MEASURE_BUILD)/bad
+MEASURE_CASES := tests/cases/measure
+stand_in = $(PYTHON) $(MEASURE_CASES)/stand_in.py --netlist $(PORT_BUILD)/final.v --out $(MEASURE_BAD)/$(1) $(2)
+MEASURE_STAND_IN = $(MEASURE_SESSION) --top-module measure_stand_in \
+  --top-netlist $(MEASURE_BAD)/$(1)/stand_in.v --top-spef $(MEASURE_BAD)/$(1)/stand_in.spef
+
+measure-bad: $(MEASURE_BAD_CHECKS)
+	@echo "measure-bad: each measurement refused its bad input"
+
+measure-timing-bad:
+	@mkdir -p $(MEASURE_BAD)
+	$(call stand_in,plain)
+	! $(PYTHON) scripts/measure_timing.py $(call MEASURE_STAND_IN,plain) --out $(MEASURE_BAD)/timing \
+	  --sdc func=$(MEASURE_CASES)/fast_core.func.sdc scan_shift=$(MEASURE_CASES)/stand_in.scan_shift.sdc \
+	  > $(MEASURE_BAD)/timing.txt
+	@cat $(MEASURE_BAD)/timing.txt
+	grep -q "^  over the limit: func SS clk_core setup -" $(MEASURE_BAD)/timing.txt
+	grep -q "^flat timing: FAIL" $(MEASURE_BAD)/timing.txt
+	@echo "measure-timing-bad: clk_core at 350 ps was refused"
+
+measure-clocks-bad:
+	@mkdir -p $(MEASURE_BAD)
+	$(call stand_in,slow_clock,--slow-clock 5:8)
+	! $(PYTHON) scripts/measure_clocks.py $(call MEASURE_STAND_IN,slow_clock) --out $(MEASURE_BAD)/clocks \
+	  --sdc $(MEASURE_CASES)/stand_in.func.sdc > $(MEASURE_BAD)/clocks.txt
+	@cat $(MEASURE_BAD)/clocks.txt
+	grep -q "^  over the limit: SS clk_core skew in whole die" $(MEASURE_BAD)/clocks.txt
+	grep -q "^clock skew and insertion: FAIL" $(MEASURE_BAD)/clocks.txt
+	@echo "measure-clocks-bad: eight buffers on one partition's clk_core were refused"
+
+measure-gray-bad:
+	@mkdir -p $(MEASURE_BAD)
+	$(call stand_in,slow_gray,--slow-gray 2:7:12)
+	! $(PYTHON) scripts/measure_gray.py $(call MEASURE_STAND_IN,slow_gray) --out $(MEASURE_BAD)/gray \
+	  --sdc $(MEASURE_CASES)/stand_in.func.sdc > $(MEASURE_BAD)/gray.txt
+	@cat $(MEASURE_BAD)/gray.txt
+	grep -q "^  over the limit: ptm_gray2 at SS: spread" $(MEASURE_BAD)/gray.txt
+	grep -q "^Gray bus skew: FAIL" $(MEASURE_BAD)/gray.txt
+	@echo "measure-gray-bad: twelve buffers on one Gray bit were refused"
+
+# the partition with every cell in SLVT, and the top with its last partition moved 10 um east
+measure-floorplan-bad:
+	@mkdir -p $(MEASURE_BAD)
+	$(PYTHON) $(MEASURE_CASES)/bad_floorplan.py --port-def $(PORT_BUILD)/placed.def \
+	  --top-def $(MEASURE_TOP_BUILD)/placed.def --out $(MEASURE_BAD)
+	! $(PYTHON) scripts/measure_floorplan.py --port-def $(MEASURE_BAD)/bmrx_port_slvt.def \
+	  --top-def $(MEASURE_BAD)/bmrx_top_wide.def --lef $(MEASURE_LEFS) > $(MEASURE_BAD)/floorplan.txt
+	@cat $(MEASURE_BAD)/floorplan.txt
+	grep -q "bmrx_port_slvt.def: slvt 100.0% of cells, limit 32%" $(MEASURE_BAD)/floorplan.txt
+	grep -q "channel u_port6 to u_port7 [0-9.]* um, limit 12 um" $(MEASURE_BAD)/floorplan.txt
+	@echo "measure-floorplan-bad: the SLVT partition and the wide channel were refused"

@@ -1,0 +1,251 @@
+import os
+import shlex
+import subprocess
+import sys
+import time
+import tomllib
+from pathlib import Path
+
+SCRIPT_DIR = Path(__file__).resolve().parent
+PARTITION_COUNT = 8
+
+
+class MeasureError(Exception):
+    pass
+
+
+def need_file(path, what):
+    if not Path(path).is_file():
+        raise MeasureError(f"missing input: {path} ({what})")
+    return str(path)
+
+
+def newer_or_equal(first, second):
+    return Path(first).stat().st_mtime >= Path(second).stat().st_mtime
+
+
+def resolve_level(directory, scratch, writer, rules, timeout, stage="final"):
+    """Netlist and SPEF of a routed level: the flow's own if they are not older than its database, else written here."""
+    directory = Path(directory)
+    netlist = directory / f"{stage}.v"
+    spef = directory / f"{stage}.spef"
+    database = directory / f"{stage}.odb"
+    if netlist.is_file() and spef.is_file():
+        if not database.is_file() or (newer_or_equal(netlist, database) and newer_or_equal(spef, database)):
+            return str(netlist), str(spef), f"{netlist}, {spef}"
+    if not database.is_file():
+        raise MeasureError(f"missing input: {database}, and no {netlist} with {spef} (the level is not routed)")
+
+    out = Path(scratch) / directory.name
+    out.mkdir(parents=True, exist_ok=True)
+    written_netlist = out / f"{stage}.v"
+    written_spef = out / f"{stage}.spef"
+    fresh = all(path.is_file() and newer_or_equal(path, database) for path in (written_netlist, written_spef))
+    if not fresh:
+        if not writer:
+            raise MeasureError(f"{database} has no netlist and SPEF beside it, and no command to write them")
+        need_file(rules, "extraction rules")
+        environment = dict(os.environ, MEASURE_DB=str(database), MEASURE_NETLIST=str(written_netlist),
+                           MEASURE_SPEF=str(written_spef), MEASURE_RCX_RULES=str(rules))
+        log = out / f"{stage}_parasitics.log"
+        run_command(shlex.split(writer) + [str(SCRIPT_DIR / "write_parasitics.tcl")], environment, log, timeout)
+        for path in (written_netlist, written_spef):
+            if not path.is_file() or path.stat().st_size == 0:
+                raise MeasureError(f"{path} was not written (log {log})")
+    return str(written_netlist), str(written_spef), f"{written_netlist}, {written_spef} (written from {database})"
+
+
+def run_command(command, environment, log, timeout):
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise MeasureError(f"{' '.join(command)} ran past {timeout} s (log {log})")
+        except FileNotFoundError:
+            raise MeasureError(f"{command[0]} is not installed")
+    if result.returncode != 0:
+        with open(log) as handle:
+            tail = handle.readlines()[-15:]
+        sys.stdout.write("".join(tail))
+        raise MeasureError(f"{' '.join(command)} ended with {result.returncode} (log {log})")
+
+
+def tcl_list(values):
+    words = []
+    for value in values:
+        text = str(value)
+        if any(character in text for character in "{}\n") or text.endswith("\\"):
+            raise MeasureError(f"cannot pass {text!r} to the timing session")
+        words.append("{" + text + "}")
+    return " ".join(words)
+
+
+def run_session(script, settings, out, timer, timeout):
+    """Run a measurement script in a timing session and return its 'measure' lines, split into words."""
+    out = Path(out)
+    out.mkdir(parents=True, exist_ok=True)
+    settings_path = out / "settings.tcl"
+    with open(settings_path, "w") as handle:
+        for key, value in settings.items():
+            if isinstance(value, (list, tuple)):
+                handle.write(f"set measure({key}) [list {tcl_list(value)}]\n")
+            else:
+                handle.write(f"set measure({key}) {tcl_list([value])}\n")
+    log = out / "session.log"
+    environment = dict(os.environ, MEASURE_SETTINGS=str(settings_path), MEASURE_REPORTS=str(out))
+    started = time.monotonic()
+    run_command(shlex.split(timer) + [str(SCRIPT_DIR / script)], environment, log, timeout)
+    lines = []
+    done = False
+    with open(log) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0] != "measure":
+                continue
+            if words[1:] == ["done"]:
+                done = True
+            else:
+                lines.append(words[1:])
+    if not done:
+        raise MeasureError(f"the session stopped before its end (log {log})")
+    print(f"session: {script} in {time.monotonic() - started:.0f} s, log {log}")
+    return lines
+
+
+def annotation(out):
+    """The timer's count of drivers without parasitics, which the flat die has at the level boundaries."""
+    path = Path(out) / "annotation.rpt"
+    with open(need_file(path, "annotation report")) as handle:
+        lines = [line.strip() for line in handle if line.startswith("Found")]
+    if not lines:
+        raise MeasureError(f"{path} has no count of annotated drivers")
+    return [f"parasitics: {line}" for line in lines]
+
+
+def max_delay_ps(limits_path):
+    with open(need_file(limits_path, "locked limits"), "rb") as handle:
+        limits = tomllib.load(handle)
+    try:
+        return 1000.0 * float(limits["timing"]["max_delay_ns"])
+    except KeyError:
+        raise MeasureError(f"{limits_path} has no [timing] max_delay_ns")
+
+
+def library_settings(options):
+    settings = {"corners": ["SS", "FF"], "libs,SS": options.libs_ss, "libs,FF": options.libs_ff}
+    for path in options.libs_ss + options.libs_ff:
+        need_file(path, "Liberty")
+    return settings
+
+
+def add_library_options(parser):
+    parser.add_argument("--libs-ss", nargs="+", required=True, help="slow corner Liberty, SRAM included")
+    parser.add_argument("--libs-ff", nargs="+", required=True, help="fast corner Liberty, SRAM included")
+    parser.add_argument("--timer", required=True, help="command that runs a Tcl script in a timing session")
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--out", required=True)
+
+
+def add_flat_options(parser):
+    parser.add_argument("--top", help="build folder of the routed top")
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--top-spef")
+    parser.add_argument("--top-module", default="bmrx_top")
+    parser.add_argument("--port", required=True, help="build folder of the routed partition")
+    parser.add_argument("--partitions", type=int, default=PARTITION_COUNT)
+    parser.add_argument("--crossings", required=True, help="the partition's crossing constraints")
+    parser.add_argument("--limits", required=True, help="the top's locked limits, for max_delay_ns")
+    parser.add_argument("--writer", default="", help="command that runs a Tcl script on a routed database")
+    parser.add_argument("--rcx-rules", default="")
+
+
+def flat_settings(options, modes, crossings=True):
+    """Inputs of a flat session: the top's netlist and SPEF, each partition's, and the constraints of each mode."""
+    inputs = []
+    scratch = Path(options.out).parent / "levels"
+    if options.top_netlist or options.top_spef:
+        top_netlist = need_file(options.top_netlist or "", "top netlist")
+        top_spef = need_file(options.top_spef or "", "top SPEF")
+        inputs.append(f"top: {top_netlist}, {top_spef}")
+    else:
+        if not options.top:
+            raise MeasureError("no top given")
+        top_netlist, top_spef, note = resolve_level(options.top, scratch, options.writer, options.rcx_rules,
+                                                    options.timeout)
+        inputs.append(f"top: {note}")
+    port_netlist, port_spef, note = resolve_level(options.port, scratch, options.writer, options.rcx_rules,
+                                                 options.timeout)
+    inputs.append(f"partition: {note}")
+
+    instances = [f"u_port{index}" for index in range(options.partitions)]
+    parasitics = ["", top_spef]
+    for instance in instances:
+        parasitics += [instance, port_spef]
+
+    mode_list = []
+    for mode, sdc in modes:
+        mode_list += [mode, need_file(sdc, f"{mode} constraints")]
+        inputs.append(f"{mode}: {sdc}")
+    if crossings:
+        need_file(options.crossings, "partition crossings")
+        inputs.append(f"crossings in each partition: {options.crossings}")
+
+    settings = library_settings(options)
+    settings.update({
+        "top": options.top_module,
+        "netlists": [top_netlist, port_netlist],
+        "parasitics": parasitics,
+        "modes": mode_list,
+        "instances": instances,
+        "partitions": instances if crossings else [],
+        "crossings": options.crossings,
+        "boundary_limit": max_delay_ps(options.limits),
+    })
+    return settings, inputs
+
+
+def port_settings(options, modes):
+    """Inputs of a session on the partition alone."""
+    scratch = Path(options.out).parent / "levels"
+    netlist, spef, note = resolve_level(options.port, scratch, options.writer, options.rcx_rules, options.timeout)
+    inputs = [f"partition: {note}"]
+    mode_list = []
+    for mode, sdc in modes:
+        mode_list += [mode, need_file(sdc, f"{mode} constraints")]
+        inputs.append(f"{mode}: {sdc}")
+    settings = library_settings(options)
+    settings.update({
+        "top": "bmrx_port",
+        "netlists": [netlist],
+        "parasitics": ["", spef],
+        "modes": mode_list,
+        "instances": [],
+        "partitions": [],
+        "crossings": "",
+        "boundary_limit": 0,
+    })
+    return settings, inputs
+
+
+def report(inputs, figures):
+    for line in inputs:
+        print(f"input {line}")
+    for line in figures:
+        print(line)
+
+
+def finish(name, inputs, figures, failures):
+    report(inputs, figures)
+    if failures:
+        for failure in failures:
+            print(f"  over the limit: {failure}")
+        print(f"{name}: FAIL ({len(failures)} over the limit)")
+        sys.exit(1)
+    print(f"{name}: PASS")
+    sys.exit(0)
+
+
+def cannot_run(name, error, inputs=(), figures=()):
+    report(inputs, figures)
+    print(f"{name}: FAIL, cannot run: {error}")
+    sys.exit(1)
