@@ -1,0 +1,887 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from bmrx_model import (ACQ_DEFAULT, DELIM_DEFAULT, KIND_IDLE, KIND_PREAMBLE, LANES, PORTS,
+                        Grant, System, Timing)
+from channel import Line, delimiter_bits, line_for, preamble_bits, random_bits, render
+
+ALL_ONES = 0xFFFFFFFF
+PAD = 256
+
+# bench operation codes
+OP_CORE_RST = 0x01
+OP_CORE_REL = 0x02
+OP_RX_RST = 0x03
+OP_RX_REL = 0x04
+OP_HRST = 0x05
+OP_HREL = 0x06
+OP_WRITE = 0x10
+OP_READ = 0x11
+OP_POLL = 0x13
+OP_PON_READ = 0x14
+OP_LOAD_ON_REPORT = 0x21
+OP_END = 0xFF
+
+RESP_OKAY = 0
+RESP_ERROR = 1
+RESP_EITHER = 2
+
+REG_ID = 0x000
+REG_STATUS = 0x004
+REG_PON_TIME = 0x008
+REG_DELIM = 0x010
+REG_ACQ = 0x014
+REG_CTX_CMD = 0x020
+REG_CTX_STATUS = 0x024
+REG_CTX_DATA = 0x030
+REG_COUNT_A = 0x040
+REG_COUNT_B = 0x060
+
+# acquisition opens within this many words around the nominal window word
+WINDOW_EARLY = 3
+WINDOW_LATE = 9
+SILENT_LEAD = 20
+
+VARIANTS = [
+    Timing(),
+    Timing(report_delay=5, deliver_delay=1, accept_delay=1, config_delay=2, window_shift=-WINDOW_EARLY,
+           restart_delay=2),
+    Timing(report_delay=20, deliver_delay=8, accept_delay=6, config_delay=20, window_shift=WINDOW_LATE,
+           restart_delay=12),
+    Timing(report_delay=14, deliver_delay=4, accept_delay=3, config_delay=10, window_shift=4,
+           restart_delay=6),
+]
+
+
+class PortPlan:
+    def __init__(self, port, case):
+        self.port = port
+        self.case = case
+        self.x = [0] * (case.words * LANES + PAD)
+        self.grants = []
+        self.bursts = []
+        self.segment = 0
+        self.rng = random.Random(case.seed * 7919 + port)
+
+    def last(self):
+        return self.bursts[-1] if self.bursts and self.bursts[-1]['segment'] == self.segment else None
+
+    def burst(self, onu, length, preamble=20, at=None, guard=64, kind='normal', data_words=16, window=None,
+              offer=0, group=0, delim=None, errors=0, line=None):
+        prev = self.last()
+        if at is None:
+            at = prev['end_sample'] + guard
+        line = line or line_for(self.case.seed, self.port, onu)
+        sections = [(preamble_bits(preamble), False)]
+        if kind == 'nodelim':
+            sections.append((random_bits(self.rng, LANES * data_words), True))
+        else:
+            # errors flips that many bits of the delimiter, to sit on either side of DELIM_THR
+            bits = delimiter_bits(delim if delim is not None else DELIM_DEFAULT)
+            for i in self.rng.sample(range(LANES), errors):
+                bits[i] ^= 1
+            sections.append((bits, False))
+            sections.append((random_bits(self.rng, LANES * length), True))
+        end = render(self.x, at, sections, line, self.rng)
+
+        first_word = at // LANES
+        payload_word = (at + LANES * (preamble + 1)) // LANES
+        if window is None:
+            if prev is not None and first_word - prev['end_sample'] // LANES < SILENT_LEAD + 6:
+                if prev['kind'] == 'nodelim' or prev['length'] < 12:
+                    raise ValueError(f'port {self.port}: no room for the window of burst at {at}')
+                window = prev['payload_word'] + WINDOW_EARLY + 1
+            else:
+                window = first_word - SILENT_LEAD
+        grant_id = len(self.grants)
+        self.grants.append(Grant(self.port, grant_id, onu, length, window, offer, self.segment))
+        info = {'onu': onu, 'length': length, 'start_sample': at, 'end_sample': end, 'kind': kind,
+                'payload_word': payload_word, 'segment': self.segment, 'group': group, 'grant_id': grant_id,
+                'window': window}
+        self.bursts.append(info)
+        return info
+
+    def phantom(self, onu, length, window, offer=0):
+        # a grant whose burst never arrives, dropped by a reset before its window opens
+        self.grants.append(Grant(self.port, len(self.grants), onu, length, window, offer, self.segment))
+
+    def cut(self, word):
+        # silence from the given word on, for a receive or core reset in mid-burst
+        for n in range(word * LANES, len(self.x)):
+            self.x[n] = 0
+        self.segment += 1
+
+
+class Case:
+    def __init__(self, name, words, seed, load=0xFFFFFE00):
+        self.name = name
+        self.words = words
+        self.seed = seed
+        self.load = load
+        self.ports = [PortPlan(p, self) for p in range(PORTS)]
+        self.actions = []
+        self.window = (0, 0)
+        self.end_word = words - 40
+
+    def act(self, word, op, **fields):
+        entry = {'word': word, 'op': op}
+        entry.update(fields)
+        self.actions.append(entry)
+
+    def bench(self, word, code, port=0, a=0, b=0, c=0):
+        self.act(word, 'bench', code=code, port=port, a=a, b=b, c=c)
+
+    def read(self, word, addr, value, mask=ALL_ONES, resp=RESP_OKAY, size=0):
+        self.actions.append(ahb_read(word, addr, value, mask, resp, size))
+
+    def write(self, word, addr, value, resp=RESP_OKAY, size=0):
+        self.actions.append(ahb_write(word, addr, value, resp, size))
+
+    def load_on_report(self, word, group, value):
+        self.bench(word, OP_LOAD_ON_REPORT, a=value, c=group)
+
+    def pon_read(self, word):
+        self.bench(word, OP_PON_READ, a=REG_PON_TIME)
+
+    def ctx_read(self, word, port, onu, tag=None):
+        self.act(word, 'host_read', port=port, onu=onu, tag=tag)
+
+    def counters(self, word, tag=None, ports=range(PORTS)):
+        self.act(word, 'counters', tag=tag, ports=list(ports))
+
+    def invalidate(self, word, port, onu):
+        self.act(word, 'invalidate', port=port, onu=onu)
+
+    def config(self, word, delim, acq):
+        self.act(word, 'config', delim=delim, acq=acq)
+
+
+def ahb_write(word, addr, value, resp=RESP_OKAY, size=0, timed=False):
+    # size selects 0: word, 1: byte, 2: halfword, 3: doubleword
+    return dict(op='bench', word=word, code=OP_WRITE, port=resp | (size << 2), a=addr, b=value, c=0, timed=timed)
+
+
+def ahb_read(word, addr, value=0, mask=ALL_ONES, resp=RESP_OKAY, size=0):
+    return dict(op='bench', word=word, code=OP_READ, port=resp | (size << 2), a=addr, b=value & mask, c=mask)
+
+
+def host_delayed(actions, delay):
+    shifted = []
+    for act in actions:
+        act = dict(act)
+        if act['op'] in ('host_read', 'counters', 'invalidate'):
+            act['word'] += delay
+        shifted.append(act)
+    return shifted
+
+
+def simulate(case):
+    samples = [plan.x for plan in case.ports]
+    grants = [plan.grants for plan in case.ports]
+    results = []
+    for index, timing in enumerate(VARIANTS):
+        delay = (4, 2, 30, 16)[index]
+        model_actions = [a for a in case.actions if a['op'] != 'bench']
+        system = System(samples, grants, host_delayed(model_actions, delay), timing)
+        results.append(system.run(case.words))
+    return results
+
+
+def report_key(r):
+    return (r.onu, r.flags, r.acq, r.margin, r.stamp_word, r.state_valid,
+            r.state.pack() if r.state else None, r.stats.pack(), r.grant_id)
+
+
+def host_key(h):
+    if 'count_a' in h:
+        return (tuple(h['count_a'].items()), tuple(h['count_b'].items()))
+    return (h['valid'], h['state'].pack() if h['state'] else None, h['stats'].pack() if h['stats'] else None)
+
+
+def merge_variants(case, results):
+    """Compare the timing variants and build the per-word expectation with its masks."""
+    base = results[0]
+    expect = []
+    for p in range(PORTS):
+        rows = []
+        for k in range(case.words):
+            outs = [r.out[p][k] for r in results]
+            if any(o is None for o in outs):
+                rows.append(None)
+                continue
+            datas = {o[0] for o in outs}
+            tags = {o[1] for o in outs}
+            if len(datas) != 1:
+                raise ValueError(f'{case.name}: port {p} word {k}: data depends on timing: {datas}')
+            data = outs[0][0]
+            either = False
+            if len(tags) != 1:
+                kinds_ok = all((t >> 5) in (KIND_IDLE, KIND_PREAMBLE) and (t & 31) == 0 for t in tags)
+                if not kinds_ok or data != ALL_ONES:
+                    raise ValueError(f'{case.name}: port {p} word {k}: tag depends on timing: {tags}')
+                either = True
+            rows.append([data, outs[0][1], either])
+        expect.append(rows)
+
+    # silent words from a window's earliest opening to the next burst's first sample
+    for p, plan in enumerate(case.ports):
+        busy = [any(plan.x[k * LANES:(k + 1) * LANES]) for k in range(case.words)]
+        for g in plan.grants:
+            k = max(g.window - WINDOW_EARLY, 0)
+            while k < case.words and not busy[k]:
+                row = expect[p][k]
+                if row is not None and row[0] == ALL_ONES and (row[1] >> 5) in (KIND_IDLE, KIND_PREAMBLE):
+                    row[2] = True
+                k += 1
+
+    for p in range(PORTS):
+        keys = [[report_key(r) for r in res.reports[p]] for res in results]
+        for other in keys[1:]:
+            if other != keys[0]:
+                for a, b in zip(keys[0], other):
+                    if a != b:
+                        raise ValueError(f'{case.name}: port {p}: report depends on timing: {a} / {b}')
+                raise ValueError(f'{case.name}: port {p}: report count depends on timing')
+    for i, h in enumerate(base.host):
+        for res in results[1:]:
+            if host_key(res.host[i]) != host_key(h):
+                raise ValueError(f'{case.name}: host access {i} ({h.get("tag")}) depends on timing: '
+                                 f'{host_key(h)} / {host_key(res.host[i])}')
+    return expect
+
+
+def judged_rows(case, expect):
+    """Words compared in order: from each segment's first non-silent word to its cut."""
+    cuts = [[] for _ in range(PORTS)]
+    for act in case.actions:
+        if act['op'] == 'core_reset':
+            for p in range(PORTS):
+                cuts[p].append(act['word'])
+        elif act['op'] == 'rx_reset':
+            cuts[act['port']].append(act['word'])
+    table = []
+    for p in range(PORTS):
+        rows = []
+        anchored = False
+        cut_iter = sorted(cuts[p])
+        for k in range(case.words):
+            row = expect[p][k]
+            judged = False
+            anchor = False
+            if row is None:
+                anchored = False
+            elif any(k >= c - 24 and k < c + 1 for c in cut_iter):
+                anchored = False
+            else:
+                if not anchored and row[0] != ALL_ONES:
+                    anchored = True
+                    anchor = True
+                judged = anchored
+            in_window = case.window[0] <= k < case.window[1]
+            if in_window and not judged:
+                raise ValueError(f'{case.name}: port {p} word {k} is in the window but not judged')
+            data, tag, either = row if row is not None else (0, 0, False)
+            rows.append((data, tag, either, anchor, judged, in_window))
+        table.append(rows)
+    return table
+
+
+def host_expectations(case, base):
+    """Turn the model's host reads into bench accesses."""
+    lookup = {}
+    for h in base.host:
+        lookup.setdefault((h['word'], h.get('tag')), h)
+    actions = []
+    for act in case.actions:
+        if act['op'] == 'bench':
+            actions.append(act)
+            continue
+        word = act['word']
+        if act['op'] == 'invalidate':
+            actions.append(ahb_write(word, REG_CTX_CMD, act['onu'] | (act['port'] << 8) | (1 << 16), timed=True))
+        elif act['op'] == 'config':
+            actions.append(ahb_write(word, REG_DELIM, act['delim'], timed=True))
+            actions.append(ahb_write(word, REG_ACQ, act['acq']))
+        elif act['op'] == 'host_read':
+            h = next(x for x in base.host if x.get('tag') == act.get('tag') and x['port'] == act['port']
+                     and x['onu'] == act['onu'] and x['word'] >= word)
+            actions.append(ahb_write(word, REG_CTX_CMD, act['onu'] | (act['port'] << 8) | (1 << 17), timed=True))
+            # poll until bit 0 clears, then check the valid bit of the same read
+            valid = 2 if h['valid'] else 0
+            actions.append(dict(op='bench', word=word, code=OP_POLL, port=0, a=REG_CTX_STATUS, b=valid << 16,
+                                c=(2 << 16) | 1))
+            state = h['state'].pack() if h['state'] is not None else None
+            stats = h['stats'].pack() if h['stats'] is not None else None
+            for i in range(4):
+                half = state if i < 2 else stats
+                if half is None:
+                    value, mask = 0, 0
+                else:
+                    value, mask = (half >> (32 * (i & 1))) & ALL_ONES, ALL_ONES
+                actions.append(ahb_read(word, REG_CTX_DATA + 4 * i, value, mask))
+        elif act['op'] == 'counters':
+            h = next(x for x in base.host if 'count_a' in x and x.get('tag') == act.get('tag'))
+            for p in act.get('ports', range(PORTS)):
+                actions.append(ahb_read(word, REG_COUNT_A + 4 * p, h['count_a'][p]))
+                actions.append(ahb_read(word, REG_COUNT_B + 4 * p, h['count_b'][p]))
+        elif act['op'] == 'core_reset':
+            actions.append(dict(op='bench', word=word, code=OP_CORE_RST, timed=True))
+        elif act['op'] == 'core_release':
+            load = act.get('load')
+            actions.append(dict(op='bench', word=word, code=OP_CORE_REL, a=load or 0, c=0 if load is None else 1,
+                                timed=True))
+        elif act['op'] == 'rx_reset':
+            actions.append(dict(op='bench', word=word, code=OP_RX_RST, port=act['port'], timed=True))
+        elif act['op'] == 'rx_release':
+            actions.append(dict(op='bench', word=word, code=OP_RX_REL, port=act['port'], timed=True))
+    actions.append(dict(op='bench', word=case.end_word, code=OP_END))
+    order = {id(a): i for i, a in enumerate(actions)}
+    actions.sort(key=lambda a: (a['word'], order[id(a)]))
+    check_schedule(case, actions)
+    return actions
+
+
+# upper bounds of the bench's own time for each operation, in receive words
+DURATION = {OP_CORE_RST: 4, OP_CORE_REL: 1, OP_RX_RST: 4, OP_RX_REL: 3, OP_HRST: 2, OP_HREL: 2,
+            OP_WRITE: 9, OP_READ: 9, OP_POLL: 36, OP_PON_READ: 9, OP_LOAD_ON_REPORT: 0, OP_END: 0}
+
+
+def check_schedule(case, actions):
+    # accesses that the model times must start on time, so nothing may still be running before them
+    busy = 0
+    for a in actions:
+        start = max(a['word'], busy)
+        if a.get('timed') and start > a['word'] + 1:
+            raise ValueError(f'{case.name}: operation {a["code"]:#x} at word {a["word"]} starts late at {start}: '
+                             f'{[(b["word"], hex(b["code"])) for b in actions if a["word"] - 100 < b["word"] <= a["word"]]}')
+        busy = start + DURATION[a['code']]
+    if busy > case.words + 400:
+        raise ValueError(f'{case.name}: operations run to word {busy}')
+
+
+def write_case(case, root):
+    results = simulate(case)
+    expect = merge_variants(case, results)
+    table = judged_rows(case, expect)
+    base = results[0]
+    folder = os.path.join(root, case.name)
+    os.makedirs(folder, exist_ok=True)
+    for name in os.listdir(folder):
+        if name.endswith('.hex'):
+            os.remove(os.path.join(folder, name))
+
+    for p, plan in enumerate(case.ports):
+        # silent words are left out, since the bench clears its memory first
+        with open(os.path.join(folder, f'samples_p{p}.hex'), 'w') as f:
+            skipped = True
+            for k in range(case.words):
+                word = 0
+                for lane in range(LANES):
+                    word |= (plan.x[k * LANES + lane] & 63) << (6 * lane)
+                if word == 0:
+                    skipped = True
+                    continue
+                if skipped:
+                    f.write(f'@{k:x}\n')
+                    skipped = False
+                f.write(f'{word:048x}\n')
+        with open(os.path.join(folder, f'expect_p{p}.hex'), 'w') as f:
+            for data, tag, either, anchor, judged, in_window in table[p]:
+                flags = int(either) | (int(anchor) << 1) | (int(judged) << 2) | (int(in_window) << 3)
+                f.write(f'{(flags << 40) | (tag << 32) | data:011x}\n')
+        with open(os.path.join(folder, f'grants_p{p}.hex'), 'w') as f:
+            for g in plan.grants:
+                f.write(f'{(g.segment << 80) | (g.offer << 60) | (g.window << 40) | (g.onu << 16) | g.length:024x}\n')
+        groups = {b['grant_id']: b['group'] for b in plan.bursts}
+        with open(os.path.join(folder, f'reports_p{p}.hex'), 'w') as f:
+            for r in base.reports[p]:
+                check = 1 if r.flags & 1 else 0
+                stamp_word = max(r.stamp_word, 0)
+                line = ((check << 72) | (groups.get(r.grant_id, 0) << 64) | (stamp_word << 44) | (r.margin << 28)
+                        | (r.acq << 20) | (r.flags << 16) | r.onu)
+                f.write(f'{line:019x}\n')
+
+    actions = host_expectations(case, base)
+    with open(os.path.join(folder, 'actions.hex'), 'w') as f:
+        for a in actions:
+            line = ((a['word'] << 108) | (a['code'] << 100) | (a.get('port', 0) << 96) | (a.get('a', 0) << 64)
+                    | (a.get('b', 0) << 32) | a.get('c', 0))
+            f.write(f'{line:032x}\n')
+
+    params = [case.words, len(actions), case.window[0], case.window[1],
+              1 if case.load is not None else 0, case.load or 0]
+    params += [len(plan.grants) for plan in case.ports]
+    params += [len(base.reports[p]) for p in range(PORTS)]
+    with open(os.path.join(folder, 'params.hex'), 'w') as f:
+        for value in params:
+            f.write(f'{value & ALL_ONES:08x}\n')
+    return base, table
+
+
+def back_to_back(plan, onus, count, rng, first_at, lengths=(16, 48), preambles=(16, 24)):
+    for i in range(count):
+        length = rng.randint(*lengths)
+        preamble = rng.randint(*preambles)
+        onu = onus[i % len(onus)]
+        if i == 0:
+            plan.burst(onu, length, preamble, at=first_at)
+        else:
+            plan.burst(onu, length, preamble)
+
+
+def late_b_pair(plan, onu, at):
+    # try strong lines for the second burst until the model selects engine B with a count of 12 to 31
+    rng = random.Random(plan.case.seed * 31 + plan.port)
+    for _ in range(200):
+        line = Line(rng.randint(24, 31), 0, rng.choice((-1, 0, 1)), 1, 16)
+        lane = rng.randrange(LANES)
+        trial = Case('trial', words=200, seed=plan.case.seed)
+        scratch = trial.ports[plan.port]
+        scratch.rng = random.Random(plan.case.seed + lane)
+        scratch.burst(onu, 20, 20, at=30 * LANES + lane)
+        scratch.burst(onu, 20, 36, at=(scratch.last()['end_sample'] // LANES + 30) * LANES + lane, line=line)
+        grants = [[] for _ in range(PORTS)]
+        grants[plan.port] = scratch.grants
+        samples = [scratch.x] * PORTS
+        report = System(samples, grants, [], VARIANTS[0]).run(trial.words).reports[plan.port][-1]
+        if report.flags == 0b1101 and 12 <= report.acq < 32:
+            plan.rng = random.Random(plan.case.seed + lane)
+            first = plan.burst(onu, 20, 20, at=at + lane)
+            plan.burst(onu, 20, 36, at=(first['end_sample'] // LANES + 30) * LANES + lane, line=line)
+            return
+    raise ValueError(f'port {plan.port}: no late lock of engine B found')
+
+
+def case_workload():
+    case = Case('workload', words=1400, seed=11)
+    rng = random.Random(11)
+    single = rng.sample(range(128), PORTS)
+    for p, plan in enumerate(case.ports):
+        onus = rng.sample([onu for onu in range(128) if onu != single[p]], 3)
+        first = (30 + rng.randrange(8)) * LANES + rng.randrange(LANES)
+        plan.burst(single[p], rng.randint(20, 40), rng.randint(16, 24), at=first)
+        count = 1
+        while plan.last()['end_sample'] <= (case.words - 260) * LANES:
+            length = 600 if p == 3 and count == 4 else rng.randint(20, 60)
+            plan.burst(rng.choice(onus), length, rng.randint(16, 24), errors=2 if count % 4 == 2 else 0)
+            count += 1
+    case.window = (100, 1100)
+    # contexts read during traffic, while the other ONUs' seeds are read
+    for p in range(PORTS):
+        case.ctx_read(560 + 85 * p, p, single[p], tag=f'single{p}')
+    case.counters(case.words - 60, tag='final')
+    case.end_word = case.words - 40
+    return case
+
+
+def case_offsets():
+    case = Case('offsets', words=420, seed=23)
+    rng = random.Random(23)
+    for p, plan in enumerate(case.ports):
+        offsets = [(4 * p + i) % LANES for i in range(4)]
+        at = 40 * LANES + offsets[0]
+        for i, offset in enumerate(offsets):
+            length = rng.randint(14, 30)
+            if i == 0:
+                plan.burst(rng.randrange(128), length, rng.randint(16, 20), at=at)
+            else:
+                end = plan.last()['end_sample']
+                guard = 64 + ((offset - (end + 64)) % LANES)
+                plan.burst(rng.randrange(128), length, rng.randint(16, 20), guard=guard)
+        # a one-word payload, then silence before the next window
+        end = plan.last()['end_sample']
+        at = (end // LANES + 32) * LANES + (p * 5) % LANES
+        plan.burst(rng.randrange(128), 1, 16, at=at)
+        end = plan.last()['end_sample']
+        at = (end // LANES + 30) * LANES + (p * 11 + 3) % LANES
+        plan.burst(rng.randrange(128), 3, 16, at=at)
+    case.end_word = case.words - 40
+    return case
+
+
+def case_seed():
+    case = Case('seed', words=1100, seed=37)
+    rng = random.Random(37)
+    patterns = {
+        0: [5, 5, 5, 5, 5, 5],
+        1: [5, 9, 5, 9, 5, 9, 5],
+        2: [5, 9, 17, 5, 9, 17, 5, 9, 17],
+        3: [9, 5, 9, 5, 5, 9, 9, 5],
+        4: [40, 41, 40, 42, 41, 40],
+        5: [5, 5, 9, 5, 17, 17, 5],
+        6: [100, 101, 102, 100, 101, 100],
+        7: [5, 9, 5, 17, 5],
+    }
+    for p, plan in enumerate(case.ports):
+        onus = patterns[p]
+        at = (30 + p) * LANES + rng.randrange(LANES)
+        for i, onu in enumerate(onus):
+            length = rng.randint(12, 40) if p != 5 else rng.randint(12, 16)
+            preamble = rng.randint(16, 22)
+            if i == 0:
+                plan.burst(onu, length, preamble, at=at)
+            else:
+                plan.burst(onu, length, preamble)
+    # contexts after the traffic, by host read
+    word = 390
+    for p, onu in ((0, 5), (1, 5), (2, 5), (3, 5), (4, 40), (5, 17), (6, 100), (7, 5)):
+        case.ctx_read(word, p, onu, tag=f'end{p}_{onu}')
+        word += 85
+    case.end_word = case.words - 40
+    return case
+
+
+def case_fresh():
+    case = Case('fresh', words=960, seed=41)
+    rng = random.Random(41)
+    # port 0: X written, then invalidated while X runs, X is pending and X is queued
+    plan = case.ports[0]
+    plan.burst(3, 30, 20, at=30 * LANES + 5)
+    plan.burst(7, 40, 20)
+    b0 = plan.burst(3, 60, 20)
+    plan.burst(3, 30, 18)
+    plan.burst(3, 30, 18)
+    plan.burst(8, 30, 18)
+    plan.burst(3, 30, 18)
+    plan.burst(8, 30, 18)
+    plan.burst(3, 30, 18)
+    case.invalidate(b0['payload_word'] + 20, 0, 3)
+    case.ctx_read(b0['end_sample'] // LANES + 30, 0, 3, tag='after_b0')
+    # port 1: invalidate of an idle ONU between two of its bursts
+    plan = case.ports[1]
+    plan.burst(3, 30, 18, at=30 * LANES + 17)
+    plan.burst(3, 30, 18)
+    last = plan.last()
+    case.invalidate(last['end_sample'] // LANES + 30, 1, 3)
+    plan.burst(3, 30, 18, at=(last['end_sample'] // LANES + 90) * LANES + 9)
+    plan.burst(3, 30, 18)
+    # port 2: invalidate of an ONU whose next seed waits in the grant queue
+    plan = case.ports[2]
+    plan.burst(60, 24, 18, at=34 * LANES)
+    plan.burst(61, 24, 18)
+    plan.burst(62, 24, 18)
+    last = plan.last()
+    case.invalidate(last['end_sample'] // LANES + 8, 2, 60)
+    plan.burst(63, 24, 18, at=(last['end_sample'] // LANES + 70) * LANES + 21)
+    plan.burst(60, 24, 18)
+    plan.burst(60, 24, 18)
+    # other ports: grants of never-written ONUs only, every ONU once
+    for p in range(3, PORTS):
+        plan = case.ports[p]
+        onus = rng.sample(range(128), 10)
+        back_to_back(plan, onus, 10, rng, (30 + p) * LANES + rng.randrange(LANES), lengths=(16, 40))
+    word = 620
+    for p, onu in ((0, 3), (1, 3), (2, 60)):
+        case.ctx_read(word, p, onu, tag=f'end{p}_{onu}')
+        word += 85
+    case.counters(word, tag='final', ports=range(4))
+    case.end_word = case.words - 40
+    return case
+
+
+def case_nodelim():
+    case = Case('nodelim', words=960, seed=53)
+    rng = random.Random(53)
+    # port 0: ONU 20 never written; no delimiter, then again by SRAM and by the partition
+    plan = case.ports[0]
+    plan.burst(20, 30, 16, at=30 * LANES + 3, kind='nodelim', data_words=16)
+    end = plan.last()['end_sample'] // LANES
+    plan.burst(20, 30, 18, at=(end + 90) * LANES + 11)
+    plan.burst(21, 30, 18)
+    plan.burst(22, 30, 18)
+    plan.burst(23, 30, 18)
+    plan.burst(20, 30, 18)
+    # port 1: ONU 30 valid first, then a burst with neither engine locked, then again
+    plan = case.ports[1]
+    plan.burst(30, 30, 20, at=30 * LANES + 19)
+    plan.burst(31, 30, 20)
+    plan.burst(30, 20, 2, at=200 * LANES + 7)
+    last = plan.last()
+    plan.burst(30, 30, 20, at=(last['end_sample'] // LANES + 60) * LANES + 7)
+    plan.burst(31, 30, 20)
+    # port 2: never-written ONU with neither engine locked, then its next bursts
+    plan = case.ports[2]
+    plan.burst(40, 20, 2, at=32 * LANES + 28)
+    last = plan.last()
+    plan.burst(41, 30, 18, at=(last['end_sample'] // LANES + 30) * LANES + 1)
+    plan.burst(42, 30, 18)
+    plan.burst(43, 30, 18)
+    plan.burst(40, 30, 18)
+    # port 3: no delimiter right after a payload, then the same ONU at once
+    plan = case.ports[3]
+    plan.burst(50, 30, 20, at=30 * LANES + 12)
+    plan.burst(50, 30, 16, kind='nodelim', data_words=12)
+    last = plan.last()
+    plan.burst(50, 30, 20, at=(last['end_sample'] // LANES + 60) * LANES + 12)
+    plan.burst(51, 30, 20)
+    # port 4: three delimiter errors, one more than DELIM_THR, right after a payload
+    plan = case.ports[4]
+    plan.burst(60, 30, 20, at=34 * LANES + 9)
+    plan.burst(61, 20, 16, errors=3)
+    last = plan.last()
+    plan.burst(61, 30, 20, at=(last['end_sample'] // LANES + 70) * LANES + 9)
+    plan.burst(60, 30, 20, errors=2)
+    # other ports: strong lines and long preambles, so that lock comes late
+    for p in range(5, PORTS):
+        plan = case.ports[p]
+        at = (30 + p) * LANES + rng.randrange(LANES)
+        for i in range(4):
+            line = Line(rng.randint(24, 31), 0, rng.choice((-1, 0, 1)), 1, 16)
+            onu = rng.randrange(128)
+            plan.burst(onu, rng.randint(16, 30), 36, at=at, line=line)
+            at = plan.last()['end_sample'] + 30 * LANES
+
+    # every port: a seeded engine A that does not lock while engine B locks late
+    for p, plan in enumerate(case.ports):
+        late_b_pair(plan, 90 + p, (plan.last()['end_sample'] // LANES + 40) * LANES)
+
+    case.ctx_read(case.ports[2].bursts[0]['end_sample'] // LANES + 22, 2, 40, tag='nolock_fresh')
+    case.ctx_read(case.ports[0].bursts[0]['end_sample'] // LANES + 98, 0, 20, tag='nodelim_fresh')
+    case.ctx_read(case.ports[1].bursts[2]['end_sample'] // LANES + 25, 1, 30, tag='nolock_valid')
+    word = 520
+    for p, onu in ((0, 20), (1, 30), (2, 40), (3, 50)):
+        case.ctx_read(word, p, onu, tag=f'end{p}_{onu}')
+        word += 85
+    case.counters(word, tag='final', ports=range(4))
+    case.end_word = case.words - 40
+    return case
+
+
+def traffic_through(plan, word, onus, rng, tail=60):
+    """Back-to-back bursts, then a long burst whose payload holds the given word well after the
+    previous report has left."""
+    while True:
+        prev = plan.last()
+        if prev is None or prev['end_sample'] // LANES >= word - 70:
+            break
+        plan.burst(rng.choice(onus), rng.randint(20, 40), rng.randint(16, 20))
+    prev = plan.last()
+    start = prev['end_sample'] // LANES
+    plan.burst(rng.choice(onus), word - start + tail, rng.randint(16, 20))
+
+
+def case_resets():
+    case = Case('resets', words=1560, seed=61)
+    rng = random.Random(61)
+    onus = [[rng.randrange(128) for _ in range(3)] for _ in range(PORTS)]
+    for p, plan in enumerate(case.ports):
+        plan.burst(onus[p][0], rng.randint(20, 40), 18, at=(30 + p) * LANES + rng.randrange(LANES))
+
+    # each receive reset alone in mid-payload; queued grants are dropped
+    for p in range(PORTS):
+        plan = case.ports[p]
+        cut = 170 + 100 * p
+        traffic_through(plan, cut, onus[p], rng)
+        plan.phantom(onus[p][1], 20, cut + 60)
+        plan.phantom(onus[p][2], 20, cut + 120)
+        case.act(cut, 'rx_reset', port=p)
+        case.read(cut + 10, REG_STATUS, 0, mask=1 << p)
+        case.act(cut + 20, 'rx_release', port=p)
+        plan.cut(cut)
+        plan.burst(onus[p][0], 30, 18, at=(cut + 60) * LANES + rng.randrange(LANES), offer=cut + 20)
+        plan.burst(onus[p][1], 30, 18)
+
+    # core reset in mid-payload on every port
+    core = 1080
+    for p in range(PORTS):
+        traffic_through(case.ports[p], core, onus[p], rng)
+        case.ports[p].phantom(onus[p][1], 20, core + 80)
+    case.counters(core - 50, tag='before_core', ports=range(2))
+    case.act(core, 'core_reset')
+    case.read(core + 5, REG_ID, 0, resp=RESP_ERROR)
+    case.act(core + 16, 'core_release')
+    case.read(core + 16, REG_ID, 0x424D5258, resp=RESP_EITHER)
+    case.read(core + 24, REG_ID, 0x424D5258)
+    for p in range(PORTS):
+        plan = case.ports[p]
+        plan.cut(core)
+        # ONUs written before the reset start cold again
+        at = (core + 70 + p) * LANES + rng.randrange(LANES)
+        plan.burst(onus[p][0], rng.randint(20, 40), 18, at=at, offer=core + 16)
+        for i in range(4):
+            plan.burst(onus[p][(i + 1) % 3], rng.randint(20, 40), rng.randint(16, 20))
+    case.ctx_read(core + 34, 0, onus[0][0], tag='after_core')
+    case.counters(core + 200, tag='after_core', ports=range(2))
+
+    # hresetn alone in mid-traffic, then an access in its first cycle
+    hreset = core + 330
+    case.bench(hreset, OP_HRST)
+    case.bench(hreset + 6, OP_HREL)
+    case.read(hreset + 6, REG_DELIM, DELIM_DEFAULT)
+    case.read(hreset + 6, REG_ACQ, ACQ_DEFAULT)
+    case.end_word = case.words - 40
+    return case
+
+
+def quiet_after(case, gap=30):
+    return max(plan.last()['end_sample'] for plan in case.ports if plan.bursts) // LANES + gap
+
+
+def case_ahb():
+    case = Case('ahb', words=1130, seed=71, load=0x12345678)
+    rng = random.Random(71)
+    # registers after reset, the counters before the first report
+    for p in range(PORTS):
+        case.read(4, REG_COUNT_A + 4 * p, 0)
+        case.read(4, REG_COUNT_B + 4 * p, 0)
+    case.read(4, REG_ID, 0x424D5258)
+    case.read(4, REG_STATUS, 0x0FF)
+    case.read(4, REG_DELIM, DELIM_DEFAULT)
+    case.read(4, REG_ACQ, ACQ_DEFAULT)
+    case.read(4, REG_CTX_STATUS, 0)
+    for i in range(4):
+        case.read(4, REG_CTX_DATA + 4 * i, 0)
+    case.pon_read(4)
+
+    # phase one, default configuration
+    onus = [[rng.randrange(128) for _ in range(3)] for _ in range(PORTS)]
+    for p, plan in enumerate(case.ports):
+        back_to_back(plan, onus[p], 4, rng, (150 + p) * LANES + rng.randrange(LANES), lengths=(16, 30))
+
+    # refused accesses change nothing
+    case.write(200, REG_DELIM, 0x11111111, resp=RESP_ERROR, size=1)
+    case.write(200, REG_ACQ, 0x11111111, resp=RESP_ERROR, size=2)
+    case.read(200, REG_DELIM, 0, resp=RESP_ERROR, size=2)
+    case.read(200, REG_ID, 0, resp=RESP_ERROR, size=3)
+    case.read(200, 0x00C, 0, resp=RESP_ERROR)
+    case.read(200, 0x011, 0, resp=RESP_ERROR)
+    case.read(200, 0x100, 0, resp=RESP_ERROR)
+    case.write(200, 0x7FC, 0, resp=RESP_ERROR)
+    case.read(200, REG_DELIM, DELIM_DEFAULT)
+    case.read(200, REG_ACQ, ACQ_DEFAULT)
+
+    # a new configuration while no burst is in progress
+    quiet = quiet_after(case)
+    delim = 0x4E1D3B69
+    acq = 1 | (5 << 4) | (6 << 8) | (56 << 16)
+    case.write(quiet, REG_ACQ, 0xFFFFFFFF)
+    case.read(quiet, REG_ACQ, 0x00FF1FF7)
+    case.config(quiet + 20, delim, acq)
+    case.read(quiet + 20, REG_DELIM, delim)
+    case.read(quiet + 20, REG_ACQ, acq)
+    start = quiet + 80
+    for p, plan in enumerate(case.ports):
+        at = (start + p) * LANES + rng.randrange(LANES)
+        for i in range(3):
+            if i == 0:
+                plan.burst(onus[p][i], rng.randint(16, 30), rng.randint(16, 20), at=at, delim=delim)
+            else:
+                plan.burst(onus[p][i], rng.randint(16, 30), rng.randint(16, 20), delim=delim)
+    case.ctx_read(quiet_after(case, 30), 3, onus[3][0], tag='phase2')
+
+    # core reset with accesses during it, a time load in the first cycle after it
+    core = quiet_after(case, 180)
+    case.counters(core - 45, tag='before_core', ports=(0, 5))
+    case.act(core, 'core_reset')
+    case.read(core + 5, REG_STATUS, 0, mask=0, resp=RESP_ERROR)
+    case.write(core + 5, REG_DELIM, 0x0, resp=RESP_ERROR)
+    case.act(core + 24, 'core_release', load=0xFFFFFF40)
+    case.read(core + 24, REG_ID, 0x424D5258, resp=RESP_EITHER)
+    case.read(core + 34, REG_DELIM, DELIM_DEFAULT)
+    case.read(core + 34, REG_ACQ, ACQ_DEFAULT)
+    case.read(core + 34, REG_STATUS, 0x0FF)
+    case.read(core + 34, REG_COUNT_A, 0)
+    case.pon_read(core + 34)
+    case.ctx_read(core + 90, 3, onus[3][0], tag='after_core')
+    for p, plan in enumerate(case.ports):
+        plan.cut(core)
+        at = (core + 80 + p) * LANES + rng.randrange(LANES)
+        back_to_back(plan, onus[p], 3, rng, at, lengths=(16, 30))
+
+    # hresetn, then an access in its first cycle
+    hreset = core + 200
+    case.bench(hreset, OP_HRST)
+    case.bench(hreset + 4, OP_HREL)
+    case.write(hreset + 4, REG_DELIM, DELIM_DEFAULT)
+    case.read(hreset + 4, REG_DELIM, DELIM_DEFAULT)
+    case.pon_read(hreset + 4)
+    case.counters(quiet_after(case, 30), tag='final', ports=(0, 3))
+    case.end_word = case.words - 40
+    return case
+
+
+def simultaneous(case, word, group, rng, onus, length=None, preamble=18):
+    # every port's delimiter ends in the same word and lane
+    lane = rng.randrange(1, LANES)
+    length = length or rng.randint(16, 30)
+    for plan in case.ports:
+        plan.burst(rng.choice(onus[plan.port]), length, preamble, at=(word - preamble - 1) * LANES + lane,
+                   group=group)
+
+
+def case_time():
+    case = Case('time', words=900, seed=83, load=None)
+    rng = random.Random(83)
+    onus = [[rng.randrange(128) for _ in range(3)] for _ in range(PORTS)]
+    case.pon_read(10)
+    simultaneous(case, 60, 1, rng, onus)
+    simultaneous(case, 160, 2, rng, onus, length=30)
+    # the load follows the first report of group 2, so the others leave after it
+    case.load_on_report(150, 2, 0xFFFFFF80)
+    end = quiet_after(case, 0)
+    case.pon_read(end + 60)
+    simultaneous(case, end + 110, 3, rng, onus)
+    simultaneous(case, end + 200, 4, rng, onus)
+    simultaneous(case, end + 420, 5, rng, onus)
+    for plan in case.ports:
+        for b in plan.bursts:
+            if b['group'] >= 3:
+                plan.grants[b['grant_id']].offer = end + 40
+    case.pon_read(end + 480)
+    case.end_word = case.words - 40
+    return case
+
+
+def case_reports():
+    case = Case('reports', words=1100, seed=97)
+    rng = random.Random(97)
+    onus = [[rng.randrange(128) for _ in range(2)] for _ in range(PORTS)]
+    # bursts that end in the same word on every port
+    for group, word in ((1, 60), (2, 150), (3, 240)):
+        simultaneous(case, word, group, rng, onus, length=24)
+    # one-word acquisitions without a delimiter, as fast as the reports can leave
+    quiet = quiet_after(case)
+    acq = 2 | (4 << 4) | (4 << 8) | (1 << 16)
+    case.config(quiet, DELIM_DEFAULT, acq)
+    for plan in case.ports:
+        first, second = onus[plan.port]
+        for onu in (first, first, second, first, second, second, first, first):
+            plan.phantom(onu, 4, quiet + 60, offer=quiet + 40)
+    case.config(quiet + 260, DELIM_DEFAULT, ACQ_DEFAULT)
+    for plan in case.ports:
+        plan.burst(onus[plan.port][0], 20, 18, at=(quiet + 310 + plan.port) * LANES + rng.randrange(LANES),
+                   offer=quiet + 280)
+        plan.burst(onus[plan.port][1], 20, 18)
+    word = quiet_after(case)
+    for p in (0, 3):
+        for onu in onus[p]:
+            case.ctx_read(word, p, onu, tag=f'end{p}_{onu}')
+            word += 85
+    case.counters(word, tag='final')
+    case.end_word = case.words - 40
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--out', default=os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests',
+                                                      'cases'))
+    parser.add_argument('cases', nargs='*')
+    args = parser.parse_args()
+    builders = {f.__name__[5:]: f for f in (case_workload, case_offsets, case_seed, case_fresh, case_nodelim, case_resets,
+                                                    case_ahb, case_time, case_reports)}
+    names = args.cases or list(builders)
+    for name in names:
+        case = builders[name]()
+        base, table = write_case(case, args.out)
+        reports = sum(len(r) for r in base.reports)
+        print(f'{name}: {case.words} words, {reports} reports')
+
+
+if __name__ == '__main__':
+    main()

@@ -1,0 +1,164 @@
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'model'))
+
+from bmrx_model import (COLD, LANES, PORTS, TAPS, Config, Engine, EqState, Grant, Stats, System,
+                        Timing, ZERO_STATS, correlate, engine_apply, engine_directions, equalize, interp)
+from channel import delimiter_bits, line_for, preamble_bits, random_bits, render
+
+
+def samples(words):
+    return [0] * (words * LANES + 256)
+
+
+def test_interpolator_and_cold_equalizer():
+    x = samples(4)
+    for n in range(LANES, 2 * LANES):
+        x[n] = (n % 7) - 3
+    assert interp(x, 40, 0) == x[40]
+    assert interp(x, 40, 2) == (2 * x[40] + 2 * x[41]) >> 2
+    assert interp([-3, 0], 0, 1) == -3
+    y = equalize(x, 1, COLD)
+    assert y == [16 * x[LANES + j] for j in range(LANES)]
+
+
+def test_context_packing():
+    state = EqState((-32, 31, 5, -1, 0, 7, -8)[:TAPS], 63, 3)
+    assert EqState.unpack(state.pack()) == state
+    assert state.pack() >> 50 == 0
+    stats = Stats(65535, 3, 255, 17, 40000)
+    assert Stats.unpack(stats.pack()) == stats
+
+
+def test_correlator_every_offset():
+    cfg = Config()
+    for offset in range(LANES):
+        x = samples(8)
+        at = 2 * LANES + offset
+        for i, bit in enumerate(delimiter_bits()):
+            x[at + i] = 10 if bit else -10
+        hard = 0
+        for n, value in enumerate(x):
+            if value >= 0:
+                hard |= 1 << n
+        boundary = (at + LANES) // LANES
+        assert correlate(hard, boundary, cfg) == offset
+        assert correlate(hard, boundary - 1, cfg) is None
+
+
+def test_engine_pipeline():
+    # directions of word v reach the state used in word v+3
+    x = samples(12)
+    for n in range(3 * LANES, 12 * LANES):
+        x[n] = 20 if (n & 1) == 0 else -20
+    cfg = Config()
+    engine = Engine(COLD)
+    states = []
+    directions = {}
+    for v in range(3, 10):
+        states.append(engine)
+        directions[v] = engine_directions(x, v, engine, cfg)
+        engine = engine_apply(engine, directions.get(v - 2), cfg)
+    assert states[0] == states[1] == states[2]
+    assert states[3] == engine_apply(states[2], directions[3], cfg)
+    assert states[4] == engine_apply(states[3], directions[4], cfg)
+
+
+def test_gated_word_changes_nothing():
+    x = samples(4)
+    x[2 * LANES] = 3
+    engine = Engine(COLD)
+    assert engine_directions(x, 2, engine, Config()) is None
+    assert engine_apply(engine, None, Config()) == engine
+
+
+def one_port(grants, x, timing, actions=()):
+    empty = [samples(len(x) // LANES) for _ in range(PORTS)]
+    empty[0] = x
+    lists = [[] for _ in range(PORTS)]
+    lists[0] = grants
+    return System(empty, lists, list(actions), timing).run(len(x) // LANES - 8)
+
+
+def random_port(seed, count=14):
+    rng = random.Random(seed)
+    onus = [3, 5, 9]
+    x = samples(count * 160 + 100)
+    grants = []
+    at = 40 * LANES + rng.randrange(LANES)
+    prev_payload = None
+    for i in range(count):
+        onu = rng.choice(onus)
+        kind = rng.choice(['normal'] * 6 + ['nodelim', 'short'])
+        line = line_for(seed, 0, onu)
+        preamble = 2 if kind == 'short' else rng.randint(16, 22)
+        length = rng.randint(14, 30)
+        sections = [(preamble_bits(preamble), False)]
+        if kind == 'nodelim':
+            sections.append((random_bits(rng, 8 * LANES), True))
+        else:
+            sections += [(delimiter_bits(), False), (random_bits(rng, length * LANES), True)]
+        end = render(x, at, sections, line, rng)
+        window = at // LANES - 20
+        grants.append(Grant(0, i, onu, length, window, 0))
+        at = (end // LANES + 100) * LANES + rng.randrange(LANES)
+    return x, grants
+
+
+def expected_seed(reports, k):
+    # newest state of the ONU and the statistics of its newest burst
+    onu = reports[k].onu
+    state = None
+    stats = None
+    sram_valid = False
+    for j in range(k - 1, -1, -1):
+        r = reports[j]
+        if r.onu != onu:
+            continue
+        if stats is None:
+            stats = r.stats if j >= k - 2 else ('sram', r.stats)
+        if state is None and r.state_valid:
+            state = r.state
+        if r.state_valid and j <= k - 3:
+            sram_valid = True
+    if isinstance(stats, tuple):
+        stats = stats[1] if sram_valid else ZERO_STATS
+    return state, stats or ZERO_STATS
+
+
+def test_seed_is_newest_context():
+    for seed in range(6):
+        x, grants = random_port(seed)
+        outcomes = []
+        for timing in (Timing(), Timing(report_delay=3, deliver_delay=1), Timing(report_delay=25, deliver_delay=9)):
+            system = one_port(grants, x, timing)
+            reports = system.reports[0]
+            assert len(reports) == len(grants)
+            for k, r in enumerate(reports):
+                state, stats = expected_seed(reports, k)
+                assert r.seed_state == state, (seed, k)
+                assert r.seed_stats == stats, (seed, k)
+            outcomes.append([(r.flags, r.acq, r.margin, r.stats) for r in reports])
+        assert outcomes[0] == outcomes[1] == outcomes[2]
+
+
+def test_invalidate_makes_the_next_seed_cold():
+    # burst 2 is already delivered when ONU 5 is invalidated, burst 3 is still queued
+    x, grants = random_port(7, count=6)
+    for g in grants:
+        g.onu = 5
+    system = one_port(grants, x, Timing(), [{'word': grants[2].window - 10, 'op': 'invalidate', 'port': 0, 'onu': 5}])
+    reports = system.reports[0]
+    assert reports[2].seed_state == expected_seed(reports, 2)[0]
+    assert reports[3].seed_state is None
+    assert reports[3].seed_stats == ZERO_STATS
+    assert system.tops[0].count_discarded == 1
+
+
+if __name__ == '__main__':
+    tests = [value for name, value in sorted(globals().items()) if name.startswith('test_')]
+    for test in tests:
+        test()
+        print(f'{test.__name__}: ok')
