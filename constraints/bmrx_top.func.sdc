@@ -64,5 +64,9 @@ set_output_delay {*}$core_outside -min 0 $core_chains
 set_output_delay {*}$fabric_outside -max 284 [get_ports {scan_out[17]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[17]}]
 
+# the chains run from every partition to the west edge, about 700 um, and the chip samples scan_out only in scan
+# shift (see the integration notes), so functional mode drops these paths; scan_shift times them at 1000 ps
+set_false_path -to [get_ports scan_out*]
+
 # the clocks are asynchronous, so every crossing keeps a max delay and no hold check
 source $here/bmrx_top.crossings.sdc

@@ -17,7 +17,8 @@ clk_fabric     2500 ps    AHB-Lite clock at the west edge
 =============  =========  ========================================================================
 
 The clocks are asynchronous to each other, and no phase relation is assumed. In scan shift the chip's test clock
-controller drives the shift clock (200 MHz) onto every clock pin of the block; there is no scan clock pin.
+controller drives the shift clock (200 MHz) onto every clock pin of the block; there is no scan clock pin. The
+scan outputs must not be sampled in functional mode, where they are not timed.
 
 Resets
 ------
