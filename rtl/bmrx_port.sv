@@ -327,8 +327,17 @@ module bmrx_port
   // scan chains are stitched after placement
   assign scan_out = '0;
 
+  // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the boundary word leaves the slicer five edges after its hit vector
-  assert property (@(posedge rx_clk) disable iff (rx_rst !== 1'b0)
+  assert property (@(posedge rx_clk) disable iff (!checks_armed || rx_rst !== 1'b0)
                    (word[TAG_W+LANES-1 -: 2] == KIND_FIRST) == $past(boundary, 5));
 
 endmodule

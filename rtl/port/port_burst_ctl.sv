@@ -422,8 +422,17 @@ module port_burst_ctl
     allow = (untaken <= 3'd1);
   end
 
-  assert property (@(posedge rx_clk) disable iff (rx_rst !== 1'b0) send |-> outstanding != 2'd3);
-  assert property (@(posedge rx_clk) disable iff (rx_rst !== 1'b0) send |-> slot_unsent[send_slot]);
-  assert property (@(posedge rx_clk) disable iff (rx_rst !== 1'b0) burst_end |-> !kept_unsent[SLOTS-1]);
+  // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge rx_clk) disable iff (!checks_armed || rx_rst !== 1'b0) send |-> outstanding != 2'd3);
+  assert property (@(posedge rx_clk) disable iff (!checks_armed || rx_rst !== 1'b0) send |-> slot_unsent[send_slot]);
+  assert property (@(posedge rx_clk) disable iff (!checks_armed || rx_rst !== 1'b0) burst_end |-> !kept_unsent[SLOTS-1]);
 
 endmodule

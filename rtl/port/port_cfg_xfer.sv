@@ -79,7 +79,15 @@ module port_cfg_xfer
     end
   end
 
-  // checks
-  assert property (@(posedge clk_core) !core_xing_rst && req_toggle != ack_seen |=> $stable(cfg_held));
+  // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+  logic core_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_xing_rst) begin
+      core_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk_core) disable iff (!core_armed) !core_xing_rst && req_toggle != ack_seen |=> $stable(cfg_held));
 
 endmodule

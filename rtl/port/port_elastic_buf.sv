@@ -108,11 +108,27 @@ module port_elastic_buf (
     end
   end
 
-  // checks
-  assert property (@(posedge rx_clk) !rx_rst && wr_valid |-> !full);
-  assert property (@(posedge rx_clk) !$past(rx_rst) |-> $onehot0(wr_gray ^ $past(wr_gray)));
-  assert property (@(posedge clk_core) !$past(core_xing_rst) |-> $onehot0(rd_gray ^ $past(rd_gray)));
-  assert property (@(posedge clk_core) !core_xing_rst
+  // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+  logic core_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_xing_rst) begin
+      core_armed <= 1'b1;
+    end
+  end
+
+  logic rx_armed = 1'b0;
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      rx_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge rx_clk) disable iff (!rx_armed) !rx_rst && wr_valid |-> !full);
+  assert property (@(posedge rx_clk) disable iff (!rx_armed) !$past(rx_rst) |-> $onehot0(wr_gray ^ $past(wr_gray)));
+  assert property (@(posedge clk_core) disable iff (!core_armed) !$past(core_xing_rst) |-> $onehot0(rd_gray ^ $past(rd_gray)));
+  assert property (@(posedge clk_core) disable iff (!core_armed) !core_xing_rst
     |-> (to_binary(wr_gray_seen) - rd_ptr) <= PTR_W'(DEPTH));
 
 endmodule

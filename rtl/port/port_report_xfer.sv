@@ -86,10 +86,26 @@ module port_report_xfer (
     end
   end
 
-  // checks
-  assert property (@(posedge rx_clk) !rx_rst && req_toggle != ack_seen |=> $stable(report_held));
-  assert property (@(posedge rx_clk) !rx_rst && send |-> outstanding != 2'd3);
-  assert property (@(posedge clk_core) !core_xing_rst && rpt_valid && !rpt_ready
+  // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+  logic core_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_xing_rst) begin
+      core_armed <= 1'b1;
+    end
+  end
+
+  logic rx_armed = 1'b0;
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      rx_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge rx_clk) disable iff (!rx_armed) !rx_rst && req_toggle != ack_seen |=> $stable(report_held));
+  assert property (@(posedge rx_clk) disable iff (!rx_armed) !rx_rst && send |-> outstanding != 2'd3);
+  assert property (@(posedge clk_core) disable iff (!core_armed) !core_xing_rst && rpt_valid && !rpt_ready
     |=> rpt_valid && $stable(rpt_bus));
 
 endmodule

@@ -75,8 +75,24 @@ module port_seed_xfer (
     end
   end
 
-  // checks
-  assert property (@(posedge clk_core) !core_xing_rst && req_toggle != ack_seen |=> $stable(seed_held));
-  assert property (@(posedge rx_clk) take |-> pending);
+  // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+  logic core_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_xing_rst) begin
+      core_armed <= 1'b1;
+    end
+  end
+
+  logic rx_armed = 1'b0;
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      rx_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk_core) disable iff (!core_armed) !core_xing_rst && req_toggle != ack_seen |=> $stable(seed_held));
+  assert property (@(posedge rx_clk) disable iff (!rx_armed) take |-> pending);
 
 endmodule

@@ -90,9 +90,17 @@ module top_ahb_bridge_core (
     end
   end
 
-  // checks
+  // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (fabric_rst_seen) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   ack_follows_request: assert property (
-    @(posedge clk_core) disable iff (fabric_rst_seen)
+    @(posedge clk_core) disable iff (!checks_armed || fabric_rst_seen)
     (ack_toggle != $past(ack_toggle)) |-> (ack_toggle == req_sync) && $past(access_taken)
   );
 

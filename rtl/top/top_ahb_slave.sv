@@ -160,19 +160,27 @@ module top_ahb_slave (
     end
   end
 
-  // checks
+  // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_fabric) begin
+    if (!hresetn) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   wait_only_for_access: assert property (
-    @(posedge clk_fabric) disable iff (!hresetn)
+    @(posedge clk_fabric) disable iff (!checks_armed || !hresetn)
     (!hreadyout && !hresp) |-> (state == LAUNCH || state == WAIT_ACK)
   );
 
   one_request_in_flight: assert property (
-    @(posedge clk_fabric) disable iff (!hresetn)
+    @(posedge clk_fabric) disable iff (!checks_armed || !hresetn)
     launch |-> (ack_sync == req_toggle)
   );
 
   error_two_cycles: assert property (
-    @(posedge clk_fabric) disable iff (!hresetn)
+    @(posedge clk_fabric) disable iff (!checks_armed || !hresetn)
     (hresp && !hreadyout) |=> (hresp && hreadyout)
   );
 

@@ -198,10 +198,19 @@ module top_ctx_mem
   assign seed_ctx_valid = seed_valid_q;
   assign seed_inval = seed_inval_q;
 
+  // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
-  a_host_valid : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_host_valid : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     host_first |-> host_valid_q == valid_q[host_onu_q]);
-  a_seed_flags : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_seed_flags : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     $stable(seed_onu) && $past(seed_onu, 2) == seed_onu && !$past(deliver, 2)
       |-> seed_valid_q == valid_q[seed_onu] && seed_inval_q == inval_q[seed_onu]);
 

@@ -276,12 +276,21 @@ module top_grant_seq
   assign list_onu = list_onu_q[0];
   assign list_discard = list_discard_q[0];
 
+  // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
-  a_queue_push : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_queue_push : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     push |-> count_q != 2'(QUEUE));
-  a_list_push : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !rx_active)
+  a_list_push : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0 || !rx_active)
     deliver |-> list_count_q != 3'(LIST));
-  a_list_pop : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !rx_active)
+  a_list_pop : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0 || !rx_active)
     report_pop |-> list_count_q != 3'd0);
 
 endmodule

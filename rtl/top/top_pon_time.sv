@@ -181,10 +181,19 @@ module top_pon_time
     assign slice_offset[p] = slice_offset_q;
   end
 
+  // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
-  a_one_load : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_one_load : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     load |-> !recent_q);
-  a_elapsed : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_elapsed : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     recent_q |-> TIME_W'(elapsed_q) == raw_q - load_raw_q);
 
 endmodule

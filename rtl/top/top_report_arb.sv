@@ -241,16 +241,25 @@ module top_report_arb
     end
   end
 
+  // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
-  a_grant_onehot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_grant_onehot : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     $onehot0(grant));
-  a_grant_full : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_grant_full : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     (grant & ~full_q) == '0);
-  a_queue_push : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_queue_push : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     (lane_valid & full_q) == '0);
 
   for (genvar p = 0; p < PORTS; p++) begin : g_check
-    a_pick : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_pick : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
       pick_q[p] == {COPIES{grant_q[p]}});
   end
 

@@ -166,7 +166,16 @@ module top_slice_stage
       end
     end
 
-    a_read_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
+    a_read_alone : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
       !(local_beat && read_beat_in));
   end else begin : g_east_end
     always_ff @(posedge clk) begin

@@ -142,12 +142,21 @@ module top_writeback
   assign lane_valid = send;
   assign lane_report = report_q;
 
+  // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // checks
-  a_list_match : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_list_match : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     accept |-> list_valid && list_onu == in_onu_q);
-  a_credit : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_credit : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     credit_return |-> !credit_q);
-  a_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_room : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     accept |-> !held_q || credit_q);
 
 endmodule
