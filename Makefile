@@ -74,3 +74,15 @@ ci: bench-check flow early check-floorplan check-floorplan-bad checks equiv
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# whole sign-off, one level at a time with the partition first, then the project's own checks; run it as make -k
+.PHONY: signoff signoff-port signoff-top
+signoff: signoff-port signoff-top checks measure equiv
+
+signoff-port:
+	$(MAKE) route-port
+	$(SIGNOFF) run signoff/bmrx_port.toml
+
+signoff-top: signoff-port
+	$(MAKE) route-top
+	$(SIGNOFF) run signoff/bmrx_top.toml
