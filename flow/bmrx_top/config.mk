@@ -82,3 +82,44 @@ export TOP_SCAN_BIN := 10.0
 # routing
 export TOP_SIGNAL_LAYERS := M2-M7
 export TOP_CLOCK_LAYERS := M4-M7
+
+# both corners and both modes from the clock tree on
+export TOP_FF_LIBS := $(LIBS_FF)
+export TOP_PORT_LIB_SS = $(TOP_PORT_VIEWS)/bmrx_port_SS.lib
+export TOP_PORT_LIB_FF = $(TOP_PORT_VIEWS)/bmrx_port_FF.lib
+export TOP_SDC_SCAN := constraints/bmrx_top.scan_shift.sdc
+
+# clk_core H-tree on M6 and M7, the slices' trees from the tree builder, skew in ps
+export TOP_TREE_LAYERS := M6-M7
+export TOP_TREE_WIRE_LAYER := M6
+export TOP_TREE_ROOT_CELL := BUFx16f_ASAP7_75t_SL
+export TOP_TREE_BRANCH_CELL := BUFx12f_ASAP7_75t_SL
+export TOP_TREE_LEAF_CELL := BUFx12f_ASAP7_75t_SL
+export TOP_TREE_PORT_CELL := BUFx4f_ASAP7_75t_SL
+export TOP_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
+export TOP_CTS_BUFFERS := BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export TOP_CTS_MAX_SKEW := 30
+export TOP_SRAM_GATE_CELL := ICGx4_ASAP7_75t_SL
+export TOP_TREE_BALANCE_STEP := 20
+
+# Repair after the tree, margins in ps; nets from a pin into a partition pin nearer than this (um) are kept. The
+# scan flops are in place by then, so the repairs may size them and change their flavour.
+export TOP_LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE)) SDFL*
+export TOP_REPAIR_SETUP_MARGIN := 10
+export TOP_REPAIR_HOLD_MARGIN := 0
+export TOP_PASS_REACH := 5
+
+# Detailed routing starts only above this worst slack at global route, in ps. The hold of rx_data at the
+# partitions is a port budget that no repair at the top can meet, so the gate leaves out paths that end there.
+export TOP_ROUTE_START_SLACK := -10
+export TOP_GATE_LEFT_OUT := u_port*/rx_data*
+
+# extraction after routing; fill after routing, each flavour for its own implant and no decap cells
+export TOP_RCX_RULES := $(RCX_RULES)
+export TOP_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# GDS: the kit's cells and the partition's layout; the SRAM model has no layout
+TOP_GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+TOP_PORT_GDS = $(TOP_PORT_VIEWS)/final.gds
+export TOP_GDS_ALLOW_EMPTY := fakeregfile_.*

@@ -13,7 +13,17 @@ TOP_COMMON_ENV = env FLOW_DESIGN=bmrx_top FLOW_RESULTS=$(TOP_BUILD) FLOW_REPORTS
   FLOW_STAGE_IN=$(1) FLOW_STAGE_OUT=$(2)
 
 .PHONY: stub-top synth-top floorplan-top pins-top scan-swap-top pdn-top global-place-top scan-stitch-top \
-  detail-place-top report-top place-top picture-top clean-top
+  detail-place-top report-top place-top picture-top cts-top repair-top global-route-top detail-route-top fill-top \
+  final-top final-report-top gds-top route-top picture-routed-top clean-top
+
+# stages after the tree time both corners and both modes
+TOP_CORNER_TCL = flow/bmrx_top/corners.tcl $(PNR_HOOK) $(TOP_SDC) $(TOP_SDC_SCAN) \
+  $(wildcard constraints/bmrx_common.sdc constraints/bmrx_top.crossings.sdc) $(TOP_PORT_LEF) $(TOP_PORT_LIB_SS) \
+  $(TOP_PORT_LIB_FF)
+TOP_REPAIR_VARIABLES = TOP_SIGNAL_LAYERS TOP_TREE_LAYERS TOP_TREE_WIRE_LAYER TOP_LAYOUT_DONT_USE \
+  TOP_REPAIR_SETUP_MARGIN TOP_REPAIR_HOLD_MARGIN TOP_GATE_LEFT_OUT
+TOP_ROUTED_DEF := $(TOP_BUILD)/final.def
+TOP_ROUTED_IMAGE := doc/images/bmrx_top_routed.png
 
 $(TOP_BUILD)/minimal.sdc:
 	mkdir -p $(TOP_BUILD)
@@ -108,6 +118,76 @@ picture-top: detail-place-top
 	  --outputs $(TOP_IMAGE) -- \
 	  env TOP_DEF_IN=$(TOP_PLACED_DEF) TOP_IMAGE=$(TOP_IMAGE) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/bmrx_top/image.tcl
+
+# clk_core H-tree by computed places, the tree builder below its taps, and the partitions balanced by their views
+cts-top: detail-place-top
+	@$(TOP_STAGE) --name cts --log $(TOP_REPORTS)/cts.log \
+	  --inputs $(TOP_BUILD)/3_3_place.odb flow/bmrx_top/cts.tcl $(TOP_CORNER_TCL) $(TOP_TCL) \
+	  --outputs $(TOP_BUILD)/4_1_cts.odb \
+	  --variables TOP_SIGNAL_LAYERS TOP_TREE_LAYERS TOP_TREE_WIRE_LAYER TOP_TREE_ROOT_CELL TOP_TREE_BRANCH_CELL \
+	    TOP_TREE_LEAF_CELL TOP_TREE_PORT_CELL TOP_TREE_BALANCE_STEP TOP_SRAM_GATE_CELL TOP_CTS_ROOT_BUFFER \
+	    TOP_CTS_BUFFERS TOP_CTS_MAX_SKEW -- \
+	  $(call TOP_DB,3_3_place,4_1_cts) $(PNR_RUN) flow/bmrx_top/cts.tcl
+
+repair-top: cts-top
+	@$(TOP_STAGE) --name repair --log $(TOP_REPORTS)/repair.log \
+	  --inputs $(TOP_BUILD)/4_1_cts.odb flow/bmrx_top/repair.tcl $(TOP_CORNER_TCL) \
+	  --outputs $(TOP_BUILD)/4_2_repair.odb \
+	  --variables $(TOP_REPAIR_VARIABLES) TOP_PASS_REACH -- \
+	  $(call TOP_DB,4_1_cts,4_2_repair) $(PNR_RUN) flow/bmrx_top/repair.tcl
+
+global-route-top: repair-top
+	@$(TOP_STAGE) --name global_route --log $(TOP_REPORTS)/global_route.log \
+	  --inputs $(TOP_BUILD)/4_2_repair.odb flow/bmrx_top/global_route.tcl $(TOP_CORNER_TCL) \
+	  --outputs $(TOP_BUILD)/5_1_global_route.odb \
+	  --variables $(TOP_REPAIR_VARIABLES) TOP_ROUTE_START_SLACK -- \
+	  $(call TOP_DB,4_2_repair,5_1_global_route) $(PNR_RUN) flow/bmrx_top/global_route.tcl
+
+detail-route-top: global-route-top
+	@$(TOP_STAGE) --name detail_route --log $(TOP_REPORTS)/detail_route.log \
+	  --inputs $(TOP_BUILD)/5_1_global_route.odb flow/bmrx_top/detail_route.tcl $(TOP_CORNER_TCL) $(TOP_RCX_RULES) \
+	  --outputs $(TOP_BUILD)/5_2_route.odb \
+	  --variables $(TOP_REPAIR_VARIABLES) -- \
+	  $(call TOP_DB,5_1_global_route,5_2_route) $(PNR_RUN) flow/bmrx_top/detail_route.tcl
+
+fill-top: detail-route-top
+	@$(TOP_STAGE) --name fill --log $(TOP_REPORTS)/fill.log \
+	  --inputs $(TOP_BUILD)/5_2_route.odb flow/bmrx_top/fill.tcl flow/bmrx_top/corners.tcl $(TOP_TCL) \
+	  --outputs $(TOP_BUILD)/5_3_fill.odb \
+	  --variables TOP_FILL_CELLS -- \
+	  $(call TOP_DB,5_2_route,5_3_fill) $(PNR_RUN) flow/bmrx_top/fill.tcl
+
+final-top: fill-top
+	@$(TOP_STAGE) --name final --log $(TOP_REPORTS)/final.log \
+	  --inputs $(TOP_BUILD)/5_3_fill.odb flow/bmrx_top/final.tcl $(TOP_TCL) $(TOP_RCX_RULES) \
+	  --outputs $(TOP_BUILD)/final.odb $(TOP_ROUTED_DEF) $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef -- \
+	  env TOP_DB_IN=$(TOP_BUILD)/5_3_fill.odb $(PNR_RUN) flow/bmrx_top/final.tcl
+
+final-report-top: final-top
+	@$(TOP_STAGE) --name final_report --log $(TOP_REPORTS)/final_report.log \
+	  --inputs $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef flow/bmrx_top/final_report.tcl $(TOP_CORNER_TCL) \
+	  --outputs $(TOP_REPORTS)/final_corners.rpt \
+	  --variables TOP_TREE_LAYERS TOP_TREE_WIRE_LAYER TOP_LAYOUT_DONT_USE -- \
+	  $(PNR_RUN) flow/bmrx_top/final_report.tcl
+
+# the kit's cells and the partition's layout merged into the routed DEF
+gds-top: final-top
+	@$(TOP_STAGE) --name gds --log $(TOP_REPORTS)/gds.log \
+	  --inputs $(TOP_ROUTED_DEF) flow/common/gds_merge.py $(TOP_GDS_TECH) $(CELL_GDS) $(TOP_PORT_GDS) $(TOP_PORT_LEF) \
+	  --outputs $(TOP_BUILD)/final.gds \
+	  --variables TOP_GDS_ALLOW_EMPTY -- \
+	  $(PYTHON) flow/common/gds_merge.py --def $(TOP_ROUTED_DEF) --tech $(TOP_GDS_TECH) \
+	  --lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SRAM_LEF) $(TOP_PORT_LEF) --gds $(CELL_GDS) $(TOP_PORT_GDS) \
+	  --allow-empty '$(TOP_GDS_ALLOW_EMPTY)' --out $(TOP_BUILD)/final.gds
+
+route-top: final-report-top gds-top
+
+picture-routed-top: final-top
+	@$(TOP_STAGE) --name picture_routed --log $(TOP_REPORTS)/picture_routed.log \
+	  --inputs $(TOP_ROUTED_DEF) flow/bmrx_top/routed_image.tcl \
+	  --outputs $(TOP_ROUTED_IMAGE) -- \
+	  env TOP_DEF_IN=$(TOP_ROUTED_DEF) TOP_IMAGE=$(TOP_ROUTED_IMAGE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/bmrx_top/routed_image.tcl
 
 clean-top:
 	rm -rf $(TOP_BUILD)

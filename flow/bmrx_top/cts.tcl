@@ -1,0 +1,255 @@
+set db_in $::env(TOP_DB_IN)
+source $::env(TOP_SCRIPTS)/load.tcl
+source $::env(TOP_SCRIPTS)/corners.tcl
+
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_TREE_LAYERS)
+set_wire_rc -clock -layer $::env(TOP_TREE_WIRE_LAYER)
+
+# partitions west to east by their clk_core pins, and the row band between them and the SRAMs
+set ports {}
+set band_low 0
+set band_high [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$master getName] eq $::env(TOP_PORT_CELL)} {
+    set pin [[$inst findITerm clk_core] getBBox]
+    lappend ports [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $inst]
+    set band_low [expr {max($band_low, [$box yMax])}]
+  } else {
+    set band_high [expr {min($band_high, [$box yMin])}]
+  }
+}
+set ports [lsort -integer -index 0 $ports]
+set leaf_x [lmap entry $ports {lindex $entry 0}]
+if {[llength $leaf_x] != 8} {
+  error "clock tree: [llength $leaf_x] partitions, but the tree has eight leaves"
+}
+
+# the trunk takes the row nearest the middle of the band
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set core_x0 [[$block getCoreArea] xMin]
+set core_y0 [[$block getCoreArea] yMin]
+set trunk_y [expr {$core_y0 + round((($band_low + $band_high) / 2.0 - $core_y0) / $row_height) * $row_height}]
+
+# each node of the H-tree sits midway between the two that it feeds
+set level3_x [lmap {west east} $leaf_x {expr {($west + $east) / 2}}]
+set level2_x [lmap {west east} $level3_x {expr {($west + $east) / 2}}]
+set level1_x [lmap {west east} $level2_x {expr {($west + $east) / 2}}]
+set clock_port [$block findBTerm clk_core]
+set pin_box [$clock_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {$core_y0 + int(([[$block getCoreArea] yMax] - $core_y0) / $row_height - 1) * $row_height}]
+puts [format "clock tree: trunk at y %.3f um, root at the pin (x %.3f um), level 1 at x %.3f um" \
+  [expr {$trunk_y / double($dbu)}] [expr {$pin_x / double($dbu)}] [expr {[lindex $level1_x 0] / double($dbu)}]]
+
+# every other clk_core sink goes to the slice whose leaf is nearest, the west column and the centre included
+proc slice_of {inst} {
+  set x [lindex [$inst getLocation] 0]
+  set slice 0
+  while {$slice < 7 && $x > ([lindex $::leaf_x $slice] + [lindex $::leaf_x [expr {$slice + 1}]]) / 2} {
+    incr slice
+  }
+  return $slice
+}
+
+set source_net [$clock_port getNet]
+set slice_sinks [lrepeat 8 {}]
+foreach iterm [$source_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne $::env(TOP_PORT_CELL)} {
+    set slice [slice_of $inst]
+    lset slice_sinks $slice [concat [lindex $slice_sinks $slice] [list $iterm]]
+  }
+}
+foreach iterm [$source_net getITerms] {
+  $iterm disconnect
+}
+
+proc tree_buffer {name cell x y input} {
+  set master [[ord::get_db] findMaster $cell]
+  set inst [odb::dbInst_create $::block $master $name]
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  set sites [expr {round(($x - [$master getWidth] / 2.0 - $::core_x0) / double($::site_width))}]
+  set origin [expr {$::core_x0 + $sites * $::site_width}]
+  $inst setLocation $origin $y
+  $inst setPlacementStatus PLACED
+
+  # a buffer inside a fence joins its group, or legalizing would push it out
+  foreach region [$::block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$origin >= [$box xMin] && $origin < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [$::block findGroup [$region getName]] addInst $inst
+      }
+    }
+  }
+  return $output
+}
+
+# The root stands at the pin in the row above the SRAMs and drives the drop to the trunk, so the clock's outside
+# driver sees one cell. Level 1 under it feeds the two halves of the strip, then come two and four branch buffers,
+# and two leaves over each partition: one for its pin and one for the slice logic above it.
+set trunk_nets [list $source_net]
+set drop [tree_buffer clk_core_root $::env(TOP_TREE_ROOT_CELL) $pin_x $root_y $source_net]
+set level1 [tree_buffer clk_core_level1 $::env(TOP_TREE_ROOT_CELL) [lindex $level1_x 0] $trunk_y $drop]
+lappend trunk_nets $drop $level1
+set level2 {}
+foreach x $level2_x {
+  lappend level2 [tree_buffer clk_core_level2_[llength $level2] $::env(TOP_TREE_BRANCH_CELL) $x $trunk_y $level1]
+}
+set level3 {}
+foreach x $level3_x {
+  set parent [lindex $level2 [expr {[llength $level3] / 2}]]
+  lappend level3 [tree_buffer clk_core_level3_[llength $level3] $::env(TOP_TREE_BRANCH_CELL) $x $trunk_y $parent]
+}
+set trunk_nets [concat $trunk_nets $level2 $level3]
+
+set tap_nets {}
+foreach entry $ports slice {0 1 2 3 4 5 6 7} {
+  lassign $entry x inst
+  set parent [lindex $level3 [expr {$slice / 2}]]
+  set port_net [tree_buffer clk_core_port$slice $::env(TOP_TREE_PORT_CELL) $x $trunk_y $parent]
+  [$inst findITerm clk_core] connect $port_net
+  lappend trunk_nets $port_net
+
+  set tap [tree_buffer clk_core_slice$slice $::env(TOP_TREE_LEAF_CELL) $x [expr {$trunk_y + $row_height}] $parent]
+  foreach iterm [lindex $slice_sinks $slice] {
+    $iterm connect $tap
+  }
+  lappend tap_nets [$tap getName]
+  puts "clock tree: slice $slice has [llength [lindex $slice_sinks $slice]] sinks"
+}
+
+# The RTL's gates of the SRAM clocks are ICGx1, which gives a slew of about 290 ps into the 25 fF of an SRAM clock
+# pin at SS. They are swapped for a stronger gate, because the tree builder balances the registers against those pins.
+set gate_master [[ord::get_db] findMaster $::env(TOP_SRAM_GATE_CELL)]
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::env(TOP_SRAM_CELL)} {
+      $inst swapMaster $gate_master
+      incr gates
+      break
+    }
+  }
+}
+puts "clock tree: $gates SRAM clock gates are $::env(TOP_SRAM_GATE_CELL)"
+
+# The trunk nets keep twice the spacing on M6 and M7, and the repairs leave them. They are drawn at the least
+# width, because the width tables of both layers go from 0.032 um straight to 0.16 um, and a wide wire needs cuts
+# as wide as itself, which the kit's vias don't have.
+set ndr_layers [string map {- :} $::env(TOP_TREE_LAYERS)]
+create_ndr -name clock_trunk -spacing [list $ndr_layers *2]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_dont_touch [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set_dont_touch [[$iterm getInst] getName]
+    }
+  }
+}
+global_connect
+
+# the tree builder does the slices and clk_fabric
+set fabric_net [[[$block findBTerm clk_fabric] getNet] getName]
+set_cts_config -root_buf $::env(TOP_CTS_ROOT_BUFFER) -buf_list $::env(TOP_CTS_BUFFERS)
+clock_tree_synthesis -clk_nets [concat $tap_nets $fabric_net] -max_skew $::env(TOP_CTS_MAX_SKEW)
+
+detailed_placement
+
+# mean latency of each slice's registers and the latency of each partition's registers by its view, in ps
+proc slice_latencies {} {
+  estimate_parasitics -placement
+  set sums [lrepeat 8 0.0]
+  set counts [lrepeat 8 0]
+  foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [pin_arrival $pin]
+    if {$arrival ne ""} {
+      set slice [slice_of $inst]
+      lset sums $slice [expr {[lindex $sums $slice] + [tcl::mathop::+ {*}$arrival] / 2.0}]
+      lset counts $slice [expr {[lindex $counts $slice] + 1}]
+    }
+  }
+  set result {}
+  foreach entry $::ports sum $sums count $counts {
+    set pin [get_pins [[lindex $entry 1] getName]/clk_core]
+    set inside [view_tree_path $::env(TOP_PORT_LIB_SS) clk_core [get_property $pin slew_max]]
+    set partition [expr {([tcl::mathop::+ {*}[pin_arrival $pin]] + [tcl::mathop::+ {*}$inside]) / 2.0}]
+    lappend result [list [expr {$sum / $count}] $partition]
+  }
+  return $result
+}
+
+# a buffer in front of one clock pin of the tree, beside the leaf of its slice
+proc delay_pin {iterm slice y} {
+  set net [$iterm getNet]
+  set name [[$iterm getInst] getName]
+  set place [list [expr {[lindex $::leaf_x $slice] / double($::dbu)}] [expr {$y / double($::dbu)}]]
+  unset_dont_touch [$net getName]
+  set buffer [insert_buffer -load_pins [list $name/[[$iterm getMTerm] getName]] -location $place \
+    -buffer_cell $::env(TOP_TREE_PORT_CELL) -buffer_name ${name}_delay -net_name ${name}_delay]
+  set_dont_touch [list $buffer [$net getName] [[$iterm getNet] getName]]
+}
+
+# The slices' trees differ in depth with the spread of their registers. A slice whose registers lie more than half
+# a buffer before those of the latest slice gets a buffer in front of its leaf, until all of them are level.
+set step $::env(TOP_TREE_BALANCE_STEP)
+for {set round 0} {$round < 6} {incr round} {
+  set latencies [slice_latencies]
+  set latest [tcl::mathfunc::max {*}[lmap latency $latencies {lindex $latency 0}]]
+  set added 0
+  foreach latency $latencies slice {0 1 2 3 4 5 6 7} {
+    if {$latest - [lindex $latency 0] > $step / 2.0} {
+      delay_pin [[$block findInst clk_core_slice$slice] findITerm A] $slice [expr {$trunk_y + $row_height}]
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+}
+
+# The partitions' registers hang on their own trees, whose latency the views give as the clock tree path of
+# clk_core. Each port leaf gets buffers until the partition lies within half a buffer of its slice's registers.
+for {set round 0} {$round < 6} {incr round} {
+  set added 0
+  foreach latency [slice_latencies] slice {0 1 2 3 4 5 6 7} {
+    lassign $latency registers partition
+    if {$registers - $partition > $step / 2.0} {
+      delay_pin [[lindex $ports $slice 1] findITerm clk_core] $slice $trunk_y
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+}
+foreach latency [slice_latencies] slice {0 1 2 3 4 5 6 7} {
+  puts [format "summary cts clk_core slice %d: registers %.1f ps, partition %.1f ps (placement estimate, SS)" \
+    $slice {*}$latency]
+}
+
+check_placement
+write_db $::env(TOP_DB_OUT)
+
+report_cts -out_file $::env(TOP_REPORTS)/cts.rpt
+report_clock_skew -clock clk_core -include_internal_latency

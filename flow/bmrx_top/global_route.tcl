@@ -1,0 +1,54 @@
+source $::env(TOP_SCRIPTS)/corners.tcl
+corner_open $::env(TOP_DB_IN)
+# All SRAM pins sit in one column on M4 at the macro's edge. Where that column lies on an M5 track, the router
+# drops every via onto that one track and the pins short. M5 is kept off the column of every SRAM, so the pins are
+# reached on M4 from the slice.
+set m5 [[[$block getDataBase] getTech] findLayer M5]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(TOP_SRAM_CELL)} {
+    continue
+  }
+  set column_low {}
+  set column_high {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set column_low [expr {$column_low eq "" ? [$box xMin] : min($column_low, [$box xMin])}]
+    set column_high [expr {$column_high eq "" ? [$box xMax] : max($column_high, [$box xMax])}]
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m5 $column_low [$box yMin] $column_high [$box yMax]
+}
+
+# Slew and load were repaired after the tree. On global routes the repair of limits also buffers some 12,000 nets
+# into and over the partitions against crosstalk, which no limit asks for, and the strip then overflows.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup_margin $::env(TOP_REPAIR_SETUP_MARGIN) -hold_margin $::env(TOP_REPAIR_HOLD_MARGIN)
+detailed_placement
+check_placement
+
+# the repair added and moved cells, so every net is routed again
+set congestion $::env(TOP_REPORTS)/congestion_route.rpt
+tee -variable route_log {global_route -allow_congestion -congestion_report_file $congestion -verbose}
+estimate_parasitics -global_routing
+
+write_db $::env(TOP_DB_OUT)
+
+set overflow -1
+regexp {\nTotal\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
+puts "summary 5_1_global_route overflow $overflow"
+corner_report 5_1_global_route
+
+set worst_setup [kept_slack max]
+set worst_hold [kept_slack min]
+puts [format "summary 5_1_global_route worst setup %.1f ps, worst hold %.1f ps (paths at %s left out)" \
+  $worst_setup $worst_hold [join $::env(TOP_GATE_LEFT_OUT) {, }]]
+if {$overflow != 0} {
+  error "global route ends with an overflow of $overflow"
+}
+if {$worst_setup < $::env(TOP_ROUTE_START_SLACK) || $worst_hold < $::env(TOP_ROUTE_START_SLACK)} {
+  error "timing at global route is not near closure (setup $worst_setup ps, hold $worst_hold ps)"
+}
