@@ -40,8 +40,8 @@ all: flow
 
 # the top reads the partition's views, so it starts in a make of its own once they are written
 flow:
-	$(MAKE) place-port
-	$(if $(TOP_FRAGMENT),$(MAKE) place-top)
+	$(MAKE) route-port
+	$(if $(TOP_FRAGMENT),$(MAKE) route-top)
 
 # lint, testbench and the lock of the limits at each level
 bench-check:

@@ -17,10 +17,11 @@ set_case_analysis 0 [get_ports scan_in*]
 
 source $here/bmrx_common.sdc
 
-# samples, straight from the top's pins
+# Samples come straight from the top's pins, where the top has no rx_clk register to take a mean arrival from, so the
+# budget counts from the rx_clk pin here too and the partition's own tree latency is covered by its hold repair.
+set_input_delay -clock rx_clk -max 576 [get_ports rx_data*]
+set_input_delay -clock rx_clk -min 0 [get_ports rx_data*]
 set rx_outside [at_mean_arrival rx_clk]
-set_input_delay {*}$rx_outside -max 576 [get_ports rx_data*]
-set_input_delay {*}$rx_outside -min 0 [get_ports rx_data*]
 
 # north edge, registered in the top's slice
 set core_outside [at_mean_arrival clk_core]

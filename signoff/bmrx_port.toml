@@ -33,6 +33,7 @@ modes = ["func"]
 input_ns = [0.0, 0.576]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+against = "pin"
 
 [[timing.port]]
 name = ["seed_*", "cfg_*", "rpt_*", "core_rst_n"]
