@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements, working concrete cases through it,
 and recomputing its budgets. A second round of cases on seed freshness, resets, valid flops and PON time followed. Each
-finding below was fixed in the specification (doc/plan.rst), and each high or medium finding is covered by a test or a
+finding below was fixed in the specification, and each high or medium finding is covered by a test or a
 run. No requirement was eased.
 
 First round

@@ -347,6 +347,31 @@ straps onto the partitions' M6 pins and M8 and M9 straps fed at the bumps, each 
 offset by half a pitch. The 3% static drop is split 0.5% inside a partition and 2.5% from the bumps to the partition
 pins, with 1.5 mW for each SRAM.
 
+The first synthesis sized the partition at 4,774 um2 of cells, so its core is 82 x 103 um at 68% with scan and taps,
+and eight of them with 8.1 um channels make a die of 736 x 151 um (4.9:1). The strip is 48 um high, set by the 33.6 um
+upright SRAMs and an 8.6 um band of rows below them for the horizontal trunks, so its rows are only about a quarter
+used. Each port's SRAMs stand at the two ends of its slice, the state half to the west, so neighbouring slices put their
+SRAMs back to back across a channel.
+
+Clock trees
+-----------
+
+Each partition builds its own rx_clk tree from the south pin, with the root buffer beside the pin and the trunk on M5
+and M6, and its own clk_core tree from the north pin. The limits are 380 ps of insertion from the partition pin and
+60 ps of skew for each domain. The tree builder is bounded to 30 ps of skew, half the limit.
+
+The top's clk_core tree is a one-dimensional H-tree: a root buffer at the pin, then three branching levels (1 to 2 to
+4 to 8) placed by computed coordinates in the trunk band, with one leaf for each partition's clk_core pin and one tap
+for each slice's local tree. The logic of the AHB column and of the centre hangs on the nearest slice. The partition
+leaves are delayed until the partition's pin arrival plus its internal latency (from its timing view) matches its
+slice's mean, so the skew across the hierarchy stays within 120 ps and insertion within 650 ps. The trunk is drawn at
+the least width with double spacing on M6 and M7, because this kit has no double-width wire with vias on those layers.
+The SRAM clock pins stay behind their clock gates, which hang on the slice trees and are sized up in the flow (ICGx4)
+to drive the macro pin. The top has no rx_clk register, so each rx_clkN passes from its south pin to its partition.
+
+The insertion and skew of every domain are measured at both corners by the project's own script, which the
+Measurements document describes.
+
 Port budgets and constraints
 ----------------------------
 
