@@ -75,6 +75,12 @@ ci: bench-check flow early check-floorplan check-floorplan-bad checks equiv
 versions:
 	@$(TOOL_VERSIONS)
 
+# the bump source points follow the top's grid; the sign-off reads a committed copy, which this target refreshes
+.PHONY: power-sources
+power-sources: route-top
+	{ echo "# written by make power-sources from the top's power grid stage (flow/bmrx_top/pdn.tcl); do not edit"; \
+	  cat $(TOP_BUILD)/power_sources.toml; } > signoff/bmrx_top.power.toml
+
 # whole sign-off, one level at a time with the partition first, then the project's own checks; run it as make -k
 .PHONY: signoff signoff-port signoff-top
 signoff: signoff-port signoff-top checks measure equiv

@@ -1,4 +1,4 @@
-include = "signoff/bmrx_top.limits.toml"
+include = ["signoff/bmrx_top.limits.toml", "signoff/bmrx_top.power.toml"]
 design = "designs/bmrx_top.json"
 
 # where the partition's views are written; an early run can point it elsewhere to take the partition as a black box
@@ -42,12 +42,8 @@ name = "scan_out"
 modes = ["func"]
 output_ns = [0.0, 0.284]
 
-# Bumps feed the M9 straps on a 50 um grid for each rail, with VSS offset from VDD by 25 um in x and y. Each bump is a
-# few source points on the straps under its pad. The lists stay empty until the floorplan fixes the strap positions,
-# so the grid and ir checks fail until then.
-[power]
-sources.VDD = []
-sources.VSS = []
+# The bump source points (each rail on a 50 um grid of bumps, VSS offset by half a pitch, a few points on the M9
+# strap under each pad) are in signoff/bmrx_top.power.toml, written from the grid by make power-sources.
 
 # Crossings, by the registers that launch them. The bridge's synchronizers are cleared by its own reset state, which
 # holds both halves in reset while either is.
