@@ -55,9 +55,10 @@
       "+test=resets +seed=2",
       "+test=ahb +seed=1",
       "+test=time +seed=1",
-      "+test=reports +seed=1"
+      "+test=reports +seed=1",
+      "+test=hold +seed=1"
     ],
-    "seconds": 3,
+    "seconds": 4,
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",

@@ -523,6 +523,10 @@ class System:
 
             for p in range(PORTS):
                 self.step_port(p, word)
+
+        # accesses after the last word see the final state
+        for act in self.actions[action_index:]:
+            self.do_action(act, act['word'])
         return self
 
     def step_port(self, p, word):

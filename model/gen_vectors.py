@@ -24,7 +24,9 @@ OP_WRITE = 0x10
 OP_READ = 0x11
 OP_POLL = 0x13
 OP_PON_READ = 0x14
+OP_LOAD = 0x20
 OP_LOAD_ON_REPORT = 0x21
+OP_HOLD_END = 0x22
 OP_END = 0xFF
 
 RESP_OKAY = 0
@@ -72,12 +74,21 @@ class PortPlan:
         return self.bursts[-1] if self.bursts and self.bursts[-1]['segment'] == self.segment else None
 
     def burst(self, onu, length, preamble=20, at=None, guard=64, kind='normal', data_words=16, window=None,
-              offer=0, group=0, delim=None, errors=0, line=None):
+              offer=0, group=0, delim=None, errors=0, line=None, flips=(), decoys=(), pattern=None):
         prev = self.last()
         if at is None:
             at = prev['end_sample'] + guard
         line = line or line_for(self.case.seed, self.port, onu)
-        sections = [(preamble_bits(preamble), False)]
+        training = preamble_bits(preamble)
+        # decoys are copies of the delimiter with flipped bits, laid over the preamble
+        for start, decoy_flips in decoys:
+            bits = delimiter_bits(delim if delim is not None else DELIM_DEFAULT)
+            for i in decoy_flips:
+                bits[i] ^= 1
+            if start < at or start + LANES > at + len(training):
+                raise ValueError(f'port {self.port}: decoy at {start} outside the preamble')
+            training[start - at:start - at + LANES] = bits
+        sections = [(training, False)]
         if kind == 'nodelim':
             sections.append((random_bits(self.rng, LANES * data_words), True))
         else:
@@ -85,9 +96,15 @@ class PortPlan:
             bits = delimiter_bits(delim if delim is not None else DELIM_DEFAULT)
             for i in self.rng.sample(range(LANES), errors):
                 bits[i] ^= 1
+            for i in flips:
+                bits[i] ^= 1
             sections.append((bits, False))
             sections.append((random_bits(self.rng, LANES * length), True))
         end = render(self.x, at, sections, line, self.rng)
+        # a pattern replaces the preamble samples, lane by lane
+        if pattern is not None:
+            for n in range(at, at + len(training)):
+                self.x[n] = pattern[n % LANES]
 
         first_word = at // LANES
         payload_word = (at + LANES * (preamble + 1)) // LANES
@@ -348,7 +365,8 @@ def host_expectations(case, base):
 
 # upper bounds of the bench's own time for each operation, in receive words
 DURATION = {OP_CORE_RST: 4, OP_CORE_REL: 1, OP_RX_RST: 4, OP_RX_REL: 3, OP_HRST: 2, OP_HREL: 2,
-            OP_WRITE: 9, OP_READ: 9, OP_POLL: 36, OP_PON_READ: 9, OP_LOAD_ON_REPORT: 0, OP_END: 0}
+            OP_WRITE: 9, OP_READ: 9, OP_POLL: 36, OP_PON_READ: 9, OP_LOAD: 2, OP_LOAD_ON_REPORT: 0, OP_HOLD_END: 0,
+            OP_END: 0}
 
 
 def check_schedule(case, actions):
@@ -360,7 +378,7 @@ def check_schedule(case, actions):
             raise ValueError(f'{case.name}: operation {a["code"]:#x} at word {a["word"]} starts late at {start}: '
                              f'{[(b["word"], hex(b["code"])) for b in actions if a["word"] - 100 < b["word"] <= a["word"]]}')
         busy = start + DURATION[a['code']]
-    if busy > case.words + 400:
+    if busy > max(case.words, case.end_word) + 400:
         raise ValueError(f'{case.name}: operations run to word {busy}')
 
 
@@ -417,6 +435,7 @@ def write_case(case, root):
               1 if case.load is not None else 0, case.load or 0]
     params += [len(plan.grants) for plan in case.ports]
     params += [len(base.reports[p]) for p in range(PORTS)]
+    params += [case.end_word, int(any(a['code'] == OP_HOLD_END for a in actions))]
     with open(os.path.join(folder, 'params.hex'), 'w') as f:
         for value in params:
             f.write(f'{value & ALL_ONES:08x}\n')
@@ -479,20 +498,34 @@ def case_workload():
     return case
 
 
+def nibble_flips(rng, nibble, count):
+    return [4 * nibble + i for i in rng.sample(range(4), count)]
+
+
 def case_offsets():
-    case = Case('offsets', words=420, seed=23)
+    case = Case('offsets', words=1340, seed=23)
     rng = random.Random(23)
     for p, plan in enumerate(case.ports):
-        offsets = [(4 * p + i) % LANES for i in range(4)]
-        at = 40 * LANES + offsets[0]
-        for i, offset in enumerate(offsets):
-            length = rng.randint(14, 30)
-            if i == 0:
-                plan.burst(rng.randrange(128), length, rng.randint(16, 20), at=at)
+        # every offset once; the two errors of a delimiter share a nibble but not a pair, and the four decoys of
+        # each preamble, which must not hit, take every offset and odd nibble once over the port's bursts
+        for j in range(LANES):
+            offset = (4 * p + j) % LANES
+            nibble = rng.randrange(7)
+            flips = [4 * nibble + rng.randrange(2), 4 * nibble + 2 + rng.randrange(2)]
+            preamble = rng.randint(16, 18)
+            if j == 0:
+                at = 40 * LANES + offset
             else:
                 end = plan.last()['end_sample']
-                guard = 64 + ((offset - (end + 64)) % LANES)
-                plan.burst(rng.randrange(128), length, rng.randint(16, 20), guard=guard)
+                at = end + 64 + ((offset - (end + 64)) % LANES)
+            first = at // LANES
+            decoys = []
+            for d in range(4):
+                odd = 2 * d + 1
+                other = rng.choice([n for n in range(8) if n != odd])
+                decoy_flips = nibble_flips(rng, odd, 2) + nibble_flips(rng, other, 1)
+                decoys.append(((first + 1 + 3 * d) * LANES + (j + 8 * d) % LANES, decoy_flips))
+            plan.burst(rng.randrange(128), rng.randint(13, 16), preamble, at=at, flips=flips, decoys=decoys)
         # a one-word payload, then silence before the next window
         end = plan.last()['end_sample']
         at = (end // LANES + 32) * LANES + (p * 5) % LANES
@@ -680,8 +713,15 @@ def case_resets():
         plan.phantom(onus[p][1], 20, cut + 60)
         plan.phantom(onus[p][2], 20, cut + 120)
         case.act(cut, 'rx_reset', port=p)
-        case.read(cut + 10, REG_STATUS, 0, mask=1 << p)
-        case.act(cut + 20, 'rx_release', port=p)
+        if p < PORTS - 1:
+            case.read(cut + 10, REG_STATUS, 0, mask=1 << p)
+            case.act(cut + 20, 'rx_release', port=p)
+        else:
+            # the configuration is written again while the port is in reset, so that its slice holds the offer
+            # until the port is back
+            case.config(cut + 4, DELIM_DEFAULT, ACQ_DEFAULT)
+            case.read(cut + 24, REG_STATUS, 0, mask=1 << p)
+            case.act(cut + 40, 'rx_release', port=p)
         plan.cut(cut)
         plan.burst(onus[p][0], 30, 18, at=(cut + 60) * LANES + rng.randrange(LANES), offer=cut + 20)
         plan.burst(onus[p][1], 30, 18)
@@ -838,12 +878,21 @@ def case_time():
 
 
 def case_reports():
-    case = Case('reports', words=1100, seed=97)
+    case = Case('reports', words=1300, seed=97)
     rng = random.Random(97)
     onus = [[rng.randrange(128) for _ in range(2)] for _ in range(PORTS)]
     # bursts that end in the same word on every port
     for group, word in ((1, 60), (2, 150), (3, 240)):
         simultaneous(case, word, group, rng, onus, length=24)
+
+    # a one-word burst right behind every payload, with no guard and no preamble, so that two bursts end two
+    # words apart and the partition holds two reports for the top
+    start = quiet_after(case, 20)
+    for plan in case.ports:
+        lane = 0 if plan.port % 2 == 0 else 3 + 4 * plan.port
+        plan.burst(onus[plan.port][0], 24, 18, at=start * LANES + lane)
+        plan.burst(onus[plan.port][plan.port % 2], 1, 0, guard=0)
+
     # one-word acquisitions without a delimiter, as fast as the reports can leave
     quiet = quiet_after(case)
     acq = 2 | (4 << 4) | (4 << 8) | (1 << 16)
@@ -867,6 +916,77 @@ def case_reports():
     return case
 
 
+def dc_pattern(level):
+    # one sample a word, at lane 0: once the engines settle, every word gives a small error
+    return [level if lane == 0 else 0 for lane in range(LANES)]
+
+
+def phase_pattern():
+    # lane 31 above lanes 0 and 1: the phase detector steps up in every word
+    return [20 if lane == 31 else 10 for lane in range(LANES)]
+
+
+def case_hold():
+    case = Case('hold', words=1100, seed=113, load=0x40000000)
+    rng = random.Random(113)
+    written = []
+    # one ONU of every group of sixteen written on every port
+    for p, plan in enumerate(case.ports):
+        onus = [16 * g + rng.randrange(16) for g in range(8)]
+        written.append(onus)
+        back_to_back(plan, onus, 8, rng, (30 + p) * LANES + rng.randrange(LANES), lengths=(16, 24),
+                     preambles=(18, 22))
+
+    # a burst right behind a payload starts acquisition in a known word; its training lifts the phase to 3
+    quiet = quiet_after(case, 20)
+    for p, plan in enumerate(case.ports):
+        first = quiet + 40 + p
+        plan.burst(written[p][(p + 1) % 8], 20, 18, at=first * LANES + rng.randrange(LANES))
+        plan.burst(120 + p, 16, 24, guard=0, pattern=phase_pattern())
+
+    # LOCK_CNT of 15: a cold engine A locks on a run of 15, and one seeded at phase 3 locks after engine B
+    quiet = quiet_after(case, 20)
+    case.config(quiet, DELIM_DEFAULT, 2 | (15 << 4) | (4 << 8) | (64 << 16))
+    levels = [10, 14, 18, 22, 26, 31, 12, 28]
+    for p, plan in enumerate(case.ports):
+        first = quiet + 40 + p
+        plan.burst(100 + p, 16, 40, at=first * LANES + rng.randrange(LANES), window=first - 12,
+                   pattern=dc_pattern(levels[p]))
+        first = plan.last()['end_sample'] // LANES + 30
+        plan.burst(120 + p, 16, 40, at=first * LANES + rng.randrange(LANES), window=first - 12,
+                   pattern=dc_pattern(levels[7 - p]))
+
+    # SIG_THR of 0 and MAX_ACQ of 256: a hundred silent words drive the taps up to 31 and then down to -32,
+    # where the engines stay, so the word at which acquisition starts does not matter
+    quiet = quiet_after(case, 20)
+    case.config(quiet, DELIM_DEFAULT, 2 | (4 << 4) | (0 << 8) | (0 << 16))
+    for p, plan in enumerate(case.ports):
+        first = quiet + 130 + p
+        plan.burst(110 + p, 16, 2, at=first * LANES + rng.randrange(LANES), window=first - 110)
+
+    # every port read back on the final state, while ptm_ready is held after the initial load: a never-written
+    # ONU, then a written one of each group, so that the valid bit changes between reads on every port
+    final = System([plan.x for plan in case.ports], [plan.grants for plan in case.ports],
+                   [a for a in case.actions if a['op'] != 'bench'], VARIANTS[0]).run(case.words)
+    word = case.words
+    for p in range(PORTS):
+        valid = [onu for onu in range(128) if final.tops[p].valid[onu]]
+        unused = [onu for onu in range(128) if final.tops[p].sram[onu].stats is None]
+        reads = [rng.choice(unused)]
+        reads += [rng.choice([onu for onu in valid if onu // 16 == g]) for g in range(8)]
+        for onu in reads:
+            case.ctx_read(word, p, onu, tag=f'sweep{p}_{onu}')
+            word += 85
+    case.counters(word, tag='final')
+    word += 150
+    # end of the hold, then a second load
+    case.bench(word, OP_HOLD_END)
+    case.bench(word, OP_LOAD, a=0x7FFFFF00)
+    case.pon_read(word)
+    case.end_word = word + 20
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--out', default=os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests',
@@ -874,7 +994,7 @@ def main():
     parser.add_argument('cases', nargs='*')
     args = parser.parse_args()
     builders = {f.__name__[5:]: f for f in (case_workload, case_offsets, case_seed, case_fresh, case_nodelim, case_resets,
-                                                    case_ahb, case_time, case_reports)}
+                                                    case_ahb, case_time, case_reports, case_hold)}
     names = args.cases or list(builders)
     for name in names:
         case = builders[name]()

@@ -74,6 +74,22 @@ def test_gated_word_changes_nothing():
     assert engine_apply(engine, None, Config()) == engine
 
 
+def test_silence_drives_taps_to_both_limits():
+    # with SIG_THR of 0 every silent word is used: the taps rise to 31 while the gain falls, then sink to -32
+    x = samples(120)
+    cfg = Config(sig_thr=0)
+    engine = Engine(COLD)
+    directions = {}
+    highest = 0
+    for v in range(1, 110):
+        directions[v] = engine_directions(x, v, engine, cfg)
+        engine = engine_apply(engine, directions.get(v - 2), cfg)
+        highest = max(highest, engine.eq.taps[1])
+    assert highest == 31
+    assert engine.eq.taps == (-32,) * TAPS and engine.eq.gain == 0
+    assert not engine.lock
+
+
 def one_port(grants, x, timing, actions=()):
     empty = [samples(len(x) // LANES) for _ in range(PORTS)]
     empty[0] = x
@@ -155,6 +171,31 @@ def test_invalidate_makes_the_next_seed_cold():
     assert reports[3].seed_state is None
     assert reports[3].seed_stats == ZERO_STATS
     assert system.tops[0].count_discarded == 1
+
+
+def test_burst_behind_payload():
+    # no guard and no preamble: the second burst starts in the word after the first one ends, at any timing
+    rng = random.Random(5)
+    x = samples(140)
+    at = 40 * LANES
+    end = render(x, at, [(preamble_bits(18), False), (delimiter_bits(), False), (random_bits(rng, 20 * LANES), True)],
+                 line_for(5, 0, 3), rng)
+    render(x, end, [(delimiter_bits(), False), (random_bits(rng, LANES), True)], line_for(5, 0, 4), rng)
+    grants = [Grant(0, 0, 3, 20, 20, 0), Grant(0, 1, 4, 1, 66, 0)]
+    for timing in (Timing(), Timing(report_delay=20, deliver_delay=8, window_shift=9)):
+        first, second = one_port(grants, x, timing).reports[0]
+        assert second.start_word == first.end_word + 1
+        assert second.end_word == first.end_word + 2
+        assert second.flags & 1
+
+
+def test_access_after_the_last_word():
+    x, grants = random_port(3, count=3)
+    words = len(x) // LANES - 8
+    system = one_port(grants, x, Timing(), [{'word': words + 500, 'op': 'host_read', 'port': 0, 'onu': grants[-1].onu}])
+    read = system.host[0]
+    assert read['word'] == words + 500
+    assert read['stats'] == system.reports[0][-1].stats
 
 
 if __name__ == '__main__':
