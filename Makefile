@@ -43,10 +43,10 @@ flow:
 	$(MAKE) route-port
 	$(if $(TOP_FRAGMENT),$(MAKE) route-top)
 
-# lint, testbench and the lock of the limits at each level
+# lint, testbench, mutants and the lock of the limits at each level
 bench-check:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CI_BUILD)/bench_$$level || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j 4 --out $(CI_BUILD)/bench_$$level || exit 1; \
 	done
 
 # constraints and taps of each placed level

@@ -54,7 +54,9 @@ port             dir  width  function
 ===============  ===  =====  ===================================================
 
 Every receive cycle of a port produces one word, whether or not a burst is present, so ``pay_valid`` of a port is high
-in about 55% of clk_core cycles. There is no ready: the MAC takes every word.
+in about 55% of clk_core cycles. There is no ready: the MAC takes every word. While ``pay_valid[p]`` is low,
+``pay_data`` and ``pay_tag`` of port p hold the last word delivered; a core reset, or a receive reset of port p, sets
+them to 0 by the 13th clk_core cycle of the reset.
 
 Reports
 ~~~~~~~

@@ -293,7 +293,9 @@ delivered, released on a clk_fabric edge.
   it. The AHB slave ends every access with an ERROR
   response while the core is in reset, including the cycles until the release has been seen (up to three clk_fabric
   cycles).
-* Receive reset of port N: resets that partition's receive side, and the core halves of its crossings once the core
+* Receive reset of port N: the receive side sees the pin through its two-flop synchronizer and stays in reset four
+  receive cycles after it sees the release, so input word 0 is the word registered at the seventh rising edge of
+  rx_clk after the pin is released. The reset resets that partition's receive side, and the core halves of its crossings once the core
   side sees it. The receive side stops writing the elastic buffer and requesting at once, and clears its pointers and
   held buses four receive cycles later, after the core side has stopped reading them. The top then shows ``rx_active``
   low for that port, holds ``gnt_ready`` low, drops the port's queued grants and its delivered-grant list, and sends no
