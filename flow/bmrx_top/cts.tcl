@@ -74,7 +74,8 @@ foreach iterm [$source_net getITerms] {
 proc tree_buffer {name cell x y input} {
   set master [[ord::get_db] findMaster $cell]
   set inst [odb::dbInst_create $::block $master $name]
-  set output [odb::dbNet_create $::block $name]
+  # a net may not share its driver's name, or the written netlist can't be read back
+  set output [odb::dbNet_create $::block ${name}_clock]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
