@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow at full size. Slack is at the SS corner with 5% derates and the SDC's uncertainties,
-worst over the level's clocks (ideal clocks before the tree). Area is standard-cell area with taps.
+worst over the level's clocks (ideal clocks before the tree); after routing they are the flow's own figures, and
+hold is the worst at SS or FF. Area is standard-cell area with taps.
 
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 run     level       commit      stage         WNS (ps)       TNS (ps)     hold      overflow   DRC         area (um2)
@@ -11,6 +12,11 @@ p01     bmrx_port   (6 taps)    placement     +20.0 (core)   0            n/a   
 p02     bmrx_port   69c299e     placement     +78.1 (core)   0            n/a       n/a        n/a         5,458 placed, TAPS 4
 t01     bmrx_top    468d1d0     placement     -301.2 (core)  -16,100      n/a       0 (trial)  n/a         9,073 synth with SRAMs
 p03     bmrx_port   fa93095     routed        +51.9          0            +9.2      0          0           5,571 cells, 70.2% util
+p04     bmrx_port   09e40e9     routed        +28.4          0            +6.1      0          0           5,634 cells, 70.9% util
+t02     bmrx_top    09e40e9     routed        +25.8          0            +2.6      0          0           60,846 cells
+s01     bmrx_port   34d5462     signoff       +78.5          0            +9.4      0          0           22 checks pass, 5 fail
+s02     bmrx_top    0468910     signoff       +87.7          0            pass      0          0           16 pass, 10 fail or error
+m01     both        e681a21     measured      flat, see rec  0            -79.2     n/a        n/a         own scripts on p04, t02
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 
-Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst.
+Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst.
