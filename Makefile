@@ -33,7 +33,7 @@ include flow/common/measure.mk
 CI_BUILD := build/ci
 LEVELS := bmrx_port $(if $(TOP_FRAGMENT),bmrx_top)
 
-.PHONY: all ci bench-check flow early check-floorplan check-floorplan-bad versions
+.PHONY: all ci bench-check slack-check flow early check-floorplan check-floorplan-bad versions
 
 all: flow
 	$(MAKE) picture-port $(if $(TOP_FRAGMENT),picture-top)
@@ -43,10 +43,16 @@ flow:
 	$(MAKE) route-port
 	$(if $(TOP_FRAGMENT),$(MAKE) route-top)
 
-# lint, testbench, mutants and the lock of the limits at each level
+# lint, testbench, mutants, coverage and the lock of the limits at each level
 bench-check:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j 4 --out $(CI_BUILD)/bench_$$level || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_BUILD)/bench_$$level || exit 1; \
+	done
+
+# signed-off slack of each routed level, so that a miss that signoff/pending does not list stops CI
+slack-check: flow
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only slack -j 4 --out $(CI_BUILD)/slack_$$level || exit 1; \
 	done
 
 # constraints and taps of each placed level
@@ -69,7 +75,7 @@ check-floorplan-bad:
 	grep -q "rx_data pins leave lane order" $(CI_BUILD)/bad_pins.txt
 	@echo "check-floorplan-bad: the bad pins were refused"
 
-ci: bench-check flow early check-floorplan check-floorplan-bad checks equiv
+ci: bench-check flow slack-check early check-floorplan check-floorplan-bad checks equiv
 	@echo "ci: $(words $^) passed, 0 failed"
 
 versions:
