@@ -79,11 +79,14 @@ module port_cfg_xfer
     end
   end
 
-  // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+  // checks wait until the domain has been held in reset for 16 cycles, because a start from random state (gate-level
+  // runs) shows short reset pulses from the synchronizer stages before the real reset arrives
+  logic [15:0] core_armed_history = '0;
   logic core_armed = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (core_xing_rst) begin
+    core_armed_history <= {core_armed_history[14:0], core_xing_rst};
+    if (&core_armed_history) begin
       core_armed <= 1'b1;
     end
   end

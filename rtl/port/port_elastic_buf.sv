@@ -108,19 +108,24 @@ module port_elastic_buf (
     end
   end
 
-  // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+  // checks wait until the domain has been held in reset for 16 cycles, because a start from random state (gate-level
+  // runs) shows short reset pulses from the synchronizer stages before the real reset arrives
+  logic [15:0] core_armed_history = '0;
   logic core_armed = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (core_xing_rst) begin
+    core_armed_history <= {core_armed_history[14:0], core_xing_rst};
+    if (&core_armed_history) begin
       core_armed <= 1'b1;
     end
   end
 
+  logic [15:0] rx_armed_history = '0;
   logic rx_armed = 1'b0;
 
   always_ff @(posedge rx_clk) begin
-    if (rx_rst) begin
+    rx_armed_history <= {rx_armed_history[14:0], rx_rst};
+    if (&rx_armed_history) begin
       rx_armed <= 1'b1;
     end
   end

@@ -90,11 +90,14 @@ module top_ahb_bridge_core (
     end
   end
 
-  // checks wait for the first reset, since a start from random state (gate-level runs) holds garbage until then
+  // checks wait until the domain has been held in reset for 16 cycles, because a start from random state (gate-level
+  // runs) shows short reset pulses from the synchronizer stages before the real reset arrives
+  logic [15:0] checks_armed_history = '0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (fabric_rst_seen) begin
+    checks_armed_history <= {checks_armed_history[14:0], fabric_rst_seen};
+    if (&checks_armed_history) begin
       checks_armed <= 1'b1;
     end
   end
