@@ -73,3 +73,8 @@ scheme = "other"
 from = ["rx_rst*_n", "u_pon_time.*gray_q"]
 to = ["u_port*.rx_rst_n", "u_port*.ptm_gray"]
 reason = "raw receive resets and the Gray PON count enter synchronizers inside the partitions, which the partition's own run checks"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the slave takes only single 32-bit transfers, treats SEQ as NONSEQ and grants every protection level, so burst type, protection and the low bit of htrans carry nothing it uses"

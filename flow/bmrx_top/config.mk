@@ -53,6 +53,10 @@ export TOP_TAP_DISTANCE := 25
 export TOP_ROW_MIN_WIDTH := 14
 export TOP_WEST_COLUMN_MIN := 15.12
 
+# Rows under the partitions hold the buffers of the south ports. The band is four rows and the partitions' halo,
+# a step of the 2.16 um grid, so the partitions keep their alignment to the rows and M4 tracks.
+export TOP_SOUTH_BAND := 2.16
+
 # pins
 export TOP_PIN_LAYER_VERTICAL := M5
 export TOP_PIN_LAYER_HORIZONTAL := M4
@@ -102,12 +106,12 @@ export TOP_CTS_MAX_SKEW := 30
 export TOP_SRAM_GATE_CELL := ICGx4_ASAP7_75t_SL
 export TOP_TREE_BALANCE_STEP := 20
 
-# Repair after the tree, margins in ps; nets from a pin into a partition pin nearer than this (um) are kept. The
-# scan flops are in place by then, so the repairs may size them and change their flavour.
+# Repair after the tree, margins in ps. The scan flops are in place by then, so the repairs may size them and
+# change their flavour. Every port that switches gets a buffer of its own.
 export TOP_LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE)) SDFL*
 export TOP_REPAIR_SETUP_MARGIN := 10
 export TOP_REPAIR_HOLD_MARGIN := 0
-export TOP_PASS_REACH := 5
+export TOP_PORT_BUFFER := BUFx2_ASAP7_75t_R
 
 # Detailed routing starts only above this worst slack at global route, in ps. The hold of rx_data at the
 # partitions is a port budget that no repair at the top can meet, so the gate leaves out paths that end there.

@@ -55,6 +55,28 @@ proc corner_open {db {spef ""}} {
   set ::dbu [$::block getDbUnitsPerMicron]
 }
 
+# Runs a script with the case analysis on scan_en lifted in both modes, so that its tree shows the edges it will
+# have when the mode changes, and puts the case analysis back as each mode had it.
+proc with_scan_enable_free {body} {
+  set pin [sta::get_port_pin_error port [get_ports scan_en]]
+  set held {}
+  foreach mode {scan_shift func} {
+    set_mode $mode
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value ni {0 1}} {
+      error "scan_en is not held in mode $mode"
+    }
+    lappend held $mode $value
+    unset_case_analysis [get_ports scan_en]
+  }
+  catch {uplevel 1 $body} result options
+  foreach {mode value} $held {
+    set_mode $mode
+    set_case_analysis $value [get_ports scan_en]
+  }
+  return -options $options $result
+}
+
 # the router's own steps, where the session has them
 proc top_hook {name args} {
   if {[llength [info procs tool_$name]] == 0} {

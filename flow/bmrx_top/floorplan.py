@@ -91,7 +91,12 @@ column_height = port_height - 2 * halo
 column_needed = ahb_area / (setting("TOP_WEST_UTILIZATION") / 100.0) / column_height
 west_column = snap_up(max(setting("TOP_WEST_COLUMN_MIN"), column_needed + halo), x_grid)
 port_x0 = snap_up(core_x0 + west_column, x_grid)
-port_y0 = core_y0
+
+# the south port buffers' rows, then the partitions
+south_band = setting("TOP_SOUTH_BAND")
+if south_band - halo < row_height - 1e-6 or abs(south_band / y_grid - round(south_band / y_grid)) > 1e-6:
+    sys.exit(f"south band of {south_band:.3f} um holds no row above the halo or is off the {y_grid} um grid")
+port_y0 = core_y0 + south_band
 strip_y0 = port_y0 + port_height
 
 # each port's two SRAMs upright in the strip, back to back with the next port's across each channel
@@ -215,6 +220,7 @@ with open(os.path.join(build, "reports", "floorplan.rpt"), "w") as handle:
     handle.write(f"top area when placed    {top_area:.1f} um2 (scan swap, {growth * 100:.0f}% growth)\n")
     handle.write(f"AHB unit when placed    {ahb_area:.1f} um2\n")
     handle.write(f"west column             {west_column:.3f} um, AHB unit from y {ahb_box[1]:.3f} um\n")
+    handle.write(f"south band              {south_band - halo:.3f} um of rows under the partitions\n")
     handle.write(f"strip                   {die_y1 - strip_y0:.3f} um high, rows {strip_rows:.1f} um2\n")
     handle.write(f"SRAM row                y {sram_y:.3f} to {sram_top:.3f} um\n")
     handle.write(f"core                    {core_x0:.3f} {core_y0:.3f} {core_x1:.3f} {core_y1:.3f} um\n")

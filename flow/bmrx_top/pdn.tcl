@@ -9,12 +9,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the bumps feed M9, so the top's supply pins are its M9 straps
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 
-# rails and the strip's own straps, cut around the partitions
+# Rails and the strip's own straps, cut around the partitions. The M6 straps start over the rows under the
+# partitions, which have no other way up to M7.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 set rail_pitch $::env(TOP_RAIL_STRAP_PITCH)
+set m6_width 0.288
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set band_top [expr {[[[$block findInst u_port0] getBBox] yMin] / double($dbu) - $::env(TOP_MACRO_HALO)}]
+set m6_offset [expr {($band_top - $core_y0 - $m6_width) / 2.0}]
 add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch $rail_pitch -offset [expr {$rail_pitch / 4.0}]
-add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch $rail_pitch -offset [expr {$rail_pitch / 4.0}]
+add_pdn_stripe -grid top -layer M6 -width $m6_width -pitch $rail_pitch -offset $m6_offset
 
 # M7 lands on the partitions' M6 straps, at a pitch that divides the partition pitch and an offset that
 # keeps every strap clear of the partition edges, so each partition gets the same vias

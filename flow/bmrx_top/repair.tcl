@@ -1,48 +1,48 @@
 source $::env(TOP_SCRIPTS)/corners.tcl
 corner_open $::env(TOP_DB_IN)
 
-# A net from a pin into the partition pin beside it stays as it is (rx_data, rx_clk, rx_rst_n). No rows lie
-# under the partitions, so a hold buffer there would stand far off and cost the setup of the whole net.
-set reach [expr {$::env(TOP_PASS_REACH) * $dbu}]
-set passing 0
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {$net eq "NULL" || [$port getIoType] ne "INPUT"} {
-    continue
-  }
-  set loads [$net getITerms]
-  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $::env(TOP_PORT_CELL)} {
-    continue
-  }
-  set outside [$port getBBox]
-  set inside [[lindex $loads 0] getBBox]
-  if {abs([$outside xMin] - [$inside xMin]) + abs([$outside yMin] - [$inside yMin]) < $reach} {
-    set_dont_touch [$net getName]
-    incr passing
-  }
-}
-puts "repair: $passing nets pass from their pins into the partitions untouched"
-
-# scan_en is held by case analysis in both modes, so the repairs see no timing on its buffer tree and would shrink
-# it to delay cells, whose edges then break the slew limit. The tree built at placement is kept as it is.
-set frontier [list [[$block findBTerm scan_en] getNet]]
-set kept 0
-while {[llength $frontier] > 0} {
-  set net [lindex $frontier 0]
-  set frontier [lrange $frontier 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-      set_dont_touch [$inst getName]
-      lappend frontier [[$inst findITerm Y] getNet]
-      incr kept
+# scan_en and the buffers below it, down to the first cell that is not a buffer
+proc enable_tree {} {
+  set frontier [list [[$::block findBTerm scan_en] getNet]]
+  set buffers {}
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend frontier [[$inst findITerm Y] getNet]
+      }
     }
   }
+  return $buffers
 }
-puts "repair: $kept buffers of scan_en kept"
 
+# The placement's repair saw no slew on scan_en, which is held by case analysis in both modes, and built its tree
+# by fanout alone, with branches of up to 480 um. That tree goes before the ports are buffered. Note that
+# remove_buffers with no names removes every buffer of the design.
+set placed_tree [enable_tree]
+if {[llength $placed_tree] > 0} {
+  remove_buffers [lmap inst $placed_tree {$inst getName}]
+}
+puts "repair: [llength $placed_tree] buffers of the placement's scan_en tree removed"
+
+# port buffers, clocks aside; those of rx_data and rx_rst_n stand in the rows under the partitions
 estimate_parasitics -placement
-repair_design
+buffer_ports -inputs -outputs -buffer_cell $::env(TOP_PORT_BUFFER)
+
+# the tree that the repair of limits builds now meets the slew limit at every SE pin
+with_scan_enable_free {
+  estimate_parasitics -placement
+  repair_design
+}
+
+# the new tree gets no timing from the repairs, which would shrink it, so it is kept as built
+set enable_buffers [enable_tree]
+set_dont_touch [lmap inst $enable_buffers {$inst getName}]
+puts "repair: [llength $enable_buffers] buffers of scan_en kept"
+
 repair_timing -setup_margin $::env(TOP_REPAIR_SETUP_MARGIN) -hold_margin $::env(TOP_REPAIR_HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -6,31 +6,40 @@ file mkdir $report_dir
 file delete $report_dir/placed_paths.rpt
 set out [open $report_dir/placed.rpt w]
 
-# the strip starts at the partitions' north edge; the rows below it are the AHB column
+# the strip starts at the partitions' north edge, the south band ends at their south edge, and the rows between
+# are the AHB column
 set strip_y0 0
+set band_y1 [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(TOP_PORT_CELL)} {
     set strip_y0 [expr {max($strip_y0, [[$inst getBBox] yMax])}]
+    set band_y1 [expr {min($band_y1, [[$inst getBBox] yMin])}]
   }
 }
-array set row_area {strip 0.0 column 0.0}
+proc part_of {box} {
+  if {[$box yMin] >= $::strip_y0} {
+    return strip
+  }
+  return [expr {[$box yMax] <= $::band_y1 ? "south" : "column"}]
+}
+array set row_area {strip 0.0 column 0.0 south 0.0}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set part [expr {[$box yMin] >= $strip_y0 ? "strip" : "column"}]
+  set part [part_of $box]
   set row_area($part) [expr {$row_area($part) + double([$box dx]) * [$box dy]}]
 }
-array set cell_area {strip 0.0 column 0.0}
-array set cell_count {strip 0 column 0}
+array set cell_area {strip 0.0 column 0.0 south 0.0}
+array set cell_count {strip 0 column 0 south 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
-  set part [expr {[[$inst getBBox] yMin] >= $strip_y0 ? "strip" : "column"}]
+  set part [part_of [$inst getBBox]]
   set cell_area($part) [expr {$cell_area($part) + double([$master getWidth]) * [$master getHeight]}]
   incr cell_count($part)
 }
-foreach part {strip column} {
+foreach part {strip column south} {
   puts $out [format "%-6s %6d cells, %9.1f um2 of %9.1f um2 rows, utilization %.1f%%" $part $cell_count($part) \
     [expr {$cell_area($part) / $dbu / $dbu}] [expr {$row_area($part) / $dbu / $dbu}] \
     [expr {100.0 * $cell_area($part) / max(1.0, $row_area($part))}]]

@@ -58,7 +58,7 @@ floorplan-top: synth-top stub-top
 	  --outputs $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/2_2_macros.odb $(TOP_BUILD)/regions.tcl \
 	  --variables TOP_CORE_MARGIN TOP_CHANNEL TOP_CHANNEL_MAX TOP_GROWTH TOP_AHB_PATTERN TOP_WEST_UTILIZATION \
 	    TOP_WEST_COLUMN_MIN TOP_TRUNK_BAND TOP_NORTH_BAND TOP_MACRO_HALO TOP_SRAM_GAP TOP_SRAM_WEST \
-	    TOP_SRAM_EAST TOP_TAP_DISTANCE TOP_ROW_MIN_WIDTH TOP_CENTRE_WIDTH -- \
+	    TOP_SRAM_EAST TOP_TAP_DISTANCE TOP_ROW_MIN_WIDTH TOP_CENTRE_WIDTH TOP_SOUTH_BAND -- \
 	  $(PYTHON) flow/bmrx_top/floorplan.py
 
 pins-top: floorplan-top
@@ -79,7 +79,7 @@ pdn-top: scan-swap-top
 	  --inputs $(TOP_BUILD)/2_4_scan_swap.odb flow/bmrx_top/pdn.tcl $(TOP_TCL) \
 	  --outputs $(TOP_BUILD)/2_5_pdn.odb $(TOP_BUILD)/power_sources.toml \
 	  --variables TOP_RAIL_STRAP_PITCH TOP_M7_WIDTH TOP_M7_PITCH TOP_BUMP_PITCH TOP_BUMP_OFFSET \
-	    TOP_BUMP_STRAP_WIDTH TOP_BUMP_PAD -- \
+	    TOP_BUMP_STRAP_WIDTH TOP_BUMP_PAD TOP_MACRO_HALO -- \
 	  $(call TOP_DB,2_4_scan_swap,2_5_pdn) $(PNR_RUN) flow/bmrx_top/pdn.tcl
 
 global-place-top: pdn-top
@@ -133,7 +133,7 @@ repair-top: cts-top
 	@$(TOP_STAGE) --name repair --log $(TOP_REPORTS)/repair.log \
 	  --inputs $(TOP_BUILD)/4_1_cts.odb flow/bmrx_top/repair.tcl $(TOP_CORNER_TCL) \
 	  --outputs $(TOP_BUILD)/4_2_repair.odb \
-	  --variables $(TOP_REPAIR_VARIABLES) TOP_PASS_REACH -- \
+	  --variables $(TOP_REPAIR_VARIABLES) TOP_PORT_BUFFER -- \
 	  $(call TOP_DB,4_1_cts,4_2_repair) $(PNR_RUN) flow/bmrx_top/repair.tcl
 
 global-route-top: repair-top
