@@ -350,7 +350,8 @@ offset by half a pitch. The 3% static drop is split 0.5% inside a partition and 
 pins, with 1.5 mW for each SRAM.
 
 The first synthesis sized the partition at 4,774 um2 of cells, so its core is 82 x 103 um at 68% with scan and taps,
-and eight of them with 8.1 um channels make a die of 736 x 151 um (4.9:1). The strip is 48 um high, set by the 33.6 um
+and eight of them with 8.1 um channels make a die of 736 x 154 um (4.8:1), with four rows under the partitions for
+the buffers of the south pins. The strip is 48 um high, set by the 33.6 um
 upright SRAMs and an 8.6 um band of rows below them for the horizontal trunks, so its rows are only about a quarter
 used. Each port's SRAMs stand at the two ends of its slice, the state half to the west, so neighbouring slices put their
 SRAMs back to back across a channel.
