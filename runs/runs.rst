@@ -18,6 +18,7 @@ s01     bmrx_port   34d5462     signoff       +78.5          0            +9.4  
 s02     bmrx_top    0468910     signoff       +87.7          0            pass      0          0           16 pass, 10 fail or error
 m01     both        e681a21     measured      flat, see rec  0            -79.2     n/a        n/a         own scripts on p04, t02
 t03     bmrx_top    67718a6     routed        +87.9          0            +8.0      0          0           62,443 cells
+s03     bmrx_port   b7dbd10     signoff       +67.1          0            +7.2      0          0           SIGNOFF PASS, 26 checks
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 
-Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst.
+Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst.
