@@ -349,6 +349,20 @@ straps onto the partitions' M6 pins and M8 and M9 straps fed at the bumps, each 
 offset by half a pitch. The 3% static drop is split 0.5% inside a partition and 2.5% from the bumps to the partition
 pins, with 1.5 mW for each SRAM.
 
+The top's grid, from the bumps down:
+
+* M9 and M8: 1.6 um straps of each rail every 16.7 um (a third of the bump pitch), VDD and VSS alternating. Only
+  every third strap of a rail lies under its bumps; the others make a mesh that spreads a bump's current, since the
+  top's signals stop at M7. With straps at the bumps alone, M7 carried current for up to 25 um between M8 straps and
+  M8 for up to 25 um between M9 straps, which gave most of the 10 to 20 mV across the strip.
+* M7: 0.544 um straps at 11.3 um, a pitch that divides the partition pitch, clear of the partition edges, landing
+  on the partitions' M6 pins.
+* M6 and M5: 0.288 um and 0.12 um straps of each rail every 10.8 um. In the west column, which holds the AHB unit,
+  its port buffers and the leaf buffers of its clk_core tree, M5 straps of each rail stand every 3.6 um, because
+  those cells draw several times the strip's current per row and the rails between straps 10.8 um apart dropped
+  up to 35 mV there.
+* M2 and M1: rails on every row.
+
 The first synthesis sized the partition at 4,774 um2 of cells, so its core is 82 x 103 um at 68% with scan and taps,
 and eight of them with 8.1 um channels make a die of 736 x 154 um (4.8:1), with four rows under the partitions for
 the buffers of the south pins. The strip is 48 um high, set by the 33.6 um

@@ -19,6 +19,7 @@ s02     bmrx_top    0468910     signoff       +87.7          0            pass  
 m01     both        e681a21     measured      flat, see rec  0            -79.2     n/a        n/a         own scripts on p04, t02
 t03     bmrx_top    67718a6     routed        +87.9          0            +8.0      0          0           62,443 cells
 s03     bmrx_port   b7dbd10     signoff       +67.1          0            +7.2      0          0           SIGNOFF PASS, 26 checks
+t04     bmrx_top    f363730+    routed, ir    -7.2 (GR)      0            +18.2     0          0           IR 2.37% / 2.63%, grid
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 
-Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst.
+Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst.

@@ -70,6 +70,7 @@ export TOP_BUMP_PITCH := 50.0
 export TOP_BUMP_OFFSET := 12.5
 export TOP_BUMP_STRAP_WIDTH := 1.6
 export TOP_BUMP_PAD := 16.0
+export TOP_BUMP_MESH := 3
 
 # placement: the AHB unit held to the west column, the PON counter's own registers to the centre
 export TOP_PLACE_DENSITY := 0.55

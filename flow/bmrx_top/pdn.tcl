@@ -18,7 +18,23 @@ set m6_width 0.288
 set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set band_top [expr {[[[$block findInst u_port0] getBBox] yMin] / double($dbu) - $::env(TOP_MACRO_HALO)}]
 set m6_offset [expr {($band_top - $core_y0 - $m6_width) / 2.0}]
-add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch $rail_pitch -offset [expr {$rail_pitch / 4.0}]
+set m5_offset [expr {$rail_pitch / 4.0}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch $rail_pitch -offset $m5_offset
+
+# The west column holds the AHB unit, its port buffers and the leaf buffers of its clk_core tree, which draw several
+# times the strip's current per row. Its rails get M5 straps of each supply every third of the rail-strap pitch,
+# interleaved with the strip's own, so that no cell there sits more than a sixth of that pitch from its supply. The
+# count is in pairs and is twice what the column holds, so the set also runs on over the strip's west end, where it
+# is cut around the first partition and SRAM; this is the form that routed (a set that stops at the column's edge,
+# with the same M8 and M9, ended global route 150 ps short in the column's paths, run t04).
+set column_east [expr {[[[$block findInst u_port0] getBBox] xMin] / double($dbu) - $::env(TOP_MACRO_HALO)}]
+set column_pitch [expr {$rail_pitch / 3.0}]
+set column_offset [expr {$m5_offset - $column_pitch / 2.0}]
+set column_first [expr {[[$block getCoreArea] xMin] / double($dbu) + $column_offset}]
+set column_straps [expr {int(floor(($column_east - 0.06 - $column_first) / ($column_pitch / 2.0))) + 1}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch $column_pitch -offset $column_offset -starts_with GROUND \
+  -number_of_straps $column_straps
+puts [format "power grid: %d M5 strap pairs from the west column on, at a pitch of %.2f um" $column_straps $column_pitch]
 add_pdn_stripe -grid top -layer M6 -width $m6_width -pitch $rail_pitch -offset $m6_offset
 
 # M7 lands on the partitions' M6 straps, at a pitch that divides the partition pitch and an offset that
@@ -47,12 +63,26 @@ puts [format "power grid: M7 pitch %.3f um, offset %.3f um, %.3f um clear of the
   $m7_pitch $m7_offset [expr {$best_clearance - $m7_width / 2.0}]]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
 
-# bump straps: each rail every 50 um, VSS half a pitch from VDD in both directions
+# Bump straps: each rail every bump pitch, VSS half a pitch from VDD in both directions. Two more sets of the same
+# straps between them make a mesh of each rail every third of the bump pitch on M8 and M9, which the top's signals
+# don't use, so that M7 carries current for at most a sixth of the bump pitch and the mesh spreads it from the bumps.
 set bump_pitch $::env(TOP_BUMP_PITCH)
 set bump_width $::env(TOP_BUMP_STRAP_WIDTH)
 set bump_offset $::env(TOP_BUMP_OFFSET)
-add_pdn_stripe -grid top -layer M8 -width $bump_width -pitch $bump_pitch -offset $bump_offset
-add_pdn_stripe -grid top -layer M9 -width $bump_width -pitch $bump_pitch -offset $bump_offset
+set mesh_step [expr {$bump_pitch / $::env(TOP_BUMP_MESH)}]
+for {set set_index 0} {$set_index < $::env(TOP_BUMP_MESH)} {incr set_index} {
+  # a set whose VSS strap fits before its VDD strap starts with it, so that neither rail leaves a gap at the edge
+  set offset [expr {$bump_offset + $set_index * $mesh_step}]
+  set first POWER
+  if {$offset >= $bump_pitch / 2.0} {
+    set offset [expr {$offset - $bump_pitch / 2.0}]
+    set first GROUND
+  }
+  set offset [expr {round($offset * $dbu) / double($dbu)}]
+  foreach layer {M8 M9} {
+    add_pdn_stripe -grid top -layer $layer -width $bump_width -pitch $bump_pitch -offset $offset -starts_with $first
+  }
+}
 
 # vias above M6 get wider cut pitches than the default arrays, which break the V6 and V8 spacing rules
 add_pdn_connect -grid top -layers {M1 M2}
@@ -97,6 +127,27 @@ proc strap_centres {net_name layer_name} {
   lsort -integer -unique $centres
 }
 
+# The straps under the bumps: every bump pitch from the first VDD strap, VSS's half a pitch further on. The mesh's
+# other straps carry no bump.
+proc bump_straps {net_name layer_name} {
+  set pitch [expr {round($::env(TOP_BUMP_PITCH) * $::dbu)}]
+  set first [lindex [strap_centres VDD $layer_name] 0]
+  if {$net_name eq "VSS"} {
+    set first [expr {$first + $pitch / 2}]
+  }
+  set found {}
+  foreach centre [strap_centres $net_name $layer_name] {
+    set step [expr {($centre - $first) / double($pitch)}]
+    if {abs($step - round($step)) * $pitch <= 2} {
+      lappend found $centre
+    }
+  }
+  if {[llength $found] == 0} {
+    error "power grid: no $net_name strap on $layer_name lies under a bump"
+  }
+  return $found
+}
+
 # a bump sits where its rail's M8 and M9 straps cross, and feeds the M9 strap under its pad at three points
 set die [$block getDieArea]
 set reach [expr {int(3.0 / 8.0 * $::env(TOP_BUMP_PAD) * $dbu)}]
@@ -104,8 +155,8 @@ set sources [open $::env(TOP_BUILD)/power_sources.toml w]
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
   set points {}
-  foreach x [strap_centres $net M9] {
-    foreach y [strap_centres $net M8] {
+  foreach x [bump_straps $net M9] {
+    foreach y [bump_straps $net M8] {
       foreach point_y [list [expr {$y - $reach}] $y [expr {$y + $reach}]] {
         if {$point_y > [$die yMin] && $point_y < [$die yMax]} {
           lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($dbu)}] [expr {$point_y / double($dbu)}]]

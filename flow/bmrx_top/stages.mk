@@ -79,7 +79,7 @@ pdn-top: scan-swap-top
 	  --inputs $(TOP_BUILD)/2_4_scan_swap.odb flow/bmrx_top/pdn.tcl $(TOP_TCL) \
 	  --outputs $(TOP_BUILD)/2_5_pdn.odb $(TOP_BUILD)/power_sources.toml \
 	  --variables TOP_RAIL_STRAP_PITCH TOP_M7_WIDTH TOP_M7_PITCH TOP_BUMP_PITCH TOP_BUMP_OFFSET \
-	    TOP_BUMP_STRAP_WIDTH TOP_BUMP_PAD TOP_MACRO_HALO -- \
+	    TOP_BUMP_STRAP_WIDTH TOP_BUMP_PAD TOP_BUMP_MESH TOP_MACRO_HALO -- \
 	  $(call TOP_DB,2_4_scan_swap,2_5_pdn) $(PNR_RUN) flow/bmrx_top/pdn.tcl
 
 global-place-top: pdn-top
