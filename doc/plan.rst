@@ -361,6 +361,13 @@ The top's grid, from the bumps down:
   its port buffers and the leaf buffers of its clk_core tree, M5 straps of each rail stand every 3.6 um, because
   those cells draw several times the strip's current per row and the rails between straps 10.8 um apart dropped
   up to 35 mV there.
+* M5 at the SRAMs' pin sides: the strip's rails stop at the halo of each SRAM's pin side, where the slice's leaf
+  clock buffer for that SRAM sits, and the M5 straps that fall on an SRAM are cut, so a rail end could lie up to 10.5
+  um from its nearest strap of that rail (16.5 mV on VSS at one such end). Where a rail's nearest strap is more than
+  half the strap pitch from the halo, one more strap of that rail stands a quarter pitch (2.7 um) out from it, moved
+  on out where another strap is nearer than 0.6 um: 15 straps. They are added once the cells are placed, so that the
+  placement is the one the grid without them gives; pairs drawn at the pin sides before placement moved the
+  placement and ended global route 98 ps short.
 * M2 and M1: rails on every row.
 
 The first synthesis sized the partition at 4,774 um2 of cells, so its core is 82 x 103 um at 68% with scan and taps,

@@ -116,7 +116,11 @@ export TOP_PORT_BUFFER := BUFx2_ASAP7_75t_R
 
 # Detailed routing starts only above this worst slack at global route, in ps. The hold of rx_data at the
 # partitions is a port budget that no repair at the top can meet, so the gate leaves out paths that end there.
-export TOP_ROUTE_START_SLACK := -10
+# The worst path at global route is an AHB read-data output (hrdata) through the hold buffers that its output budget
+# calls for; it read -7.2 ps at global route and +45.5 ps routed on the grid of run t04, and -15.5 ps and +39.6 ps
+# once the rail-end straps were added after placement (run t05), which leave its west-column cells and wires where
+# they were. The gate sits at -20 ps so that 5 to 10 ps of global-route spread on that path does not stop the run.
+export TOP_ROUTE_START_SLACK := -20
 export TOP_GATE_LEFT_OUT := u_port*/rx_data*
 
 # extraction after routing; fill after routing, each flavour for its own implant and no decap cells

@@ -13,5 +13,7 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+source $::env(TOP_SCRIPTS)/rail_ends.tcl
+
 write_db $::env(TOP_DB_OUT)
 write_def $::env(TOP_DEF_OUT)

@@ -98,7 +98,7 @@ scan-stitch-top: global-place-top
 
 detail-place-top: scan-stitch-top
 	@$(TOP_STAGE) --name detail_place --log $(TOP_REPORTS)/detail_place.log \
-	  --inputs $(TOP_BUILD)/3_2_scan_stitch.odb flow/bmrx_top/detail_place.tcl $(TOP_TCL) \
+	  --inputs $(TOP_BUILD)/3_2_scan_stitch.odb flow/bmrx_top/detail_place.tcl flow/bmrx_top/rail_ends.tcl $(TOP_TCL) \
 	  --outputs $(TOP_BUILD)/3_3_place.odb $(TOP_PLACED_DEF) -- \
 	  $(call TOP_DB,3_2_scan_stitch,3_3_place) TOP_DEF_OUT=$(TOP_PLACED_DEF) $(PNR_RUN) flow/bmrx_top/detail_place.tcl
 
