@@ -20,6 +20,8 @@ m01     both        e681a21     measured      flat, see rec  0            -79.2 
 t03     bmrx_top    67718a6     routed        +87.9          0            +8.0      0          0           62,443 cells
 s03     bmrx_port   b7dbd10     signoff       +67.1          0            +7.2      0          0           SIGNOFF PASS, 26 checks
 t04     bmrx_top    f363730+    routed, ir    -7.2 (GR)      0            +18.2     0          0           IR 2.37% / 2.63%, grid
+t05     bmrx_top    7583a9b     routed, ir    +39.6          0            +0.2      0          0           IR 1.84% / 2.28%, rail ends
+m02     both        7583a9b+    measured      +75.4 flat     0            +7.1      n/a        n/a         own scripts on s03, t05
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 
-Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst.
+Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst.

@@ -63,6 +63,60 @@ namespace eval partition {
   }
 }
 
+# The top's port budgets count from the mean clock arrival at the top's own registers, which is what the top's
+# sign-off reads: there each partition is a block whose registers are not seen. Linked flat, the partitions'
+# registers would move that mean by their own tree's latency and shift every budget with it. The sign-off's SDC
+# helpers, sourced by each mode's SDC, find the registers in ::clock_arrival::sinks; each time they are sourced, that
+# proc is narrowed to registers outside the partitions, and the session stops if the helpers came without it.
+set measure(narrowed) 0
+proc narrow_clock_arrival {args} {
+  if {[info procs ::clock_arrival::sinks] eq ""} {
+    return
+  }
+  if {[string match "*flat_top_registers_only*" [info body ::clock_arrival::sinks]]} {
+    return
+  }
+  if {[info procs ::clock_arrival::sinks_all] ne ""} {
+    rename ::clock_arrival::sinks_all ""
+  }
+  rename ::clock_arrival::sinks ::clock_arrival::sinks_all
+  proc ::clock_arrival::sinks {clock} {
+    # flat_top_registers_only
+    set found [sinks_all $clock]
+    set kept {}
+    set dropped {}
+    dict for {corner pins} $found {
+      dict set kept $corner {}
+      dict set dropped $corner 0
+      dict for {pin time} $pins {
+        set name [get_full_name $pin]
+        set inside 0
+        foreach instance $::measure(instances) {
+          if {[string match $instance/* $name]} {
+            set inside 1
+            break
+          }
+        }
+        if {$inside} {
+          dict incr dropped $corner
+        } else {
+          dict set kept $corner $pin $time
+        }
+      }
+    }
+    dict for {corner pins} $kept {
+      puts "flat clock arrival: [get_name [lindex [get_clocks $clock] 0]] $corner,\
+        [dict size $pins] top register clock pins kept, [dict get $dropped $corner] in the partitions left out"
+      if {![dict size $pins]} {
+        dict unset kept $corner
+      }
+    }
+    return $kept
+  }
+  incr ::measure(narrowed)
+}
+trace add execution source leave narrow_clock_arrival
+
 # port delays follow the built tree once this is set
 set clock_tree_built 1
 foreach {mode sdc} $measure(modes) {
@@ -74,6 +128,10 @@ foreach {mode sdc} $measure(modes) {
     namespace eval partition [list source $measure(crossings)]
   }
   set_propagated_clock [all_clocks]
+}
+if {[info procs ::at_mean_arrival] ne "" && !$measure(narrowed)} {
+  error "measure: the sign-off's SDC helpers were loaded, but their clock arrival was not narrowed to the top's\
+    registers (no ::clock_arrival::sinks after they were sourced)"
 }
 
 report_parasitic_annotation > $reports/annotation.rpt
