@@ -240,7 +240,7 @@ partition  control logic   18 of 20            18 of 20            14
 =========  ==============  ==================  ==================  ====
 
 The top's draw over all modules fails by one mutant, because the sign-off does not try to prove a survivor equivalent
-at that size. Apart from partition mutants 21 and 102, which need a longer run or a slower top than any run gives, no
+at that size. The top's whole run s04, on the final back end, drew the same mutants and left the same five survivors. Apart from partition mutants 21 and 102, which need a longer run or a slower top than any run gives, no
 survivor changes an output that the specification defines.
 
 ==========  ======  =======================================================  ==================================================

@@ -22,6 +22,7 @@ s03     bmrx_port   b7dbd10     signoff       +67.1          0            +7.2  
 t04     bmrx_top    f363730+    routed, ir    -7.2 (GR)      0            +18.2     0          0           IR 2.37% / 2.63%, grid
 t05     bmrx_top    7583a9b     routed, ir    +39.6          0            +0.2      0          0           IR 1.84% / 2.28%, rail ends
 m02     both        7583a9b+    measured      +75.4 flat     0            +7.1      n/a        n/a         own scripts on s03, t05
+s04     bmrx_top    016f2e2     signoff       +74.5          0            +7.8      0          0           28 pass, mutants open (tool)
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 
-Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst.
+Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst.
