@@ -29,6 +29,7 @@ endif
 include flow/common/checks.mk
 include flow/common/equiv.mk
 include flow/common/measure.mk
+include flow/common/views.mk
 
 CI_BUILD := build/ci
 LEVELS := bmrx_port $(if $(TOP_FRAGMENT),bmrx_top)
