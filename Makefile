@@ -29,6 +29,7 @@ endif
 include flow/common/checks.mk
 include flow/common/equiv.mk
 include flow/common/measure.mk
+include flow/common/handoff.mk
 include flow/common/views.mk
 
 CI_BUILD := build/ci
