@@ -39,8 +39,32 @@ A grant is taken when ``gnt_valid`` and ``gnt_ready`` are both high at a clk_cor
 counted from their transfer until they are delivered to the partition. ``gnt_ready`` is a register: it is low while
 two grants are held, while the core is in reset, and in the cycle after the port's ``rx_active`` falls; with one grant
 held and none delivered it is high every other cycle. A grant taken in the cycle in which ``rx_active`` falls is
-dropped with the rest of the port's queue. Grants of a port must be given in the order of their bursts, and a grant's window must open before its preamble
-arrives and not before the previous burst's payload has begun.
+dropped with the rest of the port's queue. Grants of a port must be given in the order of their bursts, and a grant's
+window must open before its preamble arrives and not before the previous burst's payload has begun.
+
+Behind the two held grants the partition keeps one pending grant, whose slot frees when its burst starts. The burst's
+first word of acquisition is the word after the last payload word of the burst before when the window is already
+open, else the first word in which it is open; ``pay_tag`` later marks it as the first preamble or first payload word
+after the burst before. Delivery of the next held grant and ``gnt_ready`` follow at fixed edges, counted from the
+rx_clkN edge that registers that word at ``rx_dataN``:
+
+=================================================  ==================================================
+event                                              edge
+=================================================  ==================================================
+first word of acquisition registered at the pins   rx_clkN edge 0
+pending slot free                                  rx_clkN edge 2
+``seed_ready`` of the partition high               second clk_core edge after the slot frees
+next held grant delivered, ``gnt_ready[N]`` high   third clk_core edge after the slot frees
+a grant waiting on ``gnt_*`` taken                 fourth clk_core edge after the slot frees
+=================================================  ==================================================
+
+A synchronizer that resolves late adds one clk_core cycle to the last three rows. With two grants held,
+``gnt_ready[N]`` never rises earlier. The table holds while the top has taken the reports of all bursts before the one
+that has just ended and no host context command for the port is being performed. The report of the burst that has
+just ended does not hold the grant back, whether it is still at the slicer or on its way to the top. The earliest
+case is a window that opens with the payload of the burst before: the slot then frees two rx_clkN edges after the
+word that follows that payload reaches the pins, and a grant that the MAC already offers is taken on the fourth
+clk_core edge after that. A grant may be offered in any cycle, so offering it at the burst end loses no cycle.
 
 Payload
 ~~~~~~~
@@ -55,8 +79,8 @@ port             dir  width  function
 
 Every receive cycle of a port produces one word, whether or not a burst is present, so ``pay_valid`` of a port is high
 in about 55% of clk_core cycles. There is no ready: the MAC takes every word. While ``pay_valid[p]`` is low,
-``pay_data`` and ``pay_tag`` of port p hold the last word delivered; a core reset, or a receive reset of port p, sets
-them to 0 by the 13th clk_core cycle of the reset.
+``pay_data`` and ``pay_tag`` of port p hold the last word delivered. A core reset, or a receive reset of port p, sets
+them and ``pay_valid[p]`` to 0 by the 13th clk_core cycle of the reset, and they stay 0 until the next word.
 
 Reports
 ~~~~~~~
@@ -73,7 +97,8 @@ port              dir  width  function
 ``rpt_margin``    out  16     low-margin count of the burst
 ================  ===  =====  ==================================================================
 
-Reports from several ports in one cycle are queued (two a port) and sent one a cycle by round robin. With no other
+In every cycle in which ``rpt_valid`` is low, all other ``rpt_*`` outputs are 0. Reports from several ports in one
+cycle are queued (two a port) and sent one a cycle by round robin. With no other
 report waiting, a report leaves eight clk_core cycles after the partition hands it over (nine for ports 0, 1, 6
 and 7). Reports of one
 port keep the order of its bursts. The order across ports is free.
@@ -102,7 +127,9 @@ accesses (``hsize`` 2) to word addresses in the map below are accepted; any othe
 core is in reset, ends with a two-cycle ERROR response. ``hburst``, ``hprot`` and ``htrans[0]`` are not used (SEQ is
 taken as NONSEQ). Every accepted access waits (``hreadyout`` low) until the core side has performed it, which takes
 four or five clk_fabric cycles (six when both synchronizers resolve late). Writes to read-only words are accepted and
-ignored, ``CTX_CMD`` reads as 0, and a ``CTX_CMD`` write with neither bit 16 nor 17 set does nothing. The read part of a
+ignored, ``CTX_CMD`` reads as 0, and a ``CTX_CMD`` write with neither bit 16 nor 17 set does nothing. ``hrdata``
+changes only at the end of a read with an OKAY response and holds that data until the next one, through writes, ERROR
+responses and idle cycles. ``hresetn`` sets it to 0. The read part of a
 ``CTX_CMD`` write while a read is pending is dropped, so the host waits for ``CTX_STATUS`` bit 0 to fall first.
 
 Scan
@@ -212,5 +239,10 @@ port                  dir  width  function
 
 ``seed_*``, ``cfg_*`` and ``rpt_*`` transfer when valid and ready are both high at a clk_core edge. The partition
 holds ``rpt_*`` stable from valid until the transfer. The top may change the seed's context while ``seed_valid`` is
-high (forwarding), and may drop ``seed_valid`` for a few cycles without a transfer while it reads the context again. ``seed_ready`` and ``cfg_ready`` are low while ``rx_active``
-is low.
+high (forwarding), and may drop ``seed_valid`` for a few cycles without a transfer while it reads the context again.
+``seed_ready`` and ``cfg_ready`` are low while ``rx_active`` is low.
+
+``seed_ready`` is high while the pending slot is free and at most one finished burst, the latest, has a report that the
+top has not taken at least two clk_core cycles before. A report still at the slicer counts as not taken. When the slot
+frees behind a burst start, ``seed_ready`` rises on the second clk_core edge after the rx_clk edge that frees it, as the
+table under Grants gives.

@@ -18,10 +18,19 @@ grants, write-back, counters and host context reads.
 The specification leaves some timing open, and the model takes it as delays in words (``Timing``): report latency,
 seed delivery, grant acceptance, configuration and host accesses, and the word at which a window opens, from 3 words
 early to 9 words late. The generator runs every scenario with four sets of delays and writes it only when all four give
-the same words, reports and host reads. The tag of a silent word from a window's earliest opening up to the next
-burst's first sample is the only difference allowed, and such a word is marked to match idle or preamble. The seed
+the same words, reports and host reads. The tag of a word of silent samples from a window's earliest opening up to the
+next burst's first sample is the only difference allowed, and such a word is marked to match idle or preamble. Its data
+must still agree, which matters for the word after a payload, where the equalizer drains the last samples. The seed
 freshness rules are therefore checked on every scenario, not assumed. An access placed after the last word of a
 scenario acts on the final state.
+
+The grant timing that the interface specifies is not one of these open delays. The model holds its two numbers
+(``SLOT_FREE_EDGES``, 2 receive edges from the first word of acquisition to the free slot, and ``GRANT_TAKEN_EDGES``,
+4 clk_core edges from there to the transfer of a waiting grant) and marks each grant that waits on two held grants
+when a burst start frees the pending slot, in all four sets of delays. The generator keeps a marked grant only where
+the older reports were taken at least four words before the burst ended, no host context command or reset falls
+near it, and the head seed's ONU differs from that of the burst that has just ended, whose write-back would make the
+top read the seed again. It writes the last payload word before the freeing start with the grant.
 
 ``tests/test_model.py`` checks the model against itself: the interpolator and the cold equalizer, the context layout,
 the correlator at all 32 offsets, the engine pipeline rule, gating, the taps reaching both limits on silence, a burst
@@ -107,14 +116,16 @@ file                   one line holds
 ``expect_pN.hex``      the model's word: data 31:0, tag 38:32, and flags for idle-or-preamble (40), anchor (41),
                        judged (42) and throughput window (43)
 ``grants_pN.hex``      a grant: length 15:0, ONU 22:16, window word 59:40, first word of offering 79:60,
-                       segment 87:80 (a grant of an earlier segment is dropped by a reset)
+                       segment 87:80 (a grant of an earlier segment is dropped by a reset), timed 88, last
+                       payload word before the start that lets it in 108:89
 ``reports_pN.hex``     a report: ONU 6:0, flags 19:16, acquisition count 27:20, margin 43:28, word holding the end
                        of the delimiter 63:44, group of simultaneous bursts 71:64, stamp checked 72
 ``actions.hex``        an action at a word of port 0: resets, AHB-Lite reads, writes and polls with the expected
                        data, mask and response, time loads, PON time reads, the wait for the end of the
                        ``ptm_ready`` hold
 ``params.hex``         words, actions, throughput window, initial load and its value, grants and reports a port,
-                       the word of the last action, and whether the run waits for the end of the ``ptm_ready`` hold
+                       the word of the last action, whether the run waits for the end of the ``ptm_ready`` hold,
+                       and the model's two edge counts of the grant timing
 =====================  ============================================================================================
 
 Checks
@@ -144,6 +155,15 @@ Checks
 * After a receive reset of port N the port delivers exactly one word for every receive cycle from the seventh rising
   edge of ``rx_clkN`` after the release: the synchronizer takes two edges and the receive side stays in reset for
   four cycles. The words delivered before the first non-silent word of the segment are counted against that edge.
+* Every timed grant is taken after the pending slot frees and no later than the fourth clk_core edge after it, and it
+  must have been offered before. The bench finds the freeing start in what the block delivered: the first word after
+  the given payload word whose tag is preamble or first payload is the first word of acquisition, and the slot frees
+  two receive edges after the edge that registered it at the pins. A marked grant whose burst never starts, or that
+  was not waiting, fails.
+* In every clk_core cycle, ``pay_data`` and ``pay_tag`` of a port without a word equal its last word, and from the
+  13th cycle of a core reset or of the port's receive reset they and ``pay_valid`` are 0, until the next word. Every
+  ``rpt_*`` output is 0 while ``rpt_valid`` is low. In every clk_fabric cycle ``hrdata`` holds the data of the last
+  read that ended with OKAY (0 after ``hresetn``) and changes only where the next one ends.
 
 Runs
 ----
@@ -186,7 +206,11 @@ plusargs                    checks                                              
 ``+test=reports +seed=1``   reports of all ports in one cycle, a one-word burst right behind a         R13
                             payload on every port (two reports waiting in each partition), one-word
                             acquisitions without a delimiter as fast as the report path allows
-                            (``MAX_ACQ`` of 1)
+                            (``MAX_ACQ`` of 1); on every port seven windows that open with the
+                            payload before or from one word before to four words after its last
+                            payload word, each with three grants queued behind it, on which the
+                            grant timing is checked while the report before is at the slicer or
+                            on its way
 ``+test=hold +seed=1``      contexts written in every group of 16 ONUs on every port; phase 3 in the   R4, R5
                             payload; ``LOCK_CNT`` of 15, with engine A or engine B selected;
                             ``SIG_THR`` of 0 with ``MAX_ACQ`` of 256, on which the taps reach both
@@ -221,49 +245,66 @@ The runs build with Verilator from the repository root::
     build/verif/obj/Vbmrx_tb +test=workload +seed=1 +period_ns=0.709
 
 The same file list runs in the four-state simulator, whose command ``tools/`` gives. ``+cases=DIR`` reads the vectors
-from another folder, ``+dump`` prints every captured word and report, and ``+trace`` prints every register read.
-The twelve runs take about 3.6 s on the RTL, 2.6 s of it in the hold run.
+from another folder, ``+dump`` prints every captured word and report and the timing of every timed grant, and
+``+trace`` prints every register read. In the sign-off's bench group the twelve runs took 3.9 s at the top and 3.8 s
+at the partition, 2.0 s of it in the hold run.
 
 Mutants and coverage
 --------------------
 
-The sign-off draws its mutants at each level and runs the twelve runs against each of them. The check took 828 s at
-the top and 284 s at the partition on 4 cores.
+The sign-off draws its mutants at each level and runs the twelve runs against each of them. The figures below come
+from its bench and mutant groups on this testbench, run at each level on 4 cores with the draw of the whole runs (no
+other seed). The check took 747 s at the top and 231 s at the partition.
 
-=========  ==============  ==================  ==================  ====
-level      draw            caught (before)     caught              bar
-=========  ==============  ==================  ==================  ====
-top        all modules     21 of 30            25 of 30            26
-top        control logic   15 of 20            17 of 20            14
-partition  all modules     19 of 30            26 of 30            26
-partition  control logic   18 of 20            18 of 20            14
-=========  ==============  ==================  ==================  ====
+=========  ==============  =================================  ==================  ====
+level      draw            caught in the whole runs s04, s03  caught              bar
+=========  ==============  =================================  ==================  ====
+top        all modules     25 of 30                           26 of 30            26
+top        control logic   17 of 20                           17 of 20            14
+partition  all modules     26 of 30                           28 of 30            26
+partition  control logic   18 of 20                           18 of 20            14
+=========  ==============  =================================  ==================  ====
 
-The top's draw over all modules fails by one mutant, because the sign-off does not try to prove a survivor equivalent
-at that size. The top's whole run s04, on the final back end, drew the same mutants and left the same five survivors. Apart from partition mutants 21 and 102, which need a longer run or a slower top than any run gives, no
-survivor changes an output that the specification defines.
+Top mutant 6 and partition mutant 34 miscount the reports not yet taken, so behind a burst end the partition refuses
+a new seed for one or more receive cycles that the interface does not allow. The grant timing check catches both. Top
+mutant 6 shows only in the reports run, whose windows open just after the payload before, with grants taken 4.8 to
+8.7 ns after the slot frees against a bound of 2.836 ns. Partition mutant 1 leaves the old word on ``pay_data`` through a reset, which the payload bus check catches
+in every run.
+
+The sign-off does not try to prove a survivor equivalent at the top's size ("survivors were not tried for differences
+that no output uses: the design is too large"). Apart from partition mutants 21 and 102, which need a longer run or
+three reports waiting in one partition, no survivor changes an output in any cycle under inputs that the interface
+allows. For each of the top's seven survivors, every output of the top in every clk_core and clk_fabric cycle of the
+twelve runs was the same as without the mutant.
 
 ==========  ======  =======================================================  ==================================================
 level       number  change                                                   reason no run catches it
 ==========  ======  =======================================================  ==================================================
-top         6       burst control counts slot 0 instead of slot 1 among      slot 1 is unsent only while slot 0 is, so the
-                    the unsent reports                                       count is one too high only in the four cycles
-                                                                             after a burst end; that holds a grant back, and
-                                                                             the specification leaves the time at which a
-                                                                             grant is taken open
-top         16      the elastic buffer writes when full                      the buffer fills only if the core side falls
-                                                                             eight words behind, which the specified clocks
-                                                                             never allow while it runs (the RTL asserts
-                                                                             this); words written during a core reset are
-                                                                             cleared before the core side reads again
-top         20      slice 0's invalidate bit resets to 1                     it travels east beside the command bit, which is
-                                                                             0 whenever it holds its reset value, and every
-                                                                             slice leaves reset on the same edge
+top         16      the elastic buffer writes when full                      no legal input fills it. While clk_core runs the
+                                                                             writer sees under five words in flight (three
+                                                                             in every run), and the RTL asserts that it
+                                                                             never writes when full. In a core reset the
+                                                                             receive side is in reset by the rx_clk edge at
+                                                                             which it first sees the cleared read pointer,
+                                                                             since the reset state crosses first through a
+                                                                             synchronizer of the same depth; the buffer
+                                                                             shows full there only while writes are held
+                                                                             off. In a receive reset writes stop at once,
+                                                                             and words and pointers are cleared before the
+                                                                             core side reads again. Only a stopped or slower
+                                                                             clk_core would fill it
+top         20      slice 0's invalidate bit resets to 1                     the bit is used only together with the command
+                                                                             bit, which resets to 0 and moves east beside
+                                                                             it, and every slice leaves reset on the same
+                                                                             edge, so the 1 never meets a command
 top         27      a statistics macro's read clock gate is always enabled   the macro reads only when its read enable is
-                                                                             high, and that is the same signal
+                                                                             high at the edge, which is exactly when the gate
+                                                                             passes the edge, so the read data never changes
 top         29      the AHB bridge loads its held response on writes too     ``hrdata`` takes the held response only at the
-                                                                             end of a read, which loaded it in the cycle of
-                                                                             its acknowledge
+                                                                             end of a read, and each read loads it with its
+                                                                             own acknowledge, one access at a time, so
+                                                                             ``hrdata`` is unchanged in every cycle (its
+                                                                             value outside reads is specified and checked)
 top         94      slot 2's unsent bit is written only in reset             slot 2 never holds an unsent report: a grant
                                                                              reaches the pending slot at least six receive
                                                                              cycles after the previous start, so no third
@@ -273,16 +314,9 @@ top         100     the third report entry is written on every report        it 
                                                                              report that makes three writes it
 top         106     the host read bit of the register file resets to 1       it is written with the command bit on every
                                                                              command and read only with it
-partition   1       ``pay_data`` is not cleared when the core side enters    the difference shows only while ``pay_valid`` is
-                    reset                                                    low, where the specification gives no value
 partition   17      a burst end never marks slot 2 unsent                    as for top 94
 partition   21      bit 29 of a stamp is stuck at 0                          the raw count reaches bit 29 only 2^29 counts
                                                                              (1.52 s) after a core reset
-partition   34      bit 0 of the unsent count is inverted                    for four cycles after a burst end a grant is
-                                                                             held back, or taken while the latest report
-                                                                             waits for the slicer and one older report is
-                                                                             outstanding; the seed merge covers both bursts,
-                                                                             and the time of taking a grant is left open
 partition   102     the report head counts as done while its request is in   the next report is requested at least two words
                     flight                                                   later, after the core side has copied the
                                                                              first, so reports still arrive in order; it
@@ -309,7 +343,5 @@ The bench leaves these to other checks or leaves them open:
 * scan shift, which has its own simulation;
 * the saturation of the statistics and counters, which takes 255 bursts of one ONU without a delimiter or 65535
   bursts or low-margin words, and payloads longer than 600 words;
-* the values of ``pay_*``, ``rpt_*`` and ``hrdata`` in cycles without a valid word, report or read, which the
-  specification does not give;
 * three reports waiting in one partition, which needs the top to hold one of them for about 18 core cycles while
   two more bursts end.

@@ -31,6 +31,12 @@ FLAG_A_LOCK = 2
 FLAG_B_LOCK = 4
 FLAG_B_SEL = 8
 
+# grant taken behind a burst start: the pending slot frees on the second rx_clk edge after the edge that registers
+# the burst's first acquisition word, and a grant that waits on a port holding two grants is taken on the fourth
+# clk_core edge after that
+SLOT_FREE_EDGES = 2
+GRANT_TAKEN_EDGES = 4
+
 
 def sat(value, bits):
     low = -(1 << (bits - 1))
@@ -509,6 +515,7 @@ class System:
         self.taken = [dict() for _ in range(PORTS)]
         self.finished = [[] for _ in range(PORTS)]
         self.pending_cfg = []
+        self.starts = [dict() for _ in range(PORTS)]
         action_index = 0
 
         for word in range(words):
@@ -565,11 +572,37 @@ class System:
                     path.deliver(seed)
                     self.deliver_at[p] = None
 
+        pending = path.pending
         data, tag, report = path.step(word)
+        if pending is not None and path.pending is None:
+            self.note_start(p, pending.grant_id, word)
         self.out[p][word] = (data, tag)
         if report is not None:
             self.finished[p] = self.finished[p][-7:] + [report.grant_id]
             self.in_flight[p].append((word + timing.report_delay, report))
+
+    def note_start(self, p, grant_id, word):
+        # the grant that the freed slot lets in, when it already waits on a full queue
+        grants = self.grants[p]
+        n = self.next_grant[p]
+        waiting = None
+        if (len(self.tops[p].queue) == 2 and n < len(grants) and grants[n].segment == self.segment[p]
+                and grants[n].offer + self.timing.accept_delay < word):
+            waiting = grants[n].grant_id
+        self.starts[p][grant_id] = (word, waiting)
+
+    def acceptance(self, p):
+        """Waiting grants that the start of a burst lets in, each with the last payload word before that start
+        and the word at which the report of the burst before that one was taken."""
+        ends = {r.grant_id: r.end_word for r in self.reports[p] if r.flags & FLAG_DELIM}
+        taken = self.taken[p]
+        result = {}
+        for grant_id, (word, waiting) in self.starts[p].items():
+            before = grant_id - 1
+            if waiting is None or before not in ends or ends[before] >= word:
+                continue
+            result[waiting] = (grant_id, ends[before], taken.get(before - 1), word)
+        return result
 
     def reset_port(self, p, word, core):
         self.in_reset[p] = True

@@ -6,8 +6,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bmrx_model import (ACQ_DEFAULT, DELIM_DEFAULT, KIND_IDLE, KIND_PREAMBLE, LANES, PORTS,
-                        Grant, System, Timing)
+from bmrx_model import (ACQ_DEFAULT, DELIM_DEFAULT, GRANT_TAKEN_EDGES, KIND_IDLE, KIND_PREAMBLE, LANES, PORTS,
+                        SLOT_FREE_EDGES, Grant, System, Timing)
 from channel import Line, delimiter_bits, line_for, preamble_bits, random_bits, render
 
 ALL_ONES = 0xFFFFFFFF
@@ -226,6 +226,7 @@ def merge_variants(case, results):
     expect = []
     for p in range(PORTS):
         rows = []
+        busy = [any(case.ports[p].x[k * LANES:(k + 1) * LANES]) for k in range(case.words)]
         for k in range(case.words):
             outs = [r.out[p][k] for r in results]
             if any(o is None for o in outs):
@@ -238,8 +239,9 @@ def merge_variants(case, results):
             data = outs[0][0]
             either = False
             if len(tags) != 1:
+                # a word of silent samples may still carry the equalizer's tail of the payload before
                 kinds_ok = all((t >> 5) in (KIND_IDLE, KIND_PREAMBLE) and (t & 31) == 0 for t in tags)
-                if not kinds_ok or data != ALL_ONES:
+                if not kinds_ok or (data != ALL_ONES and busy[k]):
                     raise ValueError(f'{case.name}: port {p} word {k}: tag depends on timing: {tags}')
                 either = True
             rows.append([data, outs[0][1], either])
@@ -270,6 +272,33 @@ def merge_variants(case, results):
                 raise ValueError(f'{case.name}: host access {i} ({h.get("tag")}) depends on timing: '
                                  f'{host_key(h)} / {host_key(res.host[i])}')
     return expect
+
+
+def acceptance_checks(case, results):
+    """Grants that wait on a full queue when a burst start frees the pending slot, in every variant, each with the
+    last payload word before that start; the bench times their transfer from the start it sees in the tags."""
+    nearby = [a for a in case.actions if a['op'] in ('host_read', 'invalidate', 'core_reset', 'core_release',
+                                                     'rx_reset', 'rx_release')]
+    checks = []
+    for p, plan in enumerate(case.ports):
+        found = [res.acceptance(p) for res in results]
+        chosen = {}
+        for waiting, (freeing, end, _, _) in found[0].items():
+            if any(waiting not in f or f[waiting][:2] != (freeing, end) for f in found[1:]):
+                continue
+            # every older report is taken well before the slot frees
+            if any(f[waiting][2] is None or f[waiting][2] > end - 4 for f in found):
+                continue
+            # no host command or reset near it, which would make the top read the head seed again or drop it
+            last_start = max(f[waiting][3] for f in found)
+            if any(end - 60 < a['word'] < last_start + 30 and a.get('port', p) == p for a in nearby):
+                continue
+            # the write-back of the burst that has just ended must not hit the head seed either
+            if plan.grants[freeing + 1].onu == plan.grants[freeing - 1].onu:
+                continue
+            chosen[waiting] = end
+        checks.append(chosen)
+    return checks
 
 
 def judged_rows(case, expect):
@@ -386,6 +415,7 @@ def write_case(case, root):
     results = simulate(case)
     expect = merge_variants(case, results)
     table = judged_rows(case, expect)
+    checks = acceptance_checks(case, results)
     base = results[0]
     folder = os.path.join(root, case.name)
     os.makedirs(folder, exist_ok=True)
@@ -414,7 +444,10 @@ def write_case(case, root):
                 f.write(f'{(flags << 40) | (tag << 32) | data:011x}\n')
         with open(os.path.join(folder, f'grants_p{p}.hex'), 'w') as f:
             for g in plan.grants:
-                f.write(f'{(g.segment << 80) | (g.offer << 60) | (g.window << 40) | (g.onu << 16) | g.length:024x}\n')
+                line = (g.segment << 80) | (g.offer << 60) | (g.window << 40) | (g.onu << 16) | g.length
+                if g.grant_id in checks[p]:
+                    line |= (checks[p][g.grant_id] << 89) | (1 << 88)
+                f.write(f'{line:028x}\n')
         groups = {b['grant_id']: b['group'] for b in plan.bursts}
         with open(os.path.join(folder, f'reports_p{p}.hex'), 'w') as f:
             for r in base.reports[p]:
@@ -436,10 +469,11 @@ def write_case(case, root):
     params += [len(plan.grants) for plan in case.ports]
     params += [len(base.reports[p]) for p in range(PORTS)]
     params += [case.end_word, int(any(a['code'] == OP_HOLD_END for a in actions))]
+    params += [SLOT_FREE_EDGES, GRANT_TAKEN_EDGES]
     with open(os.path.join(folder, 'params.hex'), 'w') as f:
         for value in params:
             f.write(f'{value & ALL_ONES:08x}\n')
-    return base, table
+    return base, table, checks
 
 
 def back_to_back(plan, onus, count, rng, first_at, lengths=(16, 48), preambles=(16, 24)):
@@ -878,7 +912,7 @@ def case_time():
 
 
 def case_reports():
-    case = Case('reports', words=1300, seed=97)
+    case = Case('reports', words=1920, seed=97)
     rng = random.Random(97)
     onus = [[rng.randrange(128) for _ in range(2)] for _ in range(PORTS)]
     # bursts that end in the same word on every port
@@ -906,6 +940,24 @@ def case_reports():
         plan.burst(onus[plan.port][0], 20, 18, at=(quiet + 310 + plan.port) * LANES + rng.randrange(LANES),
                    offer=quiet + 280)
         plan.burst(onus[plan.port][1], 20, 18)
+
+    # windows that open with the payload of the burst before, the earliest that the interface allows, or from one
+    # word before to four words after its last payload word, so that the pending slot frees while that burst's
+    # report is at the slicer or on its way to the top; three grants are queued behind each
+    start = quiet_after(case, 20)
+    for plan in case.ports:
+        spare = [onu for onu in range(128) if onu not in onus[plan.port]]
+        behind = rng.sample(spare, 3)
+        plan.burst(behind[0], 16, 16, at=(start + plan.port) * LANES + rng.randrange(LANES))
+        for i in range(7):
+            prev = plan.last()
+            last = (prev['end_sample'] - 1) // LANES
+            shift = (i + plan.port) % 7
+            window = prev['payload_word'] if shift == 6 else last + shift - 1
+            plan.burst(behind[(i + 1) % 3], 16, 16, at=(last + 26) * LANES + rng.randrange(LANES), window=window)
+        for i in range(3):
+            plan.burst(behind[(i + 8) % 3], rng.randint(16, 24), 16)
+
     word = quiet_after(case)
     for p in (0, 3):
         for onu in onus[p]:
@@ -998,9 +1050,10 @@ def main():
     names = args.cases or list(builders)
     for name in names:
         case = builders[name]()
-        base, table = write_case(case, args.out)
+        base, table, checks = write_case(case, args.out)
         reports = sum(len(r) for r in base.reports)
-        print(f'{name}: {case.words} words, {reports} reports')
+        timed = sum(len(c) for c in checks)
+        print(f'{name}: {case.words} words, {reports} reports, {timed} grants timed')
 
 
 if __name__ == '__main__':
