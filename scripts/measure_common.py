@@ -112,14 +112,83 @@ def run_session(script, settings, out, timer, timeout):
     return lines
 
 
-def annotation(out):
-    """The timer's count of drivers without parasitics, which the flat die has at the level boundaries."""
+def read_annotation(out):
+    """The session's annotation report: the timer's counts, the nets given an empty network, the open outputs and the
+    drivers left without parasitics."""
     path = Path(out) / "annotation.rpt"
+    report = {"counts": [], "empty": None, "open": [], "missing": []}
     with open(need_file(path, "annotation report")) as handle:
-        lines = [line.strip() for line in handle if line.startswith("Found")]
-    if not lines:
+        for line in handle:
+            line = line.strip()
+            if line.startswith("Found"):
+                report["counts"].append(line)
+            elif line.startswith("empty nets annotated: "):
+                report["empty"] = int(line.split(": ", 1)[1])
+            elif line.startswith("open output: "):
+                report["open"].append(line.split(": ", 1)[1])
+            elif line.startswith("without parasitics: "):
+                report["missing"].append(line.split(": ", 1)[1])
+    if not report["counts"] or report["empty"] is None:
         raise MeasureError(f"{path} has no count of annotated drivers")
-    return [f"parasitics: {line}" for line in lines]
+    return report
+
+
+def annotation(out):
+    """Figure lines on the parasitics of the session."""
+    report = read_annotation(out)
+    figures = [f"parasitics: {line}" for line in report["counts"]]
+    figures.append(f"parasitics: nets that reach no other pin annotated with no wire {report['empty']}, "
+                   f"outputs on no net {len(report['open'])}, drivers without parasitics {len(report['missing'])}")
+    return figures
+
+
+def spef_references(path):
+    """The instance pins (instance, pin) and the ports named in the connections of a SPEF, names unescaped."""
+    names = {}
+    pins = []
+    ports = []
+    with open(need_file(path, "SPEF")) as handle:
+        for line in handle:
+            if line.startswith("*I "):
+                pins.append(line.split()[1])
+            elif line.startswith("*P "):
+                ports.append(line.split()[1])
+            elif line.startswith("*") and line[1:2].isdigit():
+                words = line.split()
+                if len(words) == 2:
+                    names[words[0]] = words[1]
+
+    def plain(name):
+        return names.get(name, name).replace("\\", "")
+
+    found = set()
+    for reference in pins:
+        instance, _, pin = reference.rpartition(":")
+        found.add((plain(instance), plain(pin)))
+    return found, {plain(port) for port in ports}
+
+
+def boundary_gaps(parasitics):
+    """Partition pins whose net has parasitics on one side of the boundary only, from the SPEFs of a flat session.
+    The timer counts such a net as annotated, so only the two files can show a missing half."""
+    pairs = list(zip(parasitics[::2], parasitics[1::2]))
+    top = [spef for instance, spef in pairs if instance == ""]
+    if len(top) != 1:
+        raise MeasureError("a flat session needs exactly one SPEF of the top")
+    outside, _ = spef_references(top[0])
+    inside = {}
+    gaps = []
+    joined = 0
+    for instance, spef in pairs:
+        if instance == "":
+            continue
+        if spef not in inside:
+            inside[spef] = spef_references(spef)[1]
+        top_pins = {pin for owner, pin in outside if owner == instance}
+        gaps += [f"{instance}/{pin} (no top net)" for pin in sorted(inside[spef] - top_pins)]
+        gaps += [f"{instance}/{pin} (no partition net)" for pin in sorted(top_pins - inside[spef])]
+        joined += len(top_pins & inside[spef])
+    return joined, gaps
 
 
 def max_delay_ps(limits_path):

@@ -32,6 +32,90 @@ foreach {instance spef} $measure(parasitics) {
   }
 }
 
+proc spef_name {name} {
+  regsub -all {[^A-Za-z0-9_]} $name {\\&} escaped
+  return $escaped
+}
+
+# Drivers without parasitics, by kind: an output on no net (open), the only pin of its net across every level
+# (alone), or a driver whose net has other pins and yet no parasitics (missing). A driver that the timer finds
+# annotated in part is always missing.
+proc unannotated_drivers {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set found {open {} alone {} missing {}}
+  set partial 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {[string match "Found * partially *" $name]} {
+      set partial 1
+    }
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [lindex [get_pins -quiet $name] 0]
+    if {$pin eq ""} {
+      dict lappend found missing $name
+      continue
+    }
+    # an open pin has no net, which some sessions give as NULL
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {{} NULL}} {
+      dict lappend found open $pin
+      continue
+    }
+    with_output_to_variable connections [list report_net [get_full_name $net]]
+    if {!$partial && [regexp {Number of loads: 0\s} $connections] && [regexp {Number of pins: 1\s} $connections]
+        && ![string match "*Hierarchical pins*" $connections] && ![llength [get_ports -quiet -of_objects $net]]} {
+      dict lappend found alone $pin
+    } else {
+      dict lappend found missing [get_full_name $pin]
+    }
+  }
+  return $found
+}
+
+# A net that reaches no other pin gets no wire from the router, so the extractor writes nothing for it. Each one is
+# annotated here with an empty network, in the scope of the SPEF that covers it, so that every net of the die carries
+# parasitics. Synthesis also leaves some adder outputs on no net at all, which no SPEF can name, so the report lists
+# them as open outputs.
+set scopes {}
+foreach pin [dict get [unannotated_drivers] alone] {
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set scope ""
+  foreach {instance spef} $measure(parasitics) {
+    if {$instance ne "" && [string match $instance/* $net]} {
+      set scope $instance
+    }
+  }
+  set skip [expr {$scope eq "" ? 0 : [string length $scope/]}]
+  set driver [string range [get_full_name [$pin instance]] $skip end]
+  dict lappend scopes $scope [list [string range $net $skip end] $driver [get_property $pin lib_pin_name]]
+}
+set measure(empty_nets) 0
+dict for {scope nets} $scopes {
+  set path [expr {$scope eq "" ? "$reports/empty_nets.spef" : "$reports/empty_nets_$scope.spef"}]
+  set design ""
+  set channel [open [dict get $measure(parasitics) $scope]]
+  while {[gets $channel line] >= 0 && ![regexp {^\*DESIGN\s+"([^"]*)"} $line -> design]} {}
+  close $channel
+
+  set channel [open $path w]
+  puts $channel "*SPEF \"ieee 1481-1999\"\n*DESIGN \"$design\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"measure_load.tcl\""
+  puts $channel "*VERSION \"\"\n*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]"
+  puts $channel "*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY"
+  foreach entry $nets {
+    lassign $entry net driver port
+    puts $channel "\n*D_NET [spef_name $net] 0\n*CONN\n*I [spef_name $driver]:$port O\n*END"
+  }
+  close $channel
+  if {$scope eq ""} {
+    read_spef $path
+  } else {
+    read_spef -path $scope $path
+  }
+  incr measure(empty_nets) [llength $nets]
+}
+
 # A partition's crossing constraints, applied below one of its instances. Its names resolve inside the instance, and
 # a crossing that enters at a partition pin is bounded from its launch in the top, over both levels' shares.
 namespace eval partition {
@@ -134,4 +218,19 @@ if {[info procs ::at_mean_arrival] ne "" && !$measure(narrowed)} {
     registers (no ::clock_arrival::sinks after they were sourced)"
 }
 
-report_parasitic_annotation > $reports/annotation.rpt
+# the annotation as timed, for the scripts to judge
+set remaining [unannotated_drivers]
+with_output_to_variable counts {report_parasitic_annotation}
+set channel [open $reports/annotation.rpt w]
+puts $channel [string trim $counts]
+puts $channel "empty nets annotated: $measure(empty_nets)"
+foreach pin [dict get $remaining open] {
+  puts $channel "open output: [get_full_name $pin]"
+}
+foreach pin [dict get $remaining alone] {
+  puts $channel "without parasitics: [get_full_name $pin]"
+}
+foreach name [dict get $remaining missing] {
+  puts $channel "without parasitics: $name"
+}
+close $channel

@@ -4,8 +4,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from measure_common import (MeasureError, add_flat_options, add_library_options, annotation, cannot_run, finish,
-                            flat_settings, run_session)
+from measure_common import (MeasureError, add_flat_options, add_library_options, annotation, boundary_gaps,
+                            cannot_run, finish, flat_settings, read_annotation, run_session)
 
 NAME = "flat timing"
 CORNERS = ("SS", "FF")
@@ -24,6 +24,8 @@ try:
     settings, inputs = flat_settings(options, modes)
     lines = run_session("measure_timing.tcl", settings, options.out, options.timer, options.timeout)
     parasitics = annotation(options.out)
+    annotated = read_annotation(options.out)
+    joined, gaps = boundary_gaps(settings["parasitics"])
 except MeasureError as error:
     cannot_run(NAME, error)
 
@@ -62,5 +64,21 @@ for mode, corner, group, side, count, worst, total, failing in rows:
     if worst < 0:
         failures.append(f"{mode} {corner} {group} {SIDES[side]} {worst:.1f} ps, tns {total:.1f} ps over {failing} ends")
 figures.append(f"worst paths: {options.out}/MODE_CORNER.rpt")
+
+# a net without parasitics is timed on its pins alone, so its slack is only an estimate
+missing = annotated["missing"]
+counted = sum(int(line.split()[1]) for line in annotated["counts"])
+if counted != len(missing) + len(annotated["open"]):
+    cannot_run(NAME, f"the timer counts {counted} drivers without parasitics, the session listed "
+                     f"{len(missing) + len(annotated['open'])} (see {options.out}/annotation.rpt)")
+if missing:
+    drivers = "driver" if len(missing) == 1 else "drivers"
+    failures.append(f"{len(missing)} {drivers} without parasitics: {', '.join(missing[:5])}"
+                    f"{' and more' if len(missing) > 5 else ''} (list in {options.out}/annotation.rpt)")
+parasitics.append(f"parasitics: partition pins with a net annotated on both sides {joined}")
+if gaps:
+    pins = "partition pin" if len(gaps) == 1 else "partition pins"
+    failures.append(f"{len(gaps)} {pins} with parasitics on one side only: {', '.join(gaps[:5])}"
+                    f"{' and more' if len(gaps) > 5 else ''}")
 
 finish(NAME, inputs, figures + parasitics, failures)

@@ -36,8 +36,9 @@ foreach {mode corner scene} $scenes {
   set out $reports/${scene}.rpt
   report_checks -scene $scene -path_delay max -group_path_count 5 -format end > $out
   report_checks -scene $scene -path_delay min -group_path_count 5 -format end >> $out
-  report_checks -scene $scene -path_delay max -group_path_count 1 -fields {slew cap fanout} >> $out
-  report_checks -scene $scene -path_delay min -group_path_count 1 >> $out
+  report_checks -scene $scene -path_delay max -group_path_count 1 -format full_clock_expanded \
+    -fields {slew cap fanout} >> $out
+  report_checks -scene $scene -path_delay min -group_path_count 1 -format full_clock_expanded >> $out
 }
 
 puts "measure done"

@@ -66,7 +66,9 @@ measure-gray-port:
 	  --out $(MEASURE_BUILD)/gray_port
 
 # Bad inputs. A stand-in top places the routed partition eight times and wires it straight to its own pins, with the
-# Gray registers of the real top and, where asked, a chain of buffers on one clock or one Gray bit.
+# Gray registers of the real top and, where asked, a chain of buffers on one clock or one Gray bit. The routed die
+# with two nets left out of the top's SPEF, one inside the top and one that reaches a partition pin, must be refused
+# for those two alone.
 MEASURE_BAD := $(MEASURE_BUILD)/bad
 MEASURE_CASES := tests/cases/measure
 stand_in = $(PYTHON) $(MEASURE_CASES)/stand_in.py --netlist $(PORT_BUILD)/final.v --out $(MEASURE_BAD)/$(1) $(2)
@@ -85,7 +87,15 @@ measure-timing-bad:
 	@cat $(MEASURE_BAD)/timing.txt
 	grep -q "^  over the limit: func SS clk_core setup -" $(MEASURE_BAD)/timing.txt
 	grep -q "^flat timing: FAIL" $(MEASURE_BAD)/timing.txt
-	@echo "measure-timing-bad: clk_core at 350 ps was refused"
+	$(PYTHON) $(MEASURE_CASES)/drop_net.py --spef $(MEASURE_TOP_BUILD)/final.spef --out $(MEASURE_BAD)/dropped/final.spef
+	! $(PYTHON) scripts/measure_timing.py $(MEASURE_SESSION) --top-netlist $(MEASURE_TOP_BUILD)/final.v \
+	  --top-spef $(MEASURE_BAD)/dropped/final.spef --out $(MEASURE_BAD)/timing_dropped \
+	  --sdc func=constraints/bmrx_top.func.sdc > $(MEASURE_BAD)/timing_dropped.txt
+	@cat $(MEASURE_BAD)/timing_dropped.txt
+	grep -q "^  over the limit: 1 driver without parasitics: " $(MEASURE_BAD)/timing_dropped.txt
+	grep -q "^  over the limit: 1 partition pin with parasitics on one side only: " $(MEASURE_BAD)/timing_dropped.txt
+	grep -q "^flat timing: FAIL (2 over the limit)" $(MEASURE_BAD)/timing_dropped.txt
+	@echo "measure-timing-bad: clk_core at 350 ps, a net without parasitics and half a boundary net were refused"
 
 measure-clocks-bad:
 	@mkdir -p $(MEASURE_BAD)
