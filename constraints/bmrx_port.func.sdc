@@ -1,13 +1,15 @@
 set here [file dirname [info script]]
 source /opt/signoff/sdc.tcl
 
-# clocks
+# clocks, with the setup uncertainty of each side kept for the bus skew checks of the crossings
+array set setup_uncertainty {rx 35 core 20}
+
 create_clock -name rx_clk -period 1280 [get_ports rx_clk]
-set_clock_uncertainty -setup 35 [get_clocks rx_clk]
+set_clock_uncertainty -setup $setup_uncertainty(rx) [get_clocks rx_clk]
 set_clock_uncertainty -hold 8 [get_clocks rx_clk]
 
 create_clock -name clk_core -period 709 [get_ports clk_core]
-set_clock_uncertainty -setup 20 [get_clocks clk_core]
+set_clock_uncertainty -setup $setup_uncertainty(core) [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # functional mode holds scan shift off

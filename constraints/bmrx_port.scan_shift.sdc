@@ -1,9 +1,11 @@
 set here [file dirname [info script]]
 source /opt/signoff/sdc.tcl
 
-# the test clock controller drives the shift clock onto both clock pins
+# The test clock controller drives the shift clock onto both clock pins. Both sides of every crossing then shift on
+# scan_clk, whose setup uncertainty the bus skew checks of the crossings give back.
+array set setup_uncertainty {rx 60 core 60}
 create_clock -name scan_clk -period 5000 [get_ports {rx_clk clk_core}]
-set_clock_uncertainty -setup 60 [get_clocks scan_clk]
+set_clock_uncertainty -setup $setup_uncertainty(core) [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # every scan flop shifts in this mode

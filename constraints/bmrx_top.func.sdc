@@ -1,19 +1,21 @@
 set here [file dirname [info script]]
 source /opt/signoff/sdc.tcl
 
-# clocks
+# clocks, with the setup uncertainty of each side kept for the bus skew checks of the crossings
+array set setup_uncertainty {core 20 rx 35 fabric 60}
+
 create_clock -name clk_core -period 709 [get_ports clk_core]
-set_clock_uncertainty -setup 20 [get_clocks clk_core]
+set_clock_uncertainty -setup $setup_uncertainty(core) [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 foreach port {0 1 2 3 4 5 6 7} {
   create_clock -name rx_clk$port -period 1280 [get_ports rx_clk$port]
-  set_clock_uncertainty -setup 35 [get_clocks rx_clk$port]
+  set_clock_uncertainty -setup $setup_uncertainty(rx) [get_clocks rx_clk$port]
   set_clock_uncertainty -hold 8 [get_clocks rx_clk$port]
 }
 
 create_clock -name clk_fabric -period 2500 [get_ports clk_fabric]
-set_clock_uncertainty -setup 60 [get_clocks clk_fabric]
+set_clock_uncertainty -setup $setup_uncertainty(fabric) [get_clocks clk_fabric]
 set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
 
 # functional mode holds scan shift off

@@ -1,9 +1,11 @@
 set here [file dirname [info script]]
 source /opt/signoff/sdc.tcl
 
-# the test clock controller drives the shift clock onto every clock pin
+# The test clock controller drives the shift clock onto every clock pin. Both sides of every crossing then shift on
+# scan_clk, whose setup uncertainty the bus skew checks of the crossings give back.
+array set setup_uncertainty {core 60 rx 60 fabric 60}
 create_clock -name scan_clk -period 5000 [get_ports {clk_core rx_clk* clk_fabric}]
-set_clock_uncertainty -setup 60 [get_clocks scan_clk]
+set_clock_uncertainty -setup $setup_uncertainty(core) [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # every scan flop shifts in this mode

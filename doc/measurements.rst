@@ -124,12 +124,84 @@ synchronizer stage:
 * ``wr_grayN``: ``u_portN/u_elastic_buf.wr_gray`` to ``u_portN/u_elastic_buf.u_wr_sync.stage1``, 4 bits.
 * ``rd_grayN``: ``u_portN/u_elastic_buf.rd_gray`` to ``u_portN/u_elastic_buf.u_rd_sync.stage1``, 4 bits.
 
+These are all the Gray buses of the RTL: the PON count and the two pointers of each elastic buffer.
+
 The session bounds each bus with ``set_max_delay -ignore_clock_latency`` and ``set_min_delay -ignore_clock_latency``
 on exactly these paths, in place of the crossing exceptions, whose ``set_false_path -hold`` would leave no early
 arrival to read. Every bit must have a late and an early path. The arrival is the latest late arrival of the bus, and
 the spread is that arrival less the earliest early arrival of any bit, both at the same corner. The spread therefore
 holds the derates' difference between late and early as well as the difference between the bits. With
 ``--level port`` only the partition's two pointers are measured.
+
+For each bus and corner the script names the bit with the earliest early arrival and the bit with the latest late
+arrival. With ``--table`` it also writes the results as a reStructuredText table whose title gives the run
+(``MEASURE_RUN`` of make) and the commit. ``make measure-gray`` writes it to ``build/measure/gray/gray_skew.rst``, and
+the table below is that file.
+
+The report and the bus skew checks of the constraints (Specification, Bus skew) measure slightly different things.
+The report starts at the launching clock pins, so it leaves out the clock skew between the launching registers, and
+it counts a bit's own difference between late and early. The data checks take the skew between the launches, less
+the common part of their clock paths, and compare each bit only with the others. The report ends on the synchronizer
+D pins, the data checks one gate earlier.
+
+Run m04 measured the routed partition of s03 and the routed top of t05 at commit 64cc68c. Every bus passes at both
+corners. The widest spread is ``ptm_gray0`` at SS, 83.5 ps between bits 10 and 30, and the latest arrival is bit 13
+of ``ptm_gray5`` at SS, 208.5 ps. The eight partitions give the same pointer figures because they share one layout.
+
+.. table:: Gray bus skew at the first synchronizer stage, run m04, commit 64cc68c
+
+   =========  ======  ====  =============  ===========  ======  ======
+   bus        corner  bits  earliest, bit  latest, bit  spread  result
+   =========  ======  ====  =============  ===========  ======  ======
+   ptm_gray0  SS      32    113.3, 10      196.8, 30    83.5    pass
+   ptm_gray0  FF      32    58.9, 10       91.9, 30     33.0    pass
+   wr_gray0   SS      4     104.6, 1       133.9, 0     29.3    pass
+   wr_gray0   FF      4     51.1, 1        62.2, 0      11.2    pass
+   rd_gray0   SS      4     146.4, 3       182.5, 2     36.1    pass
+   rd_gray0   FF      4     71.1, 3        83.3, 0      12.2    pass
+   ptm_gray1  SS      32    131.3, 25      198.4, 0     67.2    pass
+   ptm_gray1  FF      32    65.5, 25       93.3, 20     27.8    pass
+   wr_gray1   SS      4     104.6, 1       133.9, 0     29.3    pass
+   wr_gray1   FF      4     51.1, 1        62.2, 0      11.2    pass
+   rd_gray1   SS      4     146.4, 3       182.5, 2     36.1    pass
+   rd_gray1   FF      4     71.1, 3        83.3, 0      12.2    pass
+   ptm_gray2  SS      32    143.5, 8       194.4, 19    50.9    pass
+   ptm_gray2  FF      32    70.0, 8        91.3, 19     21.3    pass
+   wr_gray2   SS      4     104.6, 1       133.9, 0     29.3    pass
+   wr_gray2   FF      4     51.1, 1        62.2, 0      11.2    pass
+   rd_gray2   SS      4     146.4, 3       182.5, 2     36.1    pass
+   rd_gray2   FF      4     71.1, 3        83.3, 0      12.2    pass
+   ptm_gray3  SS      32    145.5, 5       199.7, 11    54.2    pass
+   ptm_gray3  FF      32    70.1, 5        92.6, 11     22.5    pass
+   wr_gray3   SS      4     104.6, 1       133.9, 0     29.3    pass
+   wr_gray3   FF      4     51.1, 1        62.2, 0      11.2    pass
+   rd_gray3   SS      4     146.4, 3       182.5, 2     36.1    pass
+   rd_gray3   FF      4     71.1, 3        83.3, 0      12.2    pass
+   ptm_gray4  SS      32    147.9, 9       204.4, 13    56.6    pass
+   ptm_gray4  FF      32    70.6, 9        94.1, 13     23.4    pass
+   wr_gray4   SS      4     104.6, 1       133.9, 0     29.3    pass
+   wr_gray4   FF      4     51.1, 1        62.2, 0      11.2    pass
+   rd_gray4   SS      4     146.4, 3       182.5, 2     36.1    pass
+   rd_gray4   FF      4     71.1, 3        83.3, 0      12.2    pass
+   ptm_gray5  SS      32    127.2, 26      208.5, 13    81.3    pass
+   ptm_gray5  FF      32    64.7, 26       95.5, 13     30.8    pass
+   wr_gray5   SS      4     104.6, 1       133.9, 0     29.3    pass
+   wr_gray5   FF      4     51.1, 1        62.2, 0      11.2    pass
+   rd_gray5   SS      4     146.4, 3       182.5, 2     36.1    pass
+   rd_gray5   FF      4     71.1, 3        83.3, 0      12.2    pass
+   ptm_gray6  SS      32    145.3, 21      206.5, 10    61.2    pass
+   ptm_gray6  FF      32    69.4, 21       95.0, 10     25.6    pass
+   wr_gray6   SS      4     104.6, 1       133.9, 0     29.3    pass
+   wr_gray6   FF      4     51.1, 1        62.2, 0      11.2    pass
+   rd_gray6   SS      4     146.4, 3       182.5, 2     36.1    pass
+   rd_gray6   FF      4     71.1, 3        83.3, 0      12.2    pass
+   ptm_gray7  SS      32    136.7, 10      201.8, 28    65.0    pass
+   ptm_gray7  FF      32    69.4, 10       106.0, 2     36.6    pass
+   wr_gray7   SS      4     104.6, 1       133.9, 0     29.3    pass
+   wr_gray7   FF      4     51.1, 1        62.2, 0      11.2    pass
+   rd_gray7   SS      4     146.4, 3       182.5, 2     36.1    pass
+   rd_gray7   FF      4     71.1, 3        83.3, 0      12.2    pass
+   =========  ======  ====  =============  ===========  ======  ======
 
 That the burst stamps of all ports agree within one count is checked by the testbench (``+test=time``), not by
 these scripts.
@@ -160,7 +232,7 @@ target                     bad input and the line it must fail on
 ``measure-clocks-bad``     the stand-in with eight buffers before the clk_core pin of ``u_port5``, refused for the
                            clk_core skew of the whole die at SS
 ``measure-gray-bad``       the stand-in with twelve buffers on bit 7 of ``ptm_gray2``, refused for the spread of
-                           ``ptm_gray2`` at SS
+                           ``ptm_gray2`` at SS with bit 7 named as the latest
 ``measure-floorplan-bad``  the partition's placed DEF with every cell in its SLVT flavour, and the top's placed DEF
                            with ``u_port7`` moved 10 um east (``tests/cases/measure/bad_floorplan.py``), refused for
                            the SLVT share and for the channel west of ``u_port7``

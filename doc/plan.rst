@@ -272,7 +272,8 @@ reset states                   each to the others  two-flop synchronizer
 =============================  ==================  ===================================================
 
 Each crossing is constrained by ``set_max_delay -ignore_clock_latency`` at 600 ps or less with
-``set_false_path -hold``, never a false path. The elastic buffer words are read under the synchronized write pointer.
+``set_false_path -hold``, never a false path, and each bus also has a bus skew bound (Port budgets and constraints, Bus
+skew). The elastic buffer words are read under the synchronized write pointer.
 Its depth of 8 covers the round trip: a write reaches the core side after at most three core cycles (2.1 ns), the read
 returns to the receive side after at most three receive cycles (3.8 ns), which is under five words in flight.
 
@@ -473,8 +474,8 @@ every port in ``scan_shift`` but the clocks, ``scan_en``, ``rx_rst_n`` and ``ptm
 
 The two asynchronous inputs share their 600 ps between the levels. ``ptm_gray`` has 250 ps at the top, from the slice's
 Gray register to the partition pin, and 350 ps inside, from the pin to the first synchronizer stage. ``rx_rst_n`` is
-split the same way from the top's ``rx_rstN_n`` pin. The Gray bus spread of 150 ps is measured on the flat die by the
-project's own script.
+split the same way from the top's ``rx_rstN_n`` pin. The 150 ps spread of ``ptm_gray`` is shared too, 120 ps at the
+top and 30 ps inside (Bus skew below).
 
 Crossing exceptions
 ~~~~~~~~~~~~~~~~~~~
@@ -521,6 +522,66 @@ of each level may clear, and the held buses and elastic buffer words as data qua
 receive resets and the Gray count end on synchronizers inside the partitions, which only the partition's own run can
 see.
 
+Bus skew
+~~~~~~~~
+
+Every bus that crosses, Gray coded or held, also has a bus skew bound, written as data checks
+(``set_data_check -setup``) between pins of the bus in the crossing files of both levels. A data check compares two
+data arrivals launched on the same clock edge, with no cycle between them: the latest arrival at its ``-to`` pin must
+come no later than its margin after the earliest arrival at its ``-from`` pin, so a negative margin is an allowed lag.
+The timer takes the launching clock's setup uncertainty off that margin and credits the clock reconvergence pessimism
+of the two launches. The hold form of the check is taken against the next launch and is not used.
+
+The timer drops a data check whose end pin is also the end of a ``set_max_delay`` or ``set_false_path``, so no check
+can end on the synchronizer D pins where the crossing bounds end. ``bus_check_pins`` therefore ends each check at the
+pins nearest that end which only the bus reaches: the data input of the reset gate in front of each first-stage flop,
+the data input of the enable mux in front of a held register, and at the top the driver of each partition pin. Each
+lies one gate or a few microns before the end.
+
+A Gray bus is checked from every bit to every other bit (``bound_gray_skew``). Its margin is the limit plus the setup
+uncertainty of the launching clock, given back because all bits leave on one edge. The mode files keep that
+uncertainty by side in ``setup_uncertainty``, so each check has the same slack in ``func`` and in ``scan_shift``.
+
+==============================  =========  ==================================================  =====
+Gray bus                        level      pins checked                                        limit
+==============================  =========  ==================================================  =====
+``ptm_gray`` of port p          top        drivers of the pins ``u_portp/ptm_gray``            120
+``ptm_gray``                    partition  none, the pins carry no clock                       30
+``u_elastic_buf.wr_gray``       partition  reset gate inputs before ``u_wr_sync.stage1``       150
+``u_elastic_buf.rd_gray``       partition  reset gate inputs before ``u_rd_sync.stage1``       150
+==============================  =========  ==================================================  =====
+
+The 150 ps of ``ptm_gray`` is split as its 600 ps is. The top takes 120 ps because nearly all of the spread is the
+clock-to-output time of the slice registers, a falling bit against a rising one, and the partition keeps 30 ps for its
+pin buffers and reset gates. The partition's share has no check in its own constraints: a data check needs clocked
+arrivals at the ports, and the sign-off command keeps the hold check of a clocked port, which this asynchronous input
+must not have. The Gray bus skew report (Measurements, Gray buses) holds the whole 150 ps on the flat die.
+
+A held bus is launched on the same edge as its request toggle and held until the acknowledge returns. The first
+synchronizer stage catches the toggle at the first capture edge after it arrives, the second stage passes it one
+capture period T later, and the data register loads one period after that. The data may therefore arrive up to 2T
+after the toggle, less a setup time, the capture skew and uncertainty, and the settling time of a first stage that
+caught the toggle on its edge. Its bound is one capture period, which leaves the second period for those terms.
+``bound_held_skew`` checks every data bit against the toggle with that margin, without giving the uncertainty back.
+
+============================  ===============================  ===============================  =====
+held bus                      request                          loaded into                      bound
+============================  ===============================  ===============================  =====
+elastic buffer words          ``u_elastic_buf.wr_gray``        ``pay_data``, ``pay_tag``        709
+seed and grant                ``u_seed_xfer.req_toggle``       ``u_burst_ctl.grant_*``          1280
+configuration                 ``u_cfg_xfer.req_toggle``        ``u_cfg_xfer.cfg_rx``            1280
+report                        ``u_report_xfer.req_toggle``     ``u_report_xfer.rpt_bus``        709
+AHB access                    ``u_slave.req_toggle``           ``u_bridge_core.access_*``       709
+AHB read response             ``u_bridge_core.ack_toggle``     ``u_slave.hrdata``               2500
+============================  ===============================  ===============================  =====
+
+The elastic buffer's request is its write pointer, which moves on the edge that writes the word. Every data bit is
+also bound to 600 ps from its launching clock pin, so these checks hold with most of a period to spare. They state
+what the handshake needs, which a change to the maximum delays must keep.
+
+The router's timing repair takes the end of a data check as a setup end, so the flow repairs these bounds as it does
+any other setup check, and the sign-off command counts them with the setup checks of their launching clock.
+
 Scan shift
 ~~~~~~~~~~
 
@@ -528,4 +589,5 @@ With one clock on every pin, each functional crossing becomes a path inside ``sc
 balanced against each other. The ASAP7 scan flop keeps its D setup and hold checks while SE is high, so these paths
 would fail hold for no reason. The ``scan_shift`` files therefore read the same crossing exceptions, each keeping its
 maximum delay without a hold check, because no scan flop captures D while ``scan_en`` is high. The scan shift
-simulation asserts that. The shift paths themselves end on SI pins and keep every check.
+simulation asserts that. The bus skew checks stay as they are, with the setup uncertainty of ``scan_clk`` given back.
+The shift paths themselves end on SI pins and keep every check.

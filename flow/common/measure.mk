@@ -29,8 +29,10 @@ MEASURE_RUN_TIMING = $(PYTHON) scripts/measure_timing.py $(MEASURE_FLAT) --sdc $
   --out $(MEASURE_BUILD)/timing
 MEASURE_RUN_CLOCKS = $(PYTHON) scripts/measure_clocks.py $(MEASURE_FLAT) --sdc constraints/bmrx_top.func.sdc \
   --out $(MEASURE_BUILD)/clocks
+# the Gray bus table for the measurements document, titled with MEASURE_RUN and the commit
+MEASURE_RUN ?=
 MEASURE_RUN_GRAY = $(PYTHON) scripts/measure_gray.py $(MEASURE_FLAT) --sdc constraints/bmrx_top.func.sdc \
-  --out $(MEASURE_BUILD)/gray
+  --out $(MEASURE_BUILD)/gray --table $(MEASURE_BUILD)/gray/gray_skew.rst --run '$(MEASURE_RUN)'
 MEASURE_RUN_FLOORPLAN = $(PYTHON) scripts/measure_floorplan.py --port-def $(MEASURE_PORT_DEFS) \
   --top-def $(MEASURE_TOP_DEF) --lef $(MEASURE_LEFS)
 
@@ -63,7 +65,7 @@ measure-clocks-port:
 
 measure-gray-port:
 	$(PYTHON) scripts/measure_gray.py $(MEASURE_SESSION) --level port --sdc constraints/bmrx_port.func.sdc \
-	  --out $(MEASURE_BUILD)/gray_port
+	  --out $(MEASURE_BUILD)/gray_port --table $(MEASURE_BUILD)/gray_port/gray_skew.rst --run '$(MEASURE_RUN)'
 
 # Bad inputs. A stand-in top places the routed partition eight times and wires it straight to its own pins, with the
 # Gray registers of the real top and, where asked, a chain of buffers on one clock or one Gray bit. The routed die
@@ -113,9 +115,9 @@ measure-gray-bad:
 	! $(PYTHON) scripts/measure_gray.py $(call MEASURE_STAND_IN,slow_gray) --out $(MEASURE_BAD)/gray \
 	  --sdc $(MEASURE_CASES)/stand_in.func.sdc > $(MEASURE_BAD)/gray.txt
 	@cat $(MEASURE_BAD)/gray.txt
-	grep -q "^  over the limit: ptm_gray2 at SS: spread" $(MEASURE_BAD)/gray.txt
+	grep -q "^  over the limit: ptm_gray2 at SS: spread [0-9.]* ps from bit [0-9]* to bit 7," $(MEASURE_BAD)/gray.txt
 	grep -q "^Gray bus skew: FAIL" $(MEASURE_BAD)/gray.txt
-	@echo "measure-gray-bad: twelve buffers on one Gray bit were refused"
+	@echo "measure-gray-bad: twelve buffers on one Gray bit were refused, and that bit was named"
 
 # the partition with every cell in SLVT, and the top with its last partition moved 10 um east
 measure-floorplan-bad:
