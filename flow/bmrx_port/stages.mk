@@ -134,7 +134,8 @@ views-port: final-port
 	@$(PORT_STAGE) --name views --log $(PORT_REPORTS)/views.log \
 	  --inputs $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.spef flow/bmrx_port/views.py flow/bmrx_port/views.tcl \
 	    $(PORT_COMMON_TCL) \
-	  --outputs $(PORT_BUILD)/bmrx_port.lef $(PORT_BUILD)/bmrx_port_SS.lib $(PORT_BUILD)/bmrx_port_FF.lib -- \
+	  --outputs $(PORT_BUILD)/bmrx_port.lef $(PORT_BUILD)/bmrx_port_SS.lib $(PORT_BUILD)/bmrx_port_TT.lib \
+	    $(PORT_BUILD)/bmrx_port_FF.lib -- \
 	  $(call PORT_STAGE_ENV,final,) FLOW_SPEF=$(PORT_BUILD)/final.spef $(PYTHON) flow/bmrx_port/views.py
 
 # the top takes the partition's views, which are written from the routed database
