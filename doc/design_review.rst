@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the requirements, working concrete cases through it,
-and recomputing its budgets. A second round of cases on seed freshness, resets, valid flops and PON time followed. Each
+and recomputing its budgets. A second round of cases on seed freshness, resets, valid flops and PON time followed, and a third, after the first full pass, read what had landed: the interface against the mutants that survived, the constraints against the crossing rules, and the flat timing against its own warnings. Each
 finding below was fixed in the specification, and each high or medium finding is covered by a test or a
 run. No requirement was eased.
 
@@ -121,6 +121,49 @@ Second round
      - A time load between the reports of two simultaneous bursts gives stamps 500 counts apart.
      - The top keeps the previous offset and the raw count of the load, and converts each stamp with the offset in force at its raw count; a second load waits 32768 counts.
      - bench run ``time``: load between the reports of simultaneous bursts
+
+Third round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - medium
+     - A grant offered behind a burst end is taken up to four receive cycles late when burst control counts a report slot twice (top mutant 6, partition mutant 34). The interface gave no bound on when a grant is taken, so the bench could not tell.
+     - The interface gives the edges: pending slot free on rx_clkN edge 2 after the first acquisition word is registered, ``seed_ready`` on the second, ``gnt_ready`` on the third and a waiting grant taken on the fourth clk_core edge after it. The reference model carries the two edge counts.
+     - bench check of every timed grant (665 in the twelve runs), with the ``reports`` run opening windows from the previous payload to four words after it; both mutants caught
+   * - T2
+     - low
+     - ``pay_data`` and ``pay_tag`` were specified to hold between words and clear in a reset, but never compared, so a buffer that kept the old word through a core reset passed (partition mutant 1). ``hrdata`` outside a read and ``rpt_*`` outside ``rpt_valid`` were not specified.
+     - ``hrdata`` holds the last read that ended OKAY and ``hresetn`` clears it; ``rpt_*`` are 0 while ``rpt_valid`` is low.
+     - bench compares ``pay_*``, ``rpt_*`` and ``hrdata`` in every cycle; each check failed on a changed copy of the RTL
+   * - T3
+     - none
+     - Top mutants 16, 20, 27 and 29 (write into a full elastic buffer, a reset value used only with a zero command bit, an always-enabled read clock gate, a response held on writes too).
+     - None. Each changes no output under any input that the interface allows; the reasons are in the verification notes.
+     - every top output compared in every clk_core and clk_fabric cycle of the twelve runs, mutated against plain
+   * - T4
+     - major
+     - The crossings carried max delays only, so nothing held a bus's bits together and the 150 ps Gray spread was only measured afterwards. A data check at a synchronizer's D pin is dropped, because the crossing's max delay ends on the same pin.
+     - A data check between the bits of every Gray bus and from each request toggle to its held bus, ending one gate before the synchronizer on pins that only the bus reaches; ``ptm_gray`` split 120 ps at the top and 30 ps in the partition, which the flat report holds. Repair acts on the checks.
+     - sign-off timing of both levels; a 5 ps bound on the read pointer fails as it should; Gray bus skew report (run m04)
+   * - T5
+     - major
+     - The flat timing warned of 88 drivers without parasitics and passed. Half of a net that crosses a partition pin could also go missing unseen, since the timer counts such a net as annotated when either half is read.
+     - The 88 are unused adder outputs on nets without a wire; each such net gets an empty network, and the session fails on any other driver without parasitics and on a partition pin with parasitics on one side only.
+     - run m03; ``make measure-timing-bad`` with one net and one half boundary net taken out of the top's SPEF
+   * - T6
+     - minor
+     - The flow's routed clk_fabric slack (+54.4 ps at SS) was 230 ps below the flat figure (+284.9 ps), with no cause given.
+     - None needed: the flow's routed figures carry the router's sign-off forecast (coupling and a late-data factor); without it the flow session gives the flat figure to 0.1 ps. The table of runs says so.
+     - run m03
 
 Lesser points settled in the specification: the elastic buffer depth against the pointer round trip, equal
 synchronizer depth for stamps, keeping the eight Gray registers and the equal reset pipelines apart in synthesis, payload

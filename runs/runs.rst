@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow at full size. Slack is at the SS corner with 5% derates and the SDC's uncertainties,
-worst over the level's clocks (ideal clocks before the tree); after routing they are the flow's own figures, and
-hold is the worst at SS or FF. Area is standard-cell area with taps.
+worst over the level's clocks (ideal clocks before the tree); after routing they are the flow's own figures, which
+carry the router's sign-off forecast (coupling and a late-data factor, so they read lower than sign-off's), and hold
+is the worst at SS or FF. Area is standard-cell area with taps.
 
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 run     level       commit      stage         WNS (ps)       TNS (ps)     hold      overflow   DRC         area (um2)
@@ -23,6 +24,9 @@ t04     bmrx_top    f363730+    routed, ir    -7.2 (GR)      0            +18.2 
 t05     bmrx_top    7583a9b     routed, ir    +39.6          0            +0.2      0          0           IR 1.84% / 2.28%, rail ends
 m02     both        7583a9b+    measured      +75.4 flat     0            +7.1      n/a        n/a         own scripts on s03, t05
 s04     bmrx_top    016f2e2     signoff       +74.5          0            +7.8      0          0           28 pass, mutants open (tool)
+v01     both        f07111b+    views         n/a            n/a          n/a       n/a        n/a         16 views, 10 read-backs pass
+m03     both        f07111b+    measured      +75.4 flat     0            +7.1      n/a        n/a         every net annotated
+m04     both        64cc68c+    measured      +39.8 (top)    0            n/a       n/a        n/a         skew bounds, Gray report
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 
-Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst.
+Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst.
