@@ -1,5 +1,5 @@
 Run m04: bus skew bounds in the constraints, and the Gray bus skew report
-=======================================================================
+=========================================================================
 
 The constraints of both levels gained a bus skew bound on every crossing bus, and ``make measure-gray`` now names the
 worst bits and writes its table. Both were run on the routed partition of s03 and the routed top of t05, at commit
