@@ -119,8 +119,12 @@ export TOP_PORT_BUFFER := BUFx2_ASAP7_75t_R
 # The worst path at global route is an AHB read-data output (hrdata) through the hold buffers that its output budget
 # calls for; it read -7.2 ps at global route and +45.5 ps routed on the grid of run t04, and -15.5 ps and +39.6 ps
 # once the rail-end straps were added after placement (run t05), which leave its west-column cells and wires where
-# they were. The gate sits at -20 ps so that 5 to 10 ps of global-route spread on that path does not stop the run.
-export TOP_ROUTE_START_SLACK := -20
+# they were. With the bus skew checks in the constraints the partition came out of synthesis 3% smaller, the die 3.5 um
+# narrower, and global route read -33.4 ps on a statistics counter fed from slice 0 and -26.0 ps on hrdata (run s05).
+# A second repair round at global route made hrdata worse (-100.8 ps), so the gate sits at -40 ps and the routed
+# repair closes these paths (run s05 once the gate was lowered: -2.0 ps in the flow with its sign-off forecast,
+# +41.0 ps in sign-off).
+export TOP_ROUTE_START_SLACK := -40
 export TOP_GATE_LEFT_OUT := u_port*/rx_data*
 
 # extraction after routing; fill after routing, each flavour for its own implant and no decap cells
