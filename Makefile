@@ -89,14 +89,17 @@ power-sources: route-top
 	{ echo "# written by make power-sources from the top's power grid stage (flow/bmrx_top/pdn.tcl); do not edit"; \
 	  cat $(TOP_BUILD)/power_sources.toml; } > signoff/bmrx_top.power.toml
 
-# whole sign-off, one level at a time with the partition first, then the project's own checks; run it as make -k
+# Whole sign-off, one level at a time with the partition first, then the project's own checks; run it as make -k.
+# SIGNOFF_FLAGS passes --record after a change that moves the recorded figures, or --release for the release bars.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-port signoff-top
 signoff: signoff-port signoff-top checks measure equiv
 
 signoff-port:
 	$(MAKE) route-port
-	$(SIGNOFF) run signoff/bmrx_port.toml
+	$(SIGNOFF) run signoff/bmrx_port.toml $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-port
 	$(MAKE) route-top
-	$(SIGNOFF) run signoff/bmrx_top.toml
+	$(SIGNOFF) run signoff/bmrx_top.toml $(SIGNOFF_FLAGS)
