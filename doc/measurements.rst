@@ -81,8 +81,12 @@ not in the top's SDC. The session therefore reads the partition's crossing file 
 partition pin (``ptm_gray`` and ``rx_rst_n``) is bounded from its launch in the top through that pin, at the sum of
 the two levels' shares. That sum is the 600 ps of ``max_delay_ns``.
 
-The timer counts the drivers whose nets are annotated only in part. On the flat die these are the nets that cross a
-partition pin, whose two halves come from two SPEF files. The count is printed with each timing result.
+Every net of the die must carry parasitics. A net with no load gets no wire from the router, so the extractor writes
+no network for it: the session gives each such net an empty network in the scope of the SPEF that covers it, and lists
+the adder outputs that drive no net at all. The timer joins the two halves of a net that crosses a partition pin, but
+counts such a net as annotated when either half is read, so the script compares the two files itself: every
+partition pin named in the top's SPEF must be a port of the partition's SPEF, and the reverse, for each copy. A
+driver without parasitics, or a pin with parasitics on one side only, fails the run (run m03).
 
 Flat timing
 ~~~~~~~~~~~
@@ -144,63 +148,64 @@ it counts a bit's own difference between late and early. The data checks take th
 the common part of their clock paths, and compare each bit only with the others. The report ends on the synchronizer
 D pins, the data checks one gate earlier.
 
-Run m04 measured the routed partition of s03 and the routed top of t05 at commit 64cc68c. Every bus passes at both
-corners. The widest spread is ``ptm_gray0`` at SS, 83.5 ps between bits 10 and 30, and the latest arrival is bit 13
-of ``ptm_gray5`` at SS, 208.5 ps. The eight partitions give the same pointer figures because they share one layout.
+Run s06 measured the routed levels of its clean build at commit 463d030. Every bus passes at both corners. The
+widest spread is ``ptm_gray1`` at SS, 83.8 ps between bits 0 and 20, and the latest arrival is bit 6 of ``ptm_gray7``
+at SS, 210.1 ps. The eight partitions give the same pointer figures because they share one layout. The limits are
+150 ps of spread and 600 ps of arrival.
 
-.. table:: Gray bus skew at the first synchronizer stage, run m04, commit 64cc68c
+.. table:: Gray bus skew at the first synchronizer stage, run s06, commit 463d030
 
    =========  ======  ====  =============  ===========  ======  ======
    bus        corner  bits  earliest, bit  latest, bit  spread  result
    =========  ======  ====  =============  ===========  ======  ======
-   ptm_gray0  SS      32    113.3, 10      196.8, 30    83.5    pass
-   ptm_gray0  FF      32    58.9, 10       91.9, 30     33.0    pass
-   wr_gray0   SS      4     104.6, 1       133.9, 0     29.3    pass
-   wr_gray0   FF      4     51.1, 1        62.2, 0      11.2    pass
-   rd_gray0   SS      4     146.4, 3       182.5, 2     36.1    pass
-   rd_gray0   FF      4     71.1, 3        83.3, 0      12.2    pass
-   ptm_gray1  SS      32    131.3, 25      198.4, 0     67.2    pass
-   ptm_gray1  FF      32    65.5, 25       93.3, 20     27.8    pass
-   wr_gray1   SS      4     104.6, 1       133.9, 0     29.3    pass
-   wr_gray1   FF      4     51.1, 1        62.2, 0      11.2    pass
-   rd_gray1   SS      4     146.4, 3       182.5, 2     36.1    pass
-   rd_gray1   FF      4     71.1, 3        83.3, 0      12.2    pass
-   ptm_gray2  SS      32    143.5, 8       194.4, 19    50.9    pass
-   ptm_gray2  FF      32    70.0, 8        91.3, 19     21.3    pass
-   wr_gray2   SS      4     104.6, 1       133.9, 0     29.3    pass
-   wr_gray2   FF      4     51.1, 1        62.2, 0      11.2    pass
-   rd_gray2   SS      4     146.4, 3       182.5, 2     36.1    pass
-   rd_gray2   FF      4     71.1, 3        83.3, 0      12.2    pass
-   ptm_gray3  SS      32    145.5, 5       199.7, 11    54.2    pass
-   ptm_gray3  FF      32    70.1, 5        92.6, 11     22.5    pass
-   wr_gray3   SS      4     104.6, 1       133.9, 0     29.3    pass
-   wr_gray3   FF      4     51.1, 1        62.2, 0      11.2    pass
-   rd_gray3   SS      4     146.4, 3       182.5, 2     36.1    pass
-   rd_gray3   FF      4     71.1, 3        83.3, 0      12.2    pass
-   ptm_gray4  SS      32    147.9, 9       204.4, 13    56.6    pass
-   ptm_gray4  FF      32    70.6, 9        94.1, 13     23.4    pass
-   wr_gray4   SS      4     104.6, 1       133.9, 0     29.3    pass
-   wr_gray4   FF      4     51.1, 1        62.2, 0      11.2    pass
-   rd_gray4   SS      4     146.4, 3       182.5, 2     36.1    pass
-   rd_gray4   FF      4     71.1, 3        83.3, 0      12.2    pass
-   ptm_gray5  SS      32    127.2, 26      208.5, 13    81.3    pass
-   ptm_gray5  FF      32    64.7, 26       95.5, 13     30.8    pass
-   wr_gray5   SS      4     104.6, 1       133.9, 0     29.3    pass
-   wr_gray5   FF      4     51.1, 1        62.2, 0      11.2    pass
-   rd_gray5   SS      4     146.4, 3       182.5, 2     36.1    pass
-   rd_gray5   FF      4     71.1, 3        83.3, 0      12.2    pass
-   ptm_gray6  SS      32    145.3, 21      206.5, 10    61.2    pass
-   ptm_gray6  FF      32    69.4, 21       95.0, 10     25.6    pass
-   wr_gray6   SS      4     104.6, 1       133.9, 0     29.3    pass
-   wr_gray6   FF      4     51.1, 1        62.2, 0      11.2    pass
-   rd_gray6   SS      4     146.4, 3       182.5, 2     36.1    pass
-   rd_gray6   FF      4     71.1, 3        83.3, 0      12.2    pass
-   ptm_gray7  SS      32    136.7, 10      201.8, 28    65.0    pass
-   ptm_gray7  FF      32    69.4, 10       106.0, 2     36.6    pass
-   wr_gray7   SS      4     104.6, 1       133.9, 0     29.3    pass
-   wr_gray7   FF      4     51.1, 1        62.2, 0      11.2    pass
-   rd_gray7   SS      4     146.4, 3       182.5, 2     36.1    pass
-   rd_gray7   FF      4     71.1, 3        83.3, 0      12.2    pass
+   ptm_gray0  SS      32    111.3, 18      193.2, 14    81.9    pass
+   ptm_gray0  FF      32    57.5, 18       90.2, 14     32.7    pass
+   wr_gray0   SS      4     103.5, 0       132.4, 2     28.8    pass
+   wr_gray0   FF      4     50.5, 0        61.2, 2      10.7    pass
+   rd_gray0   SS      4     99.6, 0        123.3, 1     23.7    pass
+   rd_gray0   FF      4     54.7, 2        64.7, 1      10.1    pass
+   ptm_gray1  SS      32    112.1, 0       195.9, 20    83.8    pass
+   ptm_gray1  FF      32    57.8, 0        91.7, 20     33.8    pass
+   wr_gray1   SS      4     103.5, 0       132.4, 2     28.8    pass
+   wr_gray1   FF      4     50.5, 0        61.2, 2      10.7    pass
+   rd_gray1   SS      4     99.6, 0        123.3, 1     23.7    pass
+   rd_gray1   FF      4     54.7, 2        64.7, 1      10.1    pass
+   ptm_gray2  SS      32    119.8, 25      192.6, 13    72.8    pass
+   ptm_gray2  FF      32    60.0, 25       89.7, 13     29.6    pass
+   wr_gray2   SS      4     103.5, 0       132.4, 2     28.8    pass
+   wr_gray2   FF      4     50.5, 0        61.2, 2      10.7    pass
+   rd_gray2   SS      4     99.6, 0        123.3, 1     23.7    pass
+   rd_gray2   FF      4     54.7, 2        64.7, 1      10.1    pass
+   ptm_gray3  SS      32    142.0, 18      183.3, 1     41.3    pass
+   ptm_gray3  FF      32    68.0, 18       86.2, 1      18.2    pass
+   wr_gray3   SS      4     103.5, 0       132.4, 2     28.8    pass
+   wr_gray3   FF      4     50.5, 0        61.2, 2      10.7    pass
+   rd_gray3   SS      4     99.6, 0        123.3, 1     23.7    pass
+   rd_gray3   FF      4     54.7, 2        64.7, 1      10.1    pass
+   ptm_gray4  SS      32    150.1, 7       204.9, 24    54.8    pass
+   ptm_gray4  FF      32    71.1, 7        94.1, 24     23.0    pass
+   wr_gray4   SS      4     103.5, 0       132.4, 2     28.8    pass
+   wr_gray4   FF      4     50.5, 0        61.2, 2      10.7    pass
+   rd_gray4   SS      4     99.6, 0        123.3, 1     23.7    pass
+   rd_gray4   FF      4     54.7, 2        64.7, 1      10.1    pass
+   ptm_gray5  SS      32    147.7, 26      202.9, 30    55.3    pass
+   ptm_gray5  FF      32    70.7, 26       93.5, 30     22.8    pass
+   wr_gray5   SS      4     103.5, 0       132.4, 2     28.8    pass
+   wr_gray5   FF      4     50.5, 0        61.2, 2      10.7    pass
+   rd_gray5   SS      4     99.6, 0        123.3, 1     23.7    pass
+   rd_gray5   FF      4     54.7, 2        64.7, 1      10.1    pass
+   ptm_gray6  SS      32    152.4, 8       203.1, 6     50.8    pass
+   ptm_gray6  FF      32    72.6, 8        95.0, 6      22.5    pass
+   wr_gray6   SS      4     103.5, 0       132.4, 2     28.8    pass
+   wr_gray6   FF      4     50.5, 0        61.2, 2      10.7    pass
+   rd_gray6   SS      4     99.6, 0        123.3, 1     23.7    pass
+   rd_gray6   FF      4     54.7, 2        64.7, 1      10.1    pass
+   ptm_gray7  SS      32    147.9, 17      210.1, 6     62.1    pass
+   ptm_gray7  FF      32    73.9, 31       108.6, 6     34.6    pass
+   wr_gray7   SS      4     103.5, 0       132.4, 2     28.8    pass
+   wr_gray7   FF      4     50.5, 0        61.2, 2      10.7    pass
+   rd_gray7   SS      4     99.6, 0        123.3, 1     23.7    pass
+   rd_gray7   FF      4     54.7, 2        64.7, 1      10.1    pass
    =========  ======  ====  =============  ===========  ======  ======
 
 That the burst stamps of all ports agree within one count is checked by the testbench (``+test=time``), not by
@@ -228,7 +233,9 @@ and rx_clk0 to rx_clk7 as the top's does and reads ``bmrx_common.sdc``.
 target                     bad input and the line it must fail on
 =========================  ==========================================================================================
 ``measure-timing-bad``     the stand-in with clk_core at 350 ps (``fast_core.func.sdc``), refused for setup of
-                           clk_core in ``func`` at SS
+                           clk_core in ``func`` at SS; and the routed die with two nets taken out of the top's SPEF
+                           (``drop_net.py``), refused for one driver without parasitics and one partition pin with
+                           parasitics on one side only
 ``measure-clocks-bad``     the stand-in with eight buffers before the clk_core pin of ``u_port5``, refused for the
                            clk_core skew of the whole die at SS
 ``measure-gray-bad``       the stand-in with twelve buffers on bit 7 of ``ptm_gray2``, refused for the spread of
@@ -243,7 +250,5 @@ A missing level fails every flat script at once, naming the file that is missing
 Limitations
 -----------
 
-* The nets that cross a partition pin are not joined between the two SPEF files. Inside the partition each of them
-  runs from the pin to a buffer beside it, at most 0.7 fF, so the part that the timer cannot join is small.
 * The scripts run in the router's timer only. OpenSTA 3.1.0 (``sta``) stopped with a segmentation fault when it read
   the SDC after the scenes had been defined, so it does not stand in.
