@@ -442,26 +442,27 @@ timing views       timed at the ports against flat timing of the level's netlist
                    the layout
 =================  ==================================================================================
 
-In run v01 every read-back passed. The views ask more than the layout needs on nearly every arc. The table gives
+In run s06 every read-back passed. The views ask more than the layout needs on nearly every arc. The table gives
 the largest differences of the top's view from flat timing of the die, positive where the view is the safer.
 
 ==================================  ==================  ==================
 arc class                           SS, max / min (ps)  FF, max / min (ps)
 ==================================  ==================  ==================
-input setup, clk_core               +48.0 / +21.7       +17.9 / +6.1
-input setup, rx_clk0 to rx_clk7     +33.6 / -10.0       +15.1 / +3.9
-input setup, clk_fabric             +183.3 / +76.8      +90.1 / +40.3
-input hold, clk_core                +38.9 / +13.0       +19.1 / +8.2
-input hold, rx_clk0 to rx_clk7      +115.8 / +27.4      +52.8 / +14.9
-input hold, clk_fabric              +118.1 / +31.2      +57.2 / +16.8
-clock to output max, clk_core       +39.1 / -9.0        +12.8 / -10.1
-clock to output min, clk_core       +33.2 / -9.4        +19.8 / -3.6
-clock to output max, clk_fabric     +181.7 / +68.3      +86.1 / +36.0
-clock to output min, clk_fabric     +156.2 / +73.9      +70.9 / +35.8
+input setup, clk_core               +56.9 / +22.2       +20.1 / +5.6
+input setup, rx_clk0 to rx_clk7     +37.8 / -10.8       +21.0 / +3.4
+input setup, clk_fabric             +174.4 / +56.3      +84.6 / +28.2
+input hold, clk_core                +37.8 / +12.0       +22.0 / +7.3
+input hold, rx_clk0 to rx_clk7      +112.9 / +27.5      +50.9 / +13.9
+input hold, clk_fabric              +130.0 / +27.8      +65.6 / +16.6
+clock to output max, clk_core       +43.8 / -7.6        +17.1 / -11.0
+clock to output min, clk_core       +35.4 / -12.4       +21.3 / -4.7
+clock to output max, clk_fabric     +140.5 / +25.6      +71.5 / +15.3
+clock to output min, clk_fabric     +144.3 / +47.3      +67.5 / +26.1
 ==================================  ==================  ==================
 
-The optimistic figures are on sample bit 13 of every port, inherited from the partition's view (13.3 ps there), and
-on some ``pay_data`` outputs. The chip should keep 14 ps of margin on those arcs, or time the block flat.
+The optimistic setup figures are on sample bit 103 of every port, inherited from the partition's view (13.9 ps
+there), and the optimistic clock-to-output figures on some ``gnt_ready``, ``pay_data`` and ``rpt_stamp`` outputs.
+The chip should keep 14 ps of margin on those arcs, or time the block flat.
 
 ``make handoff-sdc`` writes one constraint file for each level and mode (``func``, ``scan_shift``) into
 ``build/views/sdc``. Each stands on its own: clocks, uncertainties, case analysis, derates and loads as in the
@@ -479,8 +480,8 @@ high.
 Open items
 ----------
 
-* The timing views promise up to 13.3 ps more than flat timing of the layout on ``rx_data`` bit 13 of every port at
-  SS (setup), and up to 10.1 ps on some ``pay_data`` clock-to-output arcs. The chip should keep 14 ps of margin on
+* The timing views promise up to 13.9 ps more than flat timing of the layout on ``rx_data`` bit 103 of every port
+  at SS (setup), and up to 12.4 ps on some clk_core clock-to-output arcs. The chip should keep 14 ps of margin on
   these arcs, or time the block flat from the netlists and SPEF.
 * Every figure that involves ``fakeregfile_128x64`` is an estimate: the SRAM has one typical timing model, taken at
   every corner under derates of 0.9 and 1.1, no power model, and no layout (the GDS holds its abstract).
