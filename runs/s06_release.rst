@@ -47,6 +47,7 @@ passed 8 of 8 targets in 46 minutes.
     views: 16 views in build/views, 10 read-backs passed
     hand-off constraints: PASS
     SIGNOFF PASS bmrx_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (--release)
+    SIGNOFF PASS bmrx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (--release)
 
 ===========================  ======================  ======================
 figure                       bmrx_port               bmrx_top
