@@ -51,14 +51,17 @@ bench-check:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_BUILD)/bench_$$level || exit 1; \
 	done
 
-# signed-off slack of each routed level, so that a miss that signoff/pending does not list stops CI
+# signed-off slack of each routed level, so that a miss that signoff/pending does not list stops CI; the top times the
+# partitions through their handed-off timing views
 slack-check: flow
+	$(if $(TOP_FRAGMENT),$(MAKE) views-port-timing)
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only slack -j 4 --out $(CI_BUILD)/slack_$$level || exit 1; \
 	done
 
 # constraints and taps of each placed level
 early: flow
+	$(if $(TOP_FRAGMENT),$(MAKE) views-port-timing)
 	$(SIGNOFF) run signoff/bmrx_port.toml --early $(PORT_BUILD)/placed.def --out $(CI_BUILD)/early_bmrx_port
 	$(if $(TOP_FRAGMENT),$(SIGNOFF) run signoff/bmrx_top.toml --early $(TOP_PLACED_DEF) --out $(CI_BUILD)/early_bmrx_top)
 
@@ -102,4 +105,5 @@ signoff-port:
 
 signoff-top: signoff-port
 	$(MAKE) route-top
+	$(MAKE) views-port-timing
 	$(SIGNOFF) run signoff/bmrx_top.toml $(SIGNOFF_FLAGS)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import fnmatch
 import os
 import re
@@ -22,6 +23,9 @@ parser.add_argument("--parasitics", nargs="+", required=True, metavar="INSTANCE=
                     help="an empty instance for the level's own SPEF")
 parser.add_argument("--sdc", required=True, help="the level's functional constraints")
 parser.add_argument("--load", type=float, default=5.0, help="load on every output, fF")
+parser.add_argument("--slew", type=float, default=0.0,
+                    help="transition at every input, clock inputs too, ps; 0 leaves the ports ideal")
+parser.add_argument("--json", help="file for the worst difference of each arc class, which the guard bands read")
 parser.add_argument("--optimism", type=float, required=True,
                     help="largest amount, ps, by which the view may promise less than flat timing")
 parser.add_argument("--apart", default="", help="pattern of ports whose arcs are counted in classes of their own")
@@ -132,14 +136,14 @@ for path in options.libs + options.netlists + parasitics[1::2] + [options.sdc]:
 
 flat_clocks, flat_checks = run_session("flat", {
     "libs": options.libs, "netlists": options.netlists, "top": [options.cell], "parasitics": parasitics,
-    "sdc": [options.sdc], "clocks": [], "load": [options.load]})
+    "sdc": [options.sdc], "clocks": [], "load": [options.load], "slew": [options.slew]})
 
 wrapper = out / f"{options.cell}_view.v"
 write_wrapper(ports, wrapper)
 clock_list = [word for name, (port, period) in flat_clocks.items() for word in (name, port, period)]
 view_clocks, view_checks = run_session("view", {
     "libs": [options.view], "netlists": [wrapper], "top": [f"{options.cell}_view"], "parasitics": [],
-    "sdc": [], "clocks": clock_list, "load": [options.load]})
+    "sdc": [], "clocks": clock_list, "load": [options.load], "slew": [options.slew]})
 
 flat = requirements(flat_clocks, flat_checks)
 view = requirements(view_clocks, view_checks)
@@ -170,7 +174,16 @@ for (kind, clock), rows in sorted(classes.items()):
     largest = max(rows, key=lambda row: abs(row[0]))
     print(layout.format(kind, clock, len(rows), f"{rows[-1][0]:+.1f}", f"{rows[0][0]:+.1f}",
                         f"{largest[1]} (view {largest[2]:.1f}, flat {largest[3]:.1f})"))
-print(f"each figure is the view's requirement less the flat one, positive where the view is the safer; logs in {out}")
+print(f"each figure is the view's requirement less the flat one, positive where the view is the safer, with "
+      f"{options.slew:g} ps at every input and {options.load:g} fF on every output; logs in {out}")
+if options.json:
+    summary = {"view": options.view, "slew": options.slew, "load": options.load, "classes": []}
+    for (kind, clock), rows in sorted(classes.items()):
+        worst = rows[0]
+        summary["classes"].append({"check": kind, "clock": clock, "arcs": len(rows), "worst": round(worst[0], 3),
+                                   "port": worst[1], "view": round(worst[2], 3), "flat": round(worst[3], 3),
+                                   "largest": round(rows[-1][0], 3)})
+    Path(options.json).write_text(json.dumps(summary, indent=1) + "\n")
 
 if failures:
     for failure in failures[:40]:

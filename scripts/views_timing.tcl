@@ -39,6 +39,9 @@ if {$views(sdc) ne ""} {
   }
 }
 set_load $views(load) [all_outputs]
+if {[info exists views(slew)] && $views(slew) > 0} {
+  set_input_transition $views(slew) [all_inputs]
+}
 set_clock_uncertainty 0 [all_clocks]
 set_propagated_clock [all_clocks]
 

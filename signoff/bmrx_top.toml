@@ -1,9 +1,12 @@
 include = ["signoff/bmrx_top.limits.toml", "signoff/bmrx_top.power.toml"]
 design = "designs/bmrx_top.json"
 
-# where the partition's views are written; an early run can point it elsewhere to take the partition as a black box
+# where the partition's layout and abstract are written; an early run can point it elsewhere to take the partition as a
+# black box. Its timing views are the handed-off ones (make views-port-timing), with the derates and guard bands that
+# make them never promise more than flat timing of the partition's layout.
 [vars]
 port_build = "build/bmrx_port"
+port_views = "build/views/bmrx_port"
 
 [files]
 synth = "build/bmrx_top/synth.v"
@@ -28,7 +31,7 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "bmrx_port"
 lef = "$port_build/bmrx_port.lef"
 gds = "$port_build/final.gds"
-lib = { slow = "$port_build/bmrx_port_SS.lib", typical = "$port_build/bmrx_port_TT.lib", fast = "$port_build/bmrx_port_FF.lib" }
+lib = { slow = "$port_views/bmrx_port_SS.lib", typical = "$port_views/bmrx_port_TT.lib", fast = "$port_views/bmrx_port_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -15,7 +15,8 @@ export TOP_SRAM_CELL := fakeregfile_128x64
 export TOP_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export TOP_SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
 
-# the partition's own views once written, else a stand-in of its outline and pins
+# the partition's own views once written, else a stand-in of its outline and pins. The layout is built against the
+# writer's views as its flow wrote them; the sign-off reads the handed-off ones (make views-port-timing).
 export TOP_PORT_CELL := bmrx_port
 TOP_PORT_VIEWS = $(if $(wildcard build/bmrx_port/bmrx_port.lef),build/bmrx_port,$(TOP_BUILD)/stub)
 export TOP_PORT_LEF = $(TOP_PORT_VIEWS)/bmrx_port.lef

@@ -9,10 +9,23 @@ VIEWS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 VIEWS_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 VIEWS_SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
 
-# A view may ask more of its ports than flat timing of the layout does, but may promise at most this much less, in
-# ps. It is the smallest setup uncertainty of the block's clocks. The views of run v01 promise at most 13.3 ps less,
-# and the partition's fast view read against the slow corner up to 258 ps less.
-VIEWS_OPTIMISM := 20
+# A handed-off timing view may ask more of its ports than flat timing of the layout does, never less. The writer's
+# own views promised up to 13.9 ps less (run s06); see scripts/views_safe.py for the derates and guard bands that
+# the handed-off views get, and doc/integration.rst for how they are derived.
+VIEWS_OPTIMISM := 0
+
+# The late and early derates of constraints/bmrx_common.sdc, which the writer leaves out of its delay arcs.
+VIEWS_DERATES := --late 1.05 --early 0.95
+
+# Operating points of the comparison with flat timing: transition at every input (ps) and load on every output (fF).
+# p0 is the ideal port and the constraints' own 5 fF; p1 a port driven through a chip wire and a heavier load.
+VIEWS_POINTS := p0 p1
+VIEWS_SLEW_p0 := 0
+VIEWS_LOAD_p0 := 5
+VIEWS_SLEW_p1 := 40
+VIEWS_LOAD_p1 := 20
+# every class of arcs reads at least this many ps at each point once its guard band is in
+VIEWS_MARGIN := 1
 
 VIEWS_PORT_FILES = $(addprefix $(VIEWS_PORT)/bmrx_port,.gds .lef .v .pg.v .spef $(VIEWS_CORNERS:%=_%.lib))
 VIEWS_TOP_FILES = $(addprefix $(VIEWS_TOP)/bmrx_top,.gds .lef .v .pg.v .spef $(VIEWS_CORNERS:%=_%.lib))
@@ -36,10 +49,6 @@ $(VIEWS_PORT)/bmrx_port.gds: $(PORT_BUILD)/final.gds
 	cp $< $@
 
 $(VIEWS_PORT)/bmrx_port.lef: $(PORT_BUILD)/bmrx_port.lef
-	mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_PORT)/bmrx_port_%.lib: $(PORT_BUILD)/bmrx_port_%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -70,14 +79,14 @@ VIEWS_TOP_SESSION = $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef scripts/views
 
 views_top_session = env VIEWS_CORNER=$(1) VIEWS_DB=$(TOP_BUILD)/final.odb VIEWS_SPEF=$(TOP_BUILD)/final.spef \
   VIEWS_LIBS="$(LIBS_$(1)) $(VIEWS_SRAM_LIB) $(VIEWS_PORT)/bmrx_port_$(1).lib" \
-  VIEWS_SDC=$(VIEWS_CONSTRAINTS)/bmrx_top.func.sdc VIEWS_LIB_OUT=$(VIEWS_TOP)/bmrx_top_$(1).lib $(2) \
+  VIEWS_SDC=$(VIEWS_CONSTRAINTS)/bmrx_top.func.sdc VIEWS_LIB_OUT=$(VIEWS_TOP)/work/bmrx_top_$(1).lib $(2) \
   $(PNR_RUN) scripts/views_top.tcl > $(VIEWS_TOP)/views_$(1).log
 
-$(VIEWS_TOP)/bmrx_top_SS.lib $(VIEWS_TOP)/bmrx_top.lef &: $(VIEWS_TOP_SESSION) $(VIEWS_PORT)/bmrx_port_SS.lib
-	mkdir -p $(VIEWS_TOP)
+$(VIEWS_TOP)/work/bmrx_top_SS.lib $(VIEWS_TOP)/bmrx_top.lef &: $(VIEWS_TOP_SESSION) $(VIEWS_PORT)/bmrx_port_SS.lib
+	mkdir -p $(VIEWS_TOP)/work
 	$(call views_top_session,SS,VIEWS_LEF_OUT=$(VIEWS_TOP)/bmrx_top.lef)
 
-$(VIEWS_TOP)/bmrx_top_%.lib: $(VIEWS_TOP_SESSION) $(VIEWS_PORT)/bmrx_port_%.lib
+$(VIEWS_TOP)/work/bmrx_top_%.lib: $(VIEWS_TOP_SESSION) $(VIEWS_PORT)/bmrx_port_%.lib
 	mkdir -p $(@D)
 	$(call views_top_session,$*)
 
@@ -130,33 +139,110 @@ $(VIEWS_TOP)/check/netlist.txt: $(VIEWS_TOP)/check/abstract.dump $(VIEWS_TOP)/bm
 	  --dump $< --libs $(LIBS_SS) $(VIEWS_SRAM_LIB) $(VIEWS_PORT)/bmrx_port_SS.lib --timer '$(PNR_RUN)' \
 	  --out $(@D)/netlist)
 
-# each timing view against flat timing of the handed-off netlists and parasitics at its own corner
+.SECONDEXPANSION:
+
+# Timing views. The writer's view of each corner (the partition's from its flow, the top's from the sessions above) gets
+# its derates back and is measured against flat timing of the handed-off netlists and parasitics at each operating
+# point; the handed-off view then gets a guard band on each class of arcs whose worst arc reads below the margin, and
+# is measured again, where it must read 0 or more everywhere. The writer's own view is measured too, for the record.
 VIEWS_PORT_FLAT = --netlists $(VIEWS_PORT)/bmrx_port.v --parasitics =$(VIEWS_PORT)/bmrx_port.spef \
   --sdc $(VIEWS_CONSTRAINTS)/bmrx_port.func.sdc
 VIEWS_TOP_FLAT = --netlists $(VIEWS_TOP)/bmrx_top.v $(VIEWS_PORT)/bmrx_port.v \
   --parasitics =$(VIEWS_TOP)/bmrx_top.spef $(VIEWS_PARTITIONS:%=u_port%=$(VIEWS_PORT)/bmrx_port.spef) \
   --sdc $(VIEWS_CONSTRAINTS)/bmrx_top.func.sdc
+VIEWS_PORT_FLAT_FILES = $(VIEWS_PORT)/bmrx_port.v $(VIEWS_PORT)/bmrx_port.spef
+VIEWS_TOP_FLAT_FILES = $(VIEWS_TOP)/bmrx_top.v $(VIEWS_TOP)/bmrx_top.spef $(VIEWS_PORT_FLAT_FILES)
+VIEWS_TIMING_SCRIPTS = scripts/views_timing.py scripts/views_timing.tcl
+VIEWS_SAFE_SCRIPT = scripts/views_safe.py
 
 # scan outputs are not timed in functional mode, so their arcs are counted apart
-VIEWS_TIMING = $(PYTHON) scripts/views_timing.py --optimism $(VIEWS_OPTIMISM) --apart 'scan_*' --timer '$(PNR_RUN)'
+VIEWS_TIMING = $(PYTHON) scripts/views_timing.py --apart 'scan_*' --timer '$(PNR_RUN)'
+views_point = --slew $(VIEWS_SLEW_$(1)) --load $(VIEWS_LOAD_$(1))
+views_safe = $(PYTHON) $(VIEWS_SAFE_SCRIPT) $(VIEWS_DERATES) --apart 'scan_*' --margin $(VIEWS_MARGIN)
 
-$(VIEWS_PORT)/check/liberty_%.txt: $(VIEWS_PORT)/bmrx_port_%.lib $(VIEWS_PORT)/bmrx_port.v \
-  $(VIEWS_PORT)/bmrx_port.spef scripts/views_timing.py scripts/views_timing.tcl
-	mkdir -p $(@D)
-	$(call views_check,$(VIEWS_TIMING) --view $< --cell bmrx_port --libs $(LIBS_$*) $(VIEWS_PORT_FLAT) \
-	  --out $(@D)/liberty_$*)
+# corner and point of a stem such as SS_p0
+views_corner = $(word 1,$(subst _, ,$(1)))
+views_pt = $(word 2,$(subst _, ,$(1)))
 
-$(VIEWS_TOP)/check/liberty_%.txt: $(VIEWS_TOP)/bmrx_top_%.lib $(VIEWS_TOP)/bmrx_top.v $(VIEWS_TOP)/bmrx_top.spef \
-  $(VIEWS_PORT)/bmrx_port.v $(VIEWS_PORT)/bmrx_port.spef scripts/views_timing.py scripts/views_timing.tcl
+# the partition's writer view is the one that its flow wrote for the top
+$(VIEWS_PORT)/work/bmrx_port_%.lib: $(PORT_BUILD)/bmrx_port_%.lib
 	mkdir -p $(@D)
-	$(call views_check,$(VIEWS_TIMING) --view $< --cell bmrx_top --libs $(LIBS_$*) $(VIEWS_SRAM_LIB) \
-	  $(VIEWS_TOP_FLAT) --out $(@D)/liberty_$*)
+	cp $< $@
+
+$(VIEWS_PORT)/work/bmrx_port_%.derated.lib: $(VIEWS_PORT)/work/bmrx_port_%.lib $(VIEWS_SAFE_SCRIPT)
+	$(views_safe) --lib $< --out $@ > $@.log
+
+$(VIEWS_TOP)/work/bmrx_top_%.derated.lib: $(VIEWS_TOP)/work/bmrx_top_%.lib $(VIEWS_SAFE_SCRIPT)
+	$(views_safe) --lib $< --out $@ > $@.log
+
+# a view measured at the corner and point of the stem, without a bar
+views_measure = $(VIEWS_TIMING) --optimism 1e9 $(call views_point,$(call views_pt,$(1))) --json $@ \
+  --libs $(LIBS_$(call views_corner,$(1))) $(2) $(3) --out $(@:.json=) > $(@:.json=.txt)
+
+$(VIEWS_PORT)/work/writer_%.json: $(VIEWS_PORT_FLAT_FILES) $(VIEWS_TIMING_SCRIPTS) \
+  $$(VIEWS_PORT)/work/bmrx_port_$$(call views_corner,$$*).lib
+	$(call views_measure,$*,,--view $(VIEWS_PORT)/work/bmrx_port_$(call views_corner,$*).lib --cell bmrx_port \
+	  $(VIEWS_PORT_FLAT))
+
+$(VIEWS_PORT)/work/derated_%.json: $(VIEWS_PORT_FLAT_FILES) $(VIEWS_TIMING_SCRIPTS) \
+  $$(VIEWS_PORT)/work/bmrx_port_$$(call views_corner,$$*).derated.lib
+	$(call views_measure,$*,,--view $(VIEWS_PORT)/work/bmrx_port_$(call views_corner,$*).derated.lib \
+	  --cell bmrx_port $(VIEWS_PORT_FLAT))
+
+$(VIEWS_TOP)/work/writer_%.json: $(VIEWS_TOP_FLAT_FILES) $(VIEWS_TIMING_SCRIPTS) \
+  $$(VIEWS_TOP)/work/bmrx_top_$$(call views_corner,$$*).lib
+	$(call views_measure,$*,$(VIEWS_SRAM_LIB),--view $(VIEWS_TOP)/work/bmrx_top_$(call views_corner,$*).lib \
+	  --cell bmrx_top $(VIEWS_TOP_FLAT))
+
+$(VIEWS_TOP)/work/derated_%.json: $(VIEWS_TOP_FLAT_FILES) $(VIEWS_TIMING_SCRIPTS) \
+  $$(VIEWS_TOP)/work/bmrx_top_$$(call views_corner,$$*).derated.lib
+	$(call views_measure,$*,$(VIEWS_SRAM_LIB),--view $(VIEWS_TOP)/work/bmrx_top_$(call views_corner,$*).derated.lib \
+	  --cell bmrx_top $(VIEWS_TOP_FLAT))
+
+# the handed-off views: derates back and the guard bands that the derated view's measurements call for
+$(VIEWS_PORT)/bmrx_port_%.lib: $(VIEWS_PORT)/work/bmrx_port_%.lib $(VIEWS_SAFE_SCRIPT) \
+  $(VIEWS_POINTS:%=$(VIEWS_PORT)/work/derated_$$*_%.json)
+	$(views_safe) --lib $< --measured $(filter %.json,$^) --out $@ > $(VIEWS_PORT)/work/safe_$*.log
+	@cat $(VIEWS_PORT)/work/safe_$*.log
+
+$(VIEWS_TOP)/bmrx_top_%.lib: $(VIEWS_TOP)/work/bmrx_top_%.lib $(VIEWS_SAFE_SCRIPT) \
+  $(VIEWS_POINTS:%=$(VIEWS_TOP)/work/derated_$$*_%.json)
+	$(views_safe) --lib $< --measured $(filter %.json,$^) --out $@ > $(VIEWS_TOP)/work/safe_$*.log
+	@cat $(VIEWS_TOP)/work/safe_$*.log
+
+# the writer's views and the measurements stay, for the record
+.SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PORT)/work/bmrx_port_$(corner).lib \
+  $(VIEWS_PORT)/work/bmrx_port_$(corner).derated.lib $(VIEWS_TOP)/work/bmrx_top_$(corner).lib \
+  $(VIEWS_TOP)/work/bmrx_top_$(corner).derated.lib $(foreach point,$(VIEWS_POINTS),\
+  $(foreach what,writer derated,$(VIEWS_PORT)/work/$(what)_$(corner)_$(point).json \
+  $(VIEWS_TOP)/work/$(what)_$(corner)_$(point).json)))
+
+# the partition's handed-off views, which the top's sign-off times the partitions through
+.PHONY: views-port-timing
+views-port-timing: $(VIEWS_CORNERS:%=$(VIEWS_PORT)/bmrx_port_%.lib)
+
+# Read-back of each handed-off view at every point, with no optimism allowed. The writer's view is measured beside
+# it, so that the report gives both.
+views_liberty_check = $(call views_check,( status=0; $(foreach point,$(VIEWS_POINTS),\
+  $(VIEWS_TIMING) --optimism $(VIEWS_OPTIMISM) $(call views_point,$(point)) --view $(1) --cell $(2) \
+  --libs $(LIBS_$*) $(4) $(3) --out $(@D)/liberty_$*_$(point) || status=1;) exit $$status ))
+
+$(VIEWS_PORT)/check/liberty_%.txt: $(VIEWS_PORT)/bmrx_port_%.lib $(VIEWS_PORT_FLAT_FILES) $(VIEWS_TIMING_SCRIPTS) \
+  $(VIEWS_POINTS:%=$(VIEWS_PORT)/work/writer_$$*_%.json)
+	mkdir -p $(@D)
+	$(call views_liberty_check,$<,bmrx_port,$(VIEWS_PORT_FLAT))
+
+$(VIEWS_TOP)/check/liberty_%.txt: $(VIEWS_TOP)/bmrx_top_%.lib $(VIEWS_TOP_FLAT_FILES) $(VIEWS_TIMING_SCRIPTS) \
+  $(VIEWS_POINTS:%=$(VIEWS_TOP)/work/writer_$$*_%.json)
+	mkdir -p $(@D)
+	$(call views_liberty_check,$<,bmrx_top,$(VIEWS_TOP_FLAT),$(VIEWS_SRAM_LIB))
 
 # Bad inputs, from the partition's views: a pin moved off its edge in the abstract, a pin without arcs in the timing
-# view, the fast view timed against the slow corner, and an instance without ground in the netlist with supplies.
+# view, the fast view timed against the slow corner, the writer's own slow view, and an instance without ground in
+# the netlist with supplies.
 VIEWS_BAD = $(VIEWS_BUILD)/bad
 
-views-bad: $(VIEWS_PORT_FILES) $(VIEWS_PORT)/check/abstract.dump
+views-bad: $(VIEWS_PORT_FILES) $(VIEWS_PORT)/check/abstract.dump $(VIEWS_PORT)/work/bmrx_port_SS.lib
 	mkdir -p $(VIEWS_BAD)/check
 	$(PYTHON) scripts/views_bad_inputs.py --lef $(VIEWS_PORT)/bmrx_port.lef --lib $(VIEWS_PORT)/bmrx_port_SS.lib \
 	  --pg-netlist $(VIEWS_PORT)/bmrx_port.pg.v --out $(VIEWS_BAD)
@@ -167,18 +253,35 @@ views-bad: $(VIEWS_PORT_FILES) $(VIEWS_PORT)/check/abstract.dump
 	@cat $(VIEWS_BAD)/abstract.txt
 	grep -q "pin rx_data\[0\] at .* does not reach the outline" $(VIEWS_BAD)/abstract.txt
 	grep -q "pin rx_data\[0\] on M5 at .*: no pin shape in the layout" $(VIEWS_BAD)/abstract.txt
-	! $(VIEWS_TIMING) --view $(VIEWS_BAD)/bmrx_port_SS.lib --cell bmrx_port --libs $(LIBS_SS) $(VIEWS_PORT_FLAT) \
+	! $(VIEWS_TIMING) --optimism $(VIEWS_OPTIMISM) --view $(VIEWS_BAD)/bmrx_port_SS.lib --cell bmrx_port --libs $(LIBS_SS) $(VIEWS_PORT_FLAT) \
 	  --out $(VIEWS_BAD)/liberty_SS > $(VIEWS_BAD)/liberty_SS.txt
 	@tail -4 $(VIEWS_BAD)/liberty_SS.txt
 	grep -q "rx_data\[0\] setup against rx_clk: in flat timing, not in the view" $(VIEWS_BAD)/liberty_SS.txt
-	! $(VIEWS_TIMING) --view $(VIEWS_PORT)/bmrx_port_FF.lib --cell bmrx_port --libs $(LIBS_SS) $(VIEWS_PORT_FLAT) \
-	  --out $(VIEWS_BAD)/liberty_FF_at_SS > $(VIEWS_BAD)/liberty_FF_at_SS.txt
+	! $(VIEWS_TIMING) --optimism $(VIEWS_OPTIMISM) --view $(VIEWS_PORT)/bmrx_port_FF.lib --cell bmrx_port \
+	  --libs $(LIBS_SS) $(VIEWS_PORT_FLAT) --out $(VIEWS_BAD)/liberty_FF_at_SS > $(VIEWS_BAD)/liberty_FF_at_SS.txt
 	@tail -4 $(VIEWS_BAD)/liberty_FF_at_SS.txt
 	grep -q "setup against clk_core: view .* ps, flat .* ps" $(VIEWS_BAD)/liberty_FF_at_SS.txt
+	! $(VIEWS_TIMING) --optimism $(VIEWS_OPTIMISM) --view $(VIEWS_PORT)/work/bmrx_port_SS.lib --cell bmrx_port \
+	  --libs $(LIBS_SS) $(VIEWS_PORT_FLAT) --out $(VIEWS_BAD)/liberty_writer_SS > $(VIEWS_BAD)/liberty_writer_SS.txt
+	@tail -4 $(VIEWS_BAD)/liberty_writer_SS.txt
+	grep -q "rx_data\[[0-9]*\] setup against rx_clk: view .* ps, flat .* ps" $(VIEWS_BAD)/liberty_writer_SS.txt
 	! $(PYTHON) scripts/views_check_netlist.py --top bmrx_port --netlist $(VIEWS_PORT)/bmrx_port.v \
 	  --pg-netlist $(VIEWS_BAD)/bmrx_port.pg.v --spef $(VIEWS_PORT)/bmrx_port.spef --def $(PORT_BUILD)/final.def \
 	  --dump $(VIEWS_PORT)/check/abstract.dump --libs $(LIBS_SS) --timer '$(PNR_RUN)' --out $(VIEWS_BAD)/netlist \
 	  > $(VIEWS_BAD)/netlist.txt
 	@cat $(VIEWS_BAD)/netlist.txt
 	grep -q "pg_netlist: 1 instances without VSS" $(VIEWS_BAD)/netlist.txt
-	@echo "views-bad: the moved pin, the missing arcs, the wrong corner and the missing ground were refused"
+	@echo "views-bad: the moved pin, the missing arcs, the wrong corner, the writer's own view and the missing ground" \
+	  "were refused"
+
+# The top's worst paths through a partition pin, timed once with the partition's writer views and once with its
+# handed-off views, at SS and FF, in functional mode.
+.PHONY: views-boundary
+views_boundary = env BOUNDARY_TAG="$(1) $(2)" BOUNDARY_LIBS="$(LIBS_$(1)) $(VIEWS_SRAM_LIB) $(3)" \
+  BOUNDARY_NETLIST=$(VIEWS_TOP)/bmrx_top.v BOUNDARY_SPEF=$(VIEWS_TOP)/bmrx_top.spef \
+  BOUNDARY_SDC=$(VIEWS_CONSTRAINTS)/bmrx_top.func.sdc $(PNR_RUN) scripts/views_boundary.tcl | grep "^boundary"
+
+views-boundary: $(VIEWS_TOP)/bmrx_top.v $(VIEWS_TOP)/bmrx_top.spef views-port-timing \
+  $(VIEWS_CORNERS:%=$(VIEWS_PORT)/work/bmrx_port_%.lib)
+	$(foreach corner,SS FF,$(call views_boundary,$(corner),writer,$(VIEWS_PORT)/work/bmrx_port_$(corner).lib) && \
+	  $(call views_boundary,$(corner),handed-off,$(VIEWS_PORT)/bmrx_port_$(corner).lib) &&) true
