@@ -335,6 +335,49 @@ edge   stage
 The look-ahead of the pre-cursor tap and the interpolator (lane 31 needs lanes 0 and 1 of word ``w+1``) is absorbed at
 edge 2. The bench asserts the latency at every offset.
 
+Size
+----
+
+The block was estimated at 36,000 cells a partition and 30,000 at the top, about 320,000 in all. The partition's
+first synthesis meets its estimate (35,194 cells at ``TAPS`` = 4). The top's gives 41,110 cells, a third more than
+its estimate, so the top is planned at about 41,000 cells, and the block at about 323,000 (8 x 35,194 + 41,086
+standard cells, with the 16 SRAMs besides).
+
+The top's cells by unit are below, written by ``make top-units`` from the synthesized netlist of run s06. The count
+is the synthesis count, which takes the 16 SRAMs and the eight partition instances as cells; the sign-off's
+``synth_cells`` leaves those 24 out (41,086). Synthesis leaves some cells between units at the top level, mostly
+inverters on the outputs of flops that have only QN. Each is given to the unit that drives it, or else to one that it
+drives, and counted in that unit's "joined" column.
+
+==============================================  ======  =========  ======  ======
+unit                                            cells   registers  joined  share
+==============================================  ======  =========  ======  ======
+grant sequencers (8)                             7,045      2,240     502   17.1%
+context memory wrappers (8, with the 16 SRAMs)  13,378      2,480       2   32.5%
+write-back (8)                                   5,115      1,952   1,185   12.4%
+slice stages (8)                                 3,722      1,420     560    9.1%
+output pipelines (8)                             1,600        640     320    3.9%
+lane and credit pipes of the outer slices          548        276       0    1.3%
+reset pipes and core reset synchronizer            128         32      75    0.3%
+report stream                                    2,901      1,110      71    7.1%
+PON time                                         2,616        936     264    6.4%
+AHB-Lite statistics counters (32)                2,281        512       0    5.5%
+AHB-Lite unit, the rest                          1,765        458      37    4.3%
+partitions (8 instances)                             8          0       0    0.0%
+top-level glue                                       3          0       0    0.0%
+==============================================  ======  =========  ======  ======
+total                                           41,110     12,056   3,016  100.0%
+==============================================  ======  =========  ======  ======
+
+Most of the extra third lies in the state that the top keeps for each port's 128 ONUs and queued grants. The context
+memory wrappers hold a valid flag and an invalidated flag for every ONU of their port (2,048 of their 2,480
+registers), with the one-hot updates and the 128-way selects that read them in one cycle, besides the read and write
+steering of their two SRAMs. The grant sequencers hold the grant queue, the list of delivered grants and the start
+time arithmetic, and the write-back units hold each port's waiting report, its copy of the partition's report and the
+statistics updates. The slice stages, output pipelines and the outer slices' pipes are the registers that carry
+configuration, grants, payload and reports along the 736 um strip within a clk_core cycle. The AHB-Lite unit with its
+32 statistics counters, the report stream and the PON time counter make up the rest.
+
 Floorplan
 ---------
 

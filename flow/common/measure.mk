@@ -130,3 +130,22 @@ measure-floorplan-bad:
 	grep -q "bmrx_port_slvt.def: slvt 100.0% of cells, limit 32%" $(MEASURE_BAD)/floorplan.txt
 	grep -q "channel u_port6 to u_port7 [0-9.]* um, limit 12 um" $(MEASURE_BAD)/floorplan.txt
 	@echo "measure-floorplan-bad: the SLVT partition and the wide channel were refused"
+
+# cells of the top's synthesized netlist by unit, for the plan's size table
+.PHONY: top-units
+TOP_UNITS = \
+  --unit "grant sequencers (8)" '^g_slice\[\d\]\.u_grant_seq\.' \
+  --unit "context memory wrappers (8, with the 16 SRAMs)" '^g_slice\[\d\]\.u_ctx_mem\.' \
+  --unit "write-back (8)" '^g_slice\[\d\]\.u_writeback\.' \
+  --unit "slice stages (8)" '^g_slice\[\d\]\.u_stage\.' \
+  --unit "output pipelines (8)" '^g_slice\[\d\]\.u_out_pipe\.' \
+  --unit "lane and credit pipes of the outer slices" '^g_slice\[\d\]\.g_far' \
+  --unit "reset pipes and core reset synchronizer" '^(g_slice\[\d\]\.u_rst_pipe|u_rst_pipe_|u_core_rst_sync)' \
+  --unit "report stream" '^(u_report_arb|u_status_pipe)\.' \
+  --unit "PON time" '^u_pon_time\.' \
+  --unit "AHB-Lite statistics counters (32)" '^u_ahb_regs\.u_reg_file\.g_count' \
+  --unit "AHB-Lite unit, the rest" '^(u_ahb_regs|u_read_gather)\.' \
+  --unit "partitions (8 instances)" '^u_port\d$$'
+
+top-units: synth-top
+	$(PYTHON) scripts/synth_units.py --netlist $(TOP_NETLIST) --top bmrx_top $(TOP_UNITS)
