@@ -418,14 +418,32 @@ file                           content
                                obstructions over the whole outline up to M6 (partition) or M9 (top, whose grid fills M8 and M9)
 ``LEVEL_SS.lib``,              one timing view a corner, written from the functional SDC without its
 ``LEVEL_TT.lib``,              driving cells, with arcs against ``clk_core``, each receive clock and
-``LEVEL_FF.lib``               ``clk_fabric`` (top) or ``clk_core`` and ``rx_clk`` (partition)
+``LEVEL_FF.lib``               ``clk_fabric`` (top) or ``clk_core`` and ``rx_clk`` (partition), made
+                               safe as described below
 ``LEVEL.v``, ``LEVEL.pg.v``    the final netlist, without and with the supply connections
 ``LEVEL.spef``                 the extracted parasitics of the level
 =============================  =======================================================================
 
-The top's timing views are written on the partition's views of the same corner. The SRAM has one typical model,
-which the views use at every corner under derates of 0.9 and 1.1, so the SRAM arcs are estimates. The views cover
-functional mode only, and the scan outputs carry arcs that the chip must not use in that mode.
+The top's timing views are written on the partition's handed-off views of the same corner. The SRAM has one typical
+model, which the views use at every corner under derates of 0.9 and 1.1, so the SRAM arcs are estimates. The views
+cover functional mode only, and the scan outputs carry arcs that the chip must not use in that mode.
+
+A timing view never promises more than the layout gives. The view writer leaves the constraints' 5% derates out of
+its delay arcs (clock to output and clock tree paths), and its timing of the extracted data nets differs from flat
+timing by up to about 35 ps either way. Each handed-off view is therefore made from the writer's view in two steps:
+
+* The late derate (1.05) multiplies every late delay arc and the early derate (0.95) every early one. The writer
+  marks the early arcs with an ``sdf_cond``.
+* The derated view is timed at its ports against flat timing of the level's netlists and SPEF at the same corner, at
+  two operating points: 0 ps at every input with 5 fF on every output, and 40 ps with 20 fF. Every arc class (setup,
+  hold, late and early clock to output, each by clock) whose worst arc reads below +1 ps at either point gets a guard
+  band of the whole picoseconds that bring it to +1 ps, added to every arc of the class.
+
+The header of each view lists the worst arc of every class and its guard band. In release 1.0.1 one class needed
+one: the partition's setup against ``rx_clk`` at SS, 15 ps (its worst arc, ``rx_data[187]``, read -13.9 ps). The
+top's views needed none, as they are written on the partition's guarded views. The top's sign-off times the
+partitions through the partition's handed-off views too (``make views-port-timing``). Run v02 has the trace of each
+class that the writer's views got wrong, and the figures before and after.
 
 Each view is read back once:
 
@@ -438,31 +456,31 @@ netlists           linked on the cell views; the instance count must equal the r
                    the abstract's pins, and every instance of ``LEVEL.pg.v`` must join both supplies
 SPEF               read onto the netlist; every driver with a load must have parasitics
 timing views       timed at the ports against flat timing of the level's netlists and SPEF at the same
-                   corner; every arc must exist in both, and no view may promise more than 20 ps beyond
-                   the layout
+                   corner, at both operating points; every arc must exist in both, and no arc may read
+                   below 0 (the view promising more than the layout)
 =================  ==================================================================================
 
-In run s06 every read-back passed. The views ask more than the layout needs on nearly every arc. The table gives
-the largest differences of the top's view from flat timing of the die, positive where the view is the safer.
+In run v02 every read-back passed. The table gives the top's view against flat timing of the die at the first
+operating point, largest and worst arc of each class, positive where the view is the safer.
 
-==================================  ==================  ==================
-arc class                           SS, max / min (ps)  FF, max / min (ps)
-==================================  ==================  ==================
-input setup, clk_core               +56.9 / +22.2       +20.1 / +5.6
-input setup, rx_clk0 to rx_clk7     +37.8 / -10.8       +21.0 / +3.4
-input setup, clk_fabric             +174.4 / +56.3      +84.6 / +28.2
-input hold, clk_core                +37.8 / +12.0       +22.0 / +7.3
-input hold, rx_clk0 to rx_clk7      +112.9 / +27.5      +50.9 / +13.9
-input hold, clk_fabric              +130.0 / +27.8      +65.6 / +16.6
-clock to output max, clk_core       +43.8 / -7.6        +17.1 / -11.0
-clock to output min, clk_core       +35.4 / -12.4       +21.3 / -4.7
-clock to output max, clk_fabric     +140.5 / +25.6      +71.5 / +15.3
-clock to output min, clk_fabric     +144.3 / +47.3      +67.5 / +26.1
-==================================  ==================  ==================
+==================================  ==================  ==================  ==================
+arc class                           SS, max / min (ps)  TT, max / min (ps)  FF, max / min (ps)
+==================================  ==================  ==================  ==================
+input setup, clk_core               +58.0 / +22.8       +27.1 / +9.1        +20.1 / +5.6
+input setup, rx_clk0 to rx_clk7     +52.8 / +4.2        +26.6 / +4.9        +21.0 / +3.4
+input setup, clk_fabric             +174.4 / +56.3      +113.2 / +37.4      +84.6 / +28.2
+input hold, clk_core                +37.8 / +12.0       +27.6 / +9.2        +22.0 / +7.3
+input hold, rx_clk0 to rx_clk7      +112.9 / +27.5      +72.0 / +18.8       +50.9 / +13.9
+input hold, clk_fabric              +130.0 / +27.8      +87.4 / +20.4       +65.6 / +16.6
+clock to output max, clk_core       +73.1 / +16.1       +44.7 / +5.3        +34.0 / +3.0
+clock to output min, clk_core       +56.3 / +8.7        +41.1 / +7.9        +34.3 / +8.2
+clock to output max, clk_fabric     +192.0 / +72.8      +129.6 / +49.3      +96.6 / +37.2
+clock to output min, clk_fabric     +172.7 / +78.8      +112.4 / +54.3      +81.5 / +41.6
+==================================  ==================  ==================  ==================
 
-The optimistic setup figures are on sample bit 103 of every port, inherited from the partition's view (13.9 ps
-there), and the optimistic clock-to-output figures on some ``gnt_ready``, ``pay_data`` and ``rpt_stamp`` outputs.
-The chip should keep 14 ps of margin on those arcs, or time the block flat.
+At the second point every class of the top reads +2.9 ps or more, and every class of the partition's views +1.1 ps
+or more at either point. The cost of the derates and guard band is pessimism, up to 73 ps on the partition's
+clock-to-output arcs at SS.
 
 ``make handoff-sdc`` writes one constraint file for each level and mode (``func``, ``scan_shift``) into
 ``build/views/sdc``. Each stands on its own: clocks, uncertainties, case analysis, derates and loads as in the
@@ -480,9 +498,8 @@ high.
 Open items
 ----------
 
-* The timing views promise up to 13.9 ps more than flat timing of the layout on ``rx_data`` bit 103 of every port
-  at SS (setup), and up to 12.4 ps on some clk_core clock-to-output arcs. The chip should keep 14 ps of margin on
-  these arcs, or time the block flat from the netlists and SPEF.
+* The timing views were compared with flat timing at two operating points only (0 ps with 5 fF, 40 ps with 20 fF).
+  Elsewhere their tables carry the writer's own slopes with the same guard bands.
 * Every figure that involves ``fakeregfile_128x64`` is an estimate: the SRAM has one typical timing model, taken at
   every corner under derates of 0.9 and 1.1, no power model, and no layout (the GDS holds its abstract).
 * The sign-off's DRC ran its deck on a draw of windows (36 of 99 in the partition, 237 of 1,184 at the top). Markers

@@ -30,6 +30,9 @@ m04     both        64cc68c+    measured      +39.8 (top)    0            n/a   
 s05     both        e836834     global route  -33.4 (GR)     -755.0       n/a       0          n/a         partition passes, record open
 s06     bmrx_port   463d030     signoff       +70.9          0            +8.2      0          0           SIGNOFF PASS, 27 checks
 s06     bmrx_top    463d030     signoff       +41.0          0            +8.0      0          0           SIGNOFF PASS, 29 checks
+v02     both        3b12b1e     views         n/a            n/a          n/a       n/a        n/a         views never optimistic
+s07     bmrx_port   ae1834f     signoff       +70.9          0            +8.2      0          0           SIGNOFF PASS, 28 checks
+s07     bmrx_top    ae1834f     signoff       +41.0          0            +8.0      0          0           SIGNOFF PASS, 30 checks
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 
-Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst, s06_release.rst.
+Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst, s06_release.rst, v02_views_safe.rst (with s07).
