@@ -178,4 +178,7 @@ unchanged since 463d030), took 50 minutes beside a CI run. The top's sign-off re
 
 Every figure of both levels equals run s06's, and the scan shift, reset, flat timing, clock, Gray bus, floorplan and
 equivalence scripts pass, each bad input refused. ``make ci`` passed 8 of 8 targets from a clean checkout of
-ae1834f in 48 minutes, beside this run.
+ae1834f in 48 minutes, beside this run. Its routed DEFs of both levels are byte for byte those of run s06, and
+``make -j3 views`` on that checkout's build took 3 minutes and wrote the
+same timing views as this run. ``signoff run --release`` on the build of this run then gave SIGNOFF PASS at
+``bmrx_port`` (28 checks) and ``bmrx_top`` (30 checks), the recorded figures matched, in 39 minutes for both.
