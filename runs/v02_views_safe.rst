@@ -93,7 +93,8 @@ bmrx_top   FF      p0     -11.0 clock to output max               +3.0 clock to 
 bmrx_top   FF      p1     -12.3 clock to output max               +2.9 clock to output max
 =========  ======  =====  ======================================  ======================================
 
-Classes that read below 0 before, and what they read after:
+``make views-summary`` prints every class of both levels, with the writer's view, the derated view, the guard band
+and the handed-off view's read-back. Classes that read below 0 before, and what they read after:
 
 =========  ======  =====  ================================  ========  =======
 level      corner  point  class                             before    after

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Table of the worst arc of each class, the writer's view against the handed-off one, from the JSON measurements."""
+"""Worst arc of each class: the writer's view, the derated one, its guard band and the handed-off view's read-back."""
 import argparse
 import json
 import re
@@ -27,23 +27,22 @@ for level in options.levels:
         for point in options.points:
             work = Path(options.views) / level / "work"
             writer, summary = load(work / f"writer_{corner}_{point}.json")
-            handed, _ = load(work / f"derated_{corner}_{point}.json")
-            guards = {}
+            derated, _ = load(work / f"derated_{corner}_{point}.json")
+            handed, _ = load(Path(options.views) / level / "check" / f"liberty_{corner}_{point}.json")
             text = (Path(options.views) / level / f"{level}_{corner}.lib").read_text()
             start = text.find("/* Written by scripts/views_safe.py")
             if start < 0:
                 sys.exit(f"views_summary: {level}_{corner}.lib was not written by views_safe.py")
-            safe_log = text[start:text.index("*/", start)]
+            guards = {}
             for check, clock, guard in re.findall(r"^   (.+?) (\S+(?: scan_\*)?): guard band (\d+(?:\.\d+)?) ps",
-                                                  safe_log, re.M):
+                                                  text[start:text.index("*/", start)], re.M):
                 guards[(check, clock)] = float(guard)
             for key in sorted(writer):
                 if "scan_*" in key[1]:
                     continue
-                after = handed[key]["worst"] + guards.get(key, 0.0)
                 rows.append((level, corner, f"{summary['slew']:g} ps / {summary['load']:g} fF", key[0], key[1],
-                             writer[key]["worst"], writer[key]["port"], handed[key]["worst"], guards.get(key, 0.0),
-                             after))
+                             writer[key]["worst"], writer[key]["port"], derated[key]["worst"], guards.get(key, 0.0),
+                             handed[key]["worst"]))
 
 header = ("level", "corner", "point", "check", "clock", "writer", "at", "derated", "guard", "handed off")
 widths = [max(len(str(row[i])) if not isinstance(row[i], float) else 7 for row in rows + [header]) for i in range(10)]

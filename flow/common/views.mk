@@ -221,11 +221,17 @@ $(VIEWS_TOP)/bmrx_top_%.lib: $(VIEWS_TOP)/work/bmrx_top_%.lib $(VIEWS_SAFE_SCRIP
 .PHONY: views-port-timing
 views-port-timing: $(VIEWS_CORNERS:%=$(VIEWS_PORT)/bmrx_port_%.lib)
 
+# table of every arc class: the writer's view, the derated one, the guard band and the handed-off view
+.PHONY: views-summary
+views-summary: $(VIEWS_CORNERS:%=$(VIEWS_PORT)/check/liberty_%.txt) $(VIEWS_CORNERS:%=$(VIEWS_TOP)/check/liberty_%.txt)
+	$(PYTHON) scripts/views_summary.py --views $(VIEWS_BUILD) --corners $(VIEWS_CORNERS) --points $(VIEWS_POINTS)
+
 # Read-back of each handed-off view at every point, with no optimism allowed. The writer's view is measured beside
 # it, so that the report gives both.
 views_liberty_check = $(call views_check,( status=0; $(foreach point,$(VIEWS_POINTS),\
   $(VIEWS_TIMING) --optimism $(VIEWS_OPTIMISM) $(call views_point,$(point)) --view $(1) --cell $(2) \
-  --libs $(LIBS_$*) $(4) $(3) --out $(@D)/liberty_$*_$(point) || status=1;) exit $$status ))
+  --libs $(LIBS_$*) $(4) $(3) --json $(@D)/liberty_$*_$(point).json --out $(@D)/liberty_$*_$(point) \
+  || status=1;) exit $$status ))
 
 $(VIEWS_PORT)/check/liberty_%.txt: $(VIEWS_PORT)/bmrx_port_%.lib $(VIEWS_PORT_FLAT_FILES) $(VIEWS_TIMING_SCRIPTS) \
   $(VIEWS_POINTS:%=$(VIEWS_PORT)/work/writer_$$*_%.json)
