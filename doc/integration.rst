@@ -430,8 +430,8 @@ cover functional mode only, and the scan outputs carry arcs that the chip must n
 
 A timing view never promises more than the layout gives. The view writer leaves the constraints' 5% derates out of its
 delay arcs (clock to output and clock tree paths), and its timing of the extracted data nets differs from flat timing
-either way (at SS with the derates off, -13.2 ps on the setup of one sample bit and +32.8 ps on another). Each handed-
-off view is therefore made from the writer's view in two steps:
+either way (at SS with the derates off, -13.2 ps on the setup of one sample bit and +32.8 ps on another). Each
+handed-off view is therefore made from the writer's view in two steps:
 
 * The late derate (1.05) multiplies every late delay arc and the early derate (0.95) every early one. The writer
   marks the early arcs with an ``sdf_cond``.
