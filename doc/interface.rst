@@ -157,13 +157,40 @@ address   name            access  fields
 0x034     ``CTX_DATA1``   RO      context bits 63:32
 0x038     ``CTX_DATA2``   RO      context bits 95:64 (statistics half 31:0)
 0x03C     ``CTX_DATA3``   RO      context bits 127:96
-0x040+4p  ``COUNT_A[p]``  RO      15:0 bursts reported by port p, 31:16 bursts that wrote a state
-0x060+4p  ``COUNT_B[p]``  RO      15:0 bursts without a delimiter, 31:16 write-backs discarded
+0x040+4p  ``COUNT_A[p]``  RW1C    15:0 bursts reported by port p, 31:16 bursts that wrote a state
+0x060+4p  ``COUNT_B[p]``  RW1C    15:0 bursts without a delimiter, 31:16 write-backs discarded
 ========  ==============  ======  ==========================================================================
 
 A write to ``DELIM`` or ``ACQ`` sends the whole configuration to every port. A port applies it from a word boundary
 within eight receive cycles; a burst in progress may see the old or the new configuration, so the host changes it only
-while no burst is in progress. The counters saturate and are cleared by the core reset.
+while no burst is in progress.
+
+Statistics counters
+~~~~~~~~~~~~~~~~~~~
+
+Each ``COUNT_A[p]`` and ``COUNT_B[p]`` word holds two 16-bit counters. A counter adds one for each event of its port
+and stops at 65,535. The core reset clears every counter, and the host clears them one at a time by writing ones. A
+write to ``COUNT_A[p]`` or ``COUNT_B[p]`` clears the low counter when ``hwdata`` bit 0 is 1 and the high counter when
+bit 16 is 1; the other bits are ignored, so a write with both bits 0 changes nothing. Reads have no side effect.
+
+A write is performed in one clk_core cycle, the same one in which the bridge performs any other write, and the counter
+reads 0 from the next edge. Its ``hreadyout`` rises only after that edge, so a read that follows the write's response
+never sees the old count. Where a clear meets another request, the outcome is:
+
+* A clear and an event of the same counter in the same clk_core cycle: the clear wins and that event is not counted,
+  so the counter reads 0. An event in the next cycle counts 1. This loses at most one event a clear, and keeps the
+  clear off the counter's carry path.
+* A clear of a saturated counter: it reads 0 and counts again from the next event.
+* A clear while the core is in reset: the access gets the ERROR response and clears nothing; the reset clears the
+  counters anyway. In the first cycles after the core reset ends, a write gets ERROR until the fabric side sees the
+  release (the resets table below), and the first write that is accepted clears as any other.
+* A clear while a context read is pending: both are performed. The clear takes the bridge's one access slot for its
+  cycle, ``CTX_STATUS`` bit 0 stays high until the read completes, and the read returns the same context as without
+  the clear.
+* A clear of one counter leaves the other counter of the word, and every counter of the other ports, as it was.
+
+The write-one-to-clear counters are new in release 1.1; in release 1.0 the counter words were read-only and writes to
+them were ignored.
 
 ``CTX_CMD`` with bit 16 set invalidates the context at once. With bit 17 set it starts a read, which completes within
 40 clk_core cycles of the write; ``CTX_STATUS`` bit 0 is high until then. A write with both bits set invalidates
