@@ -169,21 +169,32 @@ Statistics counters
 ~~~~~~~~~~~~~~~~~~~
 
 Each ``COUNT_A[p]`` and ``COUNT_B[p]`` word holds two 16-bit counters. A counter adds one for each event of its port
-and stops at 65,535. The core reset clears every counter, and the host clears them one at a time by writing ones. A
-write to ``COUNT_A[p]`` or ``COUNT_B[p]`` clears the low counter when ``hwdata`` bit 0 is 1 and the high counter when
-bit 16 is 1; the other bits are ignored, so a write with both bits 0 changes nothing. Reads have no side effect.
+and stops at 65,535. The core reset clears every counter. The host clears a counter by writing 1 to its bit of the
+word: a write to ``COUNT_A[p]`` or ``COUNT_B[p]`` clears the low counter when ``hwdata`` bit 0 is 1 and the high
+counter when bit 16 is 1, so one write may clear both. The other bits are ignored, and a write with both bits 0
+changes nothing. Reads have no side effect.
 
-A write is performed in one clk_core cycle, the same one in which the bridge performs any other write, and the counter
-reads 0 from the next edge. Its ``hreadyout`` rises only after that edge, so a read that follows the write's response
-never sees the old count. Where a clear meets another request, the outcome is:
+The events of a burst are counted on one clk_core edge, p+2 edges after its partition hands the report to the top.
+That edge is never later than the edge on which the report leaves on ``rpt_*``: with no other report waiting it is
+7 edges earlier for port 0 and 0 edges for port 7 (the report leaves 8 or 9 cycles after the handover), and earlier
+still while reports wait in the queue. A write is performed on one clk_core edge, as the bridge performs every
+write, and from that edge on the counter holds the events counted after it. The write's ``hreadyout`` rises only
+after that edge, so a read that follows the write's response never returns the count from before the clear. Where
+a clear meets another request, the outcome is:
 
-* A clear and an event of the same counter in the same clk_core cycle: the clear wins and that event is not counted,
-  so the counter reads 0. An event in the next cycle counts 1. This loses at most one event a clear, and keeps the
-  clear off the counter's carry path.
+* A clear and an event of the same counter on the same clk_core edge: the clear wins and that event is not counted,
+  so the counter reads 0. An event on the next edge counts 1. The clear sits beside the core reset, off the
+  counter's carry path.
+* A report that leaves on ``rpt_*`` shortly after a clear's response may have been counted before the clear, as its
+  counting edge leads it. Likewise every event counted between a read of a counter and a later clear of it is lost,
+  so a host that needs exact totals reads, clears and accepts that loss, or reads without clearing and takes
+  differences below the saturation limit.
 * A clear of a saturated counter: it reads 0 and counts again from the next event.
 * A clear while the core is in reset: the access gets the ERROR response and clears nothing; the reset clears the
   counters anyway. In the first cycles after the core reset ends, a write gets ERROR until the fabric side sees the
   release (the resets table below), and the first write that is accepted clears as any other.
+* A clear whose response ``hresetn`` cuts off: the clear may or may not have been performed, so the host repeats it
+  after the release.
 * A clear while a context read is pending: both are performed. The clear takes the bridge's one access slot for its
   cycle, ``CTX_STATUS`` bit 0 stays high until the read completes, and the read returns the same context as without
   the clear.
@@ -219,7 +230,9 @@ core_rst_n     every partition and the top's core logic return to reset;   ``gnt
 rx_rstN_n      port N's receive side and crossings reset; its queued       ``gnt_ready[N]`` stays low until
                grants are dropped and it sends no report for them; its     ``rx_active[N]`` rises, four or five clk_core
                words stop; other ports are unaffected                      edges after the receive side leaves reset
-hresetn        AHB slave and bridge reset; no other effect                 an access in the first cycle is taken
+hresetn        AHB slave and bridge reset; an access whose response it     an access in the first cycle is taken
+               cuts off may or may not have been performed; no other
+               effect
 =============  ==========================================================  ==============================================
 
 Partition ``bmrx_port``
