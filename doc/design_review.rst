@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the requirements, working concrete cases through it,
-and recomputing its budgets. A second round of cases on seed freshness, resets, valid flops and PON time followed, and a third, after the first full pass, read what had landed: the interface against the mutants that survived, the constraints against the crossing rules, and the flat timing against its own warnings. Each
+and recomputing its budgets. A second round of cases on seed freshness, resets, valid flops and PON time followed, and a third, after the first full pass, read what had landed: the interface against the mutants that survived, the constraints against the crossing rules, and the flat timing against its own warnings. A fourth round read the
+write-one-to-clear counters of release 1.1 against the interface and the AHB bridge before their patch was written. Each
 finding below was fixed in the specification, and each high or medium finding is covered by a test or a
 run. No requirement was eased.
 
@@ -164,6 +165,141 @@ Third round
      - The flow's routed clk_fabric slack (+54.4 ps at SS) was 230 ps below the flat figure (+284.9 ps), with no cause given.
      - None needed: the flow's routed figures carry the router's sign-off forecast (coupling and a late-data factor); without it the flow session gives the flat figure to 0.1 ps. The table of runs says so.
      - run m03
+
+Fourth round
+------------
+
+The write-one-to-clear counters of release 1.1 were reviewed by reading the new text under Statistics counters,
+AHB-Lite and Resets seen at the ports against the 1.0 AHB slave, bridge, register file, counter, synchronizers and
+count chain, with the planned clear worked into them, and by measuring the count-to-report lead in five bench runs.
+It was held before the patch was written. The fixes of F1, F2, F4 and F5 are in the interface's Statistics counters
+section and resets table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - medium
+     - A burst of port p is counted p+2 clk_core edges after the partition hands over its report, through one
+       register a slice. The edge that samples its ``rpt_valid`` comes 0 to 7 edges after the counting edge when
+       nothing waits, and 12 edges after it in the ``reports`` run (port 1). A clear of ``COUNT_A[1]`` performed on
+       the edge after the count gets its ``hreadyout`` 7 to 11 edges after that, so in most clock phases the MAC
+       sees the report after the response and no later read counts it. The text speaks of "an event" without
+       giving its edge, so the same-cycle rule cannot be checked at the pins.
+     - Give the counting edge (p+2 edges after the handover, never later than the edge that samples the report's
+       ``rpt_valid``) and the largest lead over ``rpt_*``, derived from the report queue. Say that reports leaving in
+       that many edges after a clear's response may fall on either side of the clear. Keep the same-cycle rule,
+       stated at the counting edge.
+     - RTL assertion in the register file: clear and increment on one edge give 0, an increment on the next gives
+       1, with a cover of the meeting. Bench run ``counters``: a clear swept in clk_fabric steps across a report of
+       each port, each read compared with the reports that left after the response, within the lead either way.
+   * - F2
+     - low
+     - A host that reads a counter and then clears it loses every burst counted between the two, because the clear
+       is performed at least 12.1 ns (17 clk_core cycles) after the read. Any burst counted in that window is
+       lost. "This loses at most one event a clear" reads as a bound on the read and clear together.
+     - State that the bound holds for the clear alone and that events counted between a read and the following
+       clear are lost. If software must keep exact totals, clear-on-read is the design change to make, not part of
+       1.1.
+     - Bench run ``counters``: read then clear of each kind under one-word acquisitions, the loss compared with the
+       model's bursts between the two performing edges.
+   * - F3
+     - low
+     - The clear of a saturated counter needs 65,535 bursts of one port, which the verification notes already
+       leave uncovered, so the new rule would ship unchecked.
+     - The bench saturates the counters by a run of the shortest bursts that the interface allows, with no value
+       forced into the design, then clears and sends one more burst.
+     - Bench run ``counters``: clear of a saturated counter, reads of 65,535, 0 and 1.
+   * - F4
+     - low
+     - A clear launched on clk_fabric edge L, with ``hresetn`` sampled low on edge L+1, is performed 2.1 to 2.8 ns
+       after L, before the bridge's core half sees the reset (3.9 ns at the earliest). The master gets no
+       response, yet the counter is cleared. Sampled low on edge L, the same write is never launched. The resets
+       table gives ``hresetn`` no other effect and says nothing of an access it cuts.
+     - Add to the ``hresetn`` row that an access whose response it cuts off may or may not have been performed, so
+       a clear cut this way is repeated after the release.
+     - Bench run ``resets``: ``hresetn`` asserted on each clk_fabric edge of a clear's data phase, the read after
+       the release giving either the old count or the count since the clear.
+   * - F5
+     - low
+     - "The host clears them one at a time" is contradicted by a write with both bits set, which clears two
+       counters on one edge. "The counter reads 0 from the next edge" fails when a burst is counted on that edge,
+       and no read can be performed within 12 ns of it anyway.
+     - Write that the host clears a counter by writing 1 to its bit (0 or 16) and may clear both counters of a
+       word in one write, and that from the next edge the counter holds the bursts counted since the clear.
+     - Bench run ``counters``: 0x0001_0001 written to ``COUNT_A`` and ``COUNT_B`` of one port without traffic, all
+       four counters read 0.
+   * - F6
+     - none
+     - A clear and an increment of one counter on one edge. The flop takes ``rst || clear`` first, so the count is
+       0 after that edge and 1 after an increment on the next. At most one event is lost a counter and a clear.
+       Agrees with the text at the register file (F1 covers the pins).
+     - None.
+     - The assertion and the sweep of F1.
+   * - F7
+     - none
+     - A clear of a counter at 65,535 gives 0, and the next increment gives 1 because the hold compares with
+       0xFFFF only.
+     - None.
+     - The check of F3.
+   * - F8
+     - none
+     - A clear while the core is in reset, and in the first cycles after. While ``ahb_rst`` is high,
+       ``access_valid`` is low and the counters hold 0, and the write ends with ERROR in IDLE, LAUNCH or
+       WAIT_ACK. A write performed before ``ahb_rst`` rises can still end with ERROR, which the reset hides. After
+       the release the counters run from the edge at which ``ahb_rst`` falls, at least one edge before
+       ``core_rst_state_n`` rises, so the first write that the fabric side accepts clears as any other. The core
+       half leaves reset within 2.13 ns of ``fabric_rst_state_n`` rising, before the launch 2.5 ns later.
+     - None.
+     - Bench run ``resets``: a clear in each clk_fabric cycle from the core reset to ten cycles after its release,
+       each ending with ERROR or clearing.
+   * - F9
+     - none
+     - A clear while a context read is pending. The clear touches no context register. In the cycle in which
+       ``host_read_done`` arrives, ``ctx_pending`` falls and the context is loaded on the same edge as the clear.
+     - None.
+     - Bench run ``counters``: a clear swept across the arrival of ``host_read_done``, then ``CTX_STATUS`` and
+       ``CTX_DATA0`` to ``CTX_DATA3`` against the model.
+   * - F10
+     - none
+     - A clear while ``hresetn`` is low is never launched and the counters run on. A clear in the first cycle after
+       the release launches on the second clk_fabric edge and is performed, because the core half is out of reset
+       by then.
+     - None.
+     - Bench run ``resets``: a clear in the first cycle after ``hresetn``.
+   * - F11
+     - none
+     - Back-to-back writes are performed on their own clk_core edges at least four clk_fabric cycles apart, each
+       with the ``hwdata`` taken at its launch in the data phase.
+     - None.
+     - Bench run ``counters``: ``COUNT_A`` then ``COUNT_B`` of one port back to back, and one word twice.
+   * - F12
+     - none
+     - Only bits 0 and 16 are decoded. 0xFFFF_FFFF clears both counters, while 0 and 0xFFFE_FFFE change nothing.
+     - None.
+     - Bench run ``counters``: writes of 0, 0xFFFE_FFFE, 0x0000_0001, 0x0001_0000 and 0xFFFF_FFFF.
+   * - F13
+     - none
+     - A clear of one port against the other counters and registers. The port is decoded from ``access_word[2:0]``
+       and the word from ``access_word[3]``. ``DELIM``, ``ACQ`` and ``CTX_CMD`` decode whole words below 0x10, and
+       ``rsp_held`` and ``hrdata`` change on reads only.
+     - None.
+     - Bench run ``counters``: each of the 32 counters cleared in turn under traffic on every port, all 32 read
+       after each clear and compared with the model.
+   * - F14
+     - none
+     - The order between the clear and its response. ``ack_toggle`` changes on the edge that clears, and
+       ``hreadyout`` rises on the third clk_fabric edge after it (5.0 to 7.5 ns, 10 ns with late synchronizers). A
+       read that follows the response is therefore performed after the clear and never returns the old count.
+     - None.
+     - Bench assertion that each counter write is performed before its ``hreadyout`` rises. Bench run
+       ``counters``: a read right after each clear.
 
 Lesser points settled in the specification: the elastic buffer depth against the pointer round trip, equal
 synchronizer depth for stamps, keeping the eight Gray registers and the equal reset pipelines apart in synthesis, payload
