@@ -25,6 +25,7 @@ TOP_FRAGMENT := $(wildcard flow/bmrx_top/stages.mk)
 ifneq ($(TOP_FRAGMENT),)
 include $(TOP_FRAGMENT)
 endif
+include flow/bmrx_top_eco/stages.mk
 
 include flow/common/checks.mk
 include flow/common/equiv.mk
