@@ -3,10 +3,10 @@ HANDOFF_BUILD ?= build/handoff
 HANDOFF_TABLE ?= $(HANDOFF_BUILD)/exceptions.rst
 HANDOFF_THREADS ?= 2
 HANDOFF_TIMEOUT ?= 1800
-HANDOFF_AFTER ?= flow
+HANDOFF_AFTER ?= flow route-eco
 
 # both levels' routed netlists and SPEF, each corner with the SRAM, and the partition's own views for the top
-HANDOFF_OPTIONS = --constraints constraints --port-build $(PORT_BUILD) --top-build $(TOP_BUILD) \
+HANDOFF_OPTIONS = --constraints constraints --port-build $(PORT_BUILD) --top-build $(VIEWS_TOP_LAYOUT) \
   --libs-ss $(LIBS_SS) $(LIB_DIR)/fakeregfile_128x64.lib --libs-ff $(LIBS_FF) $(LIB_DIR)/fakeregfile_128x64.lib \
   --timer '$(PNR_RUN)' --timeout $(HANDOFF_TIMEOUT)
 

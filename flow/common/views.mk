@@ -1,4 +1,7 @@
 VIEWS_BUILD ?= build/views
+
+# the top is handed off from the ECO of release 1.1; VIEWS_TOP_LAYOUT=build/bmrx_top writes the views of release 1.0
+VIEWS_TOP_LAYOUT ?= $(ECO_BUILD)
 VIEWS_PORT = $(VIEWS_BUILD)/bmrx_port
 VIEWS_TOP = $(VIEWS_BUILD)/bmrx_top
 VIEWS_CORNERS := SS TT FF
@@ -67,17 +70,17 @@ $(VIEWS_TOP)/fakeregfile_128x64.gds: $(VIEWS_SRAM_LEF) scripts/views_sram_gds.py
 	$(PYTHON) scripts/views_sram_gds.py --tech $(VIEWS_TECH) --tech-lef $(TECH_LEF) --lef $(VIEWS_SRAM_LEF) \
 	  --cell fakeregfile_128x64 --out $@
 
-$(VIEWS_TOP)/bmrx_top.gds: $(TOP_BUILD)/final.def $(VIEWS_PORT)/bmrx_port.gds $(VIEWS_PORT)/bmrx_port.lef \
+$(VIEWS_TOP)/bmrx_top.gds: $(VIEWS_TOP_LAYOUT)/final.def $(VIEWS_PORT)/bmrx_port.gds $(VIEWS_PORT)/bmrx_port.lef \
   $(VIEWS_TOP)/fakeregfile_128x64.gds flow/common/gds_merge.py
 	$(PYTHON) flow/common/gds_merge.py --def $< --tech $(VIEWS_TECH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(VIEWS_SRAM_LEF) $(VIEWS_PORT)/bmrx_port.lef \
 	  --gds $(CELL_GDS) $(VIEWS_PORT)/bmrx_port.gds $(VIEWS_TOP)/fakeregfile_128x64.gds --out $@
 
 # one session a corner, on the partitions' own views of that corner; the SS session writes the abstract too
-VIEWS_TOP_SESSION = $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef scripts/views_top.tcl \
+VIEWS_TOP_SESSION = $(VIEWS_TOP_LAYOUT)/final.odb $(VIEWS_TOP_LAYOUT)/final.spef scripts/views_top.tcl \
   $(addprefix $(VIEWS_CONSTRAINTS)/,bmrx_top.func.sdc bmrx_top.crossings.sdc bmrx_common.sdc)
 
-views_top_session = env VIEWS_CORNER=$(1) VIEWS_DB=$(TOP_BUILD)/final.odb VIEWS_SPEF=$(TOP_BUILD)/final.spef \
+views_top_session = env VIEWS_CORNER=$(1) VIEWS_DB=$(VIEWS_TOP_LAYOUT)/final.odb VIEWS_SPEF=$(VIEWS_TOP_LAYOUT)/final.spef \
   VIEWS_LIBS="$(LIBS_$(1)) $(VIEWS_SRAM_LIB) $(VIEWS_PORT)/bmrx_port_$(1).lib" \
   VIEWS_SDC=$(VIEWS_CONSTRAINTS)/bmrx_top.func.sdc VIEWS_LIB_OUT=$(VIEWS_TOP)/work/bmrx_top_$(1).lib $(2) \
   $(PNR_RUN) scripts/views_top.tcl > $(VIEWS_TOP)/views_$(1).log
@@ -90,11 +93,11 @@ $(VIEWS_TOP)/work/bmrx_top_%.lib: $(VIEWS_TOP_SESSION) $(VIEWS_PORT)/bmrx_port_%
 	mkdir -p $(@D)
 	$(call views_top_session,$*)
 
-$(VIEWS_TOP)/bmrx_top.spef: $(TOP_BUILD)/final.spef
+$(VIEWS_TOP)/bmrx_top.spef: $(VIEWS_TOP_LAYOUT)/final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_TOP)/bmrx_top.v $(VIEWS_TOP)/bmrx_top.pg.v &: $(TOP_BUILD)/final.odb scripts/views_netlist.tcl
+$(VIEWS_TOP)/bmrx_top.v $(VIEWS_TOP)/bmrx_top.pg.v &: $(VIEWS_TOP_LAYOUT)/final.odb scripts/views_netlist.tcl
 	mkdir -p $(@D)
 	env VIEWS_DB=$< VIEWS_NETLIST=$(VIEWS_TOP)/bmrx_top.v VIEWS_PG_NETLIST=$(VIEWS_TOP)/bmrx_top.pg.v \
 	  $(PNR_RUN) scripts/views_netlist.tcl > $(VIEWS_TOP)/netlist.log
@@ -135,7 +138,7 @@ $(VIEWS_TOP)/check/netlist.txt: $(VIEWS_TOP)/check/abstract.dump $(VIEWS_TOP)/bm
   $(VIEWS_TOP)/bmrx_top.spef $(VIEWS_PORT)/bmrx_port_SS.lib scripts/views_check_netlist.py \
   scripts/views_netlist_check.tcl
 	$(call views_check,$(PYTHON) scripts/views_check_netlist.py --top bmrx_top --netlist $(VIEWS_TOP)/bmrx_top.v \
-	  --pg-netlist $(VIEWS_TOP)/bmrx_top.pg.v --spef $(VIEWS_TOP)/bmrx_top.spef --def $(TOP_BUILD)/final.def \
+	  --pg-netlist $(VIEWS_TOP)/bmrx_top.pg.v --spef $(VIEWS_TOP)/bmrx_top.spef --def $(VIEWS_TOP_LAYOUT)/final.def \
 	  --dump $< --libs $(LIBS_SS) $(VIEWS_SRAM_LIB) $(VIEWS_PORT)/bmrx_port_SS.lib --timer '$(PNR_RUN)' \
 	  --out $(@D)/netlist)
 
@@ -291,3 +294,25 @@ views-boundary: $(VIEWS_TOP)/bmrx_top.v $(VIEWS_TOP)/bmrx_top.spef views-port-ti
   $(VIEWS_CORNERS:%=$(VIEWS_PORT)/work/bmrx_port_%.lib)
 	$(foreach corner,SS FF,$(call views_boundary,$(corner),writer,$(VIEWS_PORT)/work/bmrx_port_$(corner).lib) && \
 	  $(call views_boundary,$(corner),handed-off,$(VIEWS_PORT)/bmrx_port_$(corner).lib) &&) true
+
+# The top's views of release 1.0 from its own routed database, and what the ECO of release 1.1 changed in them. The
+# comparison fails on a pin or arc that was added, removed or turned, and gives the largest changes of the tables.
+VIEWS_BEFORE ?= build/views_1_0
+
+.PHONY: views-release-1.0 views-compare views-compare-bad
+views-release-1.0:
+	$(MAKE) views VIEWS_BUILD=$(VIEWS_BEFORE) VIEWS_TOP_LAYOUT=$(TOP_BUILD)
+
+views-compare: views views-release-1.0
+	$(PYTHON) scripts/views_compare.py --cell bmrx_top --lef $(VIEWS_BEFORE)/bmrx_top/bmrx_top.lef $(VIEWS_TOP)/bmrx_top.lef \
+	  --before $(VIEWS_CORNERS:%=$(VIEWS_BEFORE)/bmrx_top/bmrx_top_%.lib) --after $(VIEWS_CORNERS:%=$(VIEWS_TOP)/bmrx_top_%.lib)
+
+# the comparison must refuse a view in which one output pin has another name
+views-compare-bad: views
+	mkdir -p $(VIEWS_BUILD)/bad
+	sed 's/pin("hrdata\[0\]")/pin("hrdata_moved[0]")/' $(VIEWS_TOP)/bmrx_top_SS.lib > $(VIEWS_BUILD)/bad/bmrx_top_SS.lib
+	! $(PYTHON) scripts/views_compare.py --cell bmrx_top --before $(VIEWS_TOP)/bmrx_top_SS.lib \
+	  --after $(VIEWS_BUILD)/bad/bmrx_top_SS.lib > $(VIEWS_BUILD)/bad/compare.txt
+	cat $(VIEWS_BUILD)/bad/compare.txt
+	grep -q "(2 added, removed or turned)" $(VIEWS_BUILD)/bad/compare.txt
+	@echo "views-compare-bad: the renamed pin was refused"
