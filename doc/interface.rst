@@ -174,10 +174,10 @@ word: a write to ``COUNT_A[p]`` or ``COUNT_B[p]`` clears the low counter when ``
 counter when bit 16 is 1, so one write may clear both. The other bits are ignored, and a write with both bits 0
 changes nothing. Reads have no side effect.
 
-The events of a burst are counted on one clk_core edge, p+2 edges after its partition hands the report to the top.
-That edge is never later than the edge on which the report leaves on ``rpt_*``: with no other report waiting it is
-7 edges earlier for port 0 and 0 edges for port 7 (the report leaves 8 or 9 cycles after the handover), and earlier
-still while reports wait in the queue. A write is performed on one clk_core edge, as the bridge performs every
+The events of a burst are counted on one clk_core edge, p+2 edges after the top takes its partition's report, as
+the count passes one register in each slice between the port and the AHB unit. With no other report waiting, the
+report leaves on ``rpt_*`` 8 or 9 cycles after the handover (see Reports), so the count leads it by up to seven
+cycles (port 0) and trails it by at most one cycle (port 7). A report that waits in the queue leaves later still. A write is performed on one clk_core edge, as the bridge performs every
 write, and from that edge on the counter holds the events counted after it. The write's ``hreadyout`` rises only
 after that edge, so a read that follows the write's response never returns the count from before the clear. Where
 a clear meets another request, the outcome is:
@@ -191,7 +191,8 @@ a clear meets another request, the outcome is:
   differences below the saturation limit.
 * A clear of a saturated counter: it reads 0 and counts again from the next event.
 * A clear while the core is in reset: the access gets the ERROR response and clears nothing; the reset clears the
-  counters anyway. In the first cycles after the core reset ends, a write gets ERROR until the fabric side sees the
+  counters anyway. A clear already on its way through the bridge when ``core_rst_n`` falls may still be performed,
+  and may end with OKAY or ERROR; the counters read 0 after the reset either way. In the first cycles after the core reset ends, a write gets ERROR until the fabric side sees the
   release (the resets table below), and the first write that is accepted clears as any other.
 * A clear whose response ``hresetn`` cuts off: the clear may or may not have been performed, so the host repeats it
   after the release.
