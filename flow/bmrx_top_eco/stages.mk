@@ -6,6 +6,9 @@ ECO_COPY := $(ECO_BUILD)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_STAGE = $(PYTHON) flow/common/stage.py --stamps $(ECO_BUILD)/stamps
 
+# the bench cases whose vectors the patched generator writes anew in the copy
+ECO_CASES := ahb resets fresh hold
+
 # what the copy holds, and the files of it that synthesis reads
 ECO_COPIED := $(sort $(shell git ls-files rtl tb model tests 2>/dev/null))
 ECO_TOP_SOURCES = $(addprefix $(ECO_COPY)/,$(TOP_SOURCES))
@@ -20,10 +23,12 @@ ECO_ROUTED_IMAGE := doc/images/bmrx_top_eco_routed.png
 eco-copy:
 	@$(ECO_STAGE) --name copy --log $(ECO_REPORTS)/copy.log \
 	  --inputs $(ECO_COPIED) $(ECO_PATCHES) \
-	  --outputs $(ECO_TOP_SOURCES) -- \
+	  --outputs $(ECO_TOP_SOURCES) $(ECO_CASES:%=$(ECO_COPY)/tests/cases/%/actions.hex) \
+	  -- \
 	  bash -c 'set -e; rm -rf $(ECO_COPY); mkdir -p $(ECO_COPY); \
 	    tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_COPY); \
-	    for patch in $(abspath $(ECO_PATCHES)); do echo "applying $$patch"; patch -d $(ECO_COPY) -p1 --no-backup-if-mismatch < $$patch; done'
+	    for patch in $(abspath $(ECO_PATCHES)); do echo "applying $$patch"; patch -d $(ECO_COPY) -p1 --no-backup-if-mismatch < $$patch; done; \
+	    cd $(ECO_COPY) && $(PYTHON) model/gen_vectors.py $(ECO_CASES)'
 
 # the patched rtl, synthesized as the top of release 1.0 was
 synth-eco: eco-copy
