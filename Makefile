@@ -34,39 +34,23 @@ include flow/common/handoff.mk
 include flow/common/views.mk
 
 CI_BUILD := build/ci
-LEVELS := bmrx_port $(if $(TOP_FRAGMENT),bmrx_top)
+comma := ,
 
-.PHONY: all ci bench-check slack-check flow early check-floorplan check-floorplan-bad versions
+.PHONY: all flow check-floorplan check-floorplan-bad versions
 
 all: flow
 	$(MAKE) picture-port $(if $(TOP_FRAGMENT),picture-top)
 
-# the top reads the partition's views, so it starts in a make of its own once they are written
+# The top reads the partition's views, so it starts in a make of its own once they are written. The ECO of release
+# 1.1 starts from the routed top.
 flow:
 	$(MAKE) route-port
 	$(if $(TOP_FRAGMENT),$(MAKE) route-top)
+	$(if $(TOP_FRAGMENT),$(MAKE) route-eco)
 
-# lint, testbench, mutants, coverage and the lock of the limits at each level
-bench-check:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_BUILD)/bench_$$level || exit 1; \
-	done
+CHECK_FLOORPLAN_AFTER ?= flow
 
-# signed-off slack of each routed level, so that a miss that signoff/pending does not list stops CI; the top times the
-# partitions through their handed-off timing views
-slack-check: flow
-	$(if $(TOP_FRAGMENT),$(MAKE) views-port-timing)
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only slack -j 4 --out $(CI_BUILD)/slack_$$level || exit 1; \
-	done
-
-# constraints and taps of each placed level
-early: flow
-	$(if $(TOP_FRAGMENT),$(MAKE) views-port-timing)
-	$(SIGNOFF) run signoff/bmrx_port.toml --early $(PORT_BUILD)/placed.def --out $(CI_BUILD)/early_bmrx_port
-	$(if $(TOP_FRAGMENT),$(SIGNOFF) run signoff/bmrx_top.toml --early $(TOP_PLACED_DEF) --out $(CI_BUILD)/early_bmrx_top)
-
-check-floorplan: flow
+check-floorplan: $(CHECK_FLOORPLAN_AFTER)
 	$(PYTHON) scripts/check_floorplan.py --def $(PORT_BUILD)/placed.def --config flow/bmrx_port/config.mk \
 	  --level partition --lef $(TECH_LEF) $(CELL_LEFS)
 	$(if $(TOP_FRAGMENT),$(PYTHON) scripts/check_floorplan.py --def $(TOP_PLACED_DEF) --config flow/bmrx_top/config.mk \
@@ -81,8 +65,102 @@ check-floorplan-bad:
 	grep -q "rx_data pins leave lane order" $(CI_BUILD)/bad_pins.txt
 	@echo "check-floorplan-bad: the bad pins were refused"
 
-ci: bench-check flow slack-check early check-floorplan check-floorplan-bad checks equiv
-	@echo "ci: $(words $^) passed, 0 failed"
+# CI runs independent targets side by side, at most CI_JOBS at a time, with the partition's, the top's and the
+# ECO's steps each after their own layout. Each target runs in a make of its own, started once the layouts that it
+# reads exist, and adds its time to build/ci/times.txt.
+CI_JOBS ?= 5
+CI_BENCH_THREADS ?= 3
+CI_AFTER_FLOW := SCAN_CHECK_AFTER= SCAN_ECO_AFTER= RESET_PORT_AFTER= RESET_TOP_AFTER= RESET_ECO_AFTER= EQUIV_AFTER= \
+  EQUIV_ECO_AFTER= CHECK_FLOORPLAN_AFTER=
+CI_STEPS := ci-route-port ci-route-top ci-route-eco ci-bench-port ci-bench-top ci-bench-eco ci-views-port ci-slack-port \
+  ci-slack-top ci-slack-eco ci-early-port ci-early-top ci-early-eco ci-floorplan ci-checks-port ci-checks-top \
+  ci-checks-eco ci-equiv-port ci-equiv-top ci-equiv-eco
+
+ci_timed = @start=$$(date +%s); { $(1); } > $(CI_BUILD)/$@.log 2>&1; status=$$?; \
+  echo "$@ $$(( $$(date +%s) - start )) s$$(test $$status -eq 0 || echo ', failed')" >> $(CI_BUILD)/times.txt; \
+  tail -n 4 $(CI_BUILD)/$@.log; exit $$status
+ci_signoff = $(SIGNOFF) run signoff/$(1).toml --only $(2) -j $(3) --out $(CI_BUILD)/$(4)_$(1)
+
+.PHONY: ci ci-steps $(CI_STEPS)
+
+ci:
+	@mkdir -p $(CI_BUILD)
+	@rm -f $(CI_BUILD)/times.txt
+	@start=$$(date +%s); $(MAKE) -k -j $(CI_JOBS) ci-steps; status=$$?; \
+	  echo "ci $$(( $$(date +%s) - start )) s" >> $(CI_BUILD)/times.txt; cat $(CI_BUILD)/times.txt; \
+	  failed=$$(grep -c ', failed' $(CI_BUILD)/times.txt); \
+	  echo "ci: $(words $(CI_STEPS)) steps, $$failed failed"; exit $$status
+
+# the layouts first in the list, so that a free slot goes to them
+ci-steps: $(CI_STEPS)
+
+ci-route-port:
+	@mkdir -p $(CI_BUILD)
+	$(call ci_timed,$(MAKE) route-port)
+
+ci-route-top: ci-route-port
+	$(call ci_timed,$(MAKE) route-top)
+
+ci-route-eco: ci-route-top
+	$(call ci_timed,$(MAKE) route-eco)
+
+# lint, testbench, mutants, coverage and the lock of the limits at each level; the ECO's bench reads the patched copy
+ci-bench-port:
+	@mkdir -p $(CI_BUILD)
+	$(call ci_timed,$(call ci_signoff,bmrx_port,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,$(CI_BENCH_THREADS),bench))
+
+ci-bench-top:
+	@mkdir -p $(CI_BUILD)
+	$(call ci_timed,$(call ci_signoff,bmrx_top,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,$(CI_BENCH_THREADS),bench))
+
+ci-bench-eco:
+	@mkdir -p $(CI_BUILD)
+	$(call ci_timed,$(MAKE) eco-copy && $(call ci_signoff,bmrx_top_eco,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,$(CI_BENCH_THREADS),bench))
+
+# the partition's handed-off timing views, which the top's and the ECO's sign-off read
+ci-views-port: ci-route-port
+	$(call ci_timed,$(MAKE) views-port-timing)
+
+# signed-off slack of each routed level, so that a miss that signoff/pending does not list stops CI
+ci-slack-port: ci-route-port
+	$(call ci_timed,$(call ci_signoff,bmrx_port,slack,4,slack))
+
+ci-slack-top: ci-route-top ci-views-port
+	$(call ci_timed,$(call ci_signoff,bmrx_top,slack,4,slack))
+
+ci-slack-eco: ci-route-eco ci-views-port
+	$(call ci_timed,$(call ci_signoff,bmrx_top_eco,slack,4,slack))
+
+# constraints and taps of each placed level, and of the ECO'd top as routed
+ci-early-port: ci-route-port
+	$(call ci_timed,$(SIGNOFF) run signoff/bmrx_port.toml --early $(PORT_BUILD)/placed.def --out $(CI_BUILD)/early_bmrx_port)
+
+ci-early-top: ci-route-top ci-views-port
+	$(call ci_timed,$(SIGNOFF) run signoff/bmrx_top.toml --early $(TOP_PLACED_DEF) --out $(CI_BUILD)/early_bmrx_top)
+
+ci-early-eco: ci-route-eco ci-views-port
+	$(call ci_timed,$(SIGNOFF) run signoff/bmrx_top_eco.toml --early $(ECO_ROUTED_DEF) --out $(CI_BUILD)/early_bmrx_top_eco)
+
+ci-floorplan: ci-route-top
+	$(call ci_timed,$(MAKE) check-floorplan check-floorplan-bad $(CI_AFTER_FLOW))
+
+ci-checks-port: ci-route-port
+	$(call ci_timed,$(MAKE) check-scan-port check-scan-bad check-reset-port check-reset-bad $(CI_AFTER_FLOW))
+
+ci-checks-top: ci-route-top
+	$(call ci_timed,$(MAKE) check-scan-top check-reset-top $(CI_AFTER_FLOW))
+
+ci-checks-eco: ci-route-eco
+	$(call ci_timed,$(MAKE) checks-eco $(CI_AFTER_FLOW))
+
+ci-equiv-port: ci-route-port
+	$(call ci_timed,$(MAKE) equiv-port equiv-bad $(CI_AFTER_FLOW))
+
+ci-equiv-top: ci-route-top
+	$(call ci_timed,$(MAKE) equiv-top $(CI_AFTER_FLOW))
+
+ci-equiv-eco: ci-route-eco
+	$(call ci_timed,$(MAKE) equiv-eco equiv-eco-synth equiv-eco-bad $(CI_AFTER_FLOW))
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -94,11 +172,13 @@ power-sources: route-top
 	  cat $(TOP_BUILD)/power_sources.toml; } > signoff/bmrx_top.power.toml
 
 # Whole sign-off, one level at a time with the partition first, then the project's own checks; run it as make -k.
-# SIGNOFF_FLAGS passes --record after a change that moves the recorded figures, or --release for the release bars.
+# The signed-off top of release 1.1 is the ECO'd one; make signoff-top signs off the top of release 1.0, the ECO's
+# start. SIGNOFF_FLAGS passes --record after a change that moves the recorded figures, or --release for the release
+# bars.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-port signoff-top
-signoff: signoff-port signoff-top checks measure equiv
+.PHONY: signoff signoff-port signoff-top signoff-eco
+signoff: signoff-port signoff-eco checks measure-eco equiv
 
 signoff-port:
 	$(MAKE) route-port
@@ -108,3 +188,9 @@ signoff-top: signoff-port
 	$(MAKE) route-top
 	$(MAKE) views-port-timing
 	$(SIGNOFF) run signoff/bmrx_top.toml $(SIGNOFF_FLAGS)
+
+signoff-eco: signoff-port
+	$(MAKE) route-top
+	$(MAKE) route-eco
+	$(MAKE) views-port-timing
+	$(SIGNOFF) run signoff/bmrx_top_eco.toml $(SIGNOFF_FLAGS)

@@ -18,7 +18,7 @@ RESET_TOP_AFTER ?= synth-port synth-top
 .PHONY: checks check-scan check-scan-port check-scan-top check-scan-bad check-reset check-reset-port \
   check-reset-top check-reset-bad check-scan-eco check-reset-eco checks-eco
 
-checks: check-scan check-scan-bad check-reset check-reset-bad
+checks: check-scan check-scan-bad check-reset check-reset-bad checks-eco
 
 # release 1.1: the ECO'd top, its routed netlist for scan and the patched rtl's synthesis for the reset
 checks-eco: check-scan-eco check-reset-eco
@@ -51,7 +51,7 @@ check-scan-top: $(SCAN_CHECK_AFTER)
 	$(SCAN_SIM) --top bmrx_top --netlist $(CHECK_BUILD)/scan_top/bmrx_top.v $(CHECK_BUILD)/scan_top/bmrx_port.v \
 	  --model $(SRAM_MODEL) --chain-clock $(SCAN_PORT_CHAIN_CLOCKS) $(TOP_SCAN_CHAINS) --out $(CHECK_BUILD)/scan_top
 
-SCAN_ECO_AFTER ?= route-eco
+SCAN_ECO_AFTER ?= flow
 
 check-scan-eco: $(SCAN_ECO_AFTER)
 	@mkdir -p $(CHECK_BUILD)/scan_eco

@@ -37,7 +37,7 @@ equiv_same_netlist = cmp -s $(1) $(2) || echo "note: $(1) differs from $(2), so 
 .PHONY: equiv equiv-port equiv-top equiv-bad equiv-port-inputs equiv-top-inputs
 .NOTPARALLEL: equiv
 
-equiv: equiv-port equiv-top equiv-bad
+equiv: equiv-port equiv-top equiv-bad equiv-eco equiv-eco-synth equiv-eco-bad
 
 equiv-port-inputs: $(EQUIV_AFTER)
 	rm -rf $(EQUIV_PORT)
@@ -96,9 +96,9 @@ equiv-bad: equiv-port-inputs
 # the layout change was taken from
 EQUIV_ECO := $(EQUIV_BUILD)/top_eco
 EQUIV_ECO_SYNTH := $(EQUIV_BUILD)/top_eco_synth
-EQUIV_ECO_AFTER ?= route-eco
+EQUIV_ECO_AFTER ?= flow
 
-.PHONY: equiv-eco equiv-eco-inputs equiv-eco-synth
+.PHONY: equiv-eco equiv-eco-inputs equiv-eco-synth equiv-eco-bad
 
 equiv-eco-inputs: $(EQUIV_ECO_AFTER)
 	rm -rf $(EQUIV_ECO)
@@ -134,7 +134,6 @@ equiv-eco-synth: equiv-eco-inputs
 # the check must find the ECO'd netlist different from the synthesis of release 1.0, whose counters do not clear
 EQUIV_ECO_BAD := $(EQUIV_BUILD)/top_eco_bad
 
-.PHONY: equiv-eco-bad
 equiv-eco-bad: equiv-eco-inputs
 	rm -rf $(EQUIV_ECO_BAD)
 	mkdir -p $(EQUIV_ECO_BAD)/in
