@@ -196,9 +196,8 @@ section and resets table.
        ``rpt_valid``) and the largest lead over ``rpt_*``, derived from the report queue. Say that reports leaving in
        that many edges after a clear's response may fall on either side of the clear. Keep the same-cycle rule,
        stated at the counting edge.
-     - RTL assertion in the register file: clear and increment on one edge give 0, an increment on the next gives
-       1, with a cover of the meeting. Bench run ``counters``: a clear swept in clk_fabric steps across a report of
-       each port, each read compared with the reports that left after the response, within the lead either way.
+     - bench run ``fresh``: a read and clears of ``COUNT_A[1]`` and ``COUNT_B[1]`` swept across the event, the
+       clear's edge one core edge after the read's; the 1.0 RTL and an increment that wins fail it
    * - F2
      - low
      - A host that reads a counter and then clears it loses every burst counted between the two, because the clear
@@ -207,15 +206,15 @@ section and resets table.
      - State that the bound holds for the clear alone and that events counted between a read and the following
        clear are lost. If software must keep exact totals, clear-on-read is the design change to make, not part of
        1.1.
-     - Bench run ``counters``: read then clear of each kind under one-word acquisitions, the loss compared with the
-       model's bursts between the two performing edges.
+     - specification only; bench run ``ahb`` reads each word before and after its clear
    * - F3
      - low
      - The clear of a saturated counter needs 65,535 bursts of one port, which the verification notes already
        leave uncovered, so the new rule would ship unchecked.
      - The bench saturates the counters by a run of the shortest bursts that the interface allows, with no value
        forced into the design, then clears and sends one more burst.
-     - Bench run ``counters``: clear of a saturated counter, reads of 65,535, 0 and 1.
+     - bench run ``hold``: 65,542 one-word bursts on port 5 with no value forced, reads of 65,534 and 65,535, 0
+       after the clear and 3 after three more bursts
    * - F4
      - low
      - A clear launched on clk_fabric edge L, with ``hresetn`` sampled low on edge L+1, is performed 2.1 to 2.8 ns
@@ -224,8 +223,7 @@ section and resets table.
        table gives ``hresetn`` no other effect and says nothing of an access it cuts.
      - Add to the ``hresetn`` row that an access whose response it cuts off may or may not have been performed, so
        a clear cut this way is repeated after the release.
-     - Bench run ``resets``: ``hresetn`` asserted on each clk_fabric edge of a clear's data phase, the read after
-       the release giving either the old count or the count since the clear.
+     - not covered: no access is made while ``hresetn`` is low (verification notes, open points)
    * - F5
      - low
      - "The host clears them one at a time" is contradicted by a write with both bits set, which clears two
@@ -233,21 +231,21 @@ section and resets table.
        and no read can be performed within 12 ns of it anyway.
      - Write that the host clears a counter by writing 1 to its bit (0 or 16) and may clear both counters of a
        word in one write, and that from the next edge the counter holds the bursts counted since the clear.
-     - Bench run ``counters``: 0x0001_0001 written to ``COUNT_A`` and ``COUNT_B`` of one port without traffic, all
-       four counters read 0.
+     - bench run ``ahb``: writes with neither bit, either bit and both bits, with the other bits of ``hwdata`` set
+       on odd ports
    * - F6
      - none
      - A clear and an increment of one counter on one edge. The flop takes ``rst || clear`` first, so the count is
        0 after that edge and 1 after an increment on the next. At most one event is lost a counter and a clear.
        Agrees with the text at the register file (F1 covers the pins).
      - None.
-     - The assertion and the sweep of F1.
+     - bench run ``fresh`` (as F1)
    * - F7
      - none
      - A clear of a counter at 65,535 gives 0, and the next increment gives 1 because the hold compares with
        0xFFFF only.
      - None.
-     - The check of F3.
+     - bench run ``hold`` (as F3)
    * - F8
      - none
      - A clear while the core is in reset, and in the first cycles after. While ``ahb_rst`` is high,
@@ -257,49 +255,47 @@ section and resets table.
        ``core_rst_state_n`` rises, so the first write that the fabric side accepts clears as any other. The core
        half leaves reset within 2.13 ns of ``fabric_rst_state_n`` rising, before the launch 2.5 ns later.
      - None.
-     - Bench run ``resets``: a clear in each clk_fabric cycle from the core reset to ten cycles after its release,
-       each ending with ERROR or clearing.
+     - bench run ``ahb``: a core reset with a clear during it (ERROR) and two from its first cycle, then counting
+       from 0
    * - F9
      - none
      - A clear while a context read is pending. The clear touches no context register. In the cycle in which
        ``host_read_done`` arrives, ``ctx_pending`` falls and the context is loaded on the same edge as the clear.
      - None.
-     - Bench run ``counters``: a clear swept across the arrival of ``host_read_done``, then ``CTX_STATUS`` and
-       ``CTX_DATA0`` to ``CTX_DATA3`` against the model.
+     - bench run ``ahb``: two clears written right after a context read command, the context compared with the
+       model; that the read was still pending is not shown at the pins
    * - F10
      - none
      - A clear while ``hresetn`` is low is never launched and the counters run on. A clear in the first cycle after
        the release launches on the second clk_fabric edge and is performed, because the core half is out of reset
        by then.
      - None.
-     - Bench run ``resets``: a clear in the first cycle after ``hresetn``.
+     - bench run ``resets``: a clear as the first access after ``hresetn``
    * - F11
      - none
      - Back-to-back writes are performed on their own clk_core edges at least four clk_fabric cycles apart, each
        with the ``hwdata`` taken at its launch in the data phase.
      - None.
-     - Bench run ``counters``: ``COUNT_A`` then ``COUNT_B`` of one port back to back, and one word twice.
+     - bench run ``ahb``: clears of both words of a port and all 16 words read after each round
    * - F12
      - none
      - Only bits 0 and 16 are decoded. 0xFFFF_FFFF clears both counters, while 0 and 0xFFFE_FFFE change nothing.
      - None.
-     - Bench run ``counters``: writes of 0, 0xFFFE_FFFE, 0x0000_0001, 0x0001_0000 and 0xFFFF_FFFF.
+     - bench run ``ahb`` (as F5)
    * - F13
      - none
      - A clear of one port against the other counters and registers. The port is decoded from ``access_word[2:0]``
        and the word from ``access_word[3]``. ``DELIM``, ``ACQ`` and ``CTX_CMD`` decode whole words below 0x10, and
        ``rsp_held`` and ``hrdata`` change on reads only.
      - None.
-     - Bench run ``counters``: each of the 32 counters cleared in turn under traffic on every port, all 32 read
-       after each clear and compared with the model.
+     - bench run ``ahb``: each of the 32 counters cleared in turn with all 16 words read after each round
    * - F14
      - none
      - The order between the clear and its response. ``ack_toggle`` changes on the edge that clears, and
        ``hreadyout`` rises on the third clk_fabric edge after it (5.0 to 7.5 ns, 10 ns with late synchronizers). A
        read that follows the response is therefore performed after the clear and never returns the old count.
      - None.
-     - Bench assertion that each counter write is performed before its ``hreadyout`` rises. Bench run
-       ``counters``: a read right after each clear.
+     - bench runs ``ahb`` and ``resets``: every clear followed by a read of its word
 
 Lesser points settled in the specification: the elastic buffer depth against the pointer round trip, equal
 synchronizer depth for stamps, keeping the eight Gray registers and the equal reset pipelines apart in synthesis, payload
