@@ -1,9 +1,32 @@
 Integration notes
 =================
 
-Aracaju-BMRX is delivered as one hard macro, ``bmrx_top``, of 736.128 x 153.63 um, which contains eight copies of the
+Aracaju-BMRX is delivered as one hard macro, ``bmrx_top``, of 732.672 x 153.63 um, which contains eight copies of the
 hardened partition ``bmrx_port`` and 16 ``fakeregfile_128x64`` SRAMs. This page gives what the chip around it must
 provide, what it can rely on, and the views that make writes for it.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one thing that the chip sees: the statistics counter words ``COUNT_A[p]`` and ``COUNT_B[p]``
+become write-one-to-clear (see the interface's Statistics counters section). In release 1.0 a write to them was
+ignored, so software that writes these words must now expect the written bits to clear counters. The change was made
+as an ECO on the routed top of release 1.0. Its new logic lies in the AHB column, and the rest of the layout is the
+1.0 layout.
+
+=============================  ===========================================================================
+item                           release 1.1 against release 1.0
+=============================  ===========================================================================
+ports, pin shapes, pin order   the same (the sign-off's frozen check finds no change)
+outline, rows, clock tree      the same (frozen check)
+cells                          54 added in the AHB column, 4 reset repeaters without loads removed, none
+                               moved or resized; 167 nets rerouted
+``bmrx_top.lef``               the same size and pin shapes (``make views-compare``)
+``bmrx_top_*.lib``             the same pins and the same 5,092 arcs; the tables differ by at most 2.9 ps
+                               (SS, ``scan_out[13]`` in scan shift) and 0.9 ps on a functional arc
+                               (``hrdata[30]``), pin capacitance by at most 0.14 fF (``scan_in[15]``)
+hand-off constraints           the same files, as the constraints did not change
+=============================  ===========================================================================
 
 Pins
 ----
@@ -444,7 +467,9 @@ The header of each view lists the worst arc of every class and its guard band. I
 one: the partition's setup against ``rx_clk`` at SS, 15 ps (its worst arc, ``rx_data[187]``, read -13.9 ps). The
 top's views needed none, as they are written on the partition's guarded views. The top's sign-off times the
 partitions through the partition's handed-off views too (``make views-port-timing``). Run v02 has the trace of each
-class that the writer's views got wrong, and the figures before and after.
+class that the writer's views got wrong, and the figures before and after. The top's views of release 1.1 are
+written from the ECO'd layout in the same way, and the worst arc of every class lies within 0.1 ps of release
+1.0.1's at each corner and point (run v03), so the table below holds for both.
 
 Each view is read back once:
 
