@@ -25,7 +25,9 @@ cells                          54 added in the AHB column, 4 reset repeaters wit
 ``bmrx_top_*.lib``             the same pins and the same 5,092 arcs; the tables differ by at most 2.9 ps
                                (SS, ``scan_out[13]`` in scan shift) and 0.9 ps on a functional arc
                                (``hrdata[30]``), pin capacitance by at most 0.14 fF (``scan_in[15]``)
-hand-off constraints           the same files, as the constraints did not change
+hand-off constraints           the partition's files the same; the top's differ only in the mean clock
+                               arrivals written as numbers (within 0.2 ps) and in the reference register
+                               of the output delays, the one nearest the mean arrival
 =============================  ===========================================================================
 
 Pins
