@@ -124,18 +124,18 @@
       "build/bmrx_top_eco/source/tests/cases"
     ],
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=workload +seed=2",
-      "+test=offsets +seed=1",
-      "+test=seed +seed=1",
-      "+test=fresh +seed=1",
-      "+test=nodelim +seed=1",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=ahb +seed=1",
-      "+test=time +seed=1",
-      "+test=reports +seed=1",
-      "+test=hold +seed=1"
+      "+test=workload +seed=1 +cases=build/bmrx_top_eco/source/tests/cases",
+      "+test=workload +seed=2 +cases=build/bmrx_top_eco/source/tests/cases",
+      "+test=offsets +seed=1 +cases=build/bmrx_top_eco/source/tests/cases",
+      "+test=seed +seed=1 +cases=build/bmrx_top_eco/source/tests/cases",
+      "+test=fresh +seed=1 +cases=build/bmrx_top_eco/source/tests/cases",
+      "+test=nodelim +seed=1 +cases=build/bmrx_top_eco/source/tests/cases",
+      "+test=resets +seed=1 +cases=build/bmrx_top_eco/source/tests/cases",
+      "+test=resets +seed=2 +cases=build/bmrx_top_eco/source/tests/cases",
+      "+test=ahb +seed=1 +cases=build/bmrx_top_eco/source/tests/cases",
+      "+test=time +seed=1 +cases=build/bmrx_top_eco/source/tests/cases",
+      "+test=reports +seed=1 +cases=build/bmrx_top_eco/source/tests/cases",
+      "+test=hold +seed=1 +cases=build/bmrx_top_eco/source/tests/cases"
     ],
     "seconds": 4,
     "timescale": "1ns/1ps"
