@@ -35,3 +35,21 @@ bmrx_top,setup_slack_ns,0.041029
 bmrx_top,synth_cells,41086
 bmrx_top,timed_endpoints,57904
 bmrx_top,wire_length_um,620515
+bmrx_top_eco,bench_grant_wait_cycles,0
+bmrx_top_eco,bench_latency_ns,13.785
+bmrx_top_eco,bench_report_run_max,4
+bmrx_top_eco,bench_throughput_gbps,200
+bmrx_top_eco,bench_words_lost,0
+bmrx_top_eco,cell_area_um2,8788.74
+bmrx_top_eco,core_area_um2,110651
+bmrx_top_eco,die_area_um2,112560
+bmrx_top_eco,excepted_endpoints,1374
+bmrx_top_eco,exceptions,22
+bmrx_top_eco,hold_slack_ns,0.008039
+bmrx_top_eco,max_delays_ns,0.85
+bmrx_top_eco,period_ns,0.709
+bmrx_top_eco,power_mw,134.648
+bmrx_top_eco,setup_slack_ns,0.041029
+bmrx_top_eco,synth_cells,41138
+bmrx_top_eco,timed_endpoints,57904
+bmrx_top_eco,wire_length_um,621249
