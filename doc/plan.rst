@@ -365,7 +365,6 @@ AHB-Lite statistics counters (32)                2,281        512       0    5.5
 AHB-Lite unit, the rest                          1,765        458      37    4.3%
 partitions (8 instances)                             8          0       0    0.0%
 top-level glue                                       3          0       0    0.0%
-==============================================  ======  =========  ======  ======
 total                                           41,110     12,056   3,016  100.0%
 ==============================================  ======  =========  ======  ======
 
@@ -376,7 +375,9 @@ steering of their two SRAMs. The grant sequencers hold the grant queue, the list
 time arithmetic, and the write-back units hold each port's waiting report, its copy of the partition's report and the
 statistics updates. The slice stages, output pipelines and the outer slices' pipes are the registers that carry
 configuration, grants, payload and reports along the 736 um strip within a clk_core cycle. The AHB-Lite unit with its
-32 statistics counters, the report stream and the PON time counter make up the rest.
+32 statistics counters, the report stream and the PON time counter make up the rest. The write-one-to-clear counters of
+release 1.1 added 54 cells to the AHB-Lite unit by ECO (a clear gate for each counter and the decode of the counter
+words), where a synthesis of the patched RTL gives 52 more cells than that of release 1.0.
 
 Floorplan
 ---------
