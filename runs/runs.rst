@@ -33,6 +33,12 @@ s06     bmrx_top    463d030     signoff       +41.0          0            +8.0  
 v02     both        3b12b1e     views         n/a            n/a          n/a       n/a        n/a         views never optimistic
 s07     bmrx_port   ae1834f     signoff       +70.9          0            +8.2      0          0           SIGNOFF PASS, 28 checks
 s07     bmrx_top    ae1834f     signoff       +41.0          0            +8.0      0          0           SIGNOFF PASS, 30 checks
+e01     top ECO     9a3f027     ECO routed    -2.0           -5.0         +2.9      0          0           54 cells added, 167 nets
+s08     bmrx_port   50d6a52     signoff       +70.9          0            +8.2      0          0           SIGNOFF PASS, 27 checks
+s08     top ECO     50d6a52     signoff       +41.0          0            +8.0      0          0           PASS, bench on 1.0 vectors
+v03     top ECO     f3b9e0e     views         n/a            n/a          n/a       n/a        n/a         same arcs as 1.0, 2.9 ps
+s09     bmrx_port   5ed5e6e     release       +70.9          0            +8.2      0          0           SIGNOFF PASS, 28 checks
+s09     top ECO     5ed5e6e     release       +41.0          0            +8.0      0          0           SIGNOFF PASS, 31 checks
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 
-Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst, s06_release.rst, v02_views_safe.rst (with s07).
+Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst, s06_release.rst, v02_views_safe.rst (with s07), s08_s09_release_1_1.rst (with e01 and v03).
