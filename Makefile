@@ -25,7 +25,6 @@ TOP_FRAGMENT := $(wildcard flow/bmrx_top/stages.mk)
 ifneq ($(TOP_FRAGMENT),)
 include $(TOP_FRAGMENT)
 endif
-include flow/bmrx_top_eco/stages.mk
 
 include flow/common/checks.mk
 include flow/common/equiv.mk
@@ -41,12 +40,10 @@ comma := ,
 all: flow
 	$(MAKE) picture-port $(if $(TOP_FRAGMENT),picture-top)
 
-# The top reads the partition's views, so it starts in a make of its own once they are written. The ECO of release
-# 1.1 starts from the routed top.
+# The top reads the partition's views, so it starts in a make of its own once they are written.
 flow:
 	$(MAKE) route-port
 	$(if $(TOP_FRAGMENT),$(MAKE) route-top)
-	$(if $(TOP_FRAGMENT),$(MAKE) route-eco)
 
 CHECK_FLOORPLAN_AFTER ?= flow
 
@@ -65,16 +62,14 @@ check-floorplan-bad:
 	grep -q "rx_data pins leave lane order" $(CI_BUILD)/bad_pins.txt
 	@echo "check-floorplan-bad: the bad pins were refused"
 
-# CI runs independent targets side by side, at most CI_JOBS at a time, with the partition's, the top's and the
-# ECO's steps each after their own layout. Each target runs in a make of its own, started once the layouts that it
+# CI runs independent targets side by side, at most CI_JOBS at a time, with the partition's and the top's steps each
+# after their own layout. Each target runs in a make of its own, started once the layouts that it
 # reads exist, and adds its time to build/ci/times.txt.
 CI_JOBS ?= 5
 CI_BENCH_THREADS ?= 3
-CI_AFTER_FLOW := SCAN_CHECK_AFTER= SCAN_ECO_AFTER= RESET_PORT_AFTER= RESET_TOP_AFTER= RESET_ECO_AFTER= EQUIV_AFTER= \
-  EQUIV_ECO_AFTER= CHECK_FLOORPLAN_AFTER=
-CI_STEPS := ci-route-port ci-route-top ci-route-eco ci-bench-port ci-bench-top ci-bench-eco ci-views-port ci-slack-port \
-  ci-slack-top ci-slack-eco ci-early-port ci-early-top ci-early-eco ci-floorplan ci-checks-port ci-checks-top \
-  ci-checks-eco ci-equiv-port ci-equiv-top ci-equiv-eco
+CI_AFTER_FLOW := SCAN_CHECK_AFTER= RESET_PORT_AFTER= RESET_TOP_AFTER= EQUIV_AFTER= CHECK_FLOORPLAN_AFTER=
+CI_STEPS := ci-route-port ci-route-top ci-bench-port ci-bench-top ci-views-port ci-slack-port ci-slack-top \
+  ci-early-port ci-early-top ci-floorplan ci-checks-port ci-checks-top ci-equiv-port ci-equiv-top
 
 ci_timed = @start=$$(date +%s); { $(1); } > $(CI_BUILD)/$@.log 2>&1; status=$$?; \
   echo "$@ $$(( $$(date +%s) - start )) s$$(test $$status -eq 0 || echo ', failed')" >> $(CI_BUILD)/times.txt; \
@@ -101,10 +96,7 @@ ci-route-port:
 ci-route-top: ci-route-port
 	$(call ci_timed,$(MAKE) route-top)
 
-ci-route-eco: ci-route-top
-	$(call ci_timed,$(MAKE) route-eco)
-
-# lint, testbench, mutants, coverage and the lock of the limits at each level; the ECO's bench reads the patched copy
+# lint, testbench, mutants, coverage and the lock of the limits and the bench at each level
 ci-bench-port:
 	@mkdir -p $(CI_BUILD)
 	$(call ci_timed,$(call ci_signoff,bmrx_port,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,$(CI_BENCH_THREADS),bench))
@@ -113,11 +105,7 @@ ci-bench-top:
 	@mkdir -p $(CI_BUILD)
 	$(call ci_timed,$(call ci_signoff,bmrx_top,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,$(CI_BENCH_THREADS),bench))
 
-ci-bench-eco:
-	@mkdir -p $(CI_BUILD)
-	$(call ci_timed,$(MAKE) eco-copy && $(call ci_signoff,bmrx_top_eco,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,$(CI_BENCH_THREADS),bench))
-
-# the partition's handed-off timing views, which the top's and the ECO's sign-off read
+# the partition's handed-off timing views, which the top's sign-off reads
 ci-views-port: ci-route-port
 	$(call ci_timed,$(MAKE) views-port-timing)
 
@@ -128,18 +116,12 @@ ci-slack-port: ci-route-port
 ci-slack-top: ci-route-top ci-views-port
 	$(call ci_timed,$(call ci_signoff,bmrx_top,slack,4,slack))
 
-ci-slack-eco: ci-route-eco ci-views-port
-	$(call ci_timed,$(call ci_signoff,bmrx_top_eco,slack,4,slack))
-
-# constraints and taps of each placed level, and of the ECO'd top as routed
+# constraints and taps of each placed level
 ci-early-port: ci-route-port
 	$(call ci_timed,$(SIGNOFF) run signoff/bmrx_port.toml --early $(PORT_BUILD)/placed.def --out $(CI_BUILD)/early_bmrx_port)
 
 ci-early-top: ci-route-top ci-views-port
 	$(call ci_timed,$(SIGNOFF) run signoff/bmrx_top.toml --early $(TOP_PLACED_DEF) --out $(CI_BUILD)/early_bmrx_top)
-
-ci-early-eco: ci-route-eco ci-views-port
-	$(call ci_timed,$(SIGNOFF) run signoff/bmrx_top_eco.toml --early $(ECO_ROUTED_DEF) --out $(CI_BUILD)/early_bmrx_top_eco)
 
 ci-floorplan: ci-route-top
 	$(call ci_timed,$(MAKE) check-floorplan check-floorplan-bad $(CI_AFTER_FLOW))
@@ -150,17 +132,11 @@ ci-checks-port: ci-route-port
 ci-checks-top: ci-route-top
 	$(call ci_timed,$(MAKE) check-scan-top check-reset-top $(CI_AFTER_FLOW))
 
-ci-checks-eco: ci-route-eco
-	$(call ci_timed,$(MAKE) checks-eco $(CI_AFTER_FLOW))
-
 ci-equiv-port: ci-route-port
 	$(call ci_timed,$(MAKE) equiv-port equiv-bad $(CI_AFTER_FLOW))
 
 ci-equiv-top: ci-route-top
 	$(call ci_timed,$(MAKE) equiv-top $(CI_AFTER_FLOW))
-
-ci-equiv-eco: ci-route-eco
-	$(call ci_timed,$(MAKE) equiv-eco equiv-eco-synth equiv-eco-bad $(CI_AFTER_FLOW))
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -172,13 +148,11 @@ power-sources: route-top
 	  cat $(TOP_BUILD)/power_sources.toml; } > signoff/bmrx_top.power.toml
 
 # Whole sign-off, one level at a time with the partition first, then the project's own checks; run it as make -k.
-# The signed-off top of release 1.1 is the ECO'd one; make signoff-top signs off the top of release 1.0, the ECO's
-# start. SIGNOFF_FLAGS passes --record after a change that moves the recorded figures, or --release for the release
-# bars.
+# SIGNOFF_FLAGS passes --record after a change that moves the recorded figures, or --release for the release bars.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-port signoff-top signoff-eco
-signoff: signoff-port signoff-eco checks measure-eco equiv
+.PHONY: signoff signoff-port signoff-top
+signoff: signoff-port signoff-top checks measure equiv
 
 signoff-port:
 	$(MAKE) route-port
@@ -188,9 +162,3 @@ signoff-top: signoff-port
 	$(MAKE) route-top
 	$(MAKE) views-port-timing
 	$(SIGNOFF) run signoff/bmrx_top.toml $(SIGNOFF_FLAGS)
-
-signoff-eco: signoff-port
-	$(MAKE) route-top
-	$(MAKE) route-eco
-	$(MAKE) views-port-timing
-	$(SIGNOFF) run signoff/bmrx_top_eco.toml $(SIGNOFF_FLAGS)

@@ -471,6 +471,21 @@ class TopPort:
         ctx = self.sram[onu]
         return self.valid[onu], ctx.state, ctx.stats
 
+    def clear(self, word, data):
+        # write-one-to-clear: bit 0 clears the low counter and bit 16 the high one, other bits are ignored
+        low = bool(data & 1)
+        high = bool(data & (1 << 16))
+        if word == 'a':
+            if low:
+                self.count_reported = 0
+            if high:
+                self.count_state = 0
+        else:
+            if low:
+                self.count_no_delim = 0
+            if high:
+                self.count_discarded = 0
+
     def count_a(self):
         return self.count_reported | (self.count_state << 16)
 
@@ -516,6 +531,7 @@ class System:
         self.finished = [[] for _ in range(PORTS)]
         self.pending_cfg = []
         self.starts = [dict() for _ in range(PORTS)]
+        self.core_in_reset = False
         action_index = 0
 
         for word in range(words):
@@ -625,6 +641,7 @@ class System:
     def do_action(self, act, word):
         op = act['op']
         if op == 'core_reset':
+            self.core_in_reset = True
             for p in range(PORTS):
                 self.reset_port(p, word, True)
             self.cfg = Config()
@@ -632,6 +649,7 @@ class System:
             for path in self.paths:
                 path.cfg = self.cfg
         elif op == 'core_release':
+            self.core_in_reset = False
             for p in range(PORTS):
                 self.release_port(p, word)
         elif op == 'rx_reset':
@@ -640,7 +658,13 @@ class System:
             self.release_port(act['port'], word)
         elif op == 'invalidate':
             self.tops[act['port']].invalidate(act['onu'])
+        elif op == 'clear':
+            # refused with ERROR during the core reset, which clears the counters anyway
+            if not self.core_in_reset:
+                self.tops[act['port']].clear(act['which'], act['data'])
         elif op == 'host_read':
+            if act.get('clear') is not None:
+                self.do_action(dict(act['clear'], op='clear'), word)
             top = self.tops[act['port']]
             valid, state, stats = top.host_read(act['onu'])
             self.host.append({'word': word, 'port': act['port'], 'onu': act['onu'], 'valid': valid,

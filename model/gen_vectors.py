@@ -27,6 +27,8 @@ OP_PON_READ = 0x14
 OP_LOAD = 0x20
 OP_LOAD_ON_REPORT = 0x21
 OP_HOLD_END = 0x22
+OP_MEET = 0x23
+OP_FLOOD = 0x24
 OP_END = 0xFF
 
 RESP_OKAY = 0
@@ -165,11 +167,14 @@ class Case:
     def pon_read(self, word):
         self.bench(word, OP_PON_READ, a=REG_PON_TIME)
 
-    def ctx_read(self, word, port, onu, tag=None):
-        self.act(word, 'host_read', port=port, onu=onu, tag=tag)
+    def ctx_read(self, word, port, onu, tag=None, clear=None):
+        self.act(word, 'host_read', port=port, onu=onu, tag=tag, clear=clear)
 
-    def counters(self, word, tag=None, ports=range(PORTS)):
-        self.act(word, 'counters', tag=tag, ports=list(ports))
+    def counters(self, word, tag=None, ports=range(PORTS), which='ab'):
+        self.act(word, 'counters', tag=tag, ports=list(ports), which=which)
+
+    def clear(self, word, port, which, data, resp=RESP_OKAY):
+        self.act(word, 'clear', port=port, which=which, data=data, resp=resp)
 
     def invalidate(self, word, port, onu):
         self.act(word, 'invalidate', port=port, onu=onu)
@@ -187,11 +192,16 @@ def ahb_read(word, addr, value=0, mask=ALL_ONES, resp=RESP_OKAY, size=0):
     return dict(op='bench', word=word, code=OP_READ, port=resp | (size << 2), a=addr, b=value & mask, c=mask)
 
 
+def clear_write(word, clear):
+    base = REG_COUNT_A if clear['which'] == 'a' else REG_COUNT_B
+    return ahb_write(word, base + 4 * clear['port'], clear['data'], clear.get('resp', RESP_OKAY))
+
+
 def host_delayed(actions, delay):
     shifted = []
     for act in actions:
         act = dict(act)
-        if act['op'] in ('host_read', 'counters', 'invalidate'):
+        if act['op'] in ('host_read', 'counters', 'invalidate', 'clear'):
             act['word'] += delay
         shifted.append(act)
     return shifted
@@ -357,6 +367,9 @@ def host_expectations(case, base):
             h = next(x for x in base.host if x.get('tag') == act.get('tag') and x['port'] == act['port']
                      and x['onu'] == act['onu'] and x['word'] >= word)
             actions.append(ahb_write(word, REG_CTX_CMD, act['onu'] | (act['port'] << 8) | (1 << 17), timed=True))
+            # a clear in the first cycle after the command's response, while the read may still be pending
+            if act.get('clear') is not None:
+                actions.append(clear_write(word, act['clear']))
             # poll until bit 0 clears, then check the valid bit of the same read
             valid = 2 if h['valid'] else 0
             actions.append(dict(op='bench', word=word, code=OP_POLL, port=0, a=REG_CTX_STATUS, b=valid << 16,
@@ -373,8 +386,12 @@ def host_expectations(case, base):
         elif act['op'] == 'counters':
             h = next(x for x in base.host if 'count_a' in x and x.get('tag') == act.get('tag'))
             for p in act.get('ports', range(PORTS)):
-                actions.append(ahb_read(word, REG_COUNT_A + 4 * p, h['count_a'][p]))
-                actions.append(ahb_read(word, REG_COUNT_B + 4 * p, h['count_b'][p]))
+                if 'a' in act.get('which', 'ab'):
+                    actions.append(ahb_read(word, REG_COUNT_A + 4 * p, h['count_a'][p]))
+                if 'b' in act.get('which', 'ab'):
+                    actions.append(ahb_read(word, REG_COUNT_B + 4 * p, h['count_b'][p]))
+        elif act['op'] == 'clear':
+            actions.append(clear_write(word, act))
         elif act['op'] == 'core_reset':
             actions.append(dict(op='bench', word=word, code=OP_CORE_RST, timed=True))
         elif act['op'] == 'core_release':
@@ -395,7 +412,11 @@ def host_expectations(case, base):
 # upper bounds of the bench's own time for each operation, in receive words
 DURATION = {OP_CORE_RST: 4, OP_CORE_REL: 1, OP_RX_RST: 4, OP_RX_REL: 3, OP_HRST: 2, OP_HREL: 2,
             OP_WRITE: 9, OP_READ: 9, OP_POLL: 36, OP_PON_READ: 9, OP_LOAD: 2, OP_LOAD_ON_REPORT: 0, OP_HOLD_END: 0,
-            OP_END: 0}
+            OP_MEET: 0, OP_FLOOD: 0, OP_END: 0}
+
+
+# words that a host access takes when accesses follow back to back
+ACCESS_WORDS = 12
 
 
 def check_schedule(case, actions):
@@ -648,6 +669,8 @@ def case_fresh():
         word += 85
     case.counters(word, tag='final', ports=range(4))
     case.end_word = case.words - 40
+    # port 1 is quiet by then; the bench takes ONUs from 10 up for its own grants
+    case.bench(case.end_word, OP_MEET, port=1, a=10)
     return case
 
 
@@ -749,13 +772,17 @@ def case_resets():
         case.act(cut, 'rx_reset', port=p)
         if p < PORTS - 1:
             case.read(cut + 10, REG_STATUS, 0, mask=1 << p)
-            case.act(cut + 20, 'rx_release', port=p)
+            release = cut + 20
         else:
             # the configuration is written again while the port is in reset, so that its slice holds the offer
             # until the port is back
             case.config(cut + 4, DELIM_DEFAULT, ACQ_DEFAULT)
             case.read(cut + 24, REG_STATUS, 0, mask=1 << p)
-            case.act(cut + 40, 'rx_release', port=p)
+            release = cut + 40
+        case.act(release, 'rx_release', port=p)
+        # a clear in the first cycle after the release, of one half or both
+        case.clear(release, p, 'a', (0x00000001, 0x00010000, 0x00010001)[p % 3])
+        case.counters(release, tag=f'rx_release{p}', ports=[p], which='a')
         plan.cut(cut)
         plan.burst(onus[p][0], 30, 18, at=(cut + 60) * LANES + rng.randrange(LANES), offer=cut + 20)
         plan.burst(onus[p][1], 30, 18)
@@ -786,8 +813,10 @@ def case_resets():
     hreset = core + 330
     case.bench(hreset, OP_HRST)
     case.bench(hreset + 6, OP_HREL)
+    case.clear(hreset + 6, 2, 'a', 0x00010001)
     case.read(hreset + 6, REG_DELIM, DELIM_DEFAULT)
     case.read(hreset + 6, REG_ACQ, ACQ_DEFAULT)
+    case.counters(hreset + 6, tag='hreset', ports=[2], which='a')
     case.end_word = case.words - 40
     return case
 
@@ -796,8 +825,91 @@ def quiet_after(case, gap=30):
     return max(plan.last()['end_sample'] for plan in case.ports if plan.bursts) // LANES + gap
 
 
+def counter_traffic(case, start, onus, rng):
+    # every counter of every port nonzero: bursts reported, with a state, without a delimiter, and one whose
+    # write-back is discarded because its ONU is invalidated in mid-payload
+    for p, plan in enumerate(case.ports):
+        normal, other, nodelim, dropped = onus[p]
+        at = (start + 12 * p) * LANES + rng.randrange(LANES)
+        plan.burst(normal, 20, 18, at=at)
+        plan.burst(nodelim, 30, 16, kind='nodelim', data_words=12)
+        long = plan.burst(dropped, 70, 18, guard=30 * LANES)
+        case.invalidate(long['payload_word'] + 20, p, dropped)
+        for _ in range(1 + p % 3):
+            plan.burst(other, 16, 18)
+
+
+def clear_phase(case, rng, used):
+    onus = [rng.sample([onu for onu in range(128) if onu not in used[p]], 4) for p in range(PORTS)]
+    counter_traffic(case, quiet_after(case, 40), onus, rng)
+
+    # one half at a time, with a write that clears nothing first; odd ports set the other bits of hwdata
+    word = quiet_after(case, 30)
+    for p in range(PORTS):
+        for which in 'ab':
+            none = 0 if (p + (which == 'b')) % 2 == 0 else 0xFFFEFFFE
+            low = 0x00000001 if p % 2 == 0 else (0xFFFE0001 if which == 'a' else 0x7FFE0001)
+            case.clear(word, p, which, none)
+            case.counters(word + ACCESS_WORDS, tag=f'none{p}{which}', ports=[p], which=which)
+            case.clear(word + 2 * ACCESS_WORDS, p, which, low)
+            case.counters(word + 3 * ACCESS_WORDS, tag=f'low{p}{which}', ports=[p], which=which)
+            word += 4 * ACCESS_WORDS
+    case.counters(word, tag='round1')
+
+    # refilled, then the high half or both halves
+    counter_traffic(case, word + ACCESS_WORDS * 2 * PORTS + 20, onus, rng)
+    word = quiet_after(case, 30)
+    for p in range(PORTS):
+        for which in 'ab':
+            if p % 2 == 0:
+                data = 0x00010000 if which == 'a' else 0x00010001
+            else:
+                data = 0xFFFFFFFF if which == 'a' else 0x8001FFFE
+            case.clear(word, p, which, data)
+            case.counters(word + ACCESS_WORDS, tag=f'high{p}{which}', ports=[p], which=which)
+            word += 2 * ACCESS_WORDS
+    case.counters(word, tag='round2')
+    word += ACCESS_WORDS * 2 * PORTS
+
+    # a clear right after a context read command, of the same port and of another
+    case.ctx_read(word, 3, onus[3][0], tag='pending3', clear=dict(port=3, which='b', data=0x00000001))
+    word += 10 * ACCESS_WORDS
+    case.ctx_read(word, 2, onus[2][1], tag='pending2', clear=dict(port=6, which='a', data=0x00000001))
+    word += 10 * ACCESS_WORDS
+    case.counters(word, tag='pending')
+    word += ACCESS_WORDS * 2 * PORTS
+
+    # core reset: a clear during it is refused, and from its first cycle a clear may be refused until the fabric
+    # side sees the release
+    core = word
+    case.act(core, 'core_reset')
+    case.clear(core + 5, 4, 'a', 0x00010001, resp=RESP_ERROR)
+    case.act(core + 20, 'core_release')
+    case.clear(core + 20, 4, 'b', 0x00010001, resp=RESP_EITHER)
+    case.clear(core + 20, 4, 'a', 0x00010001, resp=RESP_EITHER)
+    case.counters(core + 20, tag='core_release', ports=[4])
+    for p, plan in enumerate(case.ports):
+        plan.cut(core)
+        normal, other, nodelim, dropped = onus[p]
+        plan.burst(normal, 20, 18, at=(core + 70 + p) * LANES + rng.randrange(LANES), offer=core + 20)
+        plan.burst(nodelim, 30, 16, kind='nodelim', data_words=12)
+    # a burst without a delimiter reports only at the end of MAX_ACQ words
+    word = quiet_after(case, 90)
+    case.counters(word, tag='final_clear')
+    word += ACCESS_WORDS * 2 * PORTS
+
+    # a receive reset with a clear during it and in its first cycle
+    case.act(word, 'rx_reset', port=5)
+    case.clear(word + 5, 5, 'a', 0x00000001)
+    case.act(word + 20, 'rx_release', port=5)
+    case.clear(word + 20, 5, 'a', 0x00010000)
+    case.counters(word + 20, tag='rx_reset5', ports=[5])
+    case.ports[5].cut(word)
+    return word + 60
+
+
 def case_ahb():
-    case = Case('ahb', words=1130, seed=71, load=0x12345678)
+    case = Case('ahb', words=5000, seed=71, load=0x12345678)
     rng = random.Random(71)
     # registers after reset, the counters before the first report
     for p in range(PORTS):
@@ -875,7 +987,10 @@ def case_ahb():
     case.read(hreset + 4, REG_DELIM, DELIM_DEFAULT)
     case.pon_read(hreset + 4)
     case.counters(quiet_after(case, 30), tag='final', ports=(0, 3))
-    case.end_word = case.words - 40
+
+    end = clear_phase(case, random.Random(72), onus)
+    case.words = end + 40
+    case.end_word = end
     return case
 
 
@@ -1035,6 +1150,9 @@ def case_hold():
     case.bench(word, OP_HOLD_END)
     case.bench(word, OP_LOAD, a=0x7FFFFF00)
     case.pon_read(word)
+    # 65,542 one-word bursts without a delimiter of an ONU that port 5 has not seen
+    unused = [onu for onu in range(128) if final.tops[5].sram[onu].stats is None]
+    case.bench(word, OP_FLOOD, port=5, a=unused[-1])
     case.end_word = word + 20
     return case
 

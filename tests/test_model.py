@@ -5,7 +5,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'model'))
 
 from bmrx_model import (COLD, LANES, PORTS, TAPS, Config, Engine, EqState, Grant, Stats, System,
-                        Timing, ZERO_STATS, correlate, engine_apply, engine_directions, equalize, interp)
+                        Timing, TopPort, ZERO_STATS, correlate, engine_apply, engine_directions, equalize, interp)
 from channel import delimiter_bits, line_for, preamble_bits, random_bits, render
 
 
@@ -196,6 +196,75 @@ def test_access_after_the_last_word():
     read = system.host[0]
     assert read['word'] == words + 500
     assert read['stats'] == system.reports[0][-1].stats
+
+
+def test_counters_clear_by_halves():
+    top = TopPort(0)
+    top.count_reported, top.count_state, top.count_no_delim, top.count_discarded = 7, 5, 3, 2
+    top.clear('a', 0xFFFEFFFE)
+    top.clear('b', 0)
+    assert (top.count_a(), top.count_b()) == (0x00050007, 0x00020003)
+    top.clear('a', 0x00000001)
+    assert top.count_a() == 0x00050000 and top.count_b() == 0x00020003
+    top.clear('b', 0x8001FFFE)
+    assert top.count_b() == 0x00000003 and top.count_a() == 0x00050000
+    top.clear('a', 0xFFFFFFFF)
+    top.clear('b', 0x00010001)
+    assert (top.count_a(), top.count_b()) == (0, 0)
+
+
+def test_saturated_counter_clears_and_counts_again():
+    x, grants = random_port(4, count=3)
+    report = one_port(grants, x, Timing()).reports[0][-1]
+    top = TopPort(0)
+    top.count_reported = 0xFFFF
+
+    def counted():
+        top.delivered[report.grant_id] = {'onu': report.onu, 'marked': False}
+        top.write_back(report)
+
+    counted()
+    assert top.count_reported == 0xFFFF
+    top.clear('a', 1)
+    assert top.count_reported == 0
+    counted()
+    assert top.count_reported == 1
+
+
+def test_clears_against_resets():
+    # refused during the core reset, taken during a receive reset and in the first word after either release
+    x, grants = random_port(6, count=3)
+    words = len(x) // LANES - 8
+    last = words + 100
+    actions = [
+        {'word': last, 'op': 'counters', 'tag': 'before'},
+        {'word': last + 1, 'op': 'rx_reset', 'port': 0},
+        {'word': last + 2, 'op': 'clear', 'port': 0, 'which': 'a', 'data': 0x00010000},
+        {'word': last + 3, 'op': 'rx_release', 'port': 0},
+        {'word': last + 3, 'op': 'counters', 'tag': 'rx'},
+        {'word': last + 4, 'op': 'core_reset'},
+        {'word': last + 5, 'op': 'clear', 'port': 0, 'which': 'a', 'data': 0x00010001},
+        {'word': last + 6, 'op': 'core_release'},
+        {'word': last + 6, 'op': 'clear', 'port': 0, 'which': 'b', 'data': 0x00010001},
+        {'word': last + 7, 'op': 'counters', 'tag': 'core'},
+    ]
+    host = {h['tag']: h for h in one_port(grants, x, Timing(), actions).host}
+    reported = host['before']['count_a'][0] & 0xFFFF
+    assert reported == 3 and host['before']['count_a'][0] >> 16 > 0
+    assert host['rx']['count_a'][0] == reported
+    assert host['core']['count_a'][0] == 0 and host['core']['count_b'][0] == 0
+
+
+def test_clear_with_a_pending_read():
+    x, grants = random_port(3, count=3)
+    words = len(x) // LANES - 8
+    onu = grants[-1].onu
+    clear = {'port': 0, 'which': 'a', 'data': 1}
+    plain = one_port(grants, x, Timing(), [{'word': words + 10, 'op': 'host_read', 'port': 0, 'onu': onu}])
+    both = one_port(grants, x, Timing(), [{'word': words + 10, 'op': 'host_read', 'port': 0, 'onu': onu,
+                                           'clear': clear}])
+    assert both.host[0]['stats'] == plain.host[0]['stats'] and both.host[0]['state'] == plain.host[0]['state']
+    assert both.tops[0].count_reported == 0 and plain.tops[0].count_reported == 3
 
 
 if __name__ == '__main__':

@@ -16,12 +16,9 @@ RESET_PORT_AFTER ?= synth-port
 RESET_TOP_AFTER ?= synth-port synth-top
 
 .PHONY: checks check-scan check-scan-port check-scan-top check-scan-bad check-reset check-reset-port \
-  check-reset-top check-reset-bad check-scan-eco check-reset-eco checks-eco
+  check-reset-top check-reset-bad
 
-checks: check-scan check-scan-bad check-reset check-reset-bad checks-eco
-
-# release 1.1: the ECO'd top, its routed netlist for scan and the patched rtl's synthesis for the reset
-checks-eco: check-scan-eco check-reset-eco
+checks: check-scan check-scan-bad check-reset check-reset-bad
 
 # scan shift, on the stitched netlists of the placed databases (final.odb once routed)
 SCAN_PORT_DB ?= $(PORT_BUILD)/7_place.odb
@@ -51,14 +48,6 @@ check-scan-top: $(SCAN_CHECK_AFTER)
 	$(SCAN_SIM) --top bmrx_top --netlist $(CHECK_BUILD)/scan_top/bmrx_top.v $(CHECK_BUILD)/scan_top/bmrx_port.v \
 	  --model $(SRAM_MODEL) --chain-clock $(SCAN_PORT_CHAIN_CLOCKS) $(TOP_SCAN_CHAINS) --out $(CHECK_BUILD)/scan_top
 
-SCAN_ECO_AFTER ?= flow
-
-check-scan-eco: $(SCAN_ECO_AFTER)
-	@mkdir -p $(CHECK_BUILD)/scan_eco
-	$(call write_netlist,$(ECO_BUILD)/final.odb,$(CHECK_BUILD)/scan_eco/bmrx_top.v)
-	$(call write_netlist,$(SCAN_PORT_DB),$(CHECK_BUILD)/scan_eco/bmrx_port.v)
-	$(SCAN_SIM) --top bmrx_top --netlist $(CHECK_BUILD)/scan_eco/bmrx_top.v $(CHECK_BUILD)/scan_eco/bmrx_port.v \
-	  --model $(SRAM_MODEL) --chain-clock $(SCAN_PORT_CHAIN_CLOCKS) $(TOP_SCAN_CHAINS) --out $(CHECK_BUILD)/scan_eco
 
 # the check must refuse a chain cut in its middle and a flop whose SE is tied low
 SCAN_BAD := $(CHECK_BUILD)/scan_bad
@@ -98,11 +87,6 @@ check-reset-port: $(RESET_PORT_AFTER)
 
 check-reset-top: $(RESET_TOP_AFTER)
 	$(RESET_CHECK) $(RESET_TOP_ARGS) --netlist $(TOP_NETLIST) $(PORT_BUILD)/synth.v --out $(CHECK_BUILD)/reset_top
-
-RESET_ECO_AFTER ?= synth-port synth-eco
-
-check-reset-eco: $(RESET_ECO_AFTER)
-	$(RESET_CHECK) $(RESET_TOP_ARGS) --netlist $(ECO_NETLIST) $(PORT_BUILD)/synth.v --out $(CHECK_BUILD)/reset_eco
 
 # the check must refuse a partition whose rx_active flop has lost its reset
 RESET_BAD := $(CHECK_BUILD)/reset_bad

@@ -37,7 +37,7 @@ equiv_same_netlist = cmp -s $(1) $(2) || echo "note: $(1) differs from $(2), so 
 .PHONY: equiv equiv-port equiv-top equiv-bad equiv-port-inputs equiv-top-inputs
 .NOTPARALLEL: equiv
 
-equiv: equiv-port equiv-top equiv-bad equiv-eco equiv-eco-synth equiv-eco-bad
+equiv: equiv-port equiv-top equiv-bad
 
 equiv-port-inputs: $(EQUIV_AFTER)
 	rm -rf $(EQUIV_PORT)
@@ -91,54 +91,3 @@ equiv-bad: equiv-port-inputs
 	  --cell AND2x2 --to OR2x2 --out $(EQUIV_BAD)/in/net.v
 	@$(EQUIV_PORT_JOB) --dir $(EQUIV_BAD)
 	$(EQUIV_RUN) --dir $(EQUIV_BAD) --name equiv-bad --expect different
-
-# Release 1.1: the netlist of the ECO'd top against the patched rtl, and against the patched rtl's synthesis, which
-# the layout change was taken from
-EQUIV_ECO := $(EQUIV_BUILD)/top_eco
-EQUIV_ECO_SYNTH := $(EQUIV_BUILD)/top_eco_synth
-EQUIV_ECO_AFTER ?= flow
-
-.PHONY: equiv-eco equiv-eco-inputs equiv-eco-synth equiv-eco-bad
-
-equiv-eco-inputs: $(EQUIV_ECO_AFTER)
-	rm -rf $(EQUIV_ECO)
-	mkdir -p $(EQUIV_ECO)/in $(EQUIV_ECO)/export $(EQUIV_ECO)/synth
-	@$(call equiv_export,$(ECO_BUILD)/final.odb,$(EQUIV_ECO)/export/bmrx_top.v)
-	$(PYTHON) scripts/remove_ports.py --netlist $(EQUIV_ECO)/export/bmrx_top.v --top bmrx_top \
-	  --port $(EQUIV_SCAN_OUTPUT) --out $(EQUIV_ECO)/in/net.v
-	@echo "reference of bmrx_top from the patched rtl"
-	@$(call EQUIV_REFERENCE,bmrx_top,$(EQUIV_TOP_LIBS),bmrx_port,$(EQUIV_SCAN_OUTPUT),$(ECO_TOP_SOURCES),$(EQUIV_ECO)/in/ref.v)
-	@echo "synthesis of the patched bmrx_top again, with its inner stages"
-	@env SYNTH_TOP=bmrx_top SYNTH_NETLIST=$(EQUIV_ECO)/synth/synth.v SYNTH_REPORTS=$(EQUIV_ECO)/synth \
-	  SYNTH_STAGES=$(EQUIV_ECO)/in/st SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_LIBS="$(TOP_SS_LIBS) $(TOP_SRAM_LIB)" \
-	  SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SRAM_LEF)" SYNTH_DONT_USE="$(TOP_DONT_USE)" \
-	  SYNTH_RC_TCL=$(RC_TCL) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	  SYNTH_BLACKBOXES=bmrx_port SYNTH_SOURCES="$(ECO_TOP_SOURCES)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(TOP_SDC_DIR) \
-	  $(SYNTH_RUN) > $(EQUIV_ECO)/synth/synth.log 2>&1 || { tail -n 20 $(EQUIV_ECO)/synth/synth.log; exit 1; }
-	@$(call equiv_same_netlist,$(EQUIV_ECO)/synth/synth.v,$(ECO_NETLIST))
-	@$(EQUIV_TOP_JOB) --dir $(EQUIV_ECO)
-
-equiv-eco: equiv-eco-inputs
-	$(EQUIV_RUN) --dir $(EQUIV_ECO) --name equiv-eco
-
-# the patched rtl's synthesis is the golden side here, with the same boxes
-equiv-eco-synth: equiv-eco-inputs
-	rm -rf $(EQUIV_ECO_SYNTH)
-	mkdir -p $(EQUIV_ECO_SYNTH)/in
-	$(PYTHON) scripts/remove_ports.py --netlist $(ECO_NETLIST) --top bmrx_top --port $(EQUIV_SCAN_OUTPUT) \
-	  --out $(EQUIV_ECO_SYNTH)/in/ref.v
-	cp $(EQUIV_ECO)/in/ref.v.boxes $(EQUIV_ECO)/in/net.v $(EQUIV_ECO_SYNTH)/in/
-	@$(EQUIV_TOP_JOB) --dir $(EQUIV_ECO_SYNTH)
-	$(EQUIV_RUN) --dir $(EQUIV_ECO_SYNTH) --name equiv-eco-synth
-
-# the check must find the ECO'd netlist different from the synthesis of release 1.0, whose counters do not clear
-EQUIV_ECO_BAD := $(EQUIV_BUILD)/top_eco_bad
-
-equiv-eco-bad: equiv-eco-inputs
-	rm -rf $(EQUIV_ECO_BAD)
-	mkdir -p $(EQUIV_ECO_BAD)/in
-	$(PYTHON) scripts/remove_ports.py --netlist $(TOP_NETLIST) --top bmrx_top --port $(EQUIV_SCAN_OUTPUT) \
-	  --out $(EQUIV_ECO_BAD)/in/ref.v
-	cp $(EQUIV_ECO)/in/ref.v.boxes $(EQUIV_ECO)/in/net.v $(EQUIV_ECO_BAD)/in/
-	@$(EQUIV_TOP_JOB) --dir $(EQUIV_ECO_BAD)
-	$(EQUIV_RUN) --dir $(EQUIV_ECO_BAD) --name equiv-eco-bad --expect different

@@ -3,7 +3,7 @@ HANDOFF_BUILD ?= build/handoff
 HANDOFF_TABLE ?= $(HANDOFF_BUILD)/exceptions.rst
 HANDOFF_THREADS ?= 2
 HANDOFF_TIMEOUT ?= 1800
-HANDOFF_AFTER ?= flow route-eco
+HANDOFF_AFTER ?= flow
 
 # both levels' routed netlists and SPEF, each corner with the SRAM, and the partition's own views for the top
 HANDOFF_OPTIONS = --constraints constraints --port-build $(PORT_BUILD) --top-build $(VIEWS_TOP_LAYOUT) \

@@ -58,11 +58,6 @@ measure-gray:
 measure-floorplan:
 	$(MEASURE_RUN_FLOORPLAN)
 
-# the measurements of the ECO'd top of release 1.1
-.PHONY: measure-eco
-measure-eco:
-	$(MAKE) measure MEASURE_TOP_BUILD=$(ECO_BUILD)
-
 # the partition alone, before the top is routed
 measure-clocks-port:
 	$(PYTHON) scripts/measure_clocks.py $(MEASURE_SESSION) --level port --sdc constraints/bmrx_port.func.sdc \

@@ -1,7 +1,6 @@
 VIEWS_BUILD ?= build/views
 
-# the top is handed off from the ECO of release 1.1; VIEWS_TOP_LAYOUT=build/bmrx_top writes the views of release 1.0
-VIEWS_TOP_LAYOUT ?= $(ECO_BUILD)
+VIEWS_TOP_LAYOUT ?= $(TOP_BUILD)
 VIEWS_PORT = $(VIEWS_BUILD)/bmrx_port
 VIEWS_TOP = $(VIEWS_BUILD)/bmrx_top
 VIEWS_CORNERS := SS TT FF
@@ -295,15 +294,22 @@ views-boundary: $(VIEWS_TOP)/bmrx_top.v $(VIEWS_TOP)/bmrx_top.spef views-port-ti
 	$(foreach corner,SS FF,$(call views_boundary,$(corner),writer,$(VIEWS_PORT)/work/bmrx_port_$(corner).lib) && \
 	  $(call views_boundary,$(corner),handed-off,$(VIEWS_PORT)/bmrx_port_$(corner).lib) &&) true
 
-# The top's views of release 1.0 from its own routed database, and what the ECO of release 1.1 changed in them. The
-# comparison fails on a pin or arc that was added, removed or turned, and gives the largest changes of the tables.
-VIEWS_BEFORE ?= build/views_1_0
+# The top's views of release 1.1, built from that release's commit in a folder of their own, and what this release
+# changed in them. The comparison fails on a pin or arc that was added, removed or turned, and gives the largest
+# changes of the tables.
+RELEASE_BEFORE ?= 92d7952
+RELEASE_BEFORE_DIR ?= build/release_$(RELEASE_BEFORE)
+VIEWS_BEFORE ?= $(RELEASE_BEFORE_DIR)/build/views
 
-.PHONY: views-release-1.0 views-compare views-compare-bad
-views-release-1.0:
-	$(MAKE) views VIEWS_BUILD=$(VIEWS_BEFORE) VIEWS_TOP_LAYOUT=$(TOP_BUILD)
+.PHONY: views-release-before views-compare views-compare-bad
+views-release-before:
+	rm -rf $(RELEASE_BEFORE_DIR)
+	mkdir -p $(RELEASE_BEFORE_DIR)
+	git archive $(RELEASE_BEFORE) | tar -x -C $(RELEASE_BEFORE_DIR)
+	$(MAKE) -C $(RELEASE_BEFORE_DIR) views
 
-views-compare: views views-release-1.0
+views-compare: views
+	test -d $(VIEWS_BEFORE)/bmrx_top || $(MAKE) views-release-before
 	$(PYTHON) scripts/views_compare.py --cell bmrx_top --lef $(VIEWS_BEFORE)/bmrx_top/bmrx_top.lef $(VIEWS_TOP)/bmrx_top.lef \
 	  --before $(VIEWS_CORNERS:%=$(VIEWS_BEFORE)/bmrx_top/bmrx_top_%.lib) --after $(VIEWS_CORNERS:%=$(VIEWS_TOP)/bmrx_top_%.lib)
 
