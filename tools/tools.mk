@@ -15,8 +15,6 @@ PNR_EFFORT ?= normal
 PNR_HOOK := $(TOOLS_DIR)/pnr_hook.tcl
 PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS) -effort $(PNR_EFFORT)
 
-# the router's edit session, which the ECO of release 1.1 uses
-ECO_HOOK := $(TOOLS_DIR)/eco_hook.tcl
 
 # the stage scripts take these as the session's setup
 export FLOW_TOOL_HOOK := $(PNR_HOOK)
