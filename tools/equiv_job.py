@@ -9,6 +9,7 @@ REFERENCE = "in/ref.v"
 BOXES = "in/ref.v.boxes"
 NETLIST = "in/net.v"
 STAGES = "in/st"
+HINTS = "in/st/hints.lec"
 JOB = "job.yaml"
 REPORT = "report.json"
 
@@ -20,6 +21,24 @@ NO_ANSWER = 2
 
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+# hints.lec opens with comment lines, "# the job needs key: value" for each key that its hints rest on
+def needed_keys(path):
+    keys = {}
+    for line in path.read_text().splitlines():
+        if not line.startswith("#"):
+            break
+        text = line.lstrip("# ").strip()
+        if text.startswith("generated-by:"):
+            continue
+        if not text.startswith("the job needs "):
+            sys.exit(f"{path}: a line that the job writer does not read: {line}")
+        key, colon, value = text.removeprefix("the job needs ").partition(":")
+        if not colon or not key.strip() or not value.strip():
+            sys.exit(f"{path}: a line that the job writer does not read: {line}")
+        keys[key.strip()] = value.strip()
+    return keys
 
 
 def write_job(options):
@@ -54,6 +73,13 @@ def write_job(options):
     if len(options.clocks) > 1:
         lines.append("control_rule: off")
     if (folder / STAGES).is_dir():
+        if not (folder / HINTS).is_file():
+            sys.exit(f"{folder / HINTS} is missing")
+        for key, value in needed_keys(folder / HINTS).items():
+            if any(line.startswith(f"{key}:") for line in lines):
+                sys.exit(f"{folder / HINTS} asks for {key}: {value}, which the job already sets")
+            lines.append(f"{key}: {value}")
+            print(f"{key}: {value}, as the hints ask")
         lines.append(f"hints: {quoted([STAGES])}")
     lines += [
         f"budget_wall_s: {options.budget}",

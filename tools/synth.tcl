@@ -34,7 +34,17 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 }
 read_rtl {*}$rtl_options {*}$::env(SYNTH_SOURCES)
 
+# Beside the crossings' max delays set_clock_gating takes no enable (SEQ-011 "no enable can be taken"), so the
+# constraints give synthesis the clocks as asynchronous groups in their place (constraints/bmrx_common.sdc)
+set ::env(SDC_CROSSINGS_AS_GROUPS) 1
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# register clock gates on the enables that the RTL codes, with the gate cell named by the level; the gate's test
+# enable is tied low here and taken to scan_en by the scan swap
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) \
+    -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)
+}
 
 set synth_options [list -effort $::env(SYNTH_EFFORT)]
 
@@ -43,6 +53,12 @@ if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
   lappend synth_options -stages $::env(SYNTH_STAGES)
 }
 synthesize {*}$synth_options
+
+# synthesize -stages writes hints.lec without the keys that the checker's job needs (clock_gates for the inferred
+# gates), so write_hints writes it again beside the stages
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  write_hints $::env(SYNTH_STAGES)
+}
 
 report_results > $report_dir/synth_results.txt
 report_cell_usage > $report_dir/synth_cells.txt
