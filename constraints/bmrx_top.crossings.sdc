@@ -65,6 +65,9 @@ proc register_outputs {path} {
 # A data check is a setup check with no cycle between its pins, and the timer takes the launching clock's setup
 # uncertainty off it. The bits of a Gray bus leave on one clock edge, so that uncertainty is given back.
 proc bound_gray_skew {limit uncertainty pins} {
+  if {[crossings_as_groups]} {
+    return
+  }
   foreach from $pins {
     foreach to $pins {
       if {$from ne $to} {
@@ -75,6 +78,9 @@ proc bound_gray_skew {limit uncertainty pins} {
 }
 
 proc bound_held_skew {limit toggle_pins data_pins} {
+  if {[crossings_as_groups]} {
+    return
+  }
   foreach from $toggle_pins {
     foreach to $data_pins {
       set_data_check -setup -from $from -to $to [expr {-$limit}]
@@ -127,3 +133,6 @@ bound_crossing 600 [rtl_registers u_ahb_regs.u_bridge_core.rsp_held*] [rtl_data_
 # to one fabric cycle (2500 ps) after the toggle.
 set access_done [bus_check_pins [register_outputs u_ahb_regs.u_bridge_core.ack_toggle*] [rtl_data_pins u_ahb_regs.u_slave.u_ack_sync.stage1*]]
 bound_held_skew 2500 $access_done [bus_check_pins [register_outputs u_ahb_regs.u_bridge_core.rsp_held*] [rtl_data_pins u_ahb_regs.u_slave.hrdata*]]
+
+# synthesis only: the clocks as asynchronous groups in place of the bounds above
+group_crossing_clocks

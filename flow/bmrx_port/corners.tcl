@@ -31,6 +31,9 @@ proc corner_open {stage {spef ""}} {
     define_scene scan_$corner -mode scan_shift -liberty $::env(FLOW_LIBS_$corner)
   }
   read_sdc -mode scan_shift $::env(FLOW_SDC_SCAN)
+  # The flow leaves scan_en free in the shift mode: a clock gate whose test enable is held at 1 passes no edge in the
+  # timer, which would leave every gated register untimed there, shift hold included. Sign-off holds it at 1.
+  unset_case_analysis [get_ports scan_en]
   foreach mode {scan_shift func} {
     set_mode $mode
     set_propagated_clock [all_clocks]

@@ -10,19 +10,20 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 # one tree for each clock, from the net of its port
 set clock_ports {}
-set clock_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set net [get_nets -of_objects $source]
     lappend clock_ports [get_full_name $source]
-    lappend clock_nets [get_full_name $net]
     set registers [llength [all_registers -clock $clock -clock_pins]]
     puts "clock [get_name $clock]: net [get_full_name $net], $registers registers"
   }
 }
 
+# Trees start at the clocks' sources, so that each register clock gate gets a tree behind it and its branch is
+# balanced against the free registers; a list of nets would leave the nets behind the gates unbuilt. A gate whose
+# registers spread is copied.
 set_cts_config -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
-clock_tree_synthesis -clk_nets $clock_nets -max_skew $::env(CTS_MAX_SKEW)
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -clone_clock_gates
 
 detailed_placement
 check_placement

@@ -30,6 +30,9 @@ proc corner_open {db {spef ""}} {
     define_scene scan_$corner -mode scan_shift -liberty [corner_libs $corner]
   }
   read_sdc -mode scan_shift $::env(TOP_SDC_SCAN)
+  # The flow leaves scan_en free in the shift mode: a clock gate whose test enable is held at 1 passes no edge in the
+  # timer, which would leave every gated register untimed there, shift hold included. Sign-off holds it at 1.
+  unset_case_analysis [get_ports scan_en]
   foreach mode {scan_shift func} {
     set_mode $mode
     set_propagated_clock [all_clocks]
@@ -55,19 +58,20 @@ proc corner_open {db {spef ""}} {
   set ::dbu [$::block getDbUnitsPerMicron]
 }
 
-# Runs a script with the case analysis on scan_en lifted in both modes, so that its tree shows the edges it will
-# have when the mode changes, and puts the case analysis back as each mode had it.
+# Runs a script with the case analysis on scan_en lifted in both modes (the shift mode of the flow has none), so that
+# its tree shows the edges it will have when the mode changes, and puts the case analysis back as each mode had it.
 proc with_scan_enable_free {body} {
   set pin [sta::get_port_pin_error port [get_ports scan_en]]
   set held {}
   foreach mode {scan_shift func} {
     set_mode $mode
     set value [sta::pin_sim_logic_value $pin]
-    if {$value ni {0 1}} {
+    if {$value in {0 1}} {
+      lappend held $mode $value
+      unset_case_analysis [get_ports scan_en]
+    } elseif {$mode eq "func"} {
       error "scan_en is not held in mode $mode"
     }
-    lappend held $mode $value
-    unset_case_analysis [get_ports scan_en]
   }
   catch {uplevel 1 $body} result options
   foreach {mode value} $held {
@@ -86,9 +90,9 @@ proc top_hook {name args} {
 }
 
 # early and late arrival of the rising clock at a pin, in ps
-proc pin_arrival {pin {scene ""}} {
+proc pin_arrival {pin {scene ""} {clock_name clk_core}} {
   set option [expr {$scene eq "" ? {} : [list -scene $scene]}]
-  set clock [get_name [lindex [get_clocks clk_core] 0]]
+  set clock [get_name [lindex [get_clocks $clock_name] 0]]
   with_output_to_variable text [list report_arrival {*}$option -digits 3 $pin]
   set at [string first "($clock ^) r " $text]
   if {$at < 0} {

@@ -164,10 +164,61 @@ foreach net $trunk_nets {
 }
 global_connect
 
-# the tree builder does the slices and clk_fabric
+# The tree builder does the slices and clk_fabric. The nets behind the register clock gates get their trees first: a
+# net left out of the list gets no tree, and one built in the same call is not balanced against the free registers.
+# Built first, each gate's tree counts as that gate's insertion delay when the slices are balanced.
 set fabric_net [[[$block findBTerm clk_fabric] getNet] getName]
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gated_nets [$gated getName]
+      break
+    }
+  }
+}
+puts "clock tree: [llength $gated_nets] nets behind register clock gates"
 set_cts_config -root_buf $::env(TOP_CTS_ROOT_BUFFER) -buf_list $::env(TOP_CTS_BUFFERS)
-clock_tree_synthesis -clk_nets [concat $tap_nets $fabric_net] -max_skew $::env(TOP_CTS_MAX_SKEW)
+clock_tree_synthesis -clk_nets $gated_nets -max_skew $::env(TOP_CTS_MAX_SKEW)
+clock_tree_synthesis -clk_nets [concat $tap_nets $fabric_net] -max_skew $::env(TOP_CTS_MAX_SKEW) -clone_clock_gates
+
+# The PON count of each port leaves on one leaf net. Its bits may spread by 120 ps up to the partition, and launch
+# registers on different leaves of the slice's tree would spend most of that before the data moves.
+set gray_pins [lrepeat 8 {}]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_pon_time\.g_port\\?\[([0-7])\\?\]\.gray_q} [$inst getName] -> port]} {
+    lset gray_pins $port [concat [lindex $gray_pins $port] [list [$inst findITerm CLK]]]
+  }
+}
+foreach pins $gray_pins port {0 1 2 3 4 5 6 7} {
+  set loads {}
+  foreach iterm $pins {
+    dict incr loads [[$iterm getNet] getName]
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $loads] 0]
+  set leaf_net [$block findNet $leaf]
+  foreach iterm $pins {
+    if {[[$iterm getNet] getName] ne $leaf} {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+  }
+  puts "clock tree: PON count of port $port on $leaf, [llength $pins] registers, from [dict size $loads] leaf nets"
+}
+
+# The rest of each bit's spread is its register's clock to output time, falling against rising, so the launch
+# registers take the fastest scan flop, which repair is not to size down again.
+set gray_master [[ord::get_db] findMaster $::env(TOP_GRAY_FLOP)]
+foreach pins $gray_pins {
+  foreach iterm $pins {
+    [$iterm getInst] swapMaster $gray_master
+    set_dont_touch [[$iterm getInst] getName]
+  }
+}
 
 detailed_placement
 
@@ -248,6 +299,52 @@ foreach latency [slice_latencies] slice {0 1 2 3 4 5 6 7} {
   puts [format "summary cts clk_core slice %d: registers %.1f ps, partition %.1f ps (placement estimate, SS)" \
     $slice {*}$latency]
 }
+
+# mean latency of a clock's registers outside the partitions, in ps
+proc register_mean {clock_name} {
+  estimate_parasitics -placement
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [pin_arrival $pin "" $clock_name]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + [tcl::mathop::+ {*}$arrival] / 2.0}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# In scan shift every register is on one clock, and the AHB outputs' hold counts from the mean of the whole tree. The
+# AHB registers' own tree is short, so without this their outputs take a chain of hold buffers that func setup then
+# misses. Buffers at the root of clk_fabric bring its registers level with the core registers, which leaves the AHB
+# budgets as they were, since those count from the AHB registers' own mean.
+set fabric_port [$block findBTerm clk_fabric]
+set fabric_place [list [expr {[[$fabric_port getBBox] xMin] / double($dbu)}] \
+  [expr {[[$fabric_port getBBox] yMin] / double($dbu)}]]
+set core_mean [register_mean clk_core]
+set fabric_delays {}
+for {set round 0} {$round < 16} {incr round} {
+  set fabric_mean [register_mean clk_fabric]
+  if {$core_mean - $fabric_mean <= $step / 2.0} {
+    break
+  }
+  set root [lindex [[$fabric_port getNet] getITerms] 0]
+  set root_pin [[$root getInst] getName]/[[$root getMTerm] getName]
+  set buffer [insert_buffer -load_pins [list $root_pin] -location $fabric_place \
+    -buffer_cell $::env(TOP_TREE_PORT_CELL) -buffer_name clk_fabric_delay -net_name clk_fabric_delay]
+  lappend fabric_delays $buffer [[$root getNet] getName]
+  detailed_placement
+}
+if {[llength $fabric_delays]} {
+  set_dont_touch $fabric_delays
+}
+puts [format "summary cts clk_fabric: registers %.1f ps, core registers %.1f ps (placement estimate, SS)" \
+  [register_mean clk_fabric] $core_mean]
 
 check_placement
 write_db $::env(TOP_DB_OUT)

@@ -32,4 +32,14 @@ TIE_LOW := TIELOx1_ASAP7_75t_R L
 
 # registers without a scan twin, negative edge, asynchronous controls, latches and flow-inserted cells
 DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*
+
+# Register clock gates that synthesis infers on the enables of the RTL: the smallest gate of the RVT flavour, which
+# the layout does not resize, at least 4 and at most 32 register bits behind one gate (a tree is built behind each)
+CLOCK_GATE := ICGx1_ASAP7_75t_R
+CLOCK_GATE_MIN_BITS := 4
+CLOCK_GATE_MAX_BITS := 32
+SYNTH_GATED_DONT_USE := $(filter-out ICG*,$(DONT_USE)) ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L \
+  ICGx1_ASAP7_75t_SL
+SYNTH_GATING = SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
+  SYNTH_CLOCK_GATE_MAX_BITS=$(CLOCK_GATE_MAX_BITS)
 SCAN_FLOP := SDFHx1_ASAP7_75t_R

@@ -34,6 +34,38 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Register clock gates take scan_en on their test enable, so that shift clocks every register behind them. A gate that
+# clocks an SRAM keeps its own test enable (the RTL ties it low: shift never clocks the arrays). Tie cells that lose
+# their last load go.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set registers 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set old_net [$test_pin getNet]
+  $test_pin disconnect
+  $test_pin connect $enable_net
+  incr gates
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {[string match TIE* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+puts "scan swap: $gates register clock gates take scan_en on their test enable"
+
 set remaining 0
 foreach inst [$block getInsts] {
   if {[string match DFF* [[$inst getMaster] getName]]} {
