@@ -221,11 +221,21 @@ def add_flat_options(parser):
     parser.add_argument("--top-spef")
     parser.add_argument("--top-module", default="bmrx_top")
     parser.add_argument("--port", required=True, help="build folder of the routed partition")
+    parser.add_argument("--port-netlist", help="the partition's netlist, in place of the build folder's")
+    parser.add_argument("--port-spef", help="the partition's SPEF, with --port-netlist")
     parser.add_argument("--partitions", type=int, default=PARTITION_COUNT)
     parser.add_argument("--crossings", required=True, help="the partition's crossing constraints")
     parser.add_argument("--limits", required=True, help="the top's locked limits, for max_delay_ns")
     parser.add_argument("--writer", default="", help="command that runs a Tcl script on a routed database")
     parser.add_argument("--rcx-rules", default="")
+
+
+def port_level(options, scratch):
+    if options.port_netlist or options.port_spef:
+        netlist = need_file(options.port_netlist or "", "partition netlist")
+        spef = need_file(options.port_spef or "", "partition SPEF")
+        return netlist, spef, f"{netlist}, {spef}"
+    return resolve_level(options.port, scratch, options.writer, options.rcx_rules, options.timeout)
 
 
 def flat_settings(options, modes, crossings=True):
@@ -242,8 +252,7 @@ def flat_settings(options, modes, crossings=True):
         top_netlist, top_spef, note = resolve_level(options.top, scratch, options.writer, options.rcx_rules,
                                                     options.timeout)
         inputs.append(f"top: {note}")
-    port_netlist, port_spef, note = resolve_level(options.port, scratch, options.writer, options.rcx_rules,
-                                                 options.timeout)
+    port_netlist, port_spef, note = port_level(options, scratch)
     inputs.append(f"partition: {note}")
 
     instances = [f"u_port{index}" for index in range(options.partitions)]
@@ -276,7 +285,7 @@ def flat_settings(options, modes, crossings=True):
 def port_settings(options, modes):
     """Inputs of a session on the partition alone."""
     scratch = Path(options.out).parent / "levels"
-    netlist, spef, note = resolve_level(options.port, scratch, options.writer, options.rcx_rules, options.timeout)
+    netlist, spef, note = port_level(options, scratch)
     inputs = [f"partition: {note}"]
     mode_list = []
     for mode, sdc in modes:

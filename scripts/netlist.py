@@ -12,6 +12,10 @@ TOKEN = re.compile(r"""
 
 PLAIN_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 CONSTANTS = ("1'b0", "1'b1", "1'bx")
+BUFFER_CELL = re.compile(r"^(BUF|HB)")
+INVERTER_CELL = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE_CELL = re.compile(r"^ICG")
+FLAVOUR_SUFFIX = re.compile(r"_ASAP7_75t_\w+$")
 
 
 class NetlistError(Exception):
@@ -285,6 +289,7 @@ class Flat:
         self.parent = []
         self.names = []
         self.instances = []
+        self.paths = []
         self.constants = {value: self.new_net(value) for value in CONSTANTS}
         self.ports = []
         module = modules[top]
@@ -293,7 +298,7 @@ class Flat:
             net = self.new_net(bit)
             scope[bit] = net
             self.ports.append((bit, direction, net))
-        self.expand(module, "", scope)
+        self.expand(module, "", scope, ())
         self.finish()
 
     def new_net(self, name):
@@ -325,7 +330,7 @@ class Flat:
             scope[bit] = self.new_net(prefix + bit)
         return scope[bit]
 
-    def expand(self, module, prefix, scope):
+    def expand(self, module, prefix, scope, path):
         for left, right in module.assigns:
             for left_bit, right_bit in zip(left, right):
                 self.union(self.net(scope, prefix, left_bit), self.net(scope, prefix, right_bit))
@@ -341,7 +346,7 @@ class Flat:
                         raise NetlistError(f"{prefix}{name}: {len(bits)} bits on port {port} of {len(port_bits)}")
                     for port_bit, bit in zip(port_bits, bits):
                         child_scope[port_bit] = self.net(scope, prefix, bit)
-                self.expand(child, f"{prefix}{name}/", child_scope)
+                self.expand(child, f"{prefix}{name}/", child_scope, path + (name,))
                 continue
             if cell not in self.cell_pins:
                 raise NetlistError(f"{prefix}{name}: cell {cell} has no LEF view and no netlist")
@@ -359,6 +364,7 @@ class Flat:
                 for pin_bit, bit in zip(pin_bits, bits):
                     connections[pin_bit] = self.net(scope, prefix, bit)
             self.instances.append((cell, prefix + name, connections))
+            self.paths.append(path + (name,))
 
     def finish(self):
         self.instances = [(cell, name, {pin: self.find(net) for pin, net in pins.items()})
@@ -381,12 +387,103 @@ class Flat:
             else:
                 self.output_ports.setdefault(net, []).append(bit)
 
+    def reference(self, index, pin=None):
+        """Hierarchical reference to an instance, or to one of its pins, from the level's top."""
+        words = [part if PLAIN_NAME.match(part) else part + " " for part in self.paths[index]]
+        if pin is not None:
+            words.append(pin)
+        return ".".join(words)
+
+    def output_net(self, index, pins=("Y",)):
+        connections = self.instances[index][2]
+        for pin in pins:
+            if pin in connections:
+                return connections[pin]
+        return None
+
+    def trace_back(self, net, limit=1000):
+        """The input port behind a net through buffers, inverters and clock gates, its inversion, and the clock
+        gates passed, nearest first. The port is None where another cell or several drivers stand in the way."""
+        inverted = 0
+        gates = []
+        for _ in range(limit):
+            if net in self.input_ports:
+                return self.input_ports[net], inverted, gates
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return None, inverted, gates
+            index = drivers[0][0]
+            cell, _, connections = self.instances[index]
+            if BUFFER_CELL.match(cell):
+                net = connections.get("A")
+            elif INVERTER_CELL.match(cell):
+                net = connections.get("A")
+                inverted = 1 - inverted
+            elif CLOCK_GATE_CELL.match(cell):
+                net = connections.get("CLK")
+                gates.append(index)
+            else:
+                return None, inverted, gates
+            if net is None:
+                return None, inverted, gates
+        return None, inverted, gates
+
+    def gated_registers(self, clock_pins=("CLK",)):
+        """Registers whose clock passes a clock gate, each with the gates on its way, nearest first, and every gate
+        of the netlist with the registers behind it (through buffers, inverters and other gates)."""
+        gates = {index: [] for index, (cell, _, _) in enumerate(self.instances) if CLOCK_GATE_CELL.match(cell)}
+        registers = {}
+        for index, (cell, _, connections) in enumerate(self.instances):
+            if CLOCK_GATE_CELL.match(cell):
+                continue
+            for pin in clock_pins:
+                if pin not in connections:
+                    continue
+                _, _, passed = self.trace_back(connections[pin])
+                if passed:
+                    registers[index] = passed
+                    for gate in passed:
+                        gates[gate].append(index)
+        return registers, gates
+
     def net_name(self, net):
         for value, constant in self.constants.items():
             if self.find(constant) == net:
                 return value
         return self.names[net]
 
+
+
+def gate_models(model_files, cells, out_dir):
+    """Models of the clock gate cells used, from the project's own files, a copy for each other threshold flavour.
+    Returns the files and the RVT names of the cells, which the kit's copies must leave out."""
+    sources = {}
+    for path in model_files:
+        path = Path(path)
+        if not path.is_file():
+            raise NetlistError(f"clock gate model {path} is missing")
+        for name in re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M):
+            sources[name] = path.resolve()
+    out_dir = Path(out_dir)
+    files = []
+    replaced = set()
+    missing = []
+    for cell in sorted(cells):
+        base = FLAVOUR_SUFFIX.sub("_ASAP7_75t_R", cell)
+        if base not in sources:
+            missing.append(cell)
+            continue
+        replaced.add(base)
+        if cell == base:
+            files.append(sources[base])
+            continue
+        out_dir.mkdir(parents=True, exist_ok=True)
+        copy = out_dir / f"{cell}{sources[base].suffix}"
+        copy.write_text(re.sub(r"\b" + re.escape(base) + r"\b", cell, sources[base].read_text()))
+        files.append(copy)
+    if missing:
+        raise NetlistError(f"no model for clock gate {', '.join(missing)}")
+    return sorted(set(files)), replaced
 
 
 def kit_cell_models(kit_files, flavours, out_dir, drop=()):

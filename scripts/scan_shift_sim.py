@@ -11,20 +11,30 @@ import netlist
 import simulate
 
 SHIFT_PERIOD_PS = 5000
-BUFFER_CELL = re.compile(r"^(BUF|HB)")
-INVERTER_CELL = re.compile(r"^(INV|CKINV)")
-CLOCK_GATE_CELL = re.compile(r"^ICG")
+BUFFER_CELL = netlist.BUFFER_CELL
+INVERTER_CELL = netlist.INVERTER_CELL
+CLOCK_GATE_CELL = netlist.CLOCK_GATE_CELL
 SCAN_FLOP_CELL = re.compile(r"^SDFH")
 PLAIN_FLOP_CELL = re.compile(r"^DFFHQN")
 CAPTURE_MARK = "scan-shift capture:"
+CLOCK_MARK = "scan-shift clock:"
 
-# the scan flop gives ~SI with SE high and ~D with SE low, and the model reports any edge that takes D in shift
+# The scan flop gives ~SI with SE high and ~D with SE low, and the model reports any edge that takes D in shift. It
+# also reports an unknown clock, because an edge from or to X still moves the model, so a closed or unknown clock gate
+# would otherwise shift as well as an open one.
 SCAN_FLOP_MODEL = """
 `timescale 1ns/10ps
 module {cell} (QN, D, SE, SI, CLK);
   output reg QN;
   input D, SE, SI, CLK;
   reg reported = 1'b0;
+  reg clock_reported = 1'b0;
+  always @(CLK) begin
+    if (scan_shift_cells::shifting && $time > 0 && CLK !== 1'b0 && CLK !== 1'b1 && !clock_reported) begin
+      $display("{clock_mark} %m saw CLK=%b at %0t", CLK, $time);
+      clock_reported = 1'b1;
+    end
+  end
   always @(posedge CLK) begin
     if (scan_shift_cells::shifting && SE !== 1'b1 && !reported) begin
       $display("{mark} %m took D with SE=%b at %0t", SE, $time);
@@ -83,11 +93,7 @@ class Tracer:
         return self.flat.instances[index][0]
 
     def output_net(self, index, pins=("Y",)):
-        connections = self.flat.instances[index][2]
-        for pin in pins:
-            if pin in connections:
-                return connections[pin]
-        return None
+        return self.flat.output_net(index, pins)
 
     def next_stops(self, net):
         """Scan inputs and scan outputs that a net reaches through buffers and inverters."""
@@ -114,27 +120,8 @@ class Tracer:
 
     def source(self, net):
         """The port and the inversion behind a net, through buffers, inverters and clock gates."""
-        inverted = 0
-        for _ in range(1000):
-            if net in self.flat.input_ports:
-                return self.flat.input_ports[net], inverted
-            drivers = self.flat.drivers.get(net, [])
-            if len(drivers) != 1:
-                return None, inverted
-            index = drivers[0][0]
-            cell, _, connections = self.flat.instances[index]
-            if BUFFER_CELL.match(cell):
-                net = connections.get("A")
-            elif INVERTER_CELL.match(cell):
-                net = connections.get("A")
-                inverted = 1 - inverted
-            elif CLOCK_GATE_CELL.match(cell):
-                net = connections.get("CLK")
-            else:
-                return None, inverted
-            if net is None:
-                return None, inverted
-        return None, inverted
+        port, inverted, _ = self.flat.trace_back(net)
+        return port, inverted
 
     def clock_root(self, net):
         if net not in self.clock_roots:
@@ -185,8 +172,9 @@ def pattern_bits(number, length):
     return [generator.randint(0, 1) for _ in range(length)]
 
 
-def write_models(flat, kit_models, flavours, out_dir):
+def write_models(flat, kit_models, flavours, gate_model_files, out_dir):
     used = sorted({cell for cell, _, _ in flat.instances})
+    gates = [cell for cell in used if CLOCK_GATE_CELL.match(cell)]
     sequential = [cell for cell in used if "CLK" in flat.cell_pins[cell] and not CLOCK_GATE_CELL.match(cell)]
     unknown = [cell for cell in sequential if not SCAN_FLOP_CELL.match(cell) and not PLAIN_FLOP_CELL.match(cell)]
     if unknown:
@@ -197,11 +185,14 @@ def write_models(flat, kit_models, flavours, out_dir):
     replaced = set()
     for cell in sequential:
         template = SCAN_FLOP_MODEL if SCAN_FLOP_CELL.match(cell) else PLAIN_FLOP_MODEL
-        text.append(template.format(cell=cell, mark=CAPTURE_MARK))
+        text.append(template.format(cell=cell, mark=CAPTURE_MARK, clock_mark=CLOCK_MARK))
         replaced.add(re.sub(r"_ASAP7_75t_\w+$", "_ASAP7_75t_R", cell))
     own.write_text("".join(text))
 
-    return [own] + netlist.kit_cell_models(kit_models, flavours, out_dir / "cells", drop=replaced)
+    # the kit's gate models are left out, so that each gate runs on the project's own model
+    gate_files, gate_cells = netlist.gate_models(gate_model_files, gates, out_dir / "gates")
+    return [own] + gate_files + netlist.kit_cell_models(kit_models, flavours, out_dir / "cells",
+                                                        drop=replaced | gate_cells)
 
 
 def write_testbench(flat, top, clock_ports, cycles, patterns, path, trace_path):
@@ -284,6 +275,7 @@ def main():
     parser.add_argument("--cell-models", nargs="+", required=True, help="kit cell models, threshold flavour R")
     parser.add_argument("--flavours", nargs="+", default=["R"])
     parser.add_argument("--model", nargs="*", default=[], help="macro models")
+    parser.add_argument("--gate-model", nargs="*", default=[], help="clock gate cell models, threshold flavour R")
     parser.add_argument("--chain-clock", nargs="*", default=[], metavar="CHAIN CLOCK",
                         help="pairs of a chain number and the clock port of its flops")
     parser.add_argument("--pattern-bits", type=int, default=256)
@@ -334,6 +326,18 @@ def main():
     if plain_flops:
         problems.append(f"{count(plain_flops, 'flop')} without a scan input, first {plain_flops[0]}")
 
+    # every register clock gate opens on scan_en; a gate without registers (an SRAM's) keeps its own test enable
+    gated, gates = flat.gated_registers()
+    register_gates = {gate: behind for gate, behind in gates.items() if behind}
+    gates_off = []
+    for gate, behind in sorted(register_gates.items()):
+        connections = flat.instances[gate][2]
+        source, inverted = tracer.source(connections["SE"]) if "SE" in connections else (None, 0)
+        if source != "scan_en" or inverted:
+            gates_off.append(f"{flat.instances[gate][1]} ({count(behind, 'flop')} behind it)")
+    if gates_off:
+        problems.append(f"{count(gates_off, 'clock gate')} with SE off scan_en, first {gates_off[0]}")
+
     # scan enable and clocks at every flop
     disabled = []
     for index in scan_flops:
@@ -365,7 +369,7 @@ def main():
 
     # shift a pattern through every chain at once
     try:
-        files = write_models(flat, args.cell_models, args.flavours, out_dir) + \
+        files = write_models(flat, args.cell_models, args.flavours, args.gate_model, out_dir) + \
             [Path(model).resolve() for model in args.model] + [Path(path).resolve() for path in args.netlist]
     except netlist.NetlistError as error:
         print(f"scan shift {level}: FAIL, {error}")
@@ -381,6 +385,8 @@ def main():
     trace_path.unlink(missing_ok=True)
     write_testbench(flat, args.top, clock_ports, cycles, patterns, testbench, trace_path)
     print(f"shift clock on {', '.join(sorted(clock_ports))}, scan_en high, other inputs unknown")
+    print(f"clock gates: {len(gates)}, {len(register_gates)} of them with registers behind them, "
+          f"{len(gates) - len(register_gates)} without")
     log_path = out_dir / "simulation.log"
     try:
         code, seconds = simulate.run(args.simulator, [testbench] + files, "scan_shift_tb", out_dir, log_path,
@@ -390,6 +396,10 @@ def main():
         return 1
     log = log_path.read_text(errors="replace")
     captures = [line for line in log.splitlines() if line.startswith(CAPTURE_MARK)]
+    unknown_clocks = [line for line in log.splitlines() if line.startswith(CLOCK_MARK)]
+    gated_names = {"scan_shift_tb.dut." + ".".join(part.lstrip("\\") for part in flat.paths[index]): index
+                   for index in gated}
+    unclocked = {gated_names.get(line[len(CLOCK_MARK):].split()[0]) for line in unknown_clocks} - {None}
     if code != 0:
         problems.append(f"the simulator exited with {code} (log {log_path})")
     elif "scan-shift done:" not in log:
@@ -397,9 +407,13 @@ def main():
     if captures:
         problems.append(f"{count(captures, 'flop')} took D while scan_en was high, first: "
                         f"{captures[0][len(CAPTURE_MARK):].strip()}")
+    if unknown_clocks:
+        problems.append(f"{count(unknown_clocks, 'flop')} saw an unknown clock, first: "
+                        f"{unknown_clocks[0][len(CLOCK_MARK):].strip()}")
 
     results, measured = judge(trace_path, chains, patterns)
-    print(f"{'chain':>5}  {'clock':<12} {'traced':>7} {'shifted':>7}  {'parity':<14} pattern")
+    print(f"{'chain':>5}  {'clock':<12} {'traced':>7} {'gated':>7} {'shifted':>7}  {'parity':<14} pattern")
+    gated_shifted = 0
     for number in sorted(chains):
         chain = chains[number]
         clock = ",".join(sorted(str(root) for root in chain.clocks)) or "-"
@@ -407,8 +421,11 @@ def main():
         shifted, parity = measured.get(number, (None, None))
         parity_text = "-" if parity is None else ("inverting" if parity else "non-inverting")
         outcome = results.get(number)
-        print(f"{number:>5}  {clock:<12} {traced:>7} {shifted if shifted is not None else '-':>7}  "
+        behind_gates = sum(1 for index in chain.flops if index in gated)
+        print(f"{number:>5}  {clock:<12} {traced:>7} {behind_gates:>7} {shifted if shifted is not None else '-':>7}  "
               f"{parity_text:<14} {'intact' if outcome is None else outcome}")
+        if outcome is None and not chain.problem and shifted == len(chain.flops):
+            gated_shifted += sum(1 for index in chain.flops if index in gated and index not in unclocked)
         if outcome is not None:
             problems.append(f"chain {number}: {outcome}")
         elif not chain.problem:
@@ -418,7 +435,12 @@ def main():
                 problems.append(f"chain {number} came out {parity_text}, the trace gives the other parity")
 
     total = sum(len(chain.flops) for chain in chains.values())
-    figures = (f"{len(chains)} chains, {total} of {len(scan_flops)} scan flops, {args.pattern_bits}-bit pattern, "
+    gated_flops = [index for index in scan_flops if index in gated]
+    if gated_shifted != len(gated_flops):
+        problems.append(f"{gated_shifted} of {len(gated_flops)} flops behind clock gates shifted")
+    figures = (f"{len(chains)} chains, {total} of {len(scan_flops)} scan flops, "
+               f"{gated_shifted} of {len(gated_flops)} flops behind {len(register_gates)} clock gates shifted, "
+               f"{count(unknown_clocks, 'unknown clock')}, {args.pattern_bits}-bit pattern, "
                f"{cycles} shift cycles at {SHIFT_PERIOD_PS} ps, {count(captures, 'capture')} of D, "
                f"simulation {seconds:.0f} s, total {time.monotonic() - started:.0f} s")
     for problem in problems:

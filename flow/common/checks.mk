@@ -5,6 +5,9 @@ CHECK_PORTS := 0 1 2 3 4 5 6 7
 CHECK_LEFS = $(CELL_LEFS) $(TOP_SRAM_LEF)
 SRAM_MODEL := rtl/models/fakeregfile_128x64.sv
 
+# the register clock gates run on the project's own model in place of the kit's
+GATE_MODEL := tb/models/ICGx1_ASAP7_75t_R.sv
+
 # the kit has cell models of the RVT flavour only, so the checks copy them to the other flavours at run time
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
@@ -25,7 +28,7 @@ SCAN_PORT_DB ?= $(PORT_BUILD)/7_place.odb
 SCAN_TOP_DB ?= $(TOP_BUILD)/3_3_place.odb
 
 SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --lef $(CHECK_LEFS) --cell-models $(CELL_MODELS) \
-  --flavours $(VT_TAGS) --simulator '$(SIM_NETLIST_RUN)' --timeout 1800
+  --gate-model $(GATE_MODEL) --flavours $(VT_TAGS) --simulator '$(SIM_NETLIST_RUN)' --timeout 1800
 
 # chains 2p and 2p+1 of the top are those of partition p
 SCAN_PORT_CHAIN_CLOCKS := 0 rx_clk0 1 clk_core 2 rx_clk1 3 clk_core 4 rx_clk2 5 clk_core 6 rx_clk3 7 clk_core \
@@ -49,8 +52,9 @@ check-scan-top: $(SCAN_CHECK_AFTER)
 	  --model $(SRAM_MODEL) --chain-clock $(SCAN_PORT_CHAIN_CLOCKS) $(TOP_SCAN_CHAINS) --out $(CHECK_BUILD)/scan_top
 
 
-# the check must refuse a chain cut in its middle and a flop whose SE is tied low
+# the check must refuse a chain cut in its middle, a flop whose SE is tied low and a clock gate whose SE is tied low
 SCAN_BAD := $(CHECK_BUILD)/scan_bad
+GATE_CASES := tests/cases/gates
 
 check-scan-bad: $(SCAN_CHECK_AFTER)
 	@mkdir -p $(SCAN_BAD)
@@ -68,10 +72,18 @@ check-scan-bad: $(SCAN_CHECK_AFTER)
 	  --out $(SCAN_BAD)/se > $(SCAN_BAD)/se.txt
 	@cat $(SCAN_BAD)/se.txt
 	grep -q "^  1 flop took D while scan_en was high" $(SCAN_BAD)/se.txt
-	@echo "check-scan-bad: the cut chain and the flop off scan_en were refused"
+	$(PYTHON) $(GATE_CASES)/tie_gate_pin.py --pin SE --netlist $(SCAN_BAD)/bmrx_port.v --top bmrx_port \
+	  --lef $(CHECK_LEFS) --out $(SCAN_BAD)/gate_se/bmrx_port.v
+	! $(SCAN_SIM) --top bmrx_port --netlist $(SCAN_BAD)/gate_se/bmrx_port.v --chain-clock $(SCAN_CHAINS) \
+	  --out $(SCAN_BAD)/gate_se > $(SCAN_BAD)/gate_se.txt
+	@cat $(SCAN_BAD)/gate_se.txt
+	grep -q "^  1 clock gate with SE off scan_en, first " $(SCAN_BAD)/gate_se.txt
+	grep -q "^  [0-9]* flops* saw an unknown clock" $(SCAN_BAD)/gate_se.txt
+	@echo "check-scan-bad: the cut chain, the flop off scan_en and the clock gate off scan_en were refused"
 
 # four-state reset check of the synthesized netlists, partitions as their own netlists at the top
-RESET_CHECK = $(PYTHON) scripts/reset_x_check.py --cell-models $(CELL_MODELS) --flavours $(VT_TAGS) \
+RESET_CHECK = $(PYTHON) scripts/reset_x_check.py --lef $(CHECK_LEFS) --cell-models $(CELL_MODELS) \
+  --gate-model $(GATE_MODEL) --flavours $(VT_TAGS) \
   --qualify pay_data=pay_valid 'rpt_*=rpt_valid' --simulator '$(SIM_NETLIST_RUN)' --timeout 1800
 
 RESET_PORT_ARGS = --top bmrx_port --clock rx_clk=1280 clk_core=709 --reset rx_rst_n=rx_clk core_rst_n=clk_core \
@@ -83,19 +95,29 @@ RESET_TOP_ARGS = --top bmrx_top --clock clk_core=709 clk_fabric=2500 $(foreach p
 check-reset: check-reset-port check-reset-top
 
 check-reset-port: $(RESET_PORT_AFTER)
-	$(RESET_CHECK) $(RESET_PORT_ARGS) --netlist $(PORT_BUILD)/synth.v --out $(CHECK_BUILD)/reset_port
+	$(RESET_CHECK) $(RESET_PORT_ARGS) --netlist $(PORT_BUILD)/synth.v --rtl $(PORT_SOURCES) --out $(CHECK_BUILD)/reset_port
 
 check-reset-top: $(RESET_TOP_AFTER)
-	$(RESET_CHECK) $(RESET_TOP_ARGS) --netlist $(TOP_NETLIST) $(PORT_BUILD)/synth.v --out $(CHECK_BUILD)/reset_top
+	$(RESET_CHECK) $(RESET_TOP_ARGS) --netlist $(TOP_NETLIST) $(PORT_BUILD)/synth.v \
+	  --rtl $(TOP_SOURCES) $(filter-out $(TOP_SOURCES),$(PORT_SOURCES)) \
+	  --out $(CHECK_BUILD)/reset_top
 
-# the check must refuse a partition whose rx_active flop has lost its reset
+# the check must refuse a partition whose rx_active flop has lost its reset, and one whose burst controller has a
+# clock gate that never opens
 RESET_BAD := $(CHECK_BUILD)/reset_bad
 
 check-reset-bad: $(RESET_PORT_AFTER)
 	@mkdir -p $(RESET_BAD)
 	$(PYTHON) scripts/break_netlist.py reset --netlist $(PORT_BUILD)/synth.v --top bmrx_port --lef $(CHECK_LEFS) \
 	  --output rx_active --out $(RESET_BAD)/bmrx_port.v
-	! $(RESET_CHECK) $(RESET_PORT_ARGS) --netlist $(RESET_BAD)/bmrx_port.v --out $(RESET_BAD) > $(RESET_BAD).txt
+	! $(RESET_CHECK) $(RESET_PORT_ARGS) --netlist $(RESET_BAD)/bmrx_port.v --rtl $(PORT_SOURCES) --out $(RESET_BAD) \
+	  > $(RESET_BAD).txt
 	@cat $(RESET_BAD).txt
 	grep -q "^  rx_active is unknown" $(RESET_BAD).txt
-	@echo "check-reset-bad: the partition without its rx_active reset was refused"
+	$(PYTHON) $(GATE_CASES)/tie_gate_pin.py --pin ENA --under u_burst_ctl. --netlist $(PORT_BUILD)/synth.v \
+	  --top bmrx_port --lef $(CHECK_LEFS) --out $(RESET_BAD)_gate/bmrx_port.v
+	! $(RESET_CHECK) $(RESET_PORT_ARGS) --netlist $(RESET_BAD)_gate/bmrx_port.v --rtl $(PORT_SOURCES) \
+	  --out $(RESET_BAD)_gate > $(RESET_BAD)_gate.txt
+	@cat $(RESET_BAD)_gate.txt
+	grep -q "^  [0-9]* registers behind 1 clock gate missed their RTL value" $(RESET_BAD)_gate.txt
+	@echo "check-reset-bad: the partition without its rx_active reset and the closed clock gate were refused"

@@ -4,6 +4,7 @@ EQUIV_BUILD := build/equiv
 EQUIV_PORT := $(EQUIV_BUILD)/port
 EQUIV_TOP := $(EQUIV_BUILD)/top
 EQUIV_BAD := $(EQUIV_BUILD)/port_bad
+EQUIV_BAD_GATE := $(EQUIV_BUILD)/port_bad_gate
 
 # the checks run the flow first, unless EQUIV_AFTER is set empty
 EQUIV_AFTER ?= flow
@@ -50,7 +51,7 @@ equiv-port-inputs: $(EQUIV_AFTER)
 	@echo "synthesis of bmrx_port again, with its inner stages"
 	@env SYNTH_TOP=bmrx_port SYNTH_NETLIST=$(EQUIV_PORT)/synth/synth.v SYNTH_REPORTS=$(EQUIV_PORT)/synth \
 	  SYNTH_STAGES=$(EQUIV_PORT)/in/st SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_LIBS="$(LIBS_SS)" \
-	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RC_TCL=$(RC_TCL) \
+	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" SYNTH_DONT_USE="$(SYNTH_GATED_DONT_USE)" $(SYNTH_GATING) SYNTH_RC_TCL=$(RC_TCL) \
 	  SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BLACKBOXES= \
 	  SYNTH_SOURCES="$(PORT_SOURCES)" SYNTH_SDC=$(PORT_SDC) SYNTH_SDC_DIR=$(PORT_SDC_DIR) \
 	  $(SYNTH_RUN) > $(EQUIV_PORT)/synth/synth.log 2>&1 || { tail -n 20 $(EQUIV_PORT)/synth/synth.log; exit 1; }
@@ -72,7 +73,7 @@ equiv-top-inputs: $(EQUIV_AFTER)
 	@echo "synthesis of bmrx_top again, with its inner stages"
 	@env SYNTH_TOP=bmrx_top SYNTH_NETLIST=$(EQUIV_TOP)/synth/synth.v SYNTH_REPORTS=$(EQUIV_TOP)/synth \
 	  SYNTH_STAGES=$(EQUIV_TOP)/in/st SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_LIBS="$(TOP_SS_LIBS) $(TOP_SRAM_LIB)" \
-	  SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SRAM_LEF)" SYNTH_DONT_USE="$(TOP_DONT_USE)" \
+	  SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SRAM_LEF)" SYNTH_DONT_USE="$(SYNTH_GATED_DONT_USE)" $(SYNTH_GATING) \
 	  SYNTH_RC_TCL=$(RC_TCL) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  SYNTH_BLACKBOXES=bmrx_port SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(TOP_SDC_DIR) \
 	  $(SYNTH_RUN) > $(EQUIV_TOP)/synth/synth.log 2>&1 || { tail -n 20 $(EQUIV_TOP)/synth/synth.log; exit 1; }
@@ -82,12 +83,20 @@ equiv-top-inputs: $(EQUIV_AFTER)
 equiv-top: equiv-top-inputs
 	$(EQUIV_RUN) --dir $(EQUIV_TOP) --name equiv-top
 
-# the check must find the partition with one AND gate of the slicer turned into an OR gate
+# reference and hints of the partition's check, for a broken copy of its netlist
+equiv_bad_inputs = rm -rf $(1); mkdir -p $(1)/in; \
+  cp -r $(EQUIV_PORT)/in/ref.v $(EQUIV_PORT)/in/ref.v.boxes $(EQUIV_PORT)/in/st $(1)/in/
+
+# the check must find the partition with one AND gate of the slicer turned into an OR gate, and with the enable of
+# one inferred clock gate of the burst control tied high
 equiv-bad: equiv-port-inputs
-	rm -rf $(EQUIV_BAD)
-	mkdir -p $(EQUIV_BAD)/in
-	cp -r $(EQUIV_PORT)/in/ref.v $(EQUIV_PORT)/in/ref.v.boxes $(EQUIV_PORT)/in/st $(EQUIV_BAD)/in/
+	$(call equiv_bad_inputs,$(EQUIV_BAD))
 	$(PYTHON) tests/cases/equiv/change_gate.py --netlist $(EQUIV_PORT)/in/net.v --scope u_slicer. \
 	  --cell AND2x2 --to OR2x2 --out $(EQUIV_BAD)/in/net.v
 	@$(EQUIV_PORT_JOB) --dir $(EQUIV_BAD)
 	$(EQUIV_RUN) --dir $(EQUIV_BAD) --name equiv-bad --expect different
+	$(call equiv_bad_inputs,$(EQUIV_BAD_GATE))
+	$(PYTHON) tests/cases/equiv/tie_gate_enable.py --netlist $(EQUIV_PORT)/in/net.v --scope u_burst_ctl. \
+	  --out $(EQUIV_BAD_GATE)/in/net.v
+	@$(EQUIV_PORT_JOB) --dir $(EQUIV_BAD_GATE)
+	$(EQUIV_RUN) --dir $(EQUIV_BAD_GATE) --name equiv-bad-gate --expect different

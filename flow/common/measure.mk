@@ -70,7 +70,7 @@ measure-gray-port:
 # Bad inputs. A stand-in top places the routed partition eight times and wires it straight to its own pins, with the
 # Gray registers of the real top and, where asked, a chain of buffers on one clock or one Gray bit. The routed die
 # with two nets left out of the top's SPEF, one inside the top and one that reaches a partition pin, must be refused
-# for those two alone.
+# for those two alone. The routed partition without the registers behind one clock gate must be refused for that gate.
 MEASURE_BAD := $(MEASURE_BUILD)/bad
 MEASURE_CASES := tests/cases/measure
 stand_in = $(PYTHON) $(MEASURE_CASES)/stand_in.py --netlist $(PORT_BUILD)/final.v --out $(MEASURE_BAD)/$(1) $(2)
@@ -107,7 +107,15 @@ measure-clocks-bad:
 	@cat $(MEASURE_BAD)/clocks.txt
 	grep -q "^  over the limit: SS clk_core skew in whole die" $(MEASURE_BAD)/clocks.txt
 	grep -q "^clock skew and insertion: FAIL" $(MEASURE_BAD)/clocks.txt
-	@echo "measure-clocks-bad: eight buffers on one partition's clk_core were refused"
+	$(PYTHON) $(MEASURE_CASES)/drop_gate.py --netlist $(PORT_BUILD)/final.v --lef $(MEASURE_LEFS) \
+	  --out $(MEASURE_BAD)/dropped_gate/final.v
+	! $(PYTHON) scripts/measure_clocks.py $(MEASURE_SESSION) --level port --sdc constraints/bmrx_port.func.sdc \
+	  --port-netlist $(MEASURE_BAD)/dropped_gate/final.v --port-spef $(PORT_BUILD)/final.spef \
+	  --out $(MEASURE_BAD)/clocks_gate > $(MEASURE_BAD)/clocks_gate.txt
+	@cat $(MEASURE_BAD)/clocks_gate.txt
+	grep -q "^  over the limit: 1 clock gate reaches no register and no macro, first " $(MEASURE_BAD)/clocks_gate.txt
+	grep -q "^clock skew and insertion: FAIL (1 over the limit)" $(MEASURE_BAD)/clocks_gate.txt
+	@echo "measure-clocks-bad: eight buffers on one partition's clk_core and a gate without its registers were refused"
 
 measure-gray-bad:
 	@mkdir -p $(MEASURE_BAD)
