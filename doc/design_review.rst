@@ -301,3 +301,174 @@ Lesser points settled in the specification: the elastic buffer depth against the
 synchronizer depth for stamps, keeping the eight Gray registers and the equal reset pipelines apart in synthesis, payload
 end counted from the boundary, statistics latched at the boundary, host reads and invalidates against prefetches and
 write-backs, and the split of the ``ptm_gray`` bound between the levels.
+
+Fifth round
+-----------
+
+The register clock gating of release 2.0 was reviewed before any layout of it was judged. The RTL, the constraints,
+the flow and check scripts as changed for the release, and the two synthesized netlists with their register records
+were read against the specification, the interface and the verification notes. A short script traced every gate of
+both netlists (97 in the partition, 110 register gates and 32 SRAM gates at the top): its clock, its test enable, the
+registers behind it and the registers and ports in its enable cone, and for every gated bit whether each reset
+register in its data cone is also in its gate's enable cone. Two small cases were tried on the installed tools: the
+timer on two registers, one behind a gate whose test enable was held at 0, held at 1 or left free, and the
+equivalence checker on a four-bit register written with an enable against the same register behind two gates, once
+with a gate that lacks the reset term. No flow, check or sign-off was run, so every "covered by" below names a run
+still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - Scan shift timing of every gated register. Both ``scan_shift`` files hold ``scan_en`` at 1 by case analysis on
+       the port, and the scan swap puts every register gate's test enable on that net. With its test enable held at
+       1 a gate passes no edge in the timer (the two-register case gave no path to the register behind the gate, and
+       the usual path with the test enable at 0 or free). The sign-off reads these files as they are, so in
+       ``scan_shift`` the 2,119 gated bits of each partition and the 2,160 of the top have no clock: shift setup and
+       hold into and out of them go untimed, and the constrained check should count them. The flow lifts the case
+       analysis in its own sessions only, so the flow and the sign-off time different modes.
+     - In ``bmrx_port.scan_shift.sdc`` and ``bmrx_top.scan_shift.sdc``, hold 1 by case analysis on the SE pins of
+       the scan flops (cells ``SDFH*``) in place of the port, applied only where such cells exist so that the
+       synthesized netlist reads the file too, and give ``scan_en`` a 1000 ps input delay against ``scan_clk`` like
+       the other shift inputs, so that the gates' test-enable checks are timed. Then remove the
+       ``unset_case_analysis`` lines from both levels' ``corners.tcl``. The specification's Clocks and modes section
+       must say that ``scan_en`` reaches the gates free in ``scan_shift``.
+     - sign-off timing, hold and constrained in ``scan_shift`` at both levels; not run
+   * - G2
+     - medium
+     - A gate samples its enable at its own clock pin, which is earlier than its registers by the gate and the tree
+       behind it. Synthesis timed the enables with ideal clocks, so it did not see that loss. Deep enables on
+       clk_core: the report stream's queue entries (24 gates of ``u_report_arb``), the register file and read
+       gather, the partition's ``rpt_bus`` (``u_report_xfer.clockgate$_1`` to ``$_6``) and the elastic buffer's read
+       side (``u_elastic_buf.clockgate$_1`` and ``$_2``, a compare of ``rd_gray`` with the synchronized pointer). The
+       top closed at +41.0 ps in run s06. The partition inputs ``seed_valid`` and ``cfg_valid`` now end on gate
+       enables (``u_seed_xfer.clockgate$_1`` to ``$_5``, ``u_cfg_xfer.clockgate$_1`` and ``$_2``), while their 429 ps
+       inside budget is counted from the registers' mean arrival.
+     - No change is needed to make the check exist, because the gate's enable setup is a library check that the
+       sign-off times with propagated clocks. The specification's Partition budgets section must note that these two
+       inputs end on gate enables, earlier than the mean arrival by the gate's branch. If the routed top misses, the
+       entry enables of the report stream are the first to register.
+     - sign-off slack at SS on both levels, and the flat timing; not run
+   * - G3
+     - medium
+     - Gated and free sinks of one domain. The partition builds every tree in one call from the clock sources, saying
+       that this balances gate branches against free registers. The top builds the gated nets first in a separate
+       call, saying that a net built in the same call is not balanced against the free registers, and then builds the
+       taps with gate copying allowed, after the gated nets already have their trees. Both claims are about the same
+       tree builder, so one of them is wrong, and a gate copied in the top's second call may drive a net whose tree
+       was built before the copy. A gated register that lands 60 ps late against its free neighbours also costs the
+       hold of every free-to-gated path (G4).
+     - Settle the order from measurements, not from either comment: run ``make measure-clocks`` on both levels at SS
+       and FF, compare the gated and free rows of every domain with the 60 ps, 120 ps, 380 ps and 650 ps limits, and
+       use the order that meets them at both levels. Keep the result in a run record.
+     - ``make measure-clocks`` (gated and free sinks apart, and a gate without registers refused by its bad input);
+       sign-off clocks; not run
+   * - G4
+     - low
+     - Hold behind gates at FF. A register behind a gate that the tree has not fully balanced captures late, so paths
+       from free to gated registers lose hold by the difference, and gated-to-free paths gain it. Each scan chain
+       mixes gated and free flops by location, so the same holds for the QN-to-SI hops of shift. The crossings keep
+       no hold check and are not affected.
+     - None beyond G1 and G3. Functional hold is timed and repaired as before, and shift hold is timed once G1 is
+       fixed.
+     - sign-off hold at FF in both modes; ``make check-scan``; not run
+   * - G5
+     - low
+     - Gray and held launches. No synchronizer stage, reset state, acknowledge toggle, ``allow_state`` or top
+       ``gray_q`` is gated. Gated launches are ``u_elastic_buf.wr_gray`` (``clockgate$_19``, with ``wr_ptr``),
+       ``rd_gray`` (``clockgate$_2``), the request toggles of the seed, configuration and report transfers
+       (``clockgate$_5``, ``$_2`` and ``$_12`` of their units, each with part of its held bus) and the AHB slave's
+       ``req_toggle`` (``u_slave.clockgate$_2``). All bits of each Gray pointer share one gate, so the gate's delay is
+       common, and the data checks take clock arrivals into account, so a copied gate would be measured. The 600 ps
+       maximum delays start at the register's clock pin without latency and do not change. The held registers are
+       held by their closed gates exactly as by the former enable muxes. Those muxes are gone, and the held-bus
+       checks now end at the reset gate in front of each capture register (NOR2 in front of ``grant_*``, ``rpt_bus``,
+       ``access_w*`` and ``hrdata``, NAND2 or NOR2 in front of ``cfg_rx``, OR4 in front of ``pay_data`` and
+       ``pay_tag``), which the end search still finds.
+     - The specification's Bus skew section and the comment of the crossing files must name the reset gate, not
+       the enable mux, as the end of a held-bus check.
+     - sign-off timing (data checks); the Gray bus skew report; not run
+   * - G6
+     - low
+     - Synthesis now reads the clocks as asynchronous groups, contrary to "no crossing is cut by a false path or a
+       clock group". It no longer sees the crossings' bounds or bus checks, which took the partition from 36,260 to
+       35,194 cells in run s05, so the netlist that layout starts from has its crossings untimed.
+     - The specification's Crossing exceptions section must give the synthesis-only groups and their reason, and say
+       that the layout and the sign-off read the bounds in full. The cell and endpoint counts of the next sign-off
+       record will move from run s09's.
+     - sign-off crossings and record; the early sign-off run on the synthesized netlist
+   * - G7
+     - none
+     - Synchronous reset of gated registers. For every gated bit of both netlists, every reset register in its data
+       cone is in its gate's enable cone, and no gate enable starts on another clock. Receive-side gates take
+       ``rx_rst`` or ``rx_xing_rst`` from ``u_reset_ctl`` (pin synchronizer, ``core_rst_seen``, ``rx_rst_state``,
+       ``xing_delay``), core-side gates ``core_xing_rst``, the top's gates its reset pipes, and the AHB slave's four
+       gates ``hresetn`` as delivered on clk_fabric. Where reset and enable come from different terms (for example
+       ``rx_xing_rst`` and ``~rx_rst & send_head`` in ``port_report_xfer``) both are registers of the gate's own clock,
+       so the gate opens on the first edge that sees the reset, as the enable mux did. The domain's clock must run
+       during reset, as before.
+     - None.
+     - ``make check-reset`` (every gated register against its RTL reset value, and a gate whose enable never opens
+       refused); ``make equiv``; the bench run ``resets`` on netlists (sign-off gatesim)
+   * - G8
+     - none
+     - Scan shift through every gate. In both netlists every register gate drives only flops (4 to 32) and its test
+       enable sits on a tie cell, which the scan swap replaces by ``scan_en``, finding the gate by a scan flop on its
+       output net. The SRAM gates drive one macro each and keep the RTL's tie, which at the top one register gate of
+       each ``u_ctx_mem`` also used, so that tie stays for the SRAM gates. The swap runs before the tree builder, as
+       it must, because the gates' output nets drive buffers afterwards. Capture with ``scan_en`` low clocks a gated
+       register only when its enable is true.
+     - None.
+     - ``make check-scan`` (every chain, and a gate with its test enable tied low refused)
+   * - G9
+     - none
+     - Elastic buffer words. Write side: ``word_held[i]`` behind two gates a word (``clockgate$_3`` to ``$_18``),
+       enable ``rx_xing_rst | write & wr_ptr == i``, and ``wr_ptr`` with ``wr_gray`` behind ``clockgate$_19``, enable
+       ``rx_xing_rst | write``. Read side: ``rd_ptr``, ``rd_gray``, ``pay_data`` and ``pay_tag`` behind
+       ``clockgate$_1`` and ``$_2``, enable ``core_xing_rst | ~empty``, with ``pay_valid`` free. A word is still
+       written on the edge that moves the pointer and read two core cycles after the pointer can first be caught. A
+       late capture clock only adds to the 709 ps margin.
+     - None.
+     - bench runs ``workload`` and ``resets`` on netlists; Gray bus skew report
+   * - G10
+     - none
+     - Coefficient load at the boundary. Only ``u_ffe.cur_tap``, ``cur_gain`` and ``cur_phase`` are gated (one gate,
+       32 bits), enabled by the registered ``u_arbiter.state_load`` or the receive reset. The arbiter's per-lane select
+       registers and the lane muxes load every cycle and have no gate, so the select fanout and the eight-edge
+       latency are as before.
+     - None.
+     - bench run ``offsets`` and the RTL latency assertion; sign-off slack of rx_clk
+   * - G11
+     - low
+     - Power. The sign-off runs the workload on the final netlist with ``scan_en`` held at 0 and needs activity on 95%
+       of pins, clock pins included, so a gated register's clock pin toggles only when its gate opens and the figure
+       will fall. The share is bounded: 32% of the partition's bits and 18% of the top's are gated, and the data path
+       that loads every cycle is not. The gates and the buffers behind them add power of their own, and the static
+       drop follows the same figure.
+     - None. The targets table and the run records must take the new figures from the next sign-off.
+     - sign-off power and ir at both levels; not run
+   * - G12
+     - none
+     - Equivalence with gates. The checker proves gates from their cells, and takes nothing from the hints. On the
+       small case it proved two gates that share one enable equal to the enable form, and found the gate without the
+       reset term, naming it. The flow's netlists hold ``scan_en`` at 0, so every test enable is 0. Glitches on the
+       gated clocks are not checked there (``control_rule`` off), and need none, because the gate's latch holds its
+       enable while the clock is high if the enable meets its setup and hold (G2, G4).
+     - None.
+     - ``make equiv`` (and its bad input with one gate's enable tied high); not run at full size
+   * - G13
+     - low
+     - Partition mutant 102 and the third report entry. The partition's interface lets the top hold ``rpt_ready``
+       low without bound and lets a grant in while the latest burst's report is untaken, so three reports can wait
+       in ``port_report_xfer``. As the top's write-back is written, it never holds a report that long, so the bench,
+       which drives the top, cannot reach it (verification notes, Mutants and coverage).
+     - None for this release, because the testbench is locked. It stays an open point of the partition's
+       verification.
+     - not covered

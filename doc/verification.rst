@@ -325,6 +325,17 @@ partition   103     the slots' stamps are not reset                          a r
                                                                              end has written since the reset
 ==========  ======  =======================================================  ==================================================
 
+The partition's interface allows three reports to wait in one partition, so the gap behind mutant 102 is a weakness
+of the bench. Under Partition ``bmrx_port`` the interface puts no bound on how long the top
+may hold ``rpt_ready`` low, and ``seed_ready`` counts only the reports older than the latest finished burst. A grant
+is therefore taken while the latest burst's report waits, and two more bursts can end behind it. The RTL provides
+for that case: ``port_burst_ctl`` sets ``allow`` while at most one report is untaken (lines 420 to 422),
+``port_report_xfer`` accepts a report while fewer than three are outstanding (line 36) and writes the third into
+queue entry 1 (lines 61 to 63). Only the top keeps the case away. ``top_writeback`` drops ``rpt_ready`` only while
+its own two places for the port are in use (lines 76 to 98), and the report stream serves each port within eight
+cycles, so the top never holds a report for the 18 or so core cycles that two more bursts need. The bench drives
+the top alone and cannot change in this release, so queue entry 1 and mutant 102 are verified by nothing.
+
 Coverage over the twelve runs is 99.3% of lines and 98.5% of branches at the top, and 99.0% and 97.4% at the
 partition. These points are not reached:
 
