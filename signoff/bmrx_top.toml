@@ -81,3 +81,8 @@ reason = "raw receive resets and the Gray PON count enter synchronizers inside t
 what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]"]
 reason = "the slave takes only single 32-bit transfers, treats SEQ as NONSEQ and grants every protection level, so burst type, protection and the low bit of htrans carry nothing it uses"
+
+# Release 2.0 target: a fifth below release 1.1's 134.65 mW (partitions included) on the same workload at SS
+[[goal]]
+figure = "power_mw"
+max = 107.7
