@@ -101,7 +101,13 @@ Clock skew and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``measure_clocks.py`` takes the functional mode at both corners. The sinks of a clock are the clock pins of the
-registers that its rising edge triggers, without macros and clock gates. The latency of a sink is taken midway
+registers that its rising edge triggers, without macros and clock gates. A register is gated if its clock passes a
+clock gate: the script follows each gate's output through buffers, inverters and further gates to the register and
+macro clock pins behind it, and reports the gated and the free sinks of every domain in rows of their own beside the
+row of all sinks. The limits are judged on all sinks of a domain together, so every gated sink counts. A gate that
+reaches no register and no macro, or a gated register without an arrival, fails the script, and ``gates.rpt`` lists
+each gate with its sinks. ``make measure-clocks-bad`` deletes the 30 registers behind one gate of the partition
+(``tests/cases/measure/drop_gate.py``) and must see the script fail. The latency of a sink is taken midway
 between its early and late arrival, as the sign-off's own clock figures are. Skew is the latest latency less the
 earliest over a set of sinks, and insertion is the latest latency less the arrival at the pin of the level.
 

@@ -338,34 +338,35 @@ edge 2. The bench asserts the latency at every offset.
 Size
 ----
 
-The block was estimated at 36,000 cells a partition and 30,000 at the top, about 320,000 in all. The partition's
-first synthesis meets its estimate (35,194 cells at ``TAPS`` = 4). The top's gives 41,110 cells, a third more than
-its estimate, so the top is planned at about 41,000 cells, and the block at about 323,000 (8 x 35,194 + 41,086
-standard cells, with the 16 SRAMs besides).
+The block was estimated at 36,000 cells a partition and 30,000 at the top, about 320,000 in all. With the clock
+gates of release 2.0 in place of the enable multiplexers, the partition synthesizes to 34,495 cells (4,651 um2) at
+``TAPS`` = 4 and the top to 40,451 (release 1.1: 35,194 and 41,110 before the counter clear). The block is about
+316,000 standard cells (8 x 34,495 + 40,427), with the 16 SRAMs besides, so it stays at the size the requirements
+give. The top remains a third over its own estimate, for the reasons below.
 
-The top's cells by unit are below, written by ``make top-units`` from the synthesized netlist of run s06. The count
-is the synthesis count, which takes the 16 SRAMs and the eight partition instances as cells; the sign-off's
-``synth_cells`` leaves those 24 out (41,086). Synthesis leaves some cells between units at the top level, mostly
+The top's cells by unit are below, written by ``make top-units`` from the synthesized netlist of release 2.0. The
+count is the synthesis count, which takes the 16 SRAMs and the eight partition instances as cells; the sign-off's
+``synth_cells`` leaves those 24 out (40,427). Synthesis leaves some cells between units at the top level, mostly
 inverters on the outputs of flops that have only QN. Each is given to the unit that drives it, or else to one that it
 drives, and counted in that unit's "joined" column.
 
 ==============================================  ======  =========  ======  ======
 unit                                            cells   registers  joined  share
 ==============================================  ======  =========  ======  ======
-grant sequencers (8)                             7,045      2,240     502   17.1%
-context memory wrappers (8, with the 16 SRAMs)  13,378      2,480       2   32.5%
-write-back (8)                                   5,115      1,952   1,185   12.4%
-slice stages (8)                                 3,722      1,420     560    9.1%
-output pipelines (8)                             1,600        640     320    3.9%
-lane and credit pipes of the outer slices          548        276       0    1.3%
-reset pipes and core reset synchronizer            128         32      75    0.3%
-report stream                                    2,901      1,110      71    7.1%
-PON time                                         2,616        936     264    6.4%
-AHB-Lite statistics counters (32)                2,281        512       0    5.5%
-AHB-Lite unit, the rest                          1,765        458      37    4.3%
+grant sequencers (8)                             6,998      2,240     509   17.3%
+context memory wrappers (8, with the 16 SRAMs)  13,332      2,480      12   33.0%
+write-back (8)                                   5,115      1,952   1,167   12.6%
+slice stages (8)                                 3,742      1,420     582    9.3%
+output pipelines (8)                             1,600        640     320    4.0%
+lane and credit pipes of the outer slices          548        276       0    1.4%
+reset pipes and core reset synchronizer            164         32     111    0.4%
+report stream                                    2,930      1,110      71    7.2%
+PON time                                         2,553        936     265    6.3%
+AHB-Lite statistics counters (32)                2,051        512       0    5.1%
+AHB-Lite unit, the rest                          1,407        458      38    3.5%
 partitions (8 instances)                             8          0       0    0.0%
 top-level glue                                       3          0       0    0.0%
-total                                           41,110     12,056   3,016  100.0%
+total                                           40,451     12,056   3,075  100.0%
 ==============================================  ======  =========  ======  ======
 
 Most of the extra third lies in the state that the top keeps for each port's 128 ONUs and queued grants. The context
@@ -376,8 +377,8 @@ time arithmetic, and the write-back units hold each port's waiting report, its c
 statistics updates. The slice stages, output pipelines and the outer slices' pipes are the registers that carry
 configuration, grants, payload and reports along the 736 um strip within a clk_core cycle. The AHB-Lite unit with its
 32 statistics counters, the report stream and the PON time counter make up the rest. The write-one-to-clear counters of
-release 1.1 added 54 cells to the AHB-Lite unit by ECO (a clear gate for each counter and the decode of the counter
-words), where a synthesis of the patched RTL gives 52 more cells than that of release 1.0.
+release 1.1 were added to the AHB-Lite unit by ECO (54 cells); release 2.0 synthesizes them with the rest, and the
+counters lose 230 cells of enable multiplexers to 32 clock gates.
 
 Floorplan
 ---------
@@ -415,8 +416,10 @@ The top's grid, from the bumps down:
   placement and ended global route 98 ps short.
 * M2 and M1: rails on every row.
 
-The first synthesis sized the partition at 4,774 um2 of cells, so its core is 82 x 103 um at 68% with scan and taps,
-and eight of them with 8.1 um channels make a die of 736 x 154 um (4.8:1), with four rows under the partitions for
+The outline follows the synthesized area. Release 2.0's partition has 4,651 um2 of cells (4,721 um2 before the
+gates), so its core is 79.1 x 98.8 um at 68% with scan and taps and its die 81.27 x 100.98 um (8,207 um2, against
+8,349 um2 in release 1.1). Eight of them at a pitch of 89.4 um with 8.2 um channels make a die of 729.2 x 151.5 um
+(4.8:1, 110,454 um2), with four rows under the partitions for
 the buffers of the south pins. The strip is 48 um high, set by the 33.6 um
 upright SRAMs and an 8.6 um band of rows below them for the horizontal trunks, so its rows are only about a quarter
 used. Each port's SRAMs stand at the two ends of its slice, the state half to the west, so neighbouring slices put their
@@ -438,8 +441,71 @@ the least width with double spacing on M6 and M7, because this kit has no double
 The SRAM clock pins stay behind their clock gates, which hang on the slice trees and are sized up in the flow (ICGx4)
 to drive the macro pin. The top has no rx_clk register, so each rx_clkN passes from its south pin to its partition.
 
+Release 2.0 puts clock gates on the trees. The partition's trees start at the clock sources, so that the tree builder
+builds a tree behind every gate and balances each gated branch against the free registers of its domain. At the
+top, the trees behind the gates are built first and the slices' trees after them, so that each gate's tree counts as
+the gate's insertion delay when a slice is balanced; built in one pass with the slices, the gated branches were not
+balanced and the top's skew was 151 ps. The 32 registers of each port's PON count are moved onto one leaf net and
+take the fastest scan flop (``SDFHx4_ASAP7_75t_SL``), because their Gray bus may spread by only 120 ps up to the
+partition and most of that is the registers' own clock to output time. The clk_fabric tree gets buffers at its root
+until the AHB registers clock with the core registers (within half a balancing step at SS). In scan shift every
+register is on one clock and the AHB outputs' hold counts from the mean of the whole tree, so a short clk_fabric tree
+gave every ``hrdata`` output a chain of hold buffers that functional setup then missed by 60 to 70 ps.
+
 The insertion and skew of every domain are measured at both corners by the project's own script, which the
-Measurements document describes.
+Measurements document describes. It reports the registers behind gates and the free ones apart.
+
+Clock gating
+------------
+
+Release 2.0 gates register clocks at both levels. Synthesis turns the enables that the RTL codes into
+``ICGx1_ASAP7_75t_R`` gates, with 4 to 32 register bits behind a gate. A register that loads every cycle keeps a free
+clock. A register with a synchronous reset gets a gate whose enable includes the reset, so it still takes its reset
+value on the next edge. Each gate's test enable is taken to ``scan_en`` when the flops are swapped for scan flops,
+so that shift clocks every register. The SRAMs' clock gates of the RTL keep their test enable low, because shift must
+never clock the arrays. During synthesis the clocks are asynchronous groups in place of the crossings' maximum
+delays, because the gate inference takes no enable at all beside such exceptions. The layout and the sign-off read the
+crossings in full.
+
+The partition's registers by unit are below, from the synthesis register record and the sign-off's
+``power/instances.tsv`` at SS on the workload (run p01, with release 1.1's run s09 for the column before). The duty is
+the share of clocks in which a gate's enable is high, weighted by the bits behind it.
+
+================  =========  =====  =====  ======  ========  =======  ================================================
+unit              registers  gated  gates  duty    1.1 (mW)  2.0 (mW) free registers and why
+================  =========  =====  =====  ======  ========  =======  ================================================
+u_ffe                 2,737     32      1  0.029   3.46      3.64     samples, products, partial sums and the output
+                                                                      load every receive cycle
+u_burst_ctl             712    686     28  0.066   0.53      0.07     slot fields and flags with enables under 4 bits
+u_report_xfer           697    689     24  0.022   0.62      0.04     synchronizer stages
+u_sample_in             661      0      0  \-      0.73      0.73     the input pipeline loads every cycle
+u_elastic_buf           384    367     19  0.212   0.39      0.18     pointer synchronizers and the output valid
+u_arbiter               371      0      0  \-      0.38      0.38     selects, new state and samples load every cycle
+u_delim_corr            225      0      0  \-      0.47      0.64     the correlator window loads every cycle
+u_engine_a, _b          298    102     16  0.19    0.36      0.33     products and accumulators load every cycle
+u_seed_xfer             146    138      5  0.024   0.21      0.02     synchronizer stages
+u_cfg_xfer              111    105      4  0.020   0.13      0.01     synchronizer stages
+other units             193      0      0  \-      0.16      0.16     u_time_sync, u_slicer and u_reset_ctl:
+                                                                      synchronizers, the local count and the
+                                                                      slicer's output
+clock tree                                                 2.16      1.76
+other cells                                                0.54      0.57     port buffers, repair and hold cells
+total                 6,535  2,119     97          10.14     8.53
+================  =========  =====  =====  ======  ========  =======  ================================================
+
+At the top, 110 gates take 2,408 of the 12,056 registers: the 32 statistics counters at 16 bits a gate, the report
+stream's queue (536 bits), the write-back units' waiting reports (536), the context memory wrappers' read and write
+registers (248), the AHB-Lite unit (336), the PON time counter's offset registers (144) and the read gather (96).
+Their enables are high on 1.5% to 10% of clocks. The grant sequencers, the slice stages and output pipelines, and the
+context memory wrappers' valid and invalidated flags (one bit an ONU, each with an enable of its own, below the
+4-bit least set) stay free.
+
+The gates cut the partition from 10.14 to 8.53 mW and the top's own logic from 26.7 to 24.8 mW. The release's target
+is a fifth below release 1.1 (8.1 mW and 107.7 mW): the partition misses it by 0.43 mW and the die by about 12 mW
+after this first attempt. Two thirds of the partition's remaining power is in units that load every receive cycle,
+with the equalizer alone at 3.6 mW, and the workload keeps the receive path busy on about 97% of cycles (payload
+words on 54% of core cycles), so a gate on burst activity would save little. The sign-off configurations hold the
+targets as goals, listed as open.
 
 Port budgets and constraints
 ----------------------------
@@ -525,8 +591,10 @@ Crossing exceptions
 ~~~~~~~~~~~~~~~~~~~
 
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` from the launching register's clock pin to the
-capturing register's D pin, and its hold check is removed by ``set_false_path -hold`` on the same path. No crossing is
-cut by a false path or a clock group. Registers are named by their RTL path. Synthesis reads the constraints while it
+capturing register's D pin, and its hold check is removed by ``set_false_path -hold`` on the same path. In layout and
+sign-off no crossing is cut by a false path or a clock group. Synthesis alone sees the clocks as asynchronous groups
+in place of these bounds and the bus skew checks (``SDC_CROSSINGS_AS_GROUPS``), because its clock gating takes no
+enable beside them, and the crossings are short enough for the layout's repair to meet. Registers are named by their RTL path. Synthesis reads the constraints while it
 keeps the modules apart, so ``rtl_registers`` tries the path with dots (the flat netlist) and then with slashes. A
 renamed register then makes the early sign-off run fail on a name that matches nothing.
 

@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--lef", nargs=2, metavar=("BEFORE", "AFTER"))
     parser.add_argument("--cell", required=True)
     parser.add_argument("--show", type=int, default=8)
+    parser.add_argument("--new-layout", action="store_true",
+                        help="the layout was made anew: outline and pin shapes may change, pin names may not")
     options = parser.parse_args()
     if len(options.before) != len(options.after):
         sys.exit("give as many views after as before")
@@ -82,7 +84,11 @@ def main():
         lines.append(f"abstract: size {' x '.join(size_before)} and {' x '.join(size_after)}, "
                      f"{len(pins_before)} and {len(pins_after)} pins, {len(moved)} pins with other shapes, "
                      f"{len(added)} new")
-        changed |= size_before != size_after or bool(moved) or bool(added)
+        gone = sorted(set(pins_before) - set(pins_after))
+        if options.new_layout:
+            changed |= bool(added) or bool(gone)
+        else:
+            changed |= size_before != size_after or bool(moved) or bool(added)
 
     for before_path, after_path in zip(options.before, options.after):
         pins_before, arcs_before = read_liberty(before_path)

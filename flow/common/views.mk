@@ -295,8 +295,8 @@ views-boundary: $(VIEWS_TOP)/bmrx_top.v $(VIEWS_TOP)/bmrx_top.spef views-port-ti
 	  $(call views_boundary,$(corner),handed-off,$(VIEWS_PORT)/bmrx_port_$(corner).lib) &&) true
 
 # The top's views of release 1.1, built from that release's commit in a folder of their own, and what this release
-# changed in them. The comparison fails on a pin or arc that was added, removed or turned, and gives the largest
-# changes of the tables.
+# changed in them. Release 2.0 is laid out anew, so outline and pin shapes may change; the comparison fails on a pin
+# or arc that was added, removed or turned, and gives the largest changes of the tables.
 RELEASE_BEFORE ?= 92d7952
 RELEASE_BEFORE_DIR ?= build/release_$(RELEASE_BEFORE)
 VIEWS_BEFORE ?= $(RELEASE_BEFORE_DIR)/build/views
@@ -310,7 +310,8 @@ views-release-before:
 
 views-compare: views
 	test -d $(VIEWS_BEFORE)/bmrx_top || $(MAKE) views-release-before
-	$(PYTHON) scripts/views_compare.py --cell bmrx_top --lef $(VIEWS_BEFORE)/bmrx_top/bmrx_top.lef $(VIEWS_TOP)/bmrx_top.lef \
+	$(PYTHON) scripts/views_compare.py --cell bmrx_top --new-layout \
+	  --lef $(VIEWS_BEFORE)/bmrx_top/bmrx_top.lef $(VIEWS_TOP)/bmrx_top.lef \
 	  --before $(VIEWS_CORNERS:%=$(VIEWS_BEFORE)/bmrx_top/bmrx_top_%.lib) --after $(VIEWS_CORNERS:%=$(VIEWS_TOP)/bmrx_top_%.lib)
 
 # the comparison must refuse a view in which one output pin has another name
