@@ -468,7 +468,7 @@ delays, because the gate inference takes no enable at all beside such exceptions
 crossings in full.
 
 The partition's registers by unit are below, from the synthesis register record and the sign-off's
-``power/instances.tsv`` at SS on the workload (run p01, with release 1.1's run s09 for the column before). The duty is
+``power/instances.tsv`` at SS on the workload (run w01, with release 1.1's run s09 for the column before). The duty is
 the share of clocks in which a gate's enable is high, weighted by the bits behind it.
 
 ================  =========  =====  =====  ======  ========  =======  ================================================

@@ -39,6 +39,12 @@ s08     top ECO     50d6a52     signoff       +41.0          0            +8.0  
 v03     top ECO     f3b9e0e     views         n/a            n/a          n/a       n/a        n/a         same arcs as 1.0, 2.9 ps
 s09     bmrx_port   5ed5e6e     release       +70.9          0            +8.2      0          0           SIGNOFF PASS, 28 checks
 s09     top ECO     5ed5e6e     release       +41.0          0            +8.0      0          0           SIGNOFF PASS, 31 checks
+g02     bmrx_port   00a45e1     routed        +36.0          0            +7.5      0          0           97 gates, 71.8% util
+g05     bmrx_top    00a45e1     routed        +28.8          0            +0.0      0          0           110 gates, GR -31.6
+w01     bmrx_port   00a45e1     power         n/a            n/a          n/a       n/a        n/a         8.53 mW (10.14 at 1.1)
+s10     bmrx_port   0ea8fcb     signoff       +92.2          0            +8.8      0          0           OPEN, power goal
+s10     bmrx_top    0ea8fcb     signoff       +66.7          0            +5.8      0          0           FAIL ir, clocks; power
+v04     both        0ea8fcb     views         n/a            n/a          n/a       n/a        n/a         16 views, 10 read-backs
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 
-Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst, s06_release.rst, v02_views_safe.rst (with s07), s08_s09_release_1_1.rst (with e01 and v03).
+Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst, s06_release.rst, v02_views_safe.rst (with s07), s08_s09_release_1_1.rst (with e01 and v03), s10_release_2_0_gating.rst (with g01 to g10, w01, w02, v04).

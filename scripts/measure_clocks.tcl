@@ -44,7 +44,8 @@ proc gate_loads {gate sinks} {
     dict set seen [get_full_name $net] 1
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       set cell [get_property $pin instance]
-      if {[get_property $cell is_macro]} {
+      # the SRAM views mark their cells as memories, not macros
+      if {[get_property $cell is_macro] || [get_property [get_property $cell liberty_cell] is_memory]} {
         dict lappend found macros $pin
       } elseif {[dict exists $sinks [get_full_name $pin]] && ![drives_clock $cell]} {
         dict lappend found registers $pin
