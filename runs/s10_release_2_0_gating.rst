@@ -5,7 +5,7 @@ Release 2.0 folds release 1.1 into the main tree and gates the registers' clocks
 ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 0ea8fcb with an empty build folder. The
 partition signed off OPEN, with its power goal the only item open. The top failed two checks at the PON count
 registers (ground drop and clock slew) and has its power goal open. The development runs before it (g01 to g05, the
-power runs p01 and p02, and the trials after it) were made in the working build and are summarised here.
+power runs w01 and w02, and the trials after it) were made in the working build and are summarised here.
 
 What changed
 ------------
