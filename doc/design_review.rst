@@ -472,3 +472,16 @@ still to be made.
      - None for this release, because the testbench is locked. It stays an open point of the partition's
        verification.
      - not covered
+
+Outcome in run s10
+~~~~~~~~~~~~~~~~~~
+
+Run s10 (the first sign-off of release 2.0) settled the open rows as follows. G1: the sign-off's scan shift setup,
+hold and constrained items passed at both levels with ``scan_en`` held at 1 on the port, so the sign-off times the
+registers behind the gates in shift, and the constraint change was not made; the flow keeps ``scan_en`` free in its
+own shift mode. G2: setup at SS passed at both levels (+92.2 ps and +66.7 ps). G3: the partition, built from the
+sources in one call, has 11.7 ps of rx_clk skew with its gated and free sinks at 11.7 and 9.0 ps apart; the top,
+with its gated nets built first, has 53.7 ps of clk_core skew across the die (gated 51.2, free 39.2), within the
+120 ps limit. In the trials after s10 the top's skew grew from 34 to 40 ps after repair to 57 to 99 ps at global
+route, which the next run must explain. G12: equivalence proved both routed netlists and refused both bad ones. G13
+stays open.
