@@ -84,10 +84,12 @@ The top's sign-off::
             fail power_mw: 119.85 (at most 107.7)
 
 Both failures sit at the PON count registers: 32 ``SDFHx4`` SLVT flops of one port on one leaf draw the strip's
-densest current, and that leaf's load slows its edge. Two fixes were tried in the working build after s10, a smaller
-flop (``SDFHx3``) and a strap of each rail at each count's registers. Each moved the top's timing at global route
-(-170.7 and -111.1 ps, with clk_core skew of 88 and 57 ps after routing estimates against 34 to 40 ps after repair),
-because the repair reacts to the supply grid and the flop's load, and neither could be judged further. The top's
+densest current, and that leaf's load slows its edge. Three trials were made after s10: a smaller flop
+(``SDFHx3``), a strap of each rail at each count's registers, and the smaller flop without the shared leaf (in a
+scratch checkout). Each moved the top's timing at global route (-170.7, -111.1 and -120.6 ps, with clk_core skew of
+88, 57 and 97 ps after routing estimates against 34 to 40 ps after repair), the last two on the AHB read decode from
+the bridge's gated ``access_word`` to ``rsp_held``. A fourth, the straps with ``access_word`` left ungated, reached
+-223 ps. The repair reacts to the supply grid and to the flops' loads, and none of the trials could be judged further. The top's
 timing at global route varies by tens of ps with such small changes, which is the first thing to settle in the next
 run. Both items and both power goals are in ``signoff/pending``.
 
