@@ -472,7 +472,7 @@ The partition's registers by unit are below, from the synthesis register record 
 the share of clocks in which a gate's enable is high, weighted by the bits behind it.
 
 ================  =========  =====  =====  ======  ========  =======  ================================================
-unit              registers  gated  gates  duty    1.1 (mW)  2.0 (mW) free registers and why
+unit              registers  gated  gates  duty    1.1 mW    2.0 mW   free registers and why
 ================  =========  =====  =====  ======  ========  =======  ================================================
 u_ffe                 2,737     32      1  0.029   3.46      3.64     samples, products, partial sums and the output
                                                                       load every receive cycle
@@ -488,8 +488,8 @@ u_cfg_xfer              111    105      4  0.020   0.13      0.01     synchroniz
 other units             193      0      0  \-      0.16      0.16     u_time_sync, u_slicer and u_reset_ctl:
                                                                       synchronizers, the local count and the
                                                                       slicer's output
-clock tree                                                 2.16      1.76
-other cells                                                0.54      0.57     port buffers, repair and hold cells
+clock tree                                         2.16      1.76
+other cells                                        0.54      0.57     port buffers, repair and hold cells
 total                 6,535  2,119     97          10.14     8.53
 ================  =========  =====  =====  ======  ========  =======  ================================================
 
