@@ -53,3 +53,9 @@ export ROUTE_START_SLACK := -10
 # meet routed wires
 export FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# threshold recovery on the routed database: the least slack of a swapped cell and the least slack left, in ps
+export VT_RECOVER_MARGIN := 50
+export VT_RECOVER_FLOOR := 20
+# flavour passes of the recovery, from:to and the least slack of a swapped cell if not the margin
+export VT_RECOVER_PASSES := SL:L L:R:90

@@ -29,6 +29,20 @@ foreach port [$block getBTerms] {
   puts "port buffer on [$port getName]"
 }
 
+# Setup repair also takes out the buffers of buffer_ports where an input drives a single register (rx_rst_n into its
+# synchronizer), and the sign-off wants a buffer at every port: each input's own buffer is kept. The outputs' buffers
+# stay free to be sized.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    set_dont_touch [[[lindex $iterms 0] getInst] getName]
+  }
+}
+
 repair_design
 repair_timing -setup_margin $::env(REPAIR_SETUP_MARGIN) -hold_margin $::env(REPAIR_HOLD_MARGIN)
 detailed_placement

@@ -13,7 +13,7 @@ PORT_CORNER_ENV = $(call PORT_STAGE_ENV,$(1),$(2)) FLOW_SDC_SCAN=$(PORT_SDC_SCAN
 PORT_ROUTE_ENV = $(call PORT_CORNER_ENV,$(1),$(2)) FLOW_RCX_RULES=$(RCX_RULES)
 
 .PHONY: synth-port floorplan-port scan-swap-port pdn-port global-place-port scan-stitch-port \
-  detail-place-port place-port cts-port repair-port global-route-port detail-route-port fill-port final-port \
+  detail-place-port place-port cts-port repair-port global-route-port detail-route-port fill-port vt-port final-port \
   report-port gds-port route-port views-port picture-port picture-routed-port clean-port
 
 $(PORT_BUILD)/minimal.sdc:
@@ -108,11 +108,20 @@ fill-port: detail-route-port
 	  --variables FILL_CELLS -- \
 	  $(call PORT_STAGE_ENV,11_route,12_fill) $(PNR_RUN) flow/bmrx_port/fill.tcl
 
-final-port: fill-port
+# SLVT cells with slack to spare become LVT on the routed database (same footprint, no wire moves)
+vt-port: fill-port
+	@$(PORT_STAGE) --name vt --log $(PORT_REPORTS)/vt.log \
+	  --inputs $(PORT_BUILD)/12_fill.odb flow/bmrx_port/vt_recover.tcl flow/common/vt_recover.tcl \
+	    $(PORT_CORNER_TCL) $(RCX_RULES) \
+	  --outputs $(PORT_BUILD)/13_vt.odb \
+	  --variables VT_RECOVER_MARGIN VT_RECOVER_FLOOR VT_RECOVER_PASSES -- \
+	  $(call PORT_ROUTE_ENV,12_fill,13_vt) $(PNR_RUN) flow/bmrx_port/vt_recover.tcl
+
+final-port: vt-port
 	@$(PORT_STAGE) --name final --log $(PORT_REPORTS)/final.log \
-	  --inputs $(PORT_BUILD)/12_fill.odb flow/bmrx_port/final.tcl $(PORT_COMMON_TCL) $(RCX_RULES) \
+	  --inputs $(PORT_BUILD)/13_vt.odb flow/bmrx_port/final.tcl $(PORT_COMMON_TCL) $(RCX_RULES) \
 	  --outputs $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.def $(PORT_BUILD)/final.v $(PORT_BUILD)/final.spef -- \
-	  $(call PORT_ROUTE_ENV,12_fill,final) $(PNR_RUN) flow/bmrx_port/final.tcl
+	  $(call PORT_ROUTE_ENV,13_vt,final) $(PNR_RUN) flow/bmrx_port/final.tcl
 
 report-port: final-port
 	@$(PORT_STAGE) --name report --log $(PORT_REPORTS)/report.log \

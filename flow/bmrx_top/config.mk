@@ -106,6 +106,9 @@ export TOP_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
 export TOP_CTS_BUFFERS := BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export TOP_CTS_MAX_SKEW := 30
 export TOP_GRAY_FLOP := SDFHx4_ASAP7_75t_SL
+# the PON count's own leaf buffer, and the sites of padding each side of its registers
+export TOP_GRAY_LEAF_CELL := BUFx8_ASAP7_75t_SL
+export TOP_GRAY_PADDING := 4
 export TOP_SRAM_GATE_CELL := ICGx4_ASAP7_75t_SL
 export TOP_TREE_BALANCE_STEP := 20
 
@@ -133,6 +136,9 @@ export TOP_GATE_LEFT_OUT := u_port*/rx_data*
 export TOP_RCX_RULES := $(RCX_RULES)
 export TOP_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+# threshold recovery on the routed database: the least slack of a swapped cell and the least slack left, in ps
+export TOP_VT_RECOVER_MARGIN := 50
+export TOP_VT_RECOVER_FLOOR := 20
 
 # GDS: the kit's cells and the partition's layout; the SRAM model has no layout
 TOP_GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -5,37 +5,10 @@ source $::env(TOP_SCRIPTS)/corners.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_TREE_LAYERS)
 set_wire_rc -clock -layer $::env(TOP_TREE_WIRE_LAYER)
 
-# partitions west to east by their clk_core pins, and the row band between them and the SRAMs
-set ports {}
-set band_low 0
-set band_high [[$block getCoreArea] yMax]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$master getName] eq $::env(TOP_PORT_CELL)} {
-    set pin [[$inst findITerm clk_core] getBBox]
-    lappend ports [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $inst]
-    set band_low [expr {max($band_low, [$box yMax])}]
-  } else {
-    set band_high [expr {min($band_high, [$box yMin])}]
-  }
-}
-set ports [lsort -integer -index 0 $ports]
-set leaf_x [lmap entry $ports {lindex $entry 0}]
-if {[llength $leaf_x] != 8} {
-  error "clock tree: [llength $leaf_x] partitions, but the tree has eight leaves"
-}
-
-# the trunk takes the row nearest the middle of the band
-set site [[lindex [$block getRows] 0] getSite]
-set row_height [$site getHeight]
-set site_width [$site getWidth]
-set core_x0 [[$block getCoreArea] xMin]
-set core_y0 [[$block getCoreArea] yMin]
-set trunk_y [expr {$core_y0 + round((($band_low + $band_high) / 2.0 - $core_y0) / $row_height) * $row_height}]
+source $::env(TOP_SCRIPTS)/balance.tcl
+tree_geometry
+set ports $::ports
+set leaf_x $::leaf_x
 
 # each node of the H-tree sits midway between the two that it feeds
 set level3_x [lmap {west east} $leaf_x {expr {($west + $east) / 2}}]
@@ -47,16 +20,6 @@ set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {$core_y0 + int(([[$block getCoreArea] yMax] - $core_y0) / $row_height - 1) * $row_height}]
 puts [format "clock tree: trunk at y %.3f um, root at the pin (x %.3f um), level 1 at x %.3f um" \
   [expr {$trunk_y / double($dbu)}] [expr {$pin_x / double($dbu)}] [expr {[lindex $level1_x 0] / double($dbu)}]]
-
-# every other clk_core sink goes to the slice whose leaf is nearest, the west column and the centre included
-proc slice_of {inst} {
-  set x [lindex [$inst getLocation] 0]
-  set slice 0
-  while {$slice < 7 && $x > ([lindex $::leaf_x $slice] + [lindex $::leaf_x [expr {$slice + 1}]]) / 2} {
-    incr slice
-  }
-  return $slice
-}
 
 set source_net [$clock_port getNet]
 set slice_sinks [lrepeat 8 {}]
@@ -186,119 +149,69 @@ set_cts_config -root_buf $::env(TOP_CTS_ROOT_BUFFER) -buf_list $::env(TOP_CTS_BU
 clock_tree_synthesis -clk_nets $gated_nets -max_skew $::env(TOP_CTS_MAX_SKEW)
 clock_tree_synthesis -clk_nets [concat $tap_nets $fabric_net] -max_skew $::env(TOP_CTS_MAX_SKEW) -clone_clock_gates
 
-# The PON count of each port leaves on one leaf net. Its bits may spread by 120 ps up to the partition, and launch
-# registers on different leaves of the slice's tree would spend most of that before the data moves.
+# The PON count of each port leaves on one leaf buffer of its own. Its bits may spread by 120 ps up to the partition,
+# and launch registers on different leaves of the slice's tree would spend most of that before the data moves. The
+# buffer hangs beside the leaf that had most of the count's registers, from the same parent net, so that it arrives
+# with that leaf, and it drives the count's registers alone: moved onto the leaf itself, 32 more registers took its
+# clock slew over the limit.
 set gray_pins [lrepeat 8 {}]
 foreach inst [$block getInsts] {
   if {[regexp {^u_pon_time\.g_port\\?\[([0-7])\\?\]\.gray_q} [$inst getName] -> port]} {
     lset gray_pins $port [concat [lindex $gray_pins $port] [list [$inst findITerm CLK]]]
   }
 }
+set gray_leaves {}
 foreach pins $gray_pins port {0 1 2 3 4 5 6 7} {
   set loads {}
+  set x_sum 0
+  set y_sum 0
   foreach iterm $pins {
     dict incr loads [[$iterm getNet] getName]
+    lassign [[$iterm getInst] getLocation] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
   }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $loads] 0]
-  set leaf_net [$block findNet $leaf]
-  foreach iterm $pins {
-    if {[[$iterm getNet] getName] ne $leaf} {
-      $iterm disconnect
-      $iterm connect $leaf_net
+  set parent ""
+  foreach iterm [[$block findNet $leaf] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [[[$iterm getInst] findITerm A] getNet]
     }
   }
-  puts "clock tree: PON count of port $port on $leaf, [llength $pins] registers, from [dict size $loads] leaf nets"
+  if {$parent eq ""} {
+    error "clock tree: leaf net $leaf of the PON count of port $port has no buffer"
+  }
+  set count [llength $pins]
+  set row [expr {round(($y_sum / $count - $core_y0) / double($row_height))}]
+  set gray_net [tree_buffer clk_core_gray$port $::env(TOP_GRAY_LEAF_CELL) [expr {$x_sum / $count}] \
+    [expr {$core_y0 + $row * $row_height}] $parent]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $gray_net
+  }
+  lappend gray_leaves clk_core_gray$port [$gray_net getName]
+  puts "clock tree: PON count of port $port on clk_core_gray$port beside $leaf, $count registers, from\
+    [dict size $loads] leaf nets"
 }
+set_dont_touch $gray_leaves
 
 # The rest of each bit's spread is its register's clock to output time, falling against rising, so the launch
-# registers take the fastest scan flop, which repair is not to size down again.
+# registers take the fastest scan flop, which repair is not to size down again. They are padded apart, so that 32
+# strong registers switching on one edge don't draw their current from a few rail segments.
 set gray_master [[ord::get_db] findMaster $::env(TOP_GRAY_FLOP)]
+set gray_names {}
 foreach pins $gray_pins {
   foreach iterm $pins {
     [$iterm getInst] swapMaster $gray_master
     set_dont_touch [[$iterm getInst] getName]
+    lappend gray_names [[$iterm getInst] getName]
   }
 }
+set_placement_padding -instances [get_cells $gray_names] -left $::env(TOP_GRAY_PADDING) -right $::env(TOP_GRAY_PADDING)
 
 detailed_placement
 
-# mean latency of each slice's registers and the latency of each partition's registers by its view, in ps
-proc slice_latencies {} {
-  estimate_parasitics -placement
-  set sums [lrepeat 8 0.0]
-  set counts [lrepeat 8 0]
-  foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set arrival [pin_arrival $pin]
-    if {$arrival ne ""} {
-      set slice [slice_of $inst]
-      lset sums $slice [expr {[lindex $sums $slice] + [tcl::mathop::+ {*}$arrival] / 2.0}]
-      lset counts $slice [expr {[lindex $counts $slice] + 1}]
-    }
-  }
-  set result {}
-  foreach entry $::ports sum $sums count $counts {
-    set pin [get_pins [[lindex $entry 1] getName]/clk_core]
-    set inside [view_tree_path $::env(TOP_PORT_LIB_SS) clk_core [get_property $pin slew_max]]
-    set partition [expr {([tcl::mathop::+ {*}[pin_arrival $pin]] + [tcl::mathop::+ {*}$inside]) / 2.0}]
-    lappend result [list [expr {$sum / $count}] $partition]
-  }
-  return $result
-}
-
-# a buffer in front of one clock pin of the tree, beside the leaf of its slice
-proc delay_pin {iterm slice y} {
-  set net [$iterm getNet]
-  set name [[$iterm getInst] getName]
-  set place [list [expr {[lindex $::leaf_x $slice] / double($::dbu)}] [expr {$y / double($::dbu)}]]
-  unset_dont_touch [$net getName]
-  set buffer [insert_buffer -load_pins [list $name/[[$iterm getMTerm] getName]] -location $place \
-    -buffer_cell $::env(TOP_TREE_PORT_CELL) -buffer_name ${name}_delay -net_name ${name}_delay]
-  set_dont_touch [list $buffer [$net getName] [[$iterm getNet] getName]]
-}
-
-# The slices' trees differ in depth with the spread of their registers. A slice whose registers lie more than half
-# a buffer before those of the latest slice gets a buffer in front of its leaf, until all of them are level.
-set step $::env(TOP_TREE_BALANCE_STEP)
-for {set round 0} {$round < 6} {incr round} {
-  set latencies [slice_latencies]
-  set latest [tcl::mathfunc::max {*}[lmap latency $latencies {lindex $latency 0}]]
-  set added 0
-  foreach latency $latencies slice {0 1 2 3 4 5 6 7} {
-    if {$latest - [lindex $latency 0] > $step / 2.0} {
-      delay_pin [[$block findInst clk_core_slice$slice] findITerm A] $slice [expr {$trunk_y + $row_height}]
-      incr added
-    }
-  }
-  if {$added == 0} {
-    break
-  }
-  detailed_placement
-}
-
-# The partitions' registers hang on their own trees, whose latency the views give as the clock tree path of
-# clk_core. Each port leaf gets buffers until the partition lies within half a buffer of its slice's registers.
-for {set round 0} {$round < 6} {incr round} {
-  set added 0
-  foreach latency [slice_latencies] slice {0 1 2 3 4 5 6 7} {
-    lassign $latency registers partition
-    if {$registers - $partition > $step / 2.0} {
-      delay_pin [[lindex $ports $slice 1] findITerm clk_core] $slice $trunk_y
-      incr added
-    }
-  }
-  if {$added == 0} {
-    break
-  }
-  detailed_placement
-}
-foreach latency [slice_latencies] slice {0 1 2 3 4 5 6 7} {
-  puts [format "summary cts clk_core slice %d: registers %.1f ps, partition %.1f ps (placement estimate, SS)" \
-    $slice {*}$latency]
-}
+balance_tree -placement "" cts detailed_placement
 
 # mean latency of a clock's registers outside the partitions, in ps
 proc register_mean {clock_name} {
@@ -326,6 +239,7 @@ proc register_mean {clock_name} {
 set fabric_port [$block findBTerm clk_fabric]
 set fabric_place [list [expr {[[$fabric_port getBBox] xMin] / double($dbu)}] \
   [expr {[[$fabric_port getBBox] yMin] / double($dbu)}]]
+set step $::env(TOP_TREE_BALANCE_STEP)
 set core_mean [register_mean clk_core]
 set fabric_delays {}
 for {set round 0} {$round < 16} {incr round} {

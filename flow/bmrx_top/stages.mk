@@ -13,7 +13,7 @@ TOP_COMMON_ENV = env FLOW_DESIGN=bmrx_top FLOW_RESULTS=$(TOP_BUILD) FLOW_REPORTS
   FLOW_STAGE_IN=$(1) FLOW_STAGE_OUT=$(2)
 
 .PHONY: stub-top synth-top floorplan-top pins-top scan-swap-top pdn-top global-place-top scan-stitch-top \
-  detail-place-top report-top place-top picture-top cts-top repair-top global-route-top detail-route-top fill-top \
+  detail-place-top report-top place-top picture-top cts-top repair-top global-route-top detail-route-top fill-top vt-top \
   final-top final-report-top gds-top route-top picture-routed-top clean-top
 
 # stages after the tree time both corners and both modes
@@ -122,11 +122,11 @@ picture-top: detail-place-top
 # clk_core H-tree by computed places, the tree builder below its taps, and the partitions balanced by their views
 cts-top: detail-place-top
 	@$(TOP_STAGE) --name cts --log $(TOP_REPORTS)/cts.log \
-	  --inputs $(TOP_BUILD)/3_3_place.odb flow/bmrx_top/cts.tcl $(TOP_CORNER_TCL) $(TOP_TCL) \
+	  --inputs $(TOP_BUILD)/3_3_place.odb flow/bmrx_top/cts.tcl flow/bmrx_top/balance.tcl $(TOP_CORNER_TCL) $(TOP_TCL) \
 	  --outputs $(TOP_BUILD)/4_1_cts.odb \
 	  --variables TOP_SIGNAL_LAYERS TOP_TREE_LAYERS TOP_TREE_WIRE_LAYER TOP_TREE_ROOT_CELL TOP_TREE_BRANCH_CELL \
 	    TOP_TREE_LEAF_CELL TOP_TREE_PORT_CELL TOP_TREE_BALANCE_STEP TOP_SRAM_GATE_CELL TOP_CTS_ROOT_BUFFER \
-	    TOP_CTS_BUFFERS TOP_CTS_MAX_SKEW TOP_GRAY_FLOP -- \
+	    TOP_CTS_BUFFERS TOP_CTS_MAX_SKEW TOP_GRAY_FLOP TOP_GRAY_LEAF_CELL TOP_GRAY_PADDING -- \
 	  $(call TOP_DB,3_3_place,4_1_cts) $(PNR_RUN) flow/bmrx_top/cts.tcl
 
 repair-top: cts-top
@@ -138,9 +138,10 @@ repair-top: cts-top
 
 global-route-top: repair-top
 	@$(TOP_STAGE) --name global_route --log $(TOP_REPORTS)/global_route.log \
-	  --inputs $(TOP_BUILD)/4_2_repair.odb flow/bmrx_top/global_route.tcl $(TOP_CORNER_TCL) \
+	  --inputs $(TOP_BUILD)/4_2_repair.odb flow/bmrx_top/global_route.tcl flow/bmrx_top/balance.tcl \
+	    $(TOP_CORNER_TCL) \
 	  --outputs $(TOP_BUILD)/5_1_global_route.odb \
-	  --variables $(TOP_REPAIR_VARIABLES) TOP_ROUTE_START_SLACK -- \
+	  --variables $(TOP_REPAIR_VARIABLES) TOP_ROUTE_START_SLACK TOP_TREE_BALANCE_STEP TOP_TREE_PORT_CELL -- \
 	  $(call TOP_DB,4_2_repair,5_1_global_route) $(PNR_RUN) flow/bmrx_top/global_route.tcl
 
 detail-route-top: global-route-top
@@ -157,11 +158,20 @@ fill-top: detail-route-top
 	  --variables TOP_FILL_CELLS -- \
 	  $(call TOP_DB,5_2_route,5_3_fill) $(PNR_RUN) flow/bmrx_top/fill.tcl
 
-final-top: fill-top
+# SLVT cells with slack to spare become LVT on the routed database (same footprint, no wire moves)
+vt-top: fill-top
+	@$(TOP_STAGE) --name vt --log $(TOP_REPORTS)/vt.log \
+	  --inputs $(TOP_BUILD)/5_3_fill.odb flow/bmrx_top/vt_recover.tcl flow/common/vt_recover.tcl \
+	    $(TOP_CORNER_TCL) $(TOP_RCX_RULES) \
+	  --outputs $(TOP_BUILD)/5_4_vt.odb \
+	  --variables TOP_VT_RECOVER_MARGIN TOP_VT_RECOVER_FLOOR -- \
+	  $(call TOP_DB,5_3_fill,5_4_vt) $(PNR_RUN) flow/bmrx_top/vt_recover.tcl
+
+final-top: vt-top
 	@$(TOP_STAGE) --name final --log $(TOP_REPORTS)/final.log \
-	  --inputs $(TOP_BUILD)/5_3_fill.odb flow/bmrx_top/final.tcl $(TOP_TCL) $(TOP_RCX_RULES) \
+	  --inputs $(TOP_BUILD)/5_4_vt.odb flow/bmrx_top/final.tcl $(TOP_TCL) $(TOP_RCX_RULES) \
 	  --outputs $(TOP_BUILD)/final.odb $(TOP_ROUTED_DEF) $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef -- \
-	  env TOP_DB_IN=$(TOP_BUILD)/5_3_fill.odb $(PNR_RUN) flow/bmrx_top/final.tcl
+	  env TOP_DB_IN=$(TOP_BUILD)/5_4_vt.odb $(PNR_RUN) flow/bmrx_top/final.tcl
 
 final-report-top: final-top
 	@$(TOP_STAGE) --name final_report --log $(TOP_REPORTS)/final_report.log \
