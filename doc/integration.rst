@@ -5,28 +5,31 @@ Aracaju-BMRX is delivered as one hard macro, ``bmrx_top``, of 732.672 x 153.63 u
 hardened partition ``bmrx_port`` and 16 ``fakeregfile_128x64`` SRAMs. This page gives what the chip around it must
 provide, what it can rely on, and the views that make writes for it.
 
-Release 2.0 (not yet released)
-------------------------------
+Release 2.0 (not released: power goals open)
+--------------------------------------------
 
-Release 2.0 gates the registers' clocks and lays both levels out anew. Its function is that of release 1.1. Its first
-sign-off (run s10) is not a release: the power goals and the top's ground drop and clock slew at the PON count
-registers are open. The figures below are those of run s10 and of the views written from the same layout (run v04).
+Release 2.0 gates the registers' clocks and lays both levels out anew. Its function is that of release 1.1. Its
+sign-off (run s11) passed every check at both levels except the release's power goals (8.12 mW against 8.1 for a
+partition, 115.62 mW against 107.7 for the die), so it is not a release. The figures below are those of run s11 and
+of the views written from the same layout (run v05).
 
 =============================  ===========================================================================
-item                           release 2.0 (run s10) against release 1.1
+item                           release 2.0 (run s11) against release 1.1
 =============================  ===========================================================================
 outline                        729.216 x 151.470 um (was 732.672 x 153.630 um); partitions at a pitch of
                                89.4 um with 8.2 um channels
 ``bmrx_top.lef``               the same 2,569 pins in the same order on the same edges and layers; 2,564
                                pin shapes moved with the outline (``make views-compare``)
-``bmrx_top_*.lib``             the same pins and the same 5,092 arcs; tables differ by up to 690 ps at SS,
+``bmrx_top_*.lib``             the same pins and the same 5,092 arcs; tables differ by up to 617 ps at SS,
                                the most on ``scan_out`` (scan shift) and on the AHB inputs' setup, which
                                now end on clock gate enables and count from a clk_fabric tree that is
                                about 250 ps longer; pin capacitance by at most 5.1 fF
-power at SS on the workload    119.85 mW (134.65 mW): partitions 8 x 8.53 mW, SRAMs 24 mW, top cells 27.6 mW
-static drop                    partition 0.24% (share 0.5%); top VDD 1.74%, VSS 2.544% (share 2.5%, open)
-clocks                         clk_core 373.5 ps insertion and 53.7 ps skew across the die at SS (limits
-                               650 and 120 ps); clk_fabric's registers now clock with the core registers
+power at SS on the workload    115.62 mW (134.65 mW): partitions 8 x 8.12 mW, SRAMs 24 mW, top cells 26.7 mW
+static drop                    partition 0.26% (share 0.5%); top VDD 1.65%, VSS 2.40% (share 2.5%)
+clocks                         clk_core 353.3 ps insertion and 39.3 ps skew across the die at SS (limits
+                               650 and 120 ps); clk_fabric's registers clock with the core registers
+threshold flavours             0.9% of the partition's cells and 5.1% of the top's are SLVT (12.3% and
+                               27.7% in the first layout of release 2.0, 2.8% in release 1.1)
 =============================  ===========================================================================
 
 Release 1.1

@@ -445,9 +445,23 @@ Release 2.0 puts clock gates on the trees. The partition's trees start at the cl
 builds a tree behind every gate and balances each gated branch against the free registers of its domain. At the
 top, the trees behind the gates are built first and the slices' trees after them, so that each gate's tree counts as
 the gate's insertion delay when a slice is balanced; built in one pass with the slices, the gated branches were not
-balanced and the top's skew was 151 ps. The 32 registers of each port's PON count are moved onto one leaf net and
-take the fastest scan flop (``SDFHx4_ASAP7_75t_SL``), because their Gray bus may spread by only 120 ps up to the
-partition and most of that is the registers' own clock to output time. The clk_fabric tree gets buffers at its root
+balanced and the top's skew was 151 ps. The 32 registers of each port's PON count get a leaf buffer of their own
+(``BUFx8_ASAP7_75t_SL``), hung from the parent net of the slice leaf that held most of them so that it arrives with
+that leaf, and take the fastest scan flop (``SDFHx4_ASAP7_75t_SL``), because their Gray bus may spread by only 120 ps
+up to the partition and most of that is the registers' own clock to output time. The registers are padded four sites
+apart on each side. In run s10 they were moved onto that slice leaf itself, which then drove up to 52 sinks spread
+over up to 77 um: 75 ps of clock slew at TT against 60, and a ground drop of 2.544% against 2.5% at port 4's count,
+where 32 strong registers and the leaf buffer drew their current from a few rail segments. With their own leaf and
+the padding (trial s11a, the same layout otherwise) the slew and drop checks of the sign-off pass, the drop at
+2.252%.
+
+The trunk is priced on its own layers while the tree is built, but where the band is crowded the router takes
+stretches of it down to M4 (75 um of the level 1 net in one trial), and one half of the H-tree then arrived 30 ps
+after the other at global route, with setup 100 to 220 ps short. The global route stage therefore levels the leaves
+again on the global routes, by the same rule as after the tree (``flow/bmrx_top/balance.tcl``), and routes the added
+buffers and the repair after them incrementally, so that the trunk keeps the routes that were measured. Repair on
+global routes keeps the hold cells (``HB*``) for hold alone: in one trial it had buffered the AHB column's context
+read data, a net across half the die, with an ``HB1xp67`` at 450 ps. The clk_fabric tree gets buffers at its root
 until the AHB registers clock with the core registers (within half a balancing step at SS). In scan shift every
 register is on one clock and the AHB outputs' hold counts from the mean of the whole tree, so a short clk_fabric tree
 gave every ``hrdata`` output a chain of hold buffers that functional setup then missed by 60 to 70 ps.
@@ -500,12 +514,30 @@ Their enables are high on 1.5% to 10% of clocks. The grant sequencers, the slice
 context memory wrappers' valid and invalidated flags (one bit an ONU, each with an enable of its own, below the
 4-bit least set) stay free.
 
-The gates cut the partition from 10.14 to 8.53 mW and the top's own logic from 26.7 to 24.8 mW. The release's target
-is a fifth below release 1.1 (8.1 mW and 107.7 mW): the partition misses it by 0.43 mW and the die by about 12 mW
-after this first attempt. Two thirds of the partition's remaining power is in units that load every receive cycle,
-with the equalizer alone at 3.6 mW, and the workload keeps the receive path busy on about 97% of cycles (payload
-words on 54% of core cycles), so a gate on burst activity would save little. The sign-off configurations hold the
-targets as goals, listed as open.
+The gates cut the partition from 10.14 to 8.53 mW and the top's own logic from 26.7 to 24.8 mW (run s10). The
+release's target is a fifth below release 1.1 (8.1 mW and 107.7 mW). Two thirds of the partition's remaining power is
+in units that load every receive cycle, with the equalizer alone at 3.6 mW, and the workload keeps the receive path
+busy on about 97% of cycles (payload words on 54% of core cycles), so a gate on burst activity would save little. Three
+attempts were made, each measured by the sign-off's power check:
+
+1. Gates inferred on the enables that the RTL codes (above): partition 8.53 mW, die 119.85 mW (run s10).
+2. Synthesis weighted for power (``synthesize -power 1``) with the workload's port activity read from a dump of the
+   RTL bench, which lets it share gates among small sets, gate counts on their carry and gate words whose data do not
+   change. It gated no further register: the partition got 81 gates for 2,062 bits (97 for 2,119 without the
+   weight) and its rx_clk estimate fell 149 ps short, the top 345 gates for the same 2,191 bits. It was not laid out.
+3. Threshold recovery on the routed database (``vt_recover.tcl``): SLVT cells with setup slack to spare become LVT,
+   and in the partition LVT cells with 90 ps to spare become RVT, each swap being taken back where a path falls
+   below 20 ps; the receive and core trees and the gates keep their cells. An LVT buffer or gate takes about a third
+   less internal power per edge than its SLVT twin. SLVT cells fell from 12.3% to 0.9% of the partition and from
+   27.7% to about 5% of the top; the partition came to 8.12 mW and the die to about 116 mW (trial p7, run s11).
+
+Both goals stay open, listed in ``signoff/pending``: the partition by 0.02 mW, the die by about 8 mW. The partition's
+receive tree in LVT would give the rest (8.09 mW in trial p3), but it lengthened the partition's clk_core latency by
+17 ps, and the top, balanced against the views, then missed setup by 100 ps at global route; swapped on the routed
+database instead, it left a 2.7 ps hold miss. The die's remainder is in registers that the RTL loads every cycle (the
+slices' pipelines and copies, the per-ONU context flags, about 9,600 flops at 1.41 GHz) and in the clk_core tree,
+whose buffers a top tree in LVT took to 641 ps of insertion against 650. Gating those registers needs enables in the
+RTL, which is frozen for this release.
 
 Port budgets and constraints
 ----------------------------

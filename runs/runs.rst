@@ -45,6 +45,14 @@ w01     bmrx_port   00a45e1     power         n/a            n/a          n/a   
 s10     bmrx_port   0ea8fcb     signoff       +92.2          0            +8.8      0          0           OPEN, power goal
 s10     bmrx_top    0ea8fcb     signoff       +66.7          0            +5.8      0          0           FAIL ir, clocks; power
 v04     both        0ea8fcb     views         n/a            n/a          n/a       n/a        n/a         16 views, 10 read-backs
+s11a    bmrx_top    (trial)     routed        +30.3          0            +4.4      0          0           own PON count leaf; drop 2.25%
+p2      bmrx_port   (trial)     power         n/a            n/a          n/a       n/a        n/a         8.21 mW, recovery SLVT to LVT
+s12b    bmrx_top    (trial)     routed        +17.8          0            +17.9     0          0           hold cells kept for hold at GR
+p7      bmrx_port   (trial)     power         n/a            n/a          n/a       n/a        n/a         8.12 mW, recovery LVT to RVT too
+p7      bmrx_top    (trial)     routed        +20.7          0            +2.6      0          0           61,145 cells, GR -10.4
+s11     bmrx_port   3927eb7     signoff       +102.2         0            +8.7      0          0           OPEN, power goal
+s11     bmrx_top    3927eb7     signoff       +78.7          0            +7.5      0          0           OPEN, power goal
+v05     both        3927eb7     views         n/a            n/a          n/a       n/a        n/a         16 views, 10 read-backs
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 
-Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst, s06_release.rst, v02_views_safe.rst (with s07), s08_s09_release_1_1.rst (with e01 and v03), s10_release_2_0_gating.rst (with g01 to g10, w01, w02, v04).
+Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst, s06_release.rst, v02_views_safe.rst (with s07), s08_s09_release_1_1.rst (with e01 and v03), s10_release_2_0_gating.rst (with g01 to g10, w01, w02, v04), s11_release_2_0_power.rst (with s11a to s12b, p2 to p7, px1, w03, v05).
