@@ -376,6 +376,7 @@ module bmrx_top
     ) u_stage (
       .clk              (clk_core),
       .rst              (slice_rst[p]),
+      .scan_en          (scan_en),
       .cfg_send_in      (west_cfg_send),
       .cfg_data_in      (west_cfg_data),
       .cfg_send_out     (cfg_send_chain[p]),
@@ -419,6 +420,7 @@ module bmrx_top
     top_grant_seq u_grant_seq (
       .clk            (clk_core),
       .rst            (slice_rst[p]),
+      .scan_en        (scan_en),
       .rx_active      (rx_active[p]),
       .offset         (slice_offset[p]),
       .gnt_valid      (gnt_valid[p]),
@@ -458,6 +460,7 @@ module bmrx_top
       .seed_read      (seed_read),
       .seed_onu       (seed_onu[p]),
       .deliver        (deliver),
+      .seed_offer     (seed_valid[p]),
       .host_inval     (host_inval),
       .host_read      (host_read),
       .host_onu       (host_onu),
@@ -519,15 +522,29 @@ module bmrx_top
 
     // the outer two slices each side are over 200 um from the centre
     if (HALF_PITCHES > 3) begin : g_far
+      logic [REPORT_W-1:0] lane_report_q;
+
       top_pipe #(
-        .W     (1 + REPORT_W),
+        .W     (1),
         .DEPTH (1)
       ) u_lane_pipe (
         .clk (clk_core),
         .rst (slice_rst[p]),
-        .d   ({lane_valid, lane_report}),
-        .q   ({centre_lane_valid[p], centre_lane_report[p]})
+        .d   (lane_valid),
+        .q   (centre_lane_valid[p])
       );
+
+      // the centre's queue takes a report only with its valid bit, so the report stage loads only with one, behind a
+      // clock gate
+      always_ff @(posedge clk_core) begin
+        if (slice_rst[p]) begin
+          lane_report_q <= '0;
+        end else if (lane_valid) begin
+          lane_report_q <= lane_report;
+        end
+      end
+
+      assign centre_lane_report[p] = lane_report_q;
 
       top_pipe #(
         .W     (1),

@@ -8,6 +8,7 @@ module top_ctx_mem
   input  logic             seed_read,
   input  logic [ONU_W-1:0] seed_onu,
   input  logic             deliver,
+  input  logic             seed_offer,
 
   input  logic             host_inval,
   input  logic             host_read,
@@ -34,6 +35,7 @@ module top_ctx_mem
   localparam int GROUPS = 8;
   localparam int MEMBERS = ONUS / GROUPS;
   localparam int MEMBER_W = $clog2(MEMBERS);
+  localparam int GROUP_W = ONU_W - MEMBER_W;
 
   logic               host_pending_q;
   logic [ONU_W-1:0]   host_onu_q;
@@ -49,6 +51,7 @@ module top_ctx_mem
   logic [ONUS-1:0]    valid_next;
   logic [ONUS-1:0]    inval_next;
   logic [ONUS-1:0]    inval_set;
+  logic [GROUPS-1:0]  group_load;
   logic [GROUPS-1:0]  host_group_q;
   logic [MEMBERS-1:0] host_member_q;
   logic [GROUPS-1:0]  host_group_valid;
@@ -131,13 +134,28 @@ module top_ctx_mem
   assign inval_hot = ONUS'(host_inval) << host_onu;
   assign clear_hot = ONUS'(deliver) << seed_onu;
 
+  // a group's flags change only when a write-back, an invalidate or a delivery names one of its ONUs, so each group
+  // loads only then, which lets synthesis put the group's 32 flags behind a clock gate. the enable may be high more
+  // often than a flag changes, since the flags' next state equals their state without a strobe, so it is taken early:
+  // any report transfer (wb_accept for wb_write_state) and an offered seed (seed_offer for deliver, which waits for the
+  // partition's seed_ready), decoded from the high ONU bits, not from the one-hot vectors.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_load[g] = (wb_accept & (wb_onu[ONU_W-1:MEMBER_W] == GROUP_W'(g)))
+                    | (host_inval & (host_onu[ONU_W-1:MEMBER_W] == GROUP_W'(g)))
+                    | (seed_offer & (seed_onu[ONU_W-1:MEMBER_W] == GROUP_W'(g)));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_q <= '0;
-      inval_q <= '0;
-    end else begin
-      valid_q <= valid_next;
-      inval_q <= inval_next;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (rst) begin
+        valid_q[MEMBERS*g +: MEMBERS] <= '0;
+        inval_q[MEMBERS*g +: MEMBERS] <= '0;
+      end else if (group_load[g]) begin
+        valid_q[MEMBERS*g +: MEMBERS] <= valid_next[MEMBERS*g +: MEMBERS];
+        inval_q[MEMBERS*g +: MEMBERS] <= inval_next[MEMBERS*g +: MEMBERS];
+      end
     end
   end
 

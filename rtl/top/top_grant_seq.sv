@@ -3,6 +3,7 @@ module top_grant_seq
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              rx_active,
   input  logic [TIME_W-1:0] offset,
 
@@ -87,16 +88,25 @@ module top_grant_seq
   logic [LIST-1:0][ONU_W-1:0]   list_onu_shift;
   logic [LIST-1:0]              list_marked_shift;
   logic [2:0]                   list_slot;
+  logic                         queue_clk;
+  logic                         list_clk;
 
-  // grant pins
+  // grant pins. the copy is used only when in_valid_q is high, so it loads only while gnt_valid is high, which lets
+  // synthesis put it behind a clock gate.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= gnt_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       in_onu_q <= '0;
       in_start_q <= '0;
       in_len_q <= '0;
-    end else begin
-      in_valid_q <= gnt_valid;
+    end else if (gnt_valid) begin
       in_onu_q <= gnt_onu;
       in_start_q <= gnt_start;
       in_len_q <= gnt_len;
@@ -115,6 +125,7 @@ module top_grant_seq
     end
   end
 
+  // the conversion is used only in the cycle after a transfer (push is conv_valid_q), so it loads only on take
   always_ff @(posedge clk) begin
     if (rst) begin
       conv_onu_q <= '0;
@@ -122,7 +133,7 @@ module top_grant_seq
       conv_low_q <= '0;
       conv_start_high_q <= '0;
       conv_offset_high_q <= '0;
-    end else begin
+    end else if (take) begin
       conv_onu_q <= in_onu_q;
       conv_len_q <= in_len_q;
       conv_low_q <= {1'b0, in_start_q[15:0]} - {1'b0, offset[15:0]};
@@ -172,20 +183,33 @@ module top_grant_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the queue changes only on a push or a delivery, so its clock is gated by push or seed_valid, which hold whenever
+  // the entries change and come from registers here. synthesis infers no gate on the enable as written, since a
+  // delivery needs the partition's seed_ready, which has no timing there. the gate passes the reset's edges too, and
+  // shift clocks it through its test enable.
+  bmrx_clk_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (rst | push | seed_valid),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int i = 0; i < QUEUE; i++) begin
       if (rst) begin
         onu_q[i] <= '0;
         start_q[i] <= '0;
         len_q[i] <= '0;
-      end else if (push && slot == 2'(i)) begin
-        onu_q[i] <= conv_onu_q;
-        start_q[i] <= start_raw;
-        len_q[i] <= conv_len_q;
-      end else if (deliver) begin
-        onu_q[i] <= onu_shift[i];
-        start_q[i] <= start_shift[i];
-        len_q[i] <= len_shift[i];
+      end else begin
+        if (push && slot == 2'(i)) begin
+          onu_q[i] <= conv_onu_q;
+          start_q[i] <= start_raw;
+          len_q[i] <= conv_len_q;
+        end else if (deliver) begin
+          onu_q[i] <= onu_shift[i];
+          start_q[i] <= start_shift[i];
+          len_q[i] <= len_shift[i];
+        end
       end
     end
   end
@@ -255,16 +279,36 @@ module top_grant_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the ONUs of the list change only on a delivery or a report, so their clock is gated by seed_valid or report_pop
+  // as above; the discard marks follow the host's invalidates in every cycle
+  bmrx_clk_gate u_list_gate (
+    .clk         (clk),
+    .enable      (rst | seed_valid | report_pop),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
     for (int i = 0; i < LIST; i++) begin
       if (rst) begin
         list_onu_q[i] <= '0;
+      end else begin
+        if (deliver && list_slot == 3'(i)) begin
+          list_onu_q[i] <= onu_q[0];
+        end else if (report_pop) begin
+          list_onu_q[i] <= list_onu_shift[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LIST; i++) begin
+      if (rst) begin
         list_discard_q[i] <= 1'b0;
       end else if (deliver && list_slot == 3'(i)) begin
-        list_onu_q[i] <= onu_q[0];
         list_discard_q[i] <= head_inval;
       end else if (report_pop) begin
-        list_onu_q[i] <= list_onu_shift[i];
         list_discard_q[i] <= list_marked_shift[i];
       end else begin
         list_discard_q[i] <= list_marked[i];

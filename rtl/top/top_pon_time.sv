@@ -46,6 +46,7 @@ module top_pon_time
   logic [1:0]                   half_rst;
   logic [1:0][TIME_W-1:0]       bin_mid_q;
   logic [1:0][TIME_W-1:0]       offset_mid_q;
+  logic [1:0]                   mid_load_q;
 
   // raw count; raw_last_q is the count of the cycle before, in which a load seen now was taken
   assign tick = (prescale_q == 2'd3);
@@ -67,12 +68,19 @@ module top_pon_time
   end
 
   // load pins
+  // the time is used only when in_valid_q is high, so it loads only while ptm_valid is high, behind a clock gate
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid_q <= 1'b0;
-      in_time_q <= '0;
     end else begin
       in_valid_q <= ptm_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_time_q <= '0;
+    end else if (ptm_valid) begin
       in_time_q <= ptm_time;
     end
   end
@@ -150,13 +158,25 @@ module top_pon_time
   assign half_rst[0] = slice_rst[PORTS/4];
   assign half_rst[1] = slice_rst[PORTS-1-PORTS/4];
 
+  // the offset changes only on a load, so its copies load one and two cycles after one, behind clock gates; every
+  // reset here comes from the same pin through pipes of the same depth, so a copy and its source are reset together
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
       if (half_rst[h]) begin
         bin_mid_q[h] <= '0;
-        offset_mid_q[h] <= '0;
+        mid_load_q[h] <= 1'b0;
       end else begin
         bin_mid_q[h] <= raw_q;
+        mid_load_q[h] <= load;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (half_rst[h]) begin
+        offset_mid_q[h] <= '0;
+      end else if (mid_load_q[h]) begin
         offset_mid_q[h] <= offset_q;
       end
     end
@@ -166,13 +186,22 @@ module top_pon_time
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic [TIME_W-1:0] gray_q;
     logic [TIME_W-1:0] slice_offset_q;
+    logic              port_load_q;
 
     always_ff @(posedge clk) begin
       if (slice_rst[p]) begin
         gray_q <= '0;
-        slice_offset_q <= '0;
+        port_load_q <= 1'b0;
       end else begin
         gray_q <= bin_mid_q[p/(PORTS/2)] ^ (bin_mid_q[p/(PORTS/2)] >> 1);
+        port_load_q <= mid_load_q[p/(PORTS/2)];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (slice_rst[p]) begin
+        slice_offset_q <= '0;
+      end else if (port_load_q) begin
         slice_offset_q <= offset_mid_q[p/(PORTS/2)];
       end
     end

@@ -7,6 +7,7 @@ module top_slice_stage
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   input  logic                          cfg_send_in,
   input  logic [CFG_W-1:0]              cfg_data_in,
@@ -77,14 +78,24 @@ module top_slice_stage
   logic [31:0]                 data_beat_q;
   logic [4*(EAST_PORTS+1)-1:0] count_q;
   logic [EAST_PORTS:0]         active_q;
+  logic                        hold_clk;
+  logic                        beat_clk;
 
-  // configuration toward the east
+  // configuration toward the east. the register file changes cfg_data only with a cfg_send pulse, which comes with
+  // the new value, and every slice is reset with the register file (reset pipes of one depth from one pin), so the
+  // word loads only with its pulse, behind a clock gate.
   always_ff @(posedge clk) begin
     if (rst) begin
       send_q <= 1'b0;
-      data_q <= CFG_DEFAULT;
     end else begin
       send_q <= cfg_send_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_q <= CFG_DEFAULT;
+    end else if (cfg_send_in) begin
       data_q <= cfg_data_in;
     end
   end
@@ -102,12 +113,10 @@ module top_slice_stage
     if (rst) begin
       pending_q <= 1'b0;
       again_q <= 1'b0;
-      hold_q <= CFG_DEFAULT;
     end else if (!pending_q || take) begin
       if (refresh || again_q) begin
         pending_q <= 1'b1;
         again_q <= 1'b0;
-        hold_q <= data_q;
       end else begin
         pending_q <= 1'b0;
       end
@@ -116,19 +125,47 @@ module top_slice_stage
     end
   end
 
+  // the offered word loads under the same conditions, which read the partition's cfg_ready and rx_active, which have
+  // no timing in synthesis, so synthesis infers no gate on them. its clock is gated by send_q, again_q or a low
+  // active_q[0], which hold whenever it loads and come from registers here; the gate passes the reset's edges too, and
+  // shift clocks it through its test enable.
+  bmrx_clk_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (rst | send_q | again_q | ~active_q[0]),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (rst) begin
+      hold_q <= CFG_DEFAULT;
+    end else begin
+      if ((!pending_q || take) && (refresh || again_q)) begin
+        hold_q <= data_q;
+      end
+    end
+  end
+
   assign cfg_valid = pending_q;
   assign cfg_data = hold_q;
 
-  // host commands toward the east
+  // host commands toward the east. a command's fields are used only with cmd_q, here and in the slices to the east,
+  // so they load only with a command, behind a clock gate.
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_q <= 1'b0;
+    end else begin
+      cmd_q <= host_cmd_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       port_q <= 3'd0;
       onu_q <= '0;
       inval_q <= 1'b0;
       read_q <= 1'b0;
-    end else begin
-      cmd_q <= host_cmd_in;
+    end else if (host_cmd_in) begin
       port_q <= host_port_in;
       onu_q <= host_onu_in;
       inval_q <= host_inval_in;
@@ -146,23 +183,40 @@ module top_slice_stage
   assign host_read = cmd_q & (port_q == 3'(PORT)) & read_q;
   assign host_onu = onu_q;
 
-  // host read beats, counter pulses and receive status toward the west
+  // host read beats, counter pulses and receive status toward the west. a beat's first, valid and data bits are used
+  // only with its beat bit, here, in the slices to the west and in the read gather, so they load only with a beat,
+  // behind a clock gate of their own: synthesis infers none there, since the local beat comes from the context memory
+  // wrapper, which it builds once as a module of its own. the gate passes the reset's edges too, and shift clocks it
+  // through its test enable.
+  bmrx_clk_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (rst | local_beat | ((EAST_PORTS > 0) ? read_beat_in : 1'b0)),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
   if (EAST_PORTS > 0) begin : g_chain
     always_ff @(posedge clk) begin
       if (rst) begin
         beat_q <= 1'b0;
-        first_q <= 1'b0;
-        valid_q <= 1'b0;
-        data_beat_q <= '0;
         count_q <= '0;
         active_q <= '0;
       end else begin
         beat_q <= local_beat | read_beat_in;
+        count_q <= {count_in, count_local};
+        active_q <= {active_in, rx_active};
+      end
+    end
+
+    always_ff @(posedge beat_clk) begin
+      if (rst) begin
+        first_q <= 1'b0;
+        valid_q <= 1'b0;
+        data_beat_q <= '0;
+      end else begin
         first_q <= local_beat ? local_first : read_first_in;
         valid_q <= local_beat ? local_valid : read_valid_in;
         data_beat_q <= local_beat ? local_data : read_data_in;
-        count_q <= {count_in, count_local};
-        active_q <= {active_in, rx_active};
       end
     end
 
@@ -184,18 +238,24 @@ module top_slice_stage
     always_ff @(posedge clk) begin
       if (rst) begin
         beat_q <= 1'b0;
-        first_q <= 1'b0;
-        valid_q <= 1'b0;
-        data_beat_q <= '0;
         count_q <= '0;
         active_q <= '0;
       end else begin
         beat_q <= local_beat;
+        count_q <= count_local;
+        active_q <= rx_active;
+      end
+    end
+
+    always_ff @(posedge beat_clk) begin
+      if (rst) begin
+        first_q <= 1'b0;
+        valid_q <= 1'b0;
+        data_beat_q <= '0;
+      end else begin
         first_q <= local_first;
         valid_q <= local_valid;
         data_beat_q <= local_data;
-        count_q <= count_local;
-        active_q <= rx_active;
       end
     end
 
