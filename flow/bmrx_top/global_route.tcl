@@ -28,32 +28,25 @@ set_dont_use HB*
 
 # Slew and load were repaired after the tree. On global routes the repair of limits also buffers some 12,000 nets
 # into and over the partitions against crosstalk, which no limit asks for, and the strip then overflows.
-global_route -allow_congestion
-estimate_parasitics -global_routing
-repair_timing -setup_margin $::env(TOP_REPAIR_SETUP_MARGIN) -hold_margin $::env(TOP_REPAIR_HOLD_MARGIN)
-detailed_placement
-check_placement
-
-# the repair added and moved cells, so every net is routed again
 set congestion $::env(TOP_REPORTS)/congestion_route.rpt
 tee -variable route_log {global_route -allow_congestion -congestion_report_file $congestion -verbose}
 estimate_parasitics -global_routing
 
 # The tree was balanced on placement estimates, with the trunk priced on its own layers. Where the band is crowded
 # the router takes stretches of the trunk down to M4, which is slower, and one half of the H-tree then arrives tens of
-# ps after the other. The leaves are levelled again on the global routes; the added buffers and the repair after
-# them are routed incrementally, so the trunk keeps the routes that were measured.
+# ps after the other. The leaves are levelled again on the global routes before any repair: repaired first, on the
+# tree as it came (release 2.0's first trials, with 300 register clock gates), the top took some 7,600 buffers, and
+# thousands of ends missed again once the leaves were levelled. The added buffers and the repair after them are
+# routed incrementally, so the trunk keeps the routes that were measured.
 source $::env(TOP_SCRIPTS)/balance.tcl
 tree_geometry
 global_route -start_incremental
-set added [balance_tree -global_routing SS 5_1_global_route {detailed_placement; global_route -end_incremental; \
-  global_route -start_incremental}]
-if {$added > 0} {
-  estimate_parasitics -global_routing
-  repair_timing -setup_margin $::env(TOP_REPAIR_SETUP_MARGIN) -hold_margin $::env(TOP_REPAIR_HOLD_MARGIN)
-  detailed_placement
-  check_placement
-}
+balance_tree -global_routing SS 5_1_global_route {detailed_placement; global_route -end_incremental; \
+  global_route -start_incremental}
+estimate_parasitics -global_routing
+repair_timing -setup_margin $::env(TOP_REPAIR_SETUP_MARGIN) -hold_margin $::env(TOP_REPAIR_HOLD_MARGIN)
+detailed_placement
+check_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 

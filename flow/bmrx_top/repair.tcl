@@ -43,7 +43,12 @@ set enable_buffers [enable_tree]
 set_dont_touch [lmap inst $enable_buffers {$inst getName}]
 puts "repair: [llength $enable_buffers] buffers of scan_en kept"
 
-repair_timing -setup_margin $::env(TOP_REPAIR_SETUP_MARGIN) -hold_margin $::env(TOP_REPAIR_HOLD_MARGIN)
+# Setup repair keeps the hold cells for hold, as at global route: in one trial of release 2.0 it buffered a PON count
+# bit with an HB1xp67, and the Gray bus check of that port then missed by 66 ps at global route.
+set_dont_use HB*
+repair_timing -setup -setup_margin $::env(TOP_REPAIR_SETUP_MARGIN) -hold_margin $::env(TOP_REPAIR_HOLD_MARGIN)
+unset_dont_use HB*
+repair_timing -hold -setup_margin $::env(TOP_REPAIR_SETUP_MARGIN) -hold_margin $::env(TOP_REPAIR_HOLD_MARGIN)
 detailed_placement
 check_placement
 
