@@ -40,6 +40,9 @@ export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
 export CTS_BUFFERS := BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export CTS_WIRE_LAYER := M5
 export CTS_MAX_SKEW := 30
+# clocks whose trees are swapped to LVT after they are built (the receive tree; the clk_core tree keeps SLVT, since the
+# top is balanced against its latency)
+export CTS_LVT_CLOCKS := rx_clk
 
 # repair after the tree, margins in ps
 export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_R

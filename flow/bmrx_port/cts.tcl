@@ -25,6 +25,14 @@ foreach clock [all_clocks] {
 set_cts_config -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -clone_clock_gates
 
+# The receive tree in LVT: its buffers take about a third less internal power an edge than their SLVT twins (the kit's
+# tables) and have the same footprint. The clk_core tree keeps SLVT, so that the latency that the top is balanced
+# against stays as it is. Timing repair comes after this stage, on the swapped tree.
+if {[llength $::env(CTS_LVT_CLOCKS)] > 0} {
+  source $::env(FLOW_COMMON)/vt_recover.tcl
+  puts "cts: [vt_clock_swap $::env(CTS_LVT_CLOCKS) SL L] cells of the trees of $::env(CTS_LVT_CLOCKS) made LVT"
+}
+
 detailed_placement
 check_placement
 

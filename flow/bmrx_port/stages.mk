@@ -75,9 +75,10 @@ detail-place-port: scan-stitch-port
 
 cts-port: detail-place-port
 	@$(PORT_STAGE) --name cts --log $(PORT_REPORTS)/cts.log \
-	  --inputs $(PORT_BUILD)/7_place.odb flow/bmrx_port/cts.tcl $(PORT_CORNER_TCL) \
+	  --inputs $(PORT_BUILD)/7_place.odb flow/bmrx_port/cts.tcl flow/common/vt_recover.tcl $(PORT_CORNER_TCL) \
 	  --outputs $(PORT_BUILD)/8_cts.odb \
-	  --variables ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_WIRE_LAYER CTS_MAX_SKEW -- \
+	  --variables ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_WIRE_LAYER CTS_MAX_SKEW \
+	    CTS_LVT_CLOCKS -- \
 	  $(call PORT_STAGE_ENV,7_place,8_cts) $(PNR_RUN) flow/bmrx_port/cts.tcl
 
 repair-port: cts-port

@@ -139,6 +139,9 @@ export TOP_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_7
 # threshold recovery on the routed database: the least slack of a swapped cell and the least slack left, in ps
 export TOP_VT_RECOVER_MARGIN := 50
 export TOP_VT_RECOVER_FLOOR := 20
+# a path without a swapped cell near it may move this many ps through the coupling of swapped neighbours (trial g8:
+# 1.8 ps on a Gray bus check)
+export TOP_VT_RECOVER_COUPLING := 5
 
 # GDS: the kit's cells and the partition's layout; the SRAM model has no layout
 TOP_GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
