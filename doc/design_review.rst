@@ -485,3 +485,48 @@ with its gated nets built first, has 53.7 ps of clk_core skew across the die (ga
 120 ps limit. In the trials after s10 the top's skew grew from 34 to 40 ps after repair to 57 to 99 ps at global
 route, which the next run must explain. G12: equivalence proved both routed netlists and refused both bad ones. G13
 stays open.
+
+RTL change after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's RTL was frozen at the fold of release 1.1. After run s11 the die's power goal was 7.9 mW short, and the
+sign-off's ``power/instances.tsv`` (the s11 layout rebuilt, trial b00) put 14.0 of the top's own 26.7 mW in its
+12,056 flops, 9,648 of them on free clocks. The synthesis register record gave the reasons: registers that load
+every cycle although their value is used only under a valid bit, and enables that synthesis did not gate because they
+read a partition pin, which has no timing in synthesis (``seed_ready``, ``cfg_ready``, ``rx_active``). These
+reports are the reason for the change (commit "RTL: load enables on the top's per-ONU flags ..."). Each change
+and the case that makes it safe, worked through on the RTL by the project (not by a reviewer outside it):
+
+==========================================  ==================================================================
+change                                      why the outputs are unchanged
+==========================================  ==================================================================
+``top_ctx_mem``: the 256 valid and          a flag's next state equals its state unless a write-back, an
+invalidated flags load by groups of 16      invalidate or a delivery names its ONU; the group enable is a
+ONUs                                        superset of these (any transfer, invalidate or offered seed of the
+                                            group), so the flags hold the same values in every cycle
+``top_grant_seq``: grant copy with          the copy is read only when ``in_valid_q`` is high, the conversion
+``gnt_valid``, conversion with ``take``     only in the cycle after ``take``; both load in exactly those cycles
+``top_grant_seq``: queue and list ONUs      the RTL gate (``bmrx_clk_gate``) opens on a superset of the cycles in
+behind RTL gates                            which they change (push or ``seed_valid``; ``seed_valid`` or
+                                            ``report_pop``), and on the reset; the logic behind it is unchanged
+``top_slice_stage``: command fields with    the fields are read only with ``cmd_q``, here and to the east
+a command
+``top_slice_stage``: configuration word     the register file changes ``cfg_data`` only with a ``cfg_send`` pulse
+with its send pulse                         that comes with the new value, and the slices and the register file
+                                            leave reset on the same edge (reset pipes of one depth from one pin)
+``top_slice_stage``: offered word and read  gated on a superset of their load conditions (send, again or no
+beat behind RTL gates                       receive activity; a local or an east beat); first, valid and data of
+                                            a beat are read only with its beat bit
+``top_pon_time``: time copy with            the time is read only with ``in_valid_q``; the offset changes only on a
+``ptm_valid``, offset copies one and two    load, and its copies follow one and two cycles later, reset with it
+cycles after a load
+``bmrx_top``: the far slices' report stage  the centre's queue takes a report only with its valid bit
+with its valid bit
+==========================================  ==================================================================
+
+Checks made on the changed RTL: the twelve bench runs pass (trial b03), mutants 27 of 30 and 16 of 20 with two
+survivors in the new code (Verification notes), equivalence of the routed top with the RTL, scan shift through all
+25,332 registers behind 1,069 gates of the die and the reset check at the top pass (trial g7). An enable on the
+write-back unit's copy of the partition's report (1,376 flops, about 1.7 mW) was tried and taken out: its gate's
+enable is the partition pin ``rpt_valid``, which reaches the gate too late for the gate's setup (-133 ps at global
+route in trial g3).

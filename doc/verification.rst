@@ -271,10 +271,23 @@ mutant 6 shows only in the reports run, whose windows open just after the payloa
 8.7 ns after the slot frees against a bound of 2.836 ns. Partition mutant 1 leaves the old word on ``pay_data`` through a reset, which the payload bus check catches
 in every run.
 
+Release 2.0's RTL change at the top (Design review, RTL change after the freeze) moved the top's draw: the
+sign-off's bench, mutant and coverage groups on the changed sources (trial b03, ``--only
+lock,design,bench,mutants,coverage -j 4``, 895 s for the mutants) passed all 24 bench items, caught 27 of 30
+mutants over all modules and 16 of 20 in control logic, and covered 99.3% of lines and 99.0% of branches. Two
+survivors lie in the new code, and the bench, locked for this release, cannot be improved to catch them; both are
+listed as weaknesses:
+
+* bit 7 of a group of the invalidated flags held at 0 when the group loads (``top_ctx_mem``, the flag of ONU 7 of
+  that group never sets): the twelve runs did not catch it;
+* ``pending_q`` held at 0 in the offered word's load condition (``top_slice_stage``): the word then reloads while
+  an earlier one is still offered, which can show only if a configuration write or a rise of receive activity
+  comes while the partition holds ``cfg_ready`` low; the twelve runs did not catch it.
+
 The sign-off does not try to prove a survivor equivalent at the top's size ("survivors were not tried for differences
 that no output uses: the design is too large"). Apart from partition mutants 21 and 102, which need a longer run or
 three reports waiting in one partition, no survivor changes an output in any cycle under inputs that the interface
-allows. For each of the top's seven survivors, every output of the top in every clk_core and clk_fabric cycle of the
+allows. For each of the top's seven survivors of release 1.1's draw, every output of the top in every clk_core and clk_fabric cycle of the
 twelve runs was the same as without the mutant.
 
 ==========  ======  =======================================================  ==================================================
