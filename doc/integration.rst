@@ -5,31 +5,40 @@ Aracaju-BMRX is delivered as one hard macro, ``bmrx_top``, of 732.672 x 153.63 u
 hardened partition ``bmrx_port`` and 16 ``fakeregfile_128x64`` SRAMs. This page gives what the chip around it must
 provide, what it can rely on, and the views that make writes for it.
 
-Release 2.0 (not released: power goals open)
---------------------------------------------
+Release 2.0 (signed off at both levels; not released)
+------------------------------------------------------
 
-Release 2.0 gates the registers' clocks and lays both levels out anew. Its function is that of release 1.1. Its
-sign-off (run s11) passed every check at both levels except the release's power goals (8.12 mW against 8.1 for a
-partition, 115.62 mW against 107.7 for the die), so it is not a release. The figures below are those of run s11 and
-of the views written from the same layout (run v05).
+Release 2.0 gates the registers' clocks and lays both levels out anew. Its function at the pins is that of release
+1.1: the top's RTL changed after run s11 only in when registers load whose values nothing reads in the cycles left
+out (Design review, RTL change after the freeze), and equivalence proves each routed level equal to its RTL. Its
+sign-off (run s12) passed at both levels, the power goals among them; it is not a release, since the project's
+floorplan measurement still fails on the partition's utilization (71.6% against 68 +- 3%) and no ``--release`` run
+was made. The figures below are those of run s12 and of the views written from its build (run v06, ``make views
+VIEWS_BUILD=build/views_v06`` in the run's checkout).
 
 =============================  ===========================================================================
-item                           release 2.0 (run s11) against release 1.1
+item                           release 2.0 (run s12) against release 1.1
 =============================  ===========================================================================
 outline                        729.216 x 151.470 um (was 732.672 x 153.630 um); partitions at a pitch of
                                89.4 um with 8.2 um channels
-``bmrx_top.lef``               the same 2,569 pins in the same order on the same edges and layers; 2,564
-                               pin shapes moved with the outline (``make views-compare``)
-``bmrx_top_*.lib``             the same pins and the same 5,092 arcs; tables differ by up to 617 ps at SS,
-                               the most on ``scan_out`` (scan shift) and on the AHB inputs' setup, which
-                               now end on clock gate enables and count from a clk_fabric tree that is
-                               about 250 ps longer; pin capacitance by at most 5.1 fF
-power at SS on the workload    115.62 mW (134.65 mW): partitions 8 x 8.12 mW, SRAMs 24 mW, top cells 26.7 mW
-static drop                    partition 0.26% (share 0.5%); top VDD 1.65%, VSS 2.40% (share 2.5%)
-clocks                         clk_core 353.3 ps insertion and 39.3 ps skew across the die at SS (limits
-                               650 and 120 ps); clk_fabric's registers clock with the core registers
-threshold flavours             0.9% of the partition's cells and 5.1% of the top's are SLVT (12.3% and
-                               27.7% in the first layout of release 2.0, 2.8% in release 1.1)
+``bmrx_top.lef``               2,569 pins, as in release 1.1 by count; the pin-by-pin comparison with
+                               release 1.1's views (``make views-compare``) was made for run s11's layout
+                               (same pins in the same order, 2,564 shapes moved with the outline) and not
+                               again for v06, whose outline is s11's
+``bmrx_top_*.lib``             2,569 pins and 5,092 arcs by count, as in release 1.1; every read-back
+                               passed (5,060 arcs against flat timing at each corner and operating point,
+                               none optimistic). Run s11's views differed from 1.1's by up to 617 ps at SS,
+                               most on ``scan_out`` and on the AHB inputs' setup
+power at SS on the workload    106.11 mW (134.65 mW): partitions 8 x 7.94 mW, SRAMs 24 mW, top cells
+                               18.6 mW
+static drop                    partition VDD 0.26%, VSS 0.22% (share 0.5%); top VDD 1.41%, VSS 2.12%
+                               (share 2.5%)
+clocks                         the partition's receive tree is LVT: 214.5 ps of insertion at SS by the
+                               flow (186.3 ps in run s11's layout), which scan shift's port budgets
+                               follow; its clk_core tree keeps SLVT (127.5 ps against 126.5 ps), so the
+                               latency that the top's tree is balanced against stays
+threshold flavours             0.4% of the partition's cells and 4.0% of the top's are SLVT (2.8% in
+                               release 1.1)
 =============================  ===========================================================================
 
 Release 1.1

@@ -461,8 +461,13 @@ after the other at global route, with setup 100 to 220 ps short. The global rout
 again on the global routes, by the same rule as after the tree (``flow/bmrx_top/balance.tcl``), and routes the added
 buffers and the repair after them incrementally, so that the trunk keeps the routes that were measured. Repair on
 global routes keeps the hold cells (``HB*``) for hold alone: in one trial it had buffered the AHB column's context
-read data, a net across half the die, with an ``HB1xp67`` at 450 ps. The clk_fabric tree gets buffers at its root
-until the AHB registers clock with the core registers (within half a balancing step at SS). In scan shift every
+read data, a net across half the die, with an ``HB1xp67`` at 450 ps. With release 2.0's RTL change (about 300 register
+gates) two more changes were needed (trials g1 to g7 of run s12's record): the repair after the tree also keeps the
+hold cells for hold (it had buffered a PON count bit with an ``HB1xp67``, and that port's Gray bus check missed by
+66 ps at global route), and on global routes the leaves are levelled before any repair, since a repair on the tree
+as it came took some 7,600 buffers and thousands of ends missed again once the leaves were levelled. The clk_fabric
+tree gets buffers at its root until the AHB registers clock with the core registers (within half a balancing step at
+SS). In scan shift every
 register is on one clock and the AHB outputs' hold counts from the mean of the whole tree, so a short clk_fabric tree
 gave every ``hrdata`` output a chain of hold buffers that functional setup then missed by 60 to 70 ps.
 
@@ -507,18 +512,26 @@ other cells                                        0.54      0.57     port buffe
 total                 6,535  2,119     97          10.14     8.53
 ================  =========  =====  =====  ======  ========  =======  ================================================
 
-At the top, 110 gates take 2,408 of the 12,056 registers: the 32 statistics counters at 16 bits a gate, the report
-stream's queue (536 bits), the write-back units' waiting reports (536), the context memory wrappers' read and write
-registers (248), the AHB-Lite unit (336), the PON time counter's offset registers (144) and the read gather (96).
-Their enables are high on 1.5% to 10% of clocks. The grant sequencers, the slice stages and output pipelines, and the
-context memory wrappers' valid and invalidated flags (one bit an ONU, each with an enable of its own, below the
-4-bit least set) stay free.
+At the top, release 2.0 began with 110 gates on 2,408 of the 12,056 registers (runs s10 and s11): the 32 statistics
+counters at 16 bits a gate, the report stream's queue (536 bits), the write-back units' waiting reports (536), the
+context memory wrappers' read and write registers (248), the AHB-Lite unit (336), the PON time counter's offset
+registers (144) and the read gather (96), with enables high on 1.5% to 10% of clocks. The grant sequencers, the slice
+stages and output pipelines, and the context memory wrappers' valid and invalidated flags stayed free: their RTL
+loaded them every cycle, or gave them enables that read a partition pin, which has no timing in synthesis, so that
+synthesis put no gate on them. After run s11 the RTL gained load enables on those registers and RTL gates
+(``bmrx_clk_gate``) where synthesis infers none (Design review, RTL change after the freeze). Synthesis now puts 8,380
+of the top's 12,066 registers behind 293 gates: 189 inferred in the flat top, 9 in each of the eight context memory
+wrappers (the 256 flags by groups of 16 ONUs, and the host read registers), and four RTL gates a slice (the grant
+queue, the delivered list, the offered configuration word and the read beat). Still free: the PON counts' Gray
+registers and the binary count, the payload pipelines (their outputs are the block's pins, and the payload is valid on
+54% of core cycles), the count pulses, the report stream's pipeline, the write-back units' copy of the partition's
+report and the partitions' status bits.
 
 The gates cut the partition from 10.14 to 8.53 mW and the top's own logic from 26.7 to 24.8 mW (run s10). The
 release's target is a fifth below release 1.1 (8.1 mW and 107.7 mW). Two thirds of the partition's remaining power is
 in units that load every receive cycle, with the equalizer alone at 3.6 mW, and the workload keeps the receive path
-busy on about 97% of cycles (payload words on 54% of core cycles), so a gate on burst activity would save little. Three
-attempts were made, each measured by the sign-off's power check:
+busy on about 97% of cycles (payload words on 54% of core cycles), so a gate on burst activity would save little. Each
+attempt was measured by the sign-off's power check:
 
 1. Gates inferred on the enables that the RTL codes (above): partition 8.53 mW, die 119.85 mW (run s10).
 2. Synthesis weighted for power (``synthesize -power 1``) with the workload's port activity read from a dump of the
@@ -527,17 +540,24 @@ attempts were made, each measured by the sign-off's power check:
    weight) and its rx_clk estimate fell 149 ps short, the top 345 gates for the same 2,191 bits. It was not laid out.
 3. Threshold recovery on the routed database (``vt_recover.tcl``): SLVT cells with setup slack to spare become LVT,
    and in the partition LVT cells with 90 ps to spare become RVT, each swap being taken back where a path falls
-   below 20 ps; the receive and core trees and the gates keep their cells. An LVT buffer or gate takes about a third
-   less internal power per edge than its SLVT twin. SLVT cells fell from 12.3% to 0.9% of the partition and from
-   27.7% to about 5% of the top; the partition came to 8.12 mW and the die to about 116 mW (trial p7, run s11).
+   below 20 ps; the receive and core trees, the gates and (since run s12) the registers keep their cells. An LVT
+   buffer or gate takes about a third less internal power per edge than its SLVT twin. SLVT cells fell from 12.3% to
+   0.9% of the partition and from 27.7% to about 5% of the top; the partition came to 8.12 mW and the die to
+   115.62 mW (run s11).
+4. The top's RTL change above, and the partition's receive tree in LVT (run s12). The top's registers went from 14.0
+   to 7.4 mW and its clock tree from 8.7 to 7.4 mW (trial g7, on the workload at SS). In the partition the rx_clk
+   tree is swapped to LVT right after it is built, ahead of repair, while the clk_core tree keeps SLVT so that the
+   latency the top is balanced against stays: 7.94 mW (trial p8). In trial p3 both trees in LVT had lengthened the
+   partition's clk_core latency by 17 ps and the top missed by 100 ps at global route. The receive tree alone still
+   costs the top something: it moves the mean register arrival that scan shift's port budgets count from by about
+   30 ps, so the partition's clk_core outputs take that much more hold delay, which the top's paths from
+   ``seed_ready`` and the other outputs then carry (seed_ready's second arc 359-504 ps before, 409-608 ps after).
+   Run s12 signed both levels off with the goals met: the partition at 7.94 mW and the die at 106.11 mW (8 x 7.94 mW
+   partitions, 24 mW of SRAMs by ``macro_mw``, 18.6 mW of top cells).
 
-Both goals stay open, listed in ``signoff/pending``: the partition by 0.02 mW, the die by about 8 mW. The partition's
-receive tree in LVT would give the rest (8.09 mW in trial p3), but it lengthened the partition's clk_core latency by
-17 ps, and the top, balanced against the views, then missed setup by 100 ps at global route; swapped on the routed
-database instead, it left a 2.7 ps hold miss. The die's remainder is in registers that the RTL loads every cycle (the
-slices' pipelines and copies, the per-ONU context flags, about 9,600 flops at 1.41 GHz) and in the clk_core tree,
-whose buffers a top tree in LVT took to 641 ps of insertion against 650. Gating those registers needs enables in the
-RTL, which is frozen for this release.
+An enable on the write-back units' copy of the partition's report (1,376 flops, about 1.7 mW) was tried and taken
+out: its gate's enable is the partition pin ``rpt_valid``, which reaches the gate too late for its setup (-133 ps at
+global route, trial g3). With 300 gates the top also needed two changes of its flow to close (Clock trees).
 
 Port budgets and constraints
 ----------------------------

@@ -53,6 +53,16 @@ p7      bmrx_top    (trial)     routed        +20.7          0            +2.6  
 s11     bmrx_port   3927eb7     signoff       +102.2         0            +8.7      0          0           OPEN, power goal
 s11     bmrx_top    3927eb7     signoff       +78.7          0            +7.5      0          0           OPEN, power goal
 v05     both        3927eb7     views         n/a            n/a          n/a       n/a        n/a         16 views, 10 read-backs
+b00     bmrx_top    f2971ec     power         n/a            n/a          n/a       n/a        n/a         s11 rebuilt: top cells 26.7 mW
+p8      bmrx_port   (trial)     power         +69.3 (s/o)    0            +6.0      0          0           7.94 mW, LVT receive tree
+g1      bmrx_top    (trial)     global route  -56.3 (GR)     n/a          -71.9     0          n/a         new RTL; 120 ps skew at GR
+g3      bmrx_top    (trial)     global route  -133.3 (GR)    n/a          n/a       0          n/a         write-back gate enable late
+g6      bmrx_top    (trial)     global route  -66.0 (GR)     n/a          0.0       0          n/a         Gray check behind HB1xp67
+g7      bmrx_top    (trial)     routed        +22.3          0            +0.4      0          0           HB kept; s/o +76.2, 107.83 mW
+g8      bmrx_top    (trial)     routed        -4.5           -4.5         +0.1      0          0           with p8; s/o +57.7, 106.1 mW
+s12     bmrx_port   5b1de84     signoff       +69.3          0            +6.0      0          0           SIGNOFF PASS, 27 checks
+s12     bmrx_top    5b1de84     signoff       +57.7          0            +5.1      0          0           SIGNOFF PASS, 29 checks
+v06     both        5b1de84     views         n/a            n/a          n/a       n/a        n/a         16 views, 10 read-backs
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 
-Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst, s06_release.rst, v02_views_safe.rst (with s07), s08_s09_release_1_1.rst (with e01 and v03), s10_release_2_0_gating.rst (with g01 to g10, w01, w02, v04), s11_release_2_0_power.rst (with s11a to s12b, p2 to p7, px1, w03, v05).
+Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst, s06_release.rst, v02_views_safe.rst (with s07), s08_s09_release_1_1.rst (with e01 and v03), s10_release_2_0_gating.rst (with g01 to g10, w01, w02, v04), s11_release_2_0_power.rst (with s11a to s12b, p2 to p7, px1, w03, v05), s12_release_2_0_goals.rst (with b00 to b03, p8, g1 to g8, v06; g1 to g8 are not s10's g01 to g10).
