@@ -342,7 +342,10 @@ The block was estimated at 36,000 cells a partition and 30,000 at the top, about
 gates of release 2.0 in place of the enable multiplexers, the partition synthesizes to 34,495 cells (4,651 um2) at
 ``TAPS`` = 4 and the top to 40,451 (release 1.1: 35,194 and 41,110 before the counter clear). The block is about
 316,000 standard cells (8 x 34,495 + 40,427), with the 16 SRAMs besides, so it stays at the size the requirements
-give. The top remains a third over its own estimate, for the reasons below.
+give. The top remains a third over its own estimate, for the reasons below. After the RTL change of run s12 (load
+enables and RTL gates at the top) the top synthesizes to 41,380 cells and the sign-off counts 41,356, so the block is
+about 317,300 standard cells (8 x 34,495 + 41,356). The table below is of the netlist before that change and was not
+written again.
 
 The top's cells by unit are below, written by ``make top-units`` from the synthesized netlist of release 2.0. The
 count is the synthesis count, which takes the 16 SRAMs and the eight partition instances as cells; the sign-off's
