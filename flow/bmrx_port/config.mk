@@ -8,8 +8,11 @@ PORT_SDC = $(if $(wildcard $(PORT_SDC_FUNC)),$(PORT_SDC_FUNC),$(PORT_BUILD)/mini
 PORT_SDC_FILES = $(PORT_SDC) $(wildcard constraints/bmrx_common.sdc constraints/bmrx_port.crossings.sdc)
 PORT_SDC_DIR := /opt/signoff
 
-# floorplan: outline from the synthesized area, all sizes in um
-export FP_UTILIZATION := 68
+# floorplan: outline from the synthesized area, all sizes in um. Placement aims at 66.5% so that the routed partition,
+# which the tree, hold and repair buffers fill by about 3.3 points more (run s12: 68.3% placed, 71.6% routed), comes
+# out near 70%: inside the target of 68 +- 3% and under the die goal of 8,400 um2, which a routed 68% (about
+# 8,640 um2) would break.
+export FP_UTILIZATION := 66.5
 export FP_ASPECT := 1.25
 export FP_GROWTH := 0.03
 export FP_CORE_SPACE := 1.08
