@@ -296,7 +296,8 @@ views-boundary: $(VIEWS_TOP)/bmrx_top.v $(VIEWS_TOP)/bmrx_top.spef views-port-ti
 
 # The top's views of release 1.1, built from that release's commit in a folder of their own, and what this release
 # changed in them. Release 2.0 is laid out anew, so outline and pin shapes may change; the comparison fails on a pin
-# or arc that was added, removed or turned, and gives the largest changes of the tables.
+# or arc that was added, removed or turned, and gives the largest changes of the tables. The release is a clone, not
+# an archive, because its top flow copies the files that git lists, and its views need its layout built first.
 RELEASE_BEFORE ?= 92d7952
 RELEASE_BEFORE_DIR ?= build/release_$(RELEASE_BEFORE)
 VIEWS_BEFORE ?= $(RELEASE_BEFORE_DIR)/build/views
@@ -304,8 +305,9 @@ VIEWS_BEFORE ?= $(RELEASE_BEFORE_DIR)/build/views
 .PHONY: views-release-before views-compare views-compare-bad
 views-release-before:
 	rm -rf $(RELEASE_BEFORE_DIR)
-	mkdir -p $(RELEASE_BEFORE_DIR)
-	git archive $(RELEASE_BEFORE) | tar -x -C $(RELEASE_BEFORE_DIR)
+	git clone --quiet --no-checkout . $(RELEASE_BEFORE_DIR)
+	git -C $(RELEASE_BEFORE_DIR) checkout --quiet $(RELEASE_BEFORE)
+	$(MAKE) -C $(RELEASE_BEFORE_DIR) flow
 	$(MAKE) -C $(RELEASE_BEFORE_DIR) views
 
 views-compare: views
