@@ -420,9 +420,13 @@ The top's grid, from the bumps down:
 * M2 and M1: rails on every row.
 
 The outline follows the synthesized area. Release 2.0's partition has 4,651 um2 of cells (4,721 um2 before the
-gates), so its core is 79.1 x 98.8 um at 68% with scan and taps and its die 81.27 x 100.98 um (8,207 um2, against
-8,349 um2 in release 1.1). Eight of them at a pitch of 89.4 um with 8.2 um channels make a die of 729.2 x 151.5 um
-(4.8:1, 110,454 um2), with four rows under the partitions for
+gates). Sized for 68% at placement (runs s10 to s12), its die was 81.27 x 100.98 um (8,207 um2), and the tree, the
+hold and repair buffers and the gates' trees took the routed partition from 68.3% to 71.6%, over the target of
+68 +- 3%. A partition routed at 68% would need about 8,640 um2, over the die goal of 8,400 um2, so the outline is now
+sized for 66.5% at placement (``FP_UTILIZATION``): its core is 80.0 x 99.9 um with scan and taps (1,481 sites, 370
+rows) and its die 82.134 x 102.06 um (8,382.6 um2, against 8,349 um2 in release 1.1), placed at 66.8% and routed at
+70.4% (39,905 cells, run s13). Eight of them at a pitch of 90.3 um with 8.2 um channels make a die of 736.1 x 153.6 um (4.8:1,
+113,091 um2 against the goal of 113,400), with four rows under the partitions for
 the buffers of the south pins. The strip is 48 um high, set by the 33.6 um
 upright SRAMs and an 8.6 um band of rows below them for the horizontal trunks, so its rows are only about a quarter
 used. Each port's SRAMs stand at the two ends of its slice, the state half to the west, so neighbouring slices put their
