@@ -24,6 +24,8 @@ QUERY_OF_KIND = {"Port": "get_ports", "Pin": "get_pins", "Instance": "get_cells"
 NOUN_OF_KIND = {"Port": "port", "Pin": "pin", "Instance": "cell", "Net": "net", "Clock": "clock",
                 "LibertyCell": "library cell"}
 SILENT = {"set", "proc", "source", "package", "namespace", "array", "variable", "global", "puts"}
+# procedures of the project's SDC that constrain only in synthesis (SDC_CROSSINGS_AS_GROUPS), and so write nothing here
+SYNTHESIS_ONLY = {"group_crossing_clocks"}
 DELAY_KEYS = {"-clock", "-reference_pin"}
 EXCEPTIONS = ("set_case_analysis", "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path",
               "set_data_check", "set_clock_groups", "set_disable_timing")
@@ -392,9 +394,14 @@ def render_body(level, record, all_ports):
                 state["comment"] = []
                 state["blank"] = True
                 continue
+            if statement.first in SYNTHESIS_ONLY and id(statement) in by_statement:
+                raise HandoffError(f"{statement.path}:{statement.start}: '{statement.first}' constrains only in "
+                                   "synthesis, but made a constraint here")
             if id(statement) not in by_statement:
-                if statement.first not in SILENT:
+                if statement.first not in SILENT | SYNTHESIS_ONLY:
                     raise HandoffError(f"{statement.path}:{statement.start}: '{statement.first}' made no constraint")
+                if statement.first in SYNTHESIS_ONLY:
+                    state["comment"] = []
                 continue
             calls = by_statement[id(statement)][1]
             if plain(statement, calls, procs):
