@@ -1,43 +1,42 @@
 Integration notes
 =================
 
-Aracaju-BMRX is delivered as one hard macro, ``bmrx_top``, of 732.672 x 153.63 um, which contains eight copies of the
+Aracaju-BMRX is delivered as one hard macro, ``bmrx_top``, of 736.128 x 153.63 um (release 2.0), which contains eight copies of the
 hardened partition ``bmrx_port`` and 16 ``fakeregfile_128x64`` SRAMs. This page gives what the chip around it must
 provide, what it can rely on, and the views that make writes for it.
 
-Release 2.0 (signed off at both levels; not released)
-------------------------------------------------------
+Release 2.0
+-----------
 
 Release 2.0 gates the registers' clocks and lays both levels out anew. Its function at the pins is that of release
 1.1: the top's RTL changed after run s11 only in when registers load whose values nothing reads in the cycles left
 out (Design review, RTL change after the freeze), and equivalence proves each routed level equal to its RTL. Its
-sign-off (run s12) passed at both levels, the power goals among them; it is not a release, since the project's
-floorplan measurement still fails on the partition's utilization (71.6% against 68 +- 3%) and no ``--release`` run
-was made. The figures below are those of run s12 and of the views written from its build (run v06, ``make views
-VIEWS_BUILD=build/views_v06`` in the run's checkout).
+release run (s14, ``make -k signoff SIGNOFF_FLAGS=--release`` from a clean checkout of e969191) passed at both
+levels with every project script passing. The figures below are those of run s14 and of the views written from its
+build (run v07, ``make views`` in the run's checkout). ``make views-compare`` was run on the working build of run
+s13, whose routed DEFs and SPEF and whose written views are byte for byte those of run s14.
 
 =============================  ===========================================================================
-item                           release 2.0 (run s12) against release 1.1
+item                           release 2.0 (run s14) against release 1.1
 =============================  ===========================================================================
-outline                        729.216 x 151.470 um (was 732.672 x 153.630 um); partitions at a pitch of
-                               89.4 um with 8.2 um channels
-``bmrx_top.lef``               2,569 pins, as in release 1.1 by count; the pin-by-pin comparison with
-                               release 1.1's views (``make views-compare``) was made for run s11's layout
-                               (same pins in the same order, 2,564 shapes moved with the outline) and not
-                               again for v06, whose outline is s11's
-``bmrx_top_*.lib``             2,569 pins and 5,092 arcs by count, as in release 1.1; every read-back
-                               passed (5,060 arcs against flat timing at each corner and operating point,
-                               none optimistic). Run s11's views differed from 1.1's by up to 617 ps at SS,
-                               most on ``scan_out`` and on the AHB inputs' setup
-power at SS on the workload    106.11 mW (134.65 mW): partitions 8 x 7.94 mW, SRAMs 24 mW, top cells
-                               18.6 mW
-static drop                    partition VDD 0.26%, VSS 0.22% (share 0.5%); top VDD 1.41%, VSS 2.12%
+outline                        736.128 x 153.630 um (was 732.672 x 153.630 um); partitions of 82.134 x
+                               102.06 um (was 81.81 x 102.06 um) at a pitch of 90.3 um with
+                               8.2 um channels
+``bmrx_top.lef``               2,569 pins, none new or missing by name; 2,552 of them have other shapes
+                               or places, which moved with the outline (``make views-compare``)
+``bmrx_top_*.lib``             the same 2,567 signal pins and 5,092 arcs, none added, removed or turned;
+                               every read-back passed (5,060 arcs against flat timing at each corner and
+                               operating point, none optimistic). The tables differ from 1.1's by up to
+                               519.5 ps at SS, 366.2 ps at TT and 284.4 ps at FF, the largest on the
+                               AHB address inputs' setup (``haddr``); pin capacitance by up to 5.8 fF
+power at SS on the workload    107.38 mW (134.65 mW): partitions 8 x 8.07 mW, SRAMs 24 mW, top cells
+                               18.8 mW
+static drop                    partition VDD 0.21%, VSS 0.18% (share 0.5%); top VDD 1.57%, VSS 1.86%
                                (share 2.5%)
-clocks                         the partition's receive tree is LVT: 214.5 ps of insertion at SS by the
-                               flow (186.3 ps in run s11's layout), which scan shift's port budgets
-                               follow; its clk_core tree keeps SLVT (127.5 ps against 126.5 ps), so the
-                               latency that the top's tree is balanced against stays
-threshold flavours             0.4% of the partition's cells and 4.0% of the top's are SLVT (2.8% in
+clocks                         clk_core 365.1 ps of insertion and 37.8 ps of skew across the die at SS;
+                               the partition's receive tree is LVT (196.9 ps of insertion at SS), its
+                               clk_core tree SLVT
+threshold flavours             0.4% of the partition's cells and 5.3% of the top's are SLVT (2.8% in
                                release 1.1)
 =============================  ===========================================================================
 

@@ -154,64 +154,65 @@ it counts a bit's own difference between late and early. The data checks take th
 the common part of their clock paths, and compare each bit only with the others. The report ends on the synchronizer
 D pins, the data checks one gate earlier.
 
-Run s06 measured the routed levels of its clean build at commit 463d030. Every bus passes at both corners. The
-widest spread is ``ptm_gray1`` at SS, 83.8 ps between bits 0 and 20, and the latest arrival is bit 6 of ``ptm_gray7``
-at SS, 210.1 ps. The eight partitions give the same pointer figures because they share one layout. The limits are
-150 ps of spread and 600 ps of arrival.
+Run s14, the release run, measured the routed levels of its clean build at commit e969191 (``make measure-gray
+MEASURE_RUN=s14`` in its checkout wrote the table). Every bus passes at both corners. The widest spread is
+``ptm_gray2`` at SS, 52.2 ps between bits 0 and 23, and the latest arrival is bit 22 of ``ptm_gray7`` at SS,
+173.4 ps. The eight partitions give the same pointer figures because they share one layout. The limits are 150 ps
+of spread and 600 ps of arrival. Release 1.0's run s06 had 83.8 ps and 210.1 ps.
 
-.. table:: Gray bus skew at the first synchronizer stage, run s06, commit 463d030
+.. table:: Gray bus skew at the first synchronizer stage, run s14, commit e969191
 
    =========  ======  ====  =============  ===========  ======  ======
    bus        corner  bits  earliest, bit  latest, bit  spread  result
    =========  ======  ====  =============  ===========  ======  ======
-   ptm_gray0  SS      32    111.3, 18      193.2, 14    81.9    pass
-   ptm_gray0  FF      32    57.5, 18       90.2, 14     32.7    pass
-   wr_gray0   SS      4     103.5, 0       132.4, 2     28.8    pass
-   wr_gray0   FF      4     50.5, 0        61.2, 2      10.7    pass
-   rd_gray0   SS      4     99.6, 0        123.3, 1     23.7    pass
-   rd_gray0   FF      4     54.7, 2        64.7, 1      10.1    pass
-   ptm_gray1  SS      32    112.1, 0       195.9, 20    83.8    pass
-   ptm_gray1  FF      32    57.8, 0        91.7, 20     33.8    pass
-   wr_gray1   SS      4     103.5, 0       132.4, 2     28.8    pass
-   wr_gray1   FF      4     50.5, 0        61.2, 2      10.7    pass
-   rd_gray1   SS      4     99.6, 0        123.3, 1     23.7    pass
-   rd_gray1   FF      4     54.7, 2        64.7, 1      10.1    pass
-   ptm_gray2  SS      32    119.8, 25      192.6, 13    72.8    pass
-   ptm_gray2  FF      32    60.0, 25       89.7, 13     29.6    pass
-   wr_gray2   SS      4     103.5, 0       132.4, 2     28.8    pass
-   wr_gray2   FF      4     50.5, 0        61.2, 2      10.7    pass
-   rd_gray2   SS      4     99.6, 0        123.3, 1     23.7    pass
-   rd_gray2   FF      4     54.7, 2        64.7, 1      10.1    pass
-   ptm_gray3  SS      32    142.0, 18      183.3, 1     41.3    pass
-   ptm_gray3  FF      32    68.0, 18       86.2, 1      18.2    pass
-   wr_gray3   SS      4     103.5, 0       132.4, 2     28.8    pass
-   wr_gray3   FF      4     50.5, 0        61.2, 2      10.7    pass
-   rd_gray3   SS      4     99.6, 0        123.3, 1     23.7    pass
-   rd_gray3   FF      4     54.7, 2        64.7, 1      10.1    pass
-   ptm_gray4  SS      32    150.1, 7       204.9, 24    54.8    pass
-   ptm_gray4  FF      32    71.1, 7        94.1, 24     23.0    pass
-   wr_gray4   SS      4     103.5, 0       132.4, 2     28.8    pass
-   wr_gray4   FF      4     50.5, 0        61.2, 2      10.7    pass
-   rd_gray4   SS      4     99.6, 0        123.3, 1     23.7    pass
-   rd_gray4   FF      4     54.7, 2        64.7, 1      10.1    pass
-   ptm_gray5  SS      32    147.7, 26      202.9, 30    55.3    pass
-   ptm_gray5  FF      32    70.7, 26       93.5, 30     22.8    pass
-   wr_gray5   SS      4     103.5, 0       132.4, 2     28.8    pass
-   wr_gray5   FF      4     50.5, 0        61.2, 2      10.7    pass
-   rd_gray5   SS      4     99.6, 0        123.3, 1     23.7    pass
-   rd_gray5   FF      4     54.7, 2        64.7, 1      10.1    pass
-   ptm_gray6  SS      32    152.4, 8       203.1, 6     50.8    pass
-   ptm_gray6  FF      32    72.6, 8        95.0, 6      22.5    pass
-   wr_gray6   SS      4     103.5, 0       132.4, 2     28.8    pass
-   wr_gray6   FF      4     50.5, 0        61.2, 2      10.7    pass
-   rd_gray6   SS      4     99.6, 0        123.3, 1     23.7    pass
-   rd_gray6   FF      4     54.7, 2        64.7, 1      10.1    pass
-   ptm_gray7  SS      32    147.9, 17      210.1, 6     62.1    pass
-   ptm_gray7  FF      32    73.9, 31       108.6, 6     34.6    pass
-   wr_gray7   SS      4     103.5, 0       132.4, 2     28.8    pass
-   wr_gray7   FF      4     50.5, 0        61.2, 2      10.7    pass
-   rd_gray7   SS      4     99.6, 0        123.3, 1     23.7    pass
-   rd_gray7   FF      4     54.7, 2        64.7, 1      10.1    pass
+   ptm_gray0  SS      32    112.3, 18      158.4, 11    46.2    pass
+   ptm_gray0  FF      32    58.8, 4        90.7, 11     31.8    pass
+   wr_gray0   SS      4     93.2, 1        116.6, 0     23.3    pass
+   wr_gray0   FF      4     45.5, 1        53.7, 0      8.3     pass
+   rd_gray0   SS      4     127.3, 3       165.5, 0     38.2    pass
+   rd_gray0   FF      4     61.6, 3        77.9, 0      16.3    pass
+   ptm_gray1  SS      32    109.9, 31      137.1, 23    27.3    pass
+   ptm_gray1  FF      32    57.6, 31       69.5, 23     11.9    pass
+   wr_gray1   SS      4     93.2, 1        116.6, 0     23.3    pass
+   wr_gray1   FF      4     45.5, 1        53.7, 0      8.3     pass
+   rd_gray1   SS      4     127.3, 3       165.5, 0     38.2    pass
+   rd_gray1   FF      4     61.6, 3        77.9, 0      16.3    pass
+   ptm_gray2  SS      32    120.0, 0       172.2, 23    52.2    pass
+   ptm_gray2  FF      32    62.6, 0        83.2, 23     20.6    pass
+   wr_gray2   SS      4     93.2, 1        116.6, 0     23.3    pass
+   wr_gray2   FF      4     45.5, 1        53.7, 0      8.3     pass
+   rd_gray2   SS      4     127.3, 3       165.5, 0     38.2    pass
+   rd_gray2   FF      4     61.6, 3        77.9, 0      16.3    pass
+   ptm_gray3  SS      32    114.4, 8       160.9, 15    46.5    pass
+   ptm_gray3  FF      32    59.9, 8        78.4, 15     18.5    pass
+   wr_gray3   SS      4     93.2, 1        116.6, 0     23.3    pass
+   wr_gray3   FF      4     45.5, 1        53.7, 0      8.3     pass
+   rd_gray3   SS      4     127.3, 3       165.5, 0     38.2    pass
+   rd_gray3   FF      4     61.6, 3        77.9, 0      16.3    pass
+   ptm_gray4  SS      32    121.8, 17      155.1, 11    33.4    pass
+   ptm_gray4  FF      32    63.7, 17       76.5, 11     12.8    pass
+   wr_gray4   SS      4     93.2, 1        116.6, 0     23.3    pass
+   wr_gray4   FF      4     45.5, 1        53.7, 0      8.3     pass
+   rd_gray4   SS      4     127.3, 3       165.5, 0     38.2    pass
+   rd_gray4   FF      4     61.6, 3        77.9, 0      16.3    pass
+   ptm_gray5  SS      32    120.5, 31      157.2, 11    36.6    pass
+   ptm_gray5  FF      32    63.1, 31       77.3, 11     14.2    pass
+   wr_gray5   SS      4     93.2, 1        116.6, 0     23.3    pass
+   wr_gray5   FF      4     45.5, 1        53.7, 0      8.3     pass
+   rd_gray5   SS      4     127.3, 3       165.5, 0     38.2    pass
+   rd_gray5   FF      4     61.6, 3        77.9, 0      16.3    pass
+   ptm_gray6  SS      32    120.1, 3       158.3, 11    38.2    pass
+   ptm_gray6  FF      32    62.7, 3        77.7, 11     15.0    pass
+   wr_gray6   SS      4     93.2, 1        116.6, 0     23.3    pass
+   wr_gray6   FF      4     45.5, 1        53.7, 0      8.3     pass
+   rd_gray6   SS      4     127.3, 3       165.5, 0     38.2    pass
+   rd_gray6   FF      4     61.6, 3        77.9, 0      16.3    pass
+   ptm_gray7  SS      32    123.4, 17      173.4, 22    50.0    pass
+   ptm_gray7  FF      32    64.5, 17       89.7, 22     25.1    pass
+   wr_gray7   SS      4     93.2, 1        116.6, 0     23.3    pass
+   wr_gray7   FF      4     45.5, 1        53.7, 0      8.3     pass
+   rd_gray7   SS      4     127.3, 3       165.5, 0     38.2    pass
+   rd_gray7   FF      4     61.6, 3        77.9, 0      16.3    pass
    =========  ======  ====  =============  ===========  ======  ======
 
 That the burst stamps of all ports agree within one count is checked by the testbench (``+test=time``), not by

@@ -519,6 +519,12 @@ other cells                                        0.54      0.57     port buffe
 total                 6,535  2,119     97          10.14     8.53
 ================  =========  =====  =====  ======  ========  =======  ================================================
 
+In the release run s14, with the receive tree in LVT, threshold recovery and the larger outline, the same
+``power/instances.tsv`` gives by unit: u_ffe 3.47 mW, u_sample_in 0.73, u_delim_corr 0.49, u_arbiter 0.38,
+u_elastic_buf 0.18, the engines 0.16 each, u_burst_ctl, u_time_sync and u_slicer 0.07 each, u_report_xfer 0.04,
+u_seed_xfer and u_reset_ctl 0.02 each, u_cfg_xfer 0.01, the clock tree's buffers by name 1.66 (the sign-off's clock
+power, which counts the gates too, is 1.70) and the other cells 0.54: 8.07 mW in all.
+
 At the top, release 2.0 began with 110 gates on 2,408 of the 12,056 registers (runs s10 and s11): the 32 statistics
 counters at 16 bits a gate, the report stream's queue (536 bits), the write-back units' waiting reports (536), the
 context memory wrappers' read and write registers (248), the AHB-Lite unit (336), the PON time counter's offset
@@ -560,7 +566,10 @@ attempt was measured by the sign-off's power check:
    30 ps, so the partition's clk_core outputs take that much more hold delay, which the top's paths from
    ``seed_ready`` and the other outputs then carry (seed_ready's second arc 359-504 ps before, 409-608 ps after).
    Run s12 signed both levels off with the goals met: the partition at 7.94 mW and the die at 106.11 mW (8 x 7.94 mW
-   partitions, 24 mW of SRAMs by ``macro_mw``, 18.6 mW of top cells).
+   partitions, 24 mW of SRAMs by ``macro_mw``, 18.6 mW of top cells). The larger outline of run s13 (Floorplan)
+   cost 0.13 mW a partition, most of it in the receive tree over the wider area, and 0.27 mW of top cells: the
+   release run s14 signed off 8.07 mW against 8.1 and 107.38 mW against 107.7 (8 x 8.07 mW partitions, 24 mW of
+   SRAMs, 18.8 mW of top cells), with 0.4% and 0.3% to spare.
 
 An enable on the write-back units' copy of the partition's report (1,376 flops, about 1.7 mW) was tried and taken
 out: its gate's enable is the partition pin ``rpt_valid``, which reaches the gate too late for its setup (-133 ps at

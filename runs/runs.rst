@@ -63,6 +63,11 @@ g8      bmrx_top    (trial)     routed        -4.5           -4.5         +0.1  
 s12     bmrx_port   5b1de84     signoff       +69.3          0            +6.0      0          0           SIGNOFF PASS, 27 checks
 s12     bmrx_top    5b1de84     signoff       +57.7          0            +5.1      0          0           SIGNOFF PASS, 29 checks
 v06     both        5b1de84     views         n/a            n/a          n/a       n/a        n/a         16 views, 10 read-backs
+s13     bmrx_port   b3f7032     routed        +20.6          0            +5.8      0          0           39,905 cells, 70.4% util
+s13     bmrx_top    b3f7032     routed        +21.1          0            +1.1      0          0           66,269 cells, GR -35.3
+s14     bmrx_port   e969191     release       +92.0          0            +5.4      0          0           SIGNOFF PASS, 28 checks
+s14     bmrx_top    e969191     release       +70.7          0            +7.3      0          0           SIGNOFF PASS, 30 checks
+v07     both        e969191     views         n/a            n/a          n/a       n/a        n/a         16 views, 10 read-backs
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 
-Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst, s06_release.rst, v02_views_safe.rst (with s07), s08_s09_release_1_1.rst (with e01 and v03), s10_release_2_0_gating.rst (with g01 to g10, w01, w02, v04), s11_release_2_0_power.rst (with s11a to s12b, p2 to p7, px1, w03, v05), s12_release_2_0_goals.rst (with b00 to b03, p8, g1 to g8, v06; g1 to g8 are not s10's g01 to g10).
+Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst, s06_release.rst, v02_views_safe.rst (with s07), s08_s09_release_1_1.rst (with e01 and v03), s10_release_2_0_gating.rst (with g01 to g10, w01, w02, v04), s11_release_2_0_power.rst (with s11a to s12b, p2 to p7, px1, w03, v05), s12_release_2_0_goals.rst (with b00 to b03, p8, g1 to g8, v06; g1 to g8 are not s10's g01 to g10), s14_release_2_0.rst (with s13 and v07).
