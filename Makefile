@@ -152,7 +152,7 @@ power-sources: route-top
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-port signoff-top
-signoff: signoff-port signoff-top checks measure equiv
+signoff: signoff-port signoff-top checks measure equiv layout-sums
 
 signoff-port:
 	$(MAKE) route-port
@@ -162,3 +162,26 @@ signoff-top: signoff-port
 	$(MAKE) route-top
 	$(MAKE) views-port-timing
 	$(SIGNOFF) run signoff/bmrx_top.toml $(SIGNOFF_FLAGS)
+
+# The release keeps run s14's layout: the routed databases, GDS, SPEF, netlists and the partition's timing views
+# must equal that run's files (GDS with its time stamps blanked). views-sums does the same for make views (run v07).
+LAYOUT_SUMS := $(PYTHON) scripts/layout_sums.py
+LAYOUT_REFERENCE := runs/s14_layout.sha256
+VIEWS_REFERENCE := runs/v07_views.sha256
+
+.PHONY: layout-sums layout-sums-bad views-sums
+layout-sums: signoff-top
+	$(LAYOUT_SUMS) --reference $(LAYOUT_REFERENCE) --root build
+	$(MAKE) layout-sums-bad
+
+views-sums:
+	$(LAYOUT_SUMS) --reference $(VIEWS_REFERENCE) --root build
+
+# a reference with one digest changed must be refused
+layout-sums-bad:
+	@mkdir -p $(CI_BUILD)
+	awk 'NR == 2 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } 1' $(LAYOUT_REFERENCE) \
+	  > $(CI_BUILD)/bad_layout.sha256
+	! $(LAYOUT_SUMS) --reference $(CI_BUILD)/bad_layout.sha256 --root build > $(CI_BUILD)/bad_layout.txt
+	grep -q "^FAIL bmrx_port/final.def" $(CI_BUILD)/bad_layout.txt
+	@echo "layout-sums-bad: the changed digest was refused"
