@@ -69,7 +69,7 @@ CI_JOBS ?= 5
 CI_BENCH_THREADS ?= 3
 CI_AFTER_FLOW := SCAN_CHECK_AFTER= RESET_PORT_AFTER= RESET_TOP_AFTER= EQUIV_AFTER= CHECK_FLOORPLAN_AFTER=
 CI_STEPS := ci-route-port ci-route-top ci-bench-port ci-bench-top ci-views-port ci-slack-port ci-slack-top \
-  ci-early-port ci-early-top ci-floorplan ci-checks-port ci-checks-top ci-equiv-port ci-equiv-top
+  ci-early-port ci-early-top ci-floorplan ci-layout-sums ci-checks-port ci-checks-top ci-equiv-port ci-equiv-top
 
 ci_timed = @start=$$(date +%s); { $(1); } > $(CI_BUILD)/$@.log 2>&1; status=$$?; \
   echo "$@ $$(( $$(date +%s) - start )) s$$(test $$status -eq 0 || echo ', failed')" >> $(CI_BUILD)/times.txt; \
@@ -125,6 +125,9 @@ ci-early-top: ci-route-top ci-views-port
 
 ci-floorplan: ci-route-top
 	$(call ci_timed,$(MAKE) check-floorplan check-floorplan-bad $(CI_AFTER_FLOW))
+
+ci-layout-sums: ci-route-top ci-views-port
+	$(call ci_timed,$(LAYOUT_SUMS) --reference $(LAYOUT_REFERENCE) --root build && $(MAKE) layout-sums-bad)
 
 ci-checks-port: ci-route-port
 	$(call ci_timed,$(MAKE) check-scan-port check-scan-bad check-reset-port check-reset-bad $(CI_AFTER_FLOW))
