@@ -338,50 +338,52 @@ edge 2. The bench asserts the latency at every offset.
 Size
 ----
 
-The block was estimated at 36,000 cells a partition and 30,000 at the top, about 320,000 in all. With the clock
-gates of release 2.0 in place of the enable multiplexers, the partition synthesizes to 34,495 cells (4,651 um2) at
-``TAPS`` = 4 and the top to 40,451 (release 1.1: 35,194 and 41,110 before the counter clear). The block is about
-316,000 standard cells (8 x 34,495 + 40,427), with the 16 SRAMs besides, so it stays at the size the requirements
-give. The top remains a third over its own estimate, for the reasons below. After the RTL change of run s12 (load
-enables and RTL gates at the top) the top synthesizes to 41,380 cells and the sign-off counts 41,356, so the block is
-about 317,300 standard cells (8 x 34,495 + 41,356). The table below is of the netlist before that change and was not
-written again.
+The block was estimated at 36,000 cells a partition and 30,000 at the top, about 320,000 in all. In the release run
+s14 the partition synthesizes to 34,495 cells (4,651 um2) at ``TAPS`` = 4 and the top to 41,356, as the sign-off
+counts them (``synth_cells``). The block is therefore 317,316 standard cells (8 x 34,495 + 41,356) with the 16 SRAMs
+besides, so it stays at the size the requirements give. The sign-off's own total for the block (``all_levels_cells``)
+is 317,273, which is 43 lower because it leaves out buffers and ties (3 in each partition and 19 at the top).
+Release 1.1 had 35,194 cells a partition and 41,138 at the top (run s09). The top is 38% over its own estimate, for
+the reasons below.
 
-The top's cells by unit are below, written by ``make top-units`` from the synthesized netlist of release 2.0. The
-count is the synthesis count, which takes the 16 SRAMs and the eight partition instances as cells; the sign-off's
-``synth_cells`` leaves those 24 out (40,427). Synthesis leaves some cells between units at the top level, mostly
-inverters on the outputs of flops that have only QN. Each is given to the unit that drives it, or else to one that it
-drives, and counted in that unit's "joined" column.
+The top's cells by unit are below. The count is the synthesis count (41,380), which takes the 16 SRAMs and the eight
+partition instances as cells and is therefore 24 over ``synth_cells``. Synthesis leaves some cells at the top level
+without a unit's name. A cell that drives only registers of one unit, such as a synchronous reset or load gate, is
+given to that unit. Any other, mostly an inverter on the output of a flop that has only QN, is given to the unit that
+drives it, or else to one that it drives. Both kinds are counted in the unit's "joined" column.
 
-==============================================  ======  =========  ======  ======
-unit                                            cells   registers  joined  share
-==============================================  ======  =========  ======  ======
-grant sequencers (8)                             6,998      2,240     509   17.3%
-context memory wrappers (8, with the 16 SRAMs)  13,332      2,480      12   33.0%
-write-back (8)                                   5,115      1,952   1,167   12.6%
-slice stages (8)                                 3,742      1,420     582    9.3%
-output pipelines (8)                             1,600        640     320    4.0%
-lane and credit pipes of the outer slices          548        276       0    1.4%
-reset pipes and core reset synchronizer            164         32     111    0.4%
-report stream                                    2,930      1,110      71    7.2%
-PON time                                         2,553        936     265    6.3%
-AHB-Lite statistics counters (32)                2,051        512       0    5.1%
-AHB-Lite unit, the rest                          1,407        458      38    3.5%
-partitions (8 instances)                             8          0       0    0.0%
-top-level glue                                       3          0       0    0.0%
-total                                           40,451     12,056   3,075  100.0%
-==============================================  ======  =========  ======  ======
+.. table:: Cells of the top by unit in run s14 (make top-units)
 
-Most of the extra third lies in the state that the top keeps for each port's 128 ONUs and queued grants. The context
+   ==============================================  ======  =========  ======  ======
+   unit                                            cells   registers  joined  share
+   ==============================================  ======  =========  ======  ======
+   grant sequencers (8)                             7,255      2,240     518   17.5%
+   context memory wrappers (8, with the 16 SRAMs)  13,858      2,480      10   33.5%
+   write-back (8)                                   5,129      1,952   1,176   12.4%
+   slice stages (8)                                 3,800      1,420     567    9.2%
+   output pipelines (8)                             1,600        640     320    3.9%
+   lane and credit pipes of the outer slices          560        276     280    1.4%
+   reset pipes and core reset synchronizer            134         32      81    0.3%
+   report stream                                    2,930      1,110      71    7.1%
+   PON time                                         2,592        946     261    6.3%
+   AHB-Lite statistics counters (32)                2,080        512       0    5.0%
+   AHB-Lite unit, the rest                          1,431        458      68    3.5%
+   partitions (8 instances)                             8          0       0    0.0%
+   top-level glue                                       3          0       0    0.0%
+   total                                           41,380     12,066   3,352  100.0%
+   ==============================================  ======  =========  ======  ======
+
+Most of the excess lies in the state that the top keeps for each port's 128 ONUs and queued grants. The context
 memory wrappers hold a valid flag and an invalidated flag for every ONU of their port (2,048 of their 2,480
 registers), with the one-hot updates and the 128-way selects that read them in one cycle, besides the read and write
 steering of their two SRAMs. The grant sequencers hold the grant queue, the list of delivered grants and the start
 time arithmetic, and the write-back units hold each port's waiting report, its copy of the partition's report and the
 statistics updates. The slice stages, output pipelines and the outer slices' pipes are the registers that carry
 configuration, grants, payload and reports along the 736 um strip within a clk_core cycle. The AHB-Lite unit with its
-32 statistics counters, the report stream and the PON time counter make up the rest. The write-one-to-clear counters of
-release 1.1 were added to the AHB-Lite unit by ECO (54 cells); release 2.0 synthesizes them with the rest, and the
-counters lose 230 cells of enable multiplexers to 32 clock gates.
+32 statistics counters, the report stream and the PON time counter make up the rest. The write-one-to-clear counters
+were added to release 1.1 by ECO. Release 2.0 synthesizes them with the rest and puts clock gates in place of their
+enable multiplexers, so the 32 counters take 2,080 cells against 2,281 in release 1.1's netlist before the ECO (the
+same target on the build of release 1.1's commit).
 
 Floorplan
 ---------
@@ -493,37 +495,39 @@ never clock the arrays. During synthesis the clocks are asynchronous groups in p
 delays, because the gate inference takes no enable at all beside such exceptions. The layout and the sign-off read the
 crossings in full.
 
-The partition's registers by unit are below, from the synthesis register record and the sign-off's
-``power/instances.tsv`` at SS on the workload (run w01, with release 1.1's run s09 for the column before). The duty is
-the share of clocks in which a gate's enable is high, weighted by the bits behind it.
+The partition's registers by unit are below, from the synthesized netlist, the synthesis register record and the
+sign-off of the release run s14 (the workload's activity and the power by instance at SS). A register is gated when
+the record puts it behind a clock gate. The duty is the share of clocks in which a gate's enable is high, weighted by
+the bits behind each gate. Cells that synthesis left without a unit's name are given to units as in the size table,
+the clock tree's buffers are found by their names, and the cells that the layout added are other cells. The total is
+the sign-off's power figure. The gates are counted in their units, so the clock tree row is 0.04 mW under the
+sign-off's clock power (1.70 mW). Release 1.1's partition drew 10.14 mW on the same workload, 2.16 mW of it clock
+power (run s09, in the record of run s10).
 
-================  =========  =====  =====  ======  ========  =======  ================================================
-unit              registers  gated  gates  duty    1.1 mW    2.0 mW   free registers and why
-================  =========  =====  =====  ======  ========  =======  ================================================
-u_ffe                 2,737     32      1  0.029   3.46      3.64     samples, products, partial sums and the output
-                                                                      load every receive cycle
-u_burst_ctl             712    686     28  0.066   0.53      0.07     slot fields and flags with enables under 4 bits
-u_report_xfer           697    689     24  0.022   0.62      0.04     synchronizer stages
-u_sample_in             661      0      0  \-      0.73      0.73     the input pipeline loads every cycle
-u_elastic_buf           384    367     19  0.212   0.39      0.18     pointer synchronizers and the output valid
-u_arbiter               371      0      0  \-      0.38      0.38     selects, new state and samples load every cycle
-u_delim_corr            225      0      0  \-      0.47      0.64     the correlator window loads every cycle
-u_engine_a, _b          298    102     16  0.19    0.36      0.33     products and accumulators load every cycle
-u_seed_xfer             146    138      5  0.024   0.21      0.02     synchronizer stages
-u_cfg_xfer              111    105      4  0.020   0.13      0.01     synchronizer stages
-other units             193      0      0  \-      0.16      0.16     u_time_sync, u_slicer and u_reset_ctl:
-                                                                      synchronizers, the local count and the
-                                                                      slicer's output
-clock tree                                         2.16      1.76
-other cells                                        0.54      0.57     port buffers, repair and hold cells
-total                 6,535  2,119     97          10.14     8.53
-================  =========  =====  =====  ======  ========  =======  ================================================
+.. table:: Registers of the partition by unit in run s14 (make gating-units)
 
-In the release run s14, with the receive tree in LVT, threshold recovery and the larger outline, the same
-``power/instances.tsv`` gives by unit: u_ffe 3.47 mW, u_sample_in 0.73, u_delim_corr 0.49, u_arbiter 0.38,
-u_elastic_buf 0.18, the engines 0.16 each, u_burst_ctl, u_time_sync and u_slicer 0.07 each, u_report_xfer 0.04,
-u_seed_xfer and u_reset_ctl 0.02 each, u_cfg_xfer 0.01, the clock tree's buffers by name 1.66 (the sign-off's clock
-power, which counts the gates too, is 1.70) and the other cells 0.54: 8.07 mW in all.
+   ==============  =========  =====  =====  =====  =====  ===============================================
+   unit            registers  gated  gates  duty   mW     free registers and why
+   ==============  =========  =====  =====  =====  =====  ===============================================
+   u_ffe               2,737     32      1  0.029  3.471  samples, products, partial sums and the output
+                                                          load every receive cycle
+   u_burst_ctl           712    686     28  0.066  0.072  slot fields and flags with enables under 4 bits
+   u_report_xfer         697    689     24  0.022  0.038  synchronizer stages
+   u_sample_in           661      0      0     \-  0.917  the input pipeline loads every cycle
+   u_elastic_buf         384    367     19  0.212  0.179  pointer synchronizers and the output valid
+   u_arbiter             371      0      0     \-  0.382  selects, new state and samples load every cycle
+   u_delim_corr          225      0      0     \-  0.488  the correlator window loads every cycle
+   u_engine_a, _b        298    102     16  0.190  0.328  products and accumulators load every cycle
+   u_seed_xfer           146    138      5  0.024  0.017  synchronizer stages
+   u_cfg_xfer            111    105      4  0.020  0.011  synchronizer stages
+   other units           193      0      0     \-  0.161  u_time_sync, u_slicer and u_reset_ctl:
+                                                          synchronizers, the local count and the slicer's
+                                                          output
+   clock tree                                      1.661  the trees' buffers, by name
+   other cells                                     0.344  port buffers, repair and hold cells of the
+                                                          layout
+   total               6,535  2,119     97  0.077  8.070
+   ==============  =========  =====  =====  =====  =====  ===============================================
 
 At the top, release 2.0 began with 110 gates on 2,408 of the 12,056 registers (runs s10 and s11): the 32 statistics
 counters at 16 bits a gate, the report stream's queue (536 bits), the write-back units' waiting reports (536), the
@@ -541,10 +545,10 @@ registers and the binary count, the payload pipelines (their outputs are the blo
 report and the partitions' status bits.
 
 The gates cut the partition from 10.14 to 8.53 mW and the top's own logic from 26.7 to 24.8 mW (run s10). The
-release's target is a fifth below release 1.1 (8.1 mW and 107.7 mW). Two thirds of the partition's remaining power is
-in units that load every receive cycle, with the equalizer alone at 3.6 mW, and the workload keeps the receive path
-busy on about 97% of cycles (payload words on 54% of core cycles), so a gate on burst activity would save little. Each
-attempt was measured by the sign-off's power check:
+release's target is a fifth below release 1.1 (8.1 mW and 107.7 mW). About two thirds of the partition's power is in
+units that load every receive cycle, with the equalizer alone at 3.47 mW in the release run, and the workload keeps
+the receive path busy on about 97% of cycles (payload words on 54% of core cycles), so a gate on burst activity would
+save little. Each attempt was measured by the sign-off's power check:
 
 1. Gates inferred on the enables that the RTL codes (above): partition 8.53 mW, die 119.85 mW (run s10).
 2. Synthesis weighted for power (``synthesize -power 1``) with the workload's port activity read from a dump of the

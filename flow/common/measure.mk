@@ -139,8 +139,13 @@ measure-floorplan-bad:
 	grep -q "channel u_port6 to u_port7 [0-9.]* um, limit 12 um" $(MEASURE_BAD)/floorplan.txt
 	@echo "measure-floorplan-bad: the SLVT partition and the wide channel were refused"
 
-# cells of the top's synthesized netlist by unit, for the plan's size table
-.PHONY: top-units
+# Unit tables of the plan, titled with UNITS_RUN. Both read a finished build and sign-off, and top-units remakes
+# only the top's synthesis before it (TOP_UNITS_AFTER).
+.PHONY: top-units gating-units
+UNITS_RUN ?=
+TOP_UNITS_AFTER ?= synth-top
+GATING_SIGNOFF ?= build/signoff/bmrx_port
+
 TOP_UNITS = \
   --unit "grant sequencers (8)" '^g_slice\[\d\]\.u_grant_seq\.' \
   --unit "context memory wrappers (8, with the 16 SRAMs)" '^g_slice\[\d\]\.u_ctx_mem\.' \
@@ -155,5 +160,26 @@ TOP_UNITS = \
   --unit "AHB-Lite unit, the rest" '^(u_ahb_regs|u_read_gather)\.' \
   --unit "partitions (8 instances)" '^u_port\d$$'
 
-top-units: synth-top
-	$(PYTHON) scripts/synth_units.py --netlist $(TOP_NETLIST) --top bmrx_top $(TOP_UNITS)
+top-units: $(TOP_UNITS_AFTER)
+	@$(PYTHON) scripts/synth_units.py --netlist $(TOP_NETLIST) --top bmrx_top $(TOP_UNITS) \
+	  --title "Cells of the top by unit$(if $(UNITS_RUN), in run $(UNITS_RUN)) (make top-units)"
+
+GATING_UNITS = \
+  --unit u_ffe '^u_ffe\.' "samples, products, partial sums and the output load every receive cycle" \
+  --unit u_burst_ctl '^u_burst_ctl\.' "slot fields and flags with enables under 4 bits" \
+  --unit u_report_xfer '^u_report_xfer\.' "synchronizer stages" \
+  --unit u_sample_in '^u_sample_in\.' "the input pipeline loads every cycle" \
+  --unit u_elastic_buf '^u_elastic_buf\.' "pointer synchronizers and the output valid" \
+  --unit u_arbiter '^u_arbiter\.' "selects, new state and samples load every cycle" \
+  --unit u_delim_corr '^u_delim_corr\.' "the correlator window loads every cycle" \
+  --unit "u_engine_a, _b" '^u_engine_[ab]\.' "products and accumulators load every cycle" \
+  --unit u_seed_xfer '^u_seed_xfer\.' "synchronizer stages" \
+  --unit u_cfg_xfer '^u_cfg_xfer\.' "synchronizer stages" \
+  --unit "other units" '^(u_time_sync|u_slicer|u_reset_ctl)\.' \
+    "u_time_sync, u_slicer and u_reset_ctl: synchronizers, the local count and the slicer's output"
+
+# registers, gates and power of the partition by unit, for the plan's clock gating table
+gating-units:
+	@$(PYTHON) scripts/gating_units.py --netlist $(PORT_BUILD)/synth.v --top bmrx_port \
+	  --record $(PORT_REPORTS)/synth_registers.tsv --signoff $(GATING_SIGNOFF) $(GATING_UNITS) \
+	  --title "Registers of the partition by unit$(if $(UNITS_RUN), in run $(UNITS_RUN)) (make gating-units)"
