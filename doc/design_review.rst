@@ -326,21 +326,21 @@ still to be made.
      - fix
      - covered by
    * - G1
-     - high
+     - none
      - Scan shift timing of every gated register. Both ``scan_shift`` files hold ``scan_en`` at 1 by case analysis on
-       the port, and the scan swap puts every register gate's test enable on that net. With its test enable held at
-       1 a gate passes no edge in the timer (the two-register case gave no path to the register behind the gate, and
-       the usual path with the test enable at 0 or free). The sign-off reads these files as they are, so in
-       ``scan_shift`` the 2,119 gated bits of each partition and the 2,160 of the top have no clock: shift setup and
-       hold into and out of them go untimed, and the constrained check should count them. The flow lifts the case
-       analysis in its own sessions only, so the flow and the sign-off time different modes.
-     - In ``bmrx_port.scan_shift.sdc`` and ``bmrx_top.scan_shift.sdc``, hold 1 by case analysis on the SE pins of
-       the scan flops (cells ``SDFH*``) in place of the port, applied only where such cells exist so that the
-       synthesized netlist reads the file too, and give ``scan_en`` a 1000 ps input delay against ``scan_clk`` like
-       the other shift inputs, so that the gates' test-enable checks are timed. Then remove the
-       ``unset_case_analysis`` lines from both levels' ``corners.tcl``. The specification's Clocks and modes section
-       must say that ``scan_en`` reaches the gates free in ``scan_shift``.
-     - sign-off timing, hold and constrained in ``scan_shift`` at both levels; not run
+       the port, and the scan swap puts every register gate's test enable on that net. The two-register case gave no
+       path to the register behind a gate whose test enable was held at 1. OpenSTA with the kit's Liberty does the
+       same, because the gate's clock arcs carry a condition on its enables, but the flow's timer and the sign-off
+       pass the edge. On run s14's layout with ``scan_en`` held at 1, the flow's own session clocks every register by
+       ``scan_clk`` at SS and FF (6,535 in the partition with 2,119 behind 97 gates, 12,066 in the top with 8,380
+       behind 293 gates), every gated register has shift setup and hold checks at SI, and the sign-off lists the same
+       registers as ``scan_clk`` sinks. Holding ``scan_en`` at 1 also keeps the functional D checks of the scan flops,
+       whose Liberty has a D check without condition beside the two that need SE low, so both timers check 6,502 D
+       pins of the partition and 12,063 of the top in shift. At the top it closes only the 16 SRAM write gates.
+     - None to the constraints. The flow's stages keep ``scan_en`` free in shift, which times the same registers and
+       checks and, at the top, the SRAM write pins as well. The final reports hold it at 1 as the sign-off does.
+     - ``make scan-shift-timing`` on run s14's layout; sign-off hold in ``scan_shift`` at FF (run s14: +5.4 ps in the
+       partition, +7.3 ps at the top)
    * - G2
      - medium
      - A gate samples its enable at its own clock pin, which is earlier than its registers by the gate and the tree
@@ -376,8 +376,8 @@ still to be made.
        from free to gated registers lose hold by the difference, and gated-to-free paths gain it. Each scan chain
        mixes gated and free flops by location, so the same holds for the QN-to-SI hops of shift. The crossings keep
        no hold check and are not affected.
-     - None beyond G1 and G3. Functional hold is timed and repaired as before, and shift hold is timed once G1 is
-       fixed.
+     - None beyond G3. Functional hold and the shift hold into gated registers are timed and repaired as before
+       (G1).
      - sign-off hold at FF in both modes; ``make check-scan``; not run
    * - G5
      - low

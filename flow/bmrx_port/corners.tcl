@@ -31,8 +31,8 @@ proc corner_open {stage {spef ""}} {
     define_scene scan_$corner -mode scan_shift -liberty $::env(FLOW_LIBS_$corner)
   }
   read_sdc -mode scan_shift $::env(FLOW_SDC_SCAN)
-  # The flow leaves scan_en free in the shift mode: a clock gate whose test enable is held at 1 passes no edge in the
-  # timer, which would leave every gated register untimed there, shift hold included. Sign-off holds it at 1.
+  # The stages time the shift mode with scan_en free, as the layout was built. Held at 1, as sign-off holds it, the
+  # gates still pass the shift clock, and the scan flops' D checks stay, since their Liberty checks D whatever SE is.
   unset_case_analysis [get_ports scan_en]
   foreach mode {scan_shift func} {
     set_mode $mode

@@ -30,8 +30,9 @@ proc corner_open {db {spef ""}} {
     define_scene scan_$corner -mode scan_shift -liberty [corner_libs $corner]
   }
   read_sdc -mode scan_shift $::env(TOP_SDC_SCAN)
-  # The flow leaves scan_en free in the shift mode: a clock gate whose test enable is held at 1 passes no edge in the
-  # timer, which would leave every gated register untimed there, shift hold included. Sign-off holds it at 1.
+  # The stages time the shift mode with scan_en free, as the layout was built. Held at 1, as sign-off holds it, the
+  # gates still pass the shift clock, and the scan flops' D checks stay, since their Liberty checks D whatever SE is.
+  # Only the SRAM write gates close then.
   unset_case_analysis [get_ports scan_en]
   foreach mode {scan_shift func} {
     set_mode $mode
@@ -58,7 +59,7 @@ proc corner_open {db {spef ""}} {
   set ::dbu [$::block getDbUnitsPerMicron]
 }
 
-# Runs a script with the case analysis on scan_en lifted in both modes (the shift mode of the flow has none), so that
+# Runs a script with the case analysis on scan_en lifted in both modes (the stages' shift mode has none), so that
 # its tree shows the edges it will have when the mode changes, and puts the case analysis back as each mode had it.
 proc with_scan_enable_free {body} {
   set pin [sta::get_port_pin_error port [get_ports scan_en]]

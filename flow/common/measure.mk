@@ -183,3 +183,37 @@ gating-units:
 	@$(PYTHON) scripts/gating_units.py --netlist $(PORT_BUILD)/synth.v --top bmrx_port \
 	  --record $(PORT_REPORTS)/synth_registers.tsv --signoff $(GATING_SIGNOFF) $(GATING_UNITS) \
 	  --title "Registers of the partition by unit$(if $(UNITS_RUN), in run $(UNITS_RUN)) (make gating-units)"
+
+# Scan shift on each routed level in the flow's own sessions, with scan_en held at 1 as the committed SDC has it and
+# sign-off reads it: registers clocked, endpoints by pin kind, and shift slack into gated registers. SCAN_SHIFT_RUN
+# names the run in the reports.
+SCAN_SHIFT_BUILD := build/scan_shift
+SCAN_SHIFT_RUN ?= $(if $(MEASURE_RUN),$(MEASURE_RUN),unnamed)
+SCAN_SHIFT_PORT_REGISTERS := u_burst_ctl.burst_offset*
+SCAN_SHIFT_TOP_REGISTERS := u_ahb_regs.u_slave.access_word* u_ahb_regs.u_slave.access_write*
+scan_shift_env = SCAN_SHIFT_LEVEL=$(1) SCAN_SHIFT_RUN='$(SCAN_SHIFT_RUN)' \
+  SCAN_SHIFT_OUT=$(SCAN_SHIFT_BUILD)/$(2)_$(1).rpt
+scan_shift_port = $(call PORT_CORNER_ENV,final,) FLOW_REPORTS=$(SCAN_SHIFT_BUILD) $(call scan_shift_env,port,$(1))
+scan_shift_top = env $(call scan_shift_env,top,$(1))
+
+.PHONY: scan-shift-timing
+scan-shift-timing: PNR_THREADS = $(MEASURE_THREADS)
+scan-shift-timing:
+	@mkdir -p $(SCAN_SHIFT_BUILD)
+	$(call scan_shift_port,timing) SCAN_SHIFT_REGISTERS='$(SCAN_SHIFT_PORT_REGISTERS)' \
+	  $(PNR_RUN) scripts/scan_shift_timing.tcl > $(SCAN_SHIFT_BUILD)/timing_port.log 2>&1
+	$(call scan_shift_top,timing) SCAN_SHIFT_REGISTERS='$(SCAN_SHIFT_TOP_REGISTERS)' \
+	  $(PNR_RUN) scripts/scan_shift_timing.tcl > $(SCAN_SHIFT_BUILD)/timing_top.log 2>&1
+	@grep -h "^scan shift" $(SCAN_SHIFT_BUILD)/timing_port.log $(SCAN_SHIFT_BUILD)/timing_top.log
+
+# Hold cells of each routed level that reach only scan flops' D pins, which shift never captures, and that
+# functional hold at FF and SS does not need: every endpoint keeps a slack of 0 or more without the cell's delay.
+.PHONY: shift-hold-cells
+shift-hold-cells: PNR_THREADS = $(MEASURE_THREADS)
+shift-hold-cells:
+	@mkdir -p $(SCAN_SHIFT_BUILD)
+	$(call scan_shift_port,hold_cells) SCAN_SHIFT_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
+	  $(PNR_RUN) scripts/shift_hold_cells.tcl > $(SCAN_SHIFT_BUILD)/hold_cells_port.log 2>&1
+	$(call scan_shift_top,hold_cells) SCAN_SHIFT_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) \
+	  $(PNR_RUN) scripts/shift_hold_cells.tcl > $(SCAN_SHIFT_BUILD)/hold_cells_top.log 2>&1
+	@grep -h "^shift hold cells" $(SCAN_SHIFT_BUILD)/hold_cells_port.log $(SCAN_SHIFT_BUILD)/hold_cells_top.log
