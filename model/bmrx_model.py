@@ -416,9 +416,11 @@ class Context:
 class TopPort:
     """Core side of one port: grant queue, seeds, write-back and counters."""
 
-    def __init__(self, port):
+    def __init__(self, port, lost_flags=()):
         self.port = port
         self.sram = [Context() for _ in range(ONUS)]
+        # ONUs whose invalidated flag never sets, to show that a case depends on the flag
+        self.lost_flags = frozenset(lost_flags)
         self.core_reset()
 
     def core_reset(self):
@@ -446,7 +448,7 @@ class TopPort:
 
     def invalidate(self, onu):
         self.valid[onu] = False
-        self.invalidated[onu] = True
+        self.invalidated[onu] = onu not in self.lost_flags
         for item in self.delivered.values():
             if item['onu'] == onu:
                 item['marked'] = True
@@ -507,9 +509,10 @@ class Timing:
 class System:
     """Word-time model of the whole block for one run."""
 
-    def __init__(self, samples, grants, actions, timing=Timing()):
+    def __init__(self, samples, grants, actions, timing=Timing(), lost_flags=None):
         self.samples = samples
         self.timing = timing
+        self.lost_flags = lost_flags or {}
         self.grants = grants
         self.actions = sorted(actions, key=lambda a: a['word'])
         self.cfg = Config()
@@ -517,7 +520,7 @@ class System:
     def run(self, words):
         timing = self.timing
         self.paths = [PortPath(p, self.samples[p], self.cfg) for p in range(PORTS)]
-        self.tops = [TopPort(p) for p in range(PORTS)]
+        self.tops = [TopPort(p, self.lost_flags.get(p, ())) for p in range(PORTS)]
         self.out = [[None] * words for _ in range(PORTS)]
         self.reports = [[] for _ in range(PORTS)]
         self.host = []

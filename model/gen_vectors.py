@@ -625,7 +625,19 @@ def case_seed():
 
 
 def case_fresh():
-    case = Case('fresh', words=960, seed=41)
+    # lines of the invalidated ONUs are drawn again where a lost flag would not show
+    attempts = {}
+    for _ in range(8):
+        case, hidden = fresh_attempt(attempts)
+        if not hidden:
+            return case
+        for key in hidden:
+            attempts[key] = attempts.get(key, 0) + 1
+    raise ValueError(f'fresh: a lost flag shows on no line of {hidden}')
+
+
+def fresh_attempt(attempts):
+    case = Case('fresh', words=3600, seed=41)
     rng = random.Random(41)
     # port 0: X written, then invalidated while X runs, X is pending and X is queued
     plan = case.ports[0]
@@ -668,10 +680,71 @@ def case_fresh():
         case.ctx_read(word, p, onu, tag=f'end{p}_{onu}')
         word += 85
     case.counters(word, tag='final', ports=range(4))
+
+    # every ONU of one group of sixteen, and the eighth ONU of every other group, invalidated while a burst of it
+    # runs, then granted again right behind it
+    sweep = {0: 6, 3: 2, 5: 4, 7: 0}
+    onus = {p: [16 * group + m for m in range(16)] + [16 * g + 7 for g in range(8) if g != group]
+            for p, group in sweep.items()}
+    for p in onus:
+        rng.shuffle(onus[p])
+    end, hidden = invalidate_sweep(case, word + 60, word + 100, onus, rng, attempts)
+    case.words = end + 80
     case.end_word = case.words - 40
     # port 1 is quiet by then; the bench takes ONUs from 10 up for its own grants
     case.bench(case.end_word, OP_MEET, port=1, a=10)
-    return case
+    return case, hidden
+
+
+def invalidate_sweep(case, start, bus, onus, rng, attempts):
+    """On each port, a burst of ONU u that is invalidated once the burst runs, and a second burst of u right behind
+    it, granted only after the invalidate. The second seed must carry seed_inval, so that the partition does not
+    reuse the first burst. Returns the word after the last burst and the ONUs on which a lost flag would not show."""
+    seconds = {p: [] for p in onus}
+    cursor = {p: None for p in onus}
+    order = [(p, v[i]) for i in range(max(len(v) for v in onus.values())) for p, v in onus.items() if i < len(v)]
+    for p, onu in order:
+        plan = case.ports[p]
+        # pre- and post-cursors that keep a cold engine from the shortest lock, so that a reused state shows
+        draw = random.Random(case.seed * 1000003 + 1000 * p + onu + 100000 * attempts.get((p, onu), 0))
+        line = Line(draw.randint(17, 23), draw.choice((-2, -1, 1, 2)), draw.choice((-3, -2, 2, 3)), 1, 12)
+        if cursor[p] is None:
+            first = plan.burst(onu, 40, 18, at=(start + 5 * p) * LANES + rng.randrange(LANES), line=line)
+        else:
+            first = plan.burst(onu, 40, 18, line=line)
+        # the invalidate takes the next free bus slot once the first burst has started in every timing
+        inval = max(bus, first['start_sample'] // LANES + 2)
+        bus = inval + ACCESS_WORDS
+        case.invalidate(inval, p, onu)
+        offer = inval + 24
+        at = max(first['end_sample'] + 64, (offer + 34) * LANES + rng.randrange(LANES))
+        second = plan.burst(onu, rng.randint(12, 24), 18, at=at, offer=offer, line=line)
+        seconds[p].append(second['grant_id'])
+        cursor[p] = second['end_sample']
+    hidden = flags_hidden(case, seconds, {p: set(v) for p, v in onus.items()})
+    return max(cursor.values()) // LANES + 40, hidden
+
+
+def flags_hidden(case, seconds, onus):
+    """Second bursts whose report at the pins stays the same when the seed comes without seed_inval."""
+    samples = [plan.x for plan in case.ports]
+    grants = [plan.grants for plan in case.ports]
+    actions = [a for a in case.actions if a['op'] != 'bench']
+    good = System(samples, grants, actions, VARIANTS[0]).run(case.words)
+    lost = System(samples, grants, actions, VARIANTS[0], lost_flags=onus).run(case.words)
+    hidden = []
+    for p, ids in seconds.items():
+        for grant_id in ids:
+            mine = [r for r in good.reports[p] if r.grant_id == grant_id]
+            other = [r for r in lost.reports[p] if r.grant_id == grant_id]
+            if not mine or not other:
+                raise ValueError(f'{case.name}: port {p}: grant {grant_id} not reported')
+            a, b = mine[0], other[0]
+            if a.engine_a_seeded:
+                raise ValueError(f'{case.name}: port {p}: grant {grant_id} reuses a burst after the invalidate')
+            if (a.flags, a.acq, a.margin) == (b.flags, b.acq, b.margin):
+                hidden.append((p, a.onu))
+    return hidden
 
 
 def case_nodelim():
@@ -756,7 +829,7 @@ def traffic_through(plan, word, onus, rng, tail=60):
 
 
 def case_resets():
-    case = Case('resets', words=1560, seed=61)
+    case = Case('resets', words=2200, seed=61)
     rng = random.Random(61)
     onus = [[rng.randrange(128) for _ in range(3)] for _ in range(PORTS)]
     for p, plan in enumerate(case.ports):
@@ -817,6 +890,42 @@ def case_resets():
     case.read(hreset + 6, REG_DELIM, DELIM_DEFAULT)
     case.read(hreset + 6, REG_ACQ, ACQ_DEFAULT)
     case.counters(hreset + 6, tag='hreset', ports=[2], which='a')
+
+    # a new configuration written while ports 3 and 6 are in reset, so that their slices hold the first write's
+    # word on offer when the second arrives, and again when rx_active rises. that word still carries a MAX_ACQ of 1,
+    # which would end at once a burst that starts on it, and each held port is granted from its release with its
+    # window open, so that its first burst starts as early as the interface allows
+    quiet = max(quiet_after(case, 30), hreset + 60)
+    short = 2 | (4 << 4) | (4 << 8) | (1 << 16)
+    case.config(quiet, DELIM_DEFAULT, short)
+    delim = 0x4E1D3B69
+    acq = 0 | (6 << 4) | (6 << 8) | (48 << 16)
+    held = (3, 6)
+    for i, p in enumerate(held):
+        case.act(quiet + 30 + 5 * i, 'rx_reset', port=p)
+        case.ports[p].cut(quiet + 30 + 5 * i)
+    case.config(quiet + 40, delim, acq)
+    case.read(quiet + 60, REG_STATUS, 0, mask=(1 << 3) | (1 << 6))
+    for i, p in enumerate(held):
+        case.act(quiet + 75 + 5 * i, 'rx_release', port=p)
+
+    # the other ports run on the new configuration while the held ports still offer theirs; every port then has a
+    # delimiter of one flipped bit, which DELIM_THR of 0 refuses
+    for p, plan in enumerate(case.ports):
+        if p in held:
+            release = quiet + 75 + 5 * held.index(p)
+            first = release + 20
+            plan.burst(onus[p][0], rng.randint(20, 30), 18, at=first * LANES + rng.randrange(LANES), delim=delim,
+                       window=release + 1, offer=release)
+        else:
+            first = quiet + 100 + 2 * p
+            plan.burst(onus[p][0], rng.randint(20, 30), 18, at=first * LANES + rng.randrange(LANES), delim=delim)
+        plan.burst(onus[p][1], 30, 18, delim=delim, flips=(rng.randrange(LANES),))
+        plan.burst(onus[p][2], rng.randint(20, 30), 18, delim=delim, guard=30 * LANES)
+        plan.burst(onus[p][0], rng.randint(20, 30), 18, delim=delim)
+    case.read(quiet_after(case, 10), REG_DELIM, delim)
+    case.read(quiet_after(case, 10), REG_ACQ, acq)
+    case.words = quiet_after(case, 60)
     case.end_word = case.words - 40
     return case
 

@@ -90,12 +90,12 @@ def test_silence_drives_taps_to_both_limits():
     assert not engine.lock
 
 
-def one_port(grants, x, timing, actions=()):
+def one_port(grants, x, timing, actions=(), lost_flags=None):
     empty = [samples(len(x) // LANES) for _ in range(PORTS)]
     empty[0] = x
     lists = [[] for _ in range(PORTS)]
     lists[0] = grants
-    return System(empty, lists, list(actions), timing).run(len(x) // LANES - 8)
+    return System(empty, lists, list(actions), timing, lost_flags).run(len(x) // LANES - 8)
 
 
 def random_port(seed, count=14):
@@ -171,6 +171,12 @@ def test_invalidate_makes_the_next_seed_cold():
     assert reports[3].seed_state is None
     assert reports[3].seed_stats == ZERO_STATS
     assert system.tops[0].count_discarded == 1
+
+    # without the invalidated flag the partition reuses burst 2, although the top sends no valid context
+    lost = one_port(grants, x, Timing(), [{'word': grants[2].window - 10, 'op': 'invalidate', 'port': 0, 'onu': 5}],
+                    lost_flags={0: {5}})
+    assert lost.reports[0][3].seed_state == reports[2].state
+    assert lost.reports[0][3].seed_stats == reports[2].stats
 
 
 def test_burst_behind_payload():
