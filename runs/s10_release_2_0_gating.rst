@@ -37,7 +37,10 @@ At the top, the trees behind the gates built in one call with the slices gave 15
   tree was 250 ps shorter. Buffers at the root of clk_fabric now bring those registers level with the core
   registers; clk_fabric met by 381 ps after routing.
 * The flow's timer took a gate whose test enable is held at 1 as passing no edge, so in its scan shift mode the
-  gated registers were untimed. The flow now leaves ``scan_en`` free in that mode.
+  gated registers were untimed. The flow now leaves ``scan_en`` free in that mode. (Corrected in release 2.0.1: the
+  two-register case behind this was read in OpenSTA with the kit's Liberty. On the routed layouts the flow's timer
+  and the sign-off clock every gated register with ``scan_en`` held at 1, as ``make scan-shift-timing`` shows; see the
+  design review's row G1.)
 
 The top then reached global route at -31.6 ps and routed at +28.8 ps (flow's figures).
 

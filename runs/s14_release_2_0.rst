@@ -31,9 +31,11 @@ top placed cells           68,121                    66,269
 The top's flow (the same commit, ``make route-top``) reached global route at -35.3 ps of setup in its own pessimistic
 timing (-14.1 ps in run s12) with hold met, and routed at +21.1 ps (-4.5 ps in s12); its clk_core skew over the top's
 registers was 37.8 ps at SS after routing (66.5 ps in s12 by the flow's report). The flow's final report still reads
-scan-shift hold misses with ``scan_en`` left free (-2.3 ps at SS, -14.3 ps at FF, on ``u_ahb_regs.u_slave``
-registers), which the sign-off, holding ``scan_en`` at 1, does not have: its worst scan-shift hold at FF is +7.3 ps,
-and the same registers read +20 ps there in run s12.
+scan-shift hold misses (-2.3 ps at SS, -14.3 ps at FF, on input paths into ``u_ahb_regs.u_slave`` registers), which
+the sign-off does not have: its worst scan-shift hold at FF is +7.3 ps, and the same registers read +20 ps there in
+run s12. This record first gave ``scan_en`` left free as the cause. Release 2.0.1 found that the final report timed
+scan shift without the SPEF, with the shift ports' delays referred to a register picked on the unloaded tree; see the
+record of run s15.
 
 In the same build, ``signoff run ... --only ... --record`` renewed the figures that moved (the partition's placement,
 routing, power and slack; the top's placement, routing, power, ir, slack, electrical, macros and grid), each passing.

@@ -11,6 +11,23 @@ if {$level eq "port"} {
   corner_open $layout.odb $layout.spef
 }
 
+# The shift scenes are defined after the SPEF is read, so they get it here, and the shift SDC is read again so that its
+# port delays refer to the register nearest the mean arrival on the routed tree, as the final reports and sign-off do.
+if {$level eq "port"} {
+  set corners $flow_corners
+  set shift_sdc $::env(FLOW_SDC_SCAN)
+} else {
+  set corners $top_corners
+  set shift_sdc $::env(TOP_SDC_SCAN)
+}
+foreach corner $corners {
+  read_spef -corner scan_$corner $layout.spef
+}
+set_mode scan_shift
+read_sdc -mode scan_shift $shift_sdc
+set_propagated_clock [all_clocks]
+set_mode func
+
 # the session lifts scan_en in shift; the committed SDC holds it at 1
 proc hold_scan_enable {value} {
   set_mode scan_shift

@@ -1,7 +1,20 @@
 source [file dirname [info script]]/scan_shift_open.tcl
 
+set_mode scan_shift
+set reference [lindex [at_mean_arrival scan_clk] end]
+set_mode func
+
 set lines [source_lines]
 lappend lines "level $level, scan shift with scan_en held at 1 as the committed SDC has it, unless named free"
+
+# early and late scan_clk arrival of the port delays' reference register
+set arrivals {}
+foreach corner $corners {
+  with_output_to_variable text [list report_arrival -scene scan_$corner -digits 1 $reference]
+  regexp {\(scan_clk \^\) r ([0-9.-]+:[0-9.-]+)} $text -> arrival
+  lappend arrivals "scan_$corner $arrival ps"
+}
+lappend lines "shift port delays refer to [get_full_name $reference], [join $arrivals {, }]"
 
 # registers, those behind a clock gate, and those with a rising scan_clk edge at their clock pin
 set registers {}

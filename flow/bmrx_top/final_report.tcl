@@ -3,9 +3,15 @@ source $::env(TOP_SCRIPTS)/corners.tcl
 # parasitics come before the constraints, so that the port delays refer to the routed tree
 corner_open $::env(TOP_BUILD)/final.odb $::env(TOP_BUILD)/final.spef
 
-# scan shift as sign-off times it, with scan_en held at 1 as the committed SDC has it
+# The shift scenes are defined after the SPEF is read, so they get it here. The shift SDC is then read again, so that
+# its port delays refer to the register nearest the mean arrival on the routed tree, as sign-off picks it, and it holds
+# scan_en at 1 as sign-off does.
+foreach corner $top_corners {
+  read_spef -corner scan_$corner $::env(TOP_BUILD)/final.spef
+}
 set_mode scan_shift
-set_case_analysis 1 [get_ports scan_en]
+read_sdc -mode scan_shift $::env(TOP_SDC_SCAN)
+set_propagated_clock [all_clocks]
 set_mode func
 
 corner_report final
