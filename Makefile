@@ -31,6 +31,7 @@ include flow/common/equiv.mk
 include flow/common/measure.mk
 include flow/common/handoff.mk
 include flow/common/views.mk
+include tb/port/port_bench.mk
 
 CI_BUILD := build/ci
 comma := ,

@@ -32,31 +32,27 @@
     }
   ],
   "bench": {
-    "top": "bmrx_tb",
+    "top": "bmrx_port_tb",
     "files": [
-      "rtl/top/*.sv",
-      "rtl/bmrx_top.sv",
-      "tb/bmrx_tb_rx.sv",
-      "tb/bmrx_tb.sv"
+      "tb/port/bmrx_port_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/port"
     ],
-    "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=workload +seed=2",
-      "+test=offsets +seed=1",
-      "+test=seed +seed=1",
-      "+test=fresh +seed=1",
-      "+test=nodelim +seed=1",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=ahb +seed=1",
-      "+test=time +seed=1",
-      "+test=reports +seed=1",
-      "+test=hold +seed=1"
+      "+test=workload",
+      "+test=offsets",
+      "+test=seed",
+      "+test=fresh",
+      "+test=nodelim",
+      "+test=resets",
+      "+test=ahb",
+      "+test=time",
+      "+test=reports",
+      "+test=hold",
+      "+test=directed_reports",
+      "+test=directed_seeds"
     ],
     "seconds": 4,
     "timescale": "1ns/1ps"
