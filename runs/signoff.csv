@@ -1,9 +1,7 @@
 name,figure,value
-bmrx_port,bench_grant_wait_cycles,0
-bmrx_port,bench_latency_ns,13.785
-bmrx_port,bench_report_run_max,4
-bmrx_port,bench_throughput_gbps,200
-bmrx_port,bench_words_lost,0
+bmrx_port,bench_seed_wait_max_cycles,131
+bmrx_port,bench_stamp_offset_max,1
+bmrx_port,bench_stamp_offset_min,0
 bmrx_port,cell_area_um2,5589.84
 bmrx_port,core_area_um2,7989.4
 bmrx_port,die_area_um2,8382.6
