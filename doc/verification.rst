@@ -4,7 +4,8 @@ Verification
 The block is verified against a reference model written from the specification. For every scenario the model gives
 each output word and tag of each port, each report and each context that the host can read. A generator writes the
 scenario and the model's results as vector files, and the self-checking testbench ``bmrx_tb`` drives the vectors into
-``bmrx_top`` and compares what the block delivers.
+``bmrx_top`` and compares what the block delivers. The partition is handed off as a hard block, so it has a testbench
+of its own at its pins, ``bmrx_port_tb``, which is its sign-off bench (Partition testbench).
 
 Reference model
 ---------------
@@ -186,7 +187,9 @@ plusargs                    checks                                              
                             port read at the end
 ``+test=fresh +seed=1``     grants for never-written ONUs, an invalidate while X runs with X pending   R4, S4
                             and X queued, an invalidate followed by a later grant, an invalidate with
-                            a seed queued, discarded write-backs counted
+                            a seed queued, discarded write-backs counted; on ports 0, 3, 5 and 7
+                            every ONU of one group of 16 and ONU 7 of every other group invalidated
+                            while a burst of it runs and granted again right behind it (92 ONUs)
 ``+test=nodelim +seed=1``   no delimiter and neither engine locked, on written and never-written       S3
                             ONUs, read back and followed by the next burst from the partition and
                             from SRAM; delimiters with 2 and 3 bit errors; late locks on strong
@@ -196,7 +199,11 @@ plusargs                    checks                                              
                             during it, the configuration written during one, a grant in the first      S2
                             cycle after it, the word count after it; core reset in mid-payload with
                             an access during it and in its first cycle, cold seeds after it;
-                            ``hresetn`` in mid-traffic with an access in its first cycle
+                            ``hresetn`` in mid-traffic with an access in its first cycle; a new
+                            delimiter and acquisition setting written while ports 3 and 6 are in
+                            reset, over one with ``MAX_ACQ`` of 1, the other ports' traffic on it
+                            while theirs is still offered, their first bursts granted from the
+                            release, a delimiter with one bit error refused by ``DELIM_THR`` of 0
 ``+test=resets +seed=2``    the same with other clock phases                                           R3
 ``+test=ahb +seed=1``       every register read and written, refused sizes and addresses, a new        R5
                             delimiter and acquisition setting used by traffic, core reset with
@@ -234,6 +241,38 @@ figure                      meaning
 ``report_run_max``          longest run of reports in consecutive cycles
 ==========================  ============================================================================
 
+Invalidated flags
+~~~~~~~~~~~~~~~~~
+
+The top keeps one invalidated flag per ONU, in groups of 16 that load together, and sets ``seed_inval`` on the
+first seed of an ONU after a host invalidate. In the ``fresh`` run ports 0, 3, 5 and 7 each take every ONU of one
+group (6, 2, 4 and 0) and ONU 7 of the other seven groups. For each ONU a burst of 40 payload words runs, the ONU is
+invalidated two words after the burst's first sample, and a second grant of it is offered 24 words later. The
+first burst is then one of the partition's two latest finished bursts, which the partition would merge into the
+second burst's seed without ``seed_inval``.
+
+Both bursts of an ONU use a line with a pre-cursor of 1 or 2 and a post-cursor of 2 or 3 in magnitude, on which a
+cold engine seldom reaches the shortest lock. The generator runs the model again with the flags of these ONUs lost
+(``lost_flags``) and requires the report of every second burst to differ in its flags, acquisition count or
+low-margin count. Where it does not, the ONU's line is drawn again. A flag of these 92 ONUs that never sets
+therefore changes a report at the pins.
+
+Configuration offered during a receive reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice holds the configuration word that it offers until the partition takes it, and offers the newest word
+again after a write that arrives meanwhile and after a rise of ``rx_active``. In the ``resets`` run ``ACQ`` is
+first written with ``MAX_ACQ`` of 1. Ports 3 and 6 are then reset, and ``DELIM`` (0x4E1D3B69) and ``ACQ``
+(``DELIM_THR`` 0, ``LOCK_CNT`` 6, ``SIG_THR`` 6, ``MAX_ACQ`` 48) are written during the reset, so that the slices
+hold the word of the ``DELIM`` write when the ``ACQ`` write arrives. The partition applies that word for four
+receive cycles after ``rx_active`` rises, then the newest one. The held ports are granted from their release with
+the window open, so their first burst starts as early as the interface allows, and a burst that started on the
+held word would end after one word of acquisition. In both seeds the first burst starts one receive edge after the
+newest word is applied. Every port then receives a delimiter with one flipped bit, which ``DELIM_THR`` of 0 must
+refuse. The 1 to 2 receive cycles between the newest word and the first burst hold for synchronizers that resolve
+at once; with one that resolves late, the first burst could start on the held word, which zero-delay simulation
+cannot show.
+
 Running outside sign-off
 ------------------------
 
@@ -246,126 +285,291 @@ The runs build with Verilator from the repository root::
 
 The same file list runs in the four-state simulator, whose command ``tools/`` gives. ``+cases=DIR`` reads the vectors
 from another folder, ``+dump`` prints every captured word and report and the timing of every timed grant, and
-``+trace`` prints every register read. In the sign-off's bench group the twelve runs took 3.9 s at the top and 3.8 s
-at the partition, 2.0 s of it in the hold run.
+``+trace`` prints every register read. On a quiet machine the hold run takes about 21 s and the other runs under
+1 s each; the sign-off's ``rtl_simulation_s`` at the top was 33.6 s (run b04, against 40 s).
+
+
+Partition testbench
+-------------------
+
+The partition is signed off with its own testbench, ``bmrx_port_tb``, in which ``bmrx_port`` is the ``dut`` and
+every input pin is driven by the bench. Ten runs replay port 0 of the top's runs at the partition's pins, cycle for
+cycle, and two directed runs build the cases that the top never makes: reports that wait in the partition, stamps at
+high PON counts, seed freshness and configuration at the pins. The replays keep the partition's power figure and
+its coverage of ordinary traffic, and the directed runs are judged against the reference model.
+
+============================  ==========================================================================
+file                          contents
+============================  ==========================================================================
+``tb/port/bmrx_port_tb.sv``   clocks and resets, the partition as ``dut``, replay of the input streams,
+                              seed, configuration and ``rpt_ready`` drivers of the directed runs, checks
+``tb/port/port_record.sv``    recording wrapper around ``bmrx_tb``, compiled by the recorder alone
+``tb/port/record_port.py``    runs the top's bench with the wrapper in the simulator and writes the replays
+``tb/port/gen_directed.py``   builds the directed cases and their expected reports with ``PortPath``
+``tb/port/port_bench.mk``     ``port-record``, ``port-directed``, ``port-vectors`` and ``port-bench``
+============================  ==========================================================================
+
+Replays
+~~~~~~~
+
+The recorder runs the top's bench with ``+period_ns=0.709`` and samples the pins of ``dut.u_port0`` (the top's
+port 0). The top's registers change the core-side inputs (``core_rst_n``, ``seed_*``, ``cfg_*``, ``rpt_ready``,
+``ptm_gray``) only at clk_core edges, so they are kept by clk_core edge, and the samples by ``rx_clk`` edge. The
+PON count is kept as runs of a count that steps every fourth clk_core edge. ``rx_clk`` is kept as runs of regular
+edges, so that the receive clocks that the top's bench pauses keep their recorded phase, and ``rx_rst_n`` by its
+time. The recorder fails a run if an input changes away from its clock edge, if clk_core is not regular, or if the
+top's run does not pass. The outputs are recorded half a clk_core cycle after each edge.
+
+The bench replays every input at its recorded time. From the clk_core edge that releases the core reset to the end
+of the run it compares, in every clk_core cycle, ``rx_active``, ``seed_ready``, ``cfg_ready``, ``rpt_valid``,
+``pay_valid``, ``pay_data`` and ``pay_tag``, and the other ``rpt_*`` outputs while ``rpt_valid`` is high.
+``scan_out`` is not compared. The run ends at the recorded end of the top's run, so the workload replay has port
+0's activity of the top's workload run. ``+period_ns`` must equal the recorded clk_core period.
+
+==================  ============================  =======================================================
+run                 recorded from                 what reaches the partition
+==================  ============================  =======================================================
+``test=workload``   ``+test=workload +seed=1``    back-to-back bursts of three ONUs, a 600-word payload,
+                                                  the power workload
+``test=offsets``    ``+test=offsets +seed=1``     every boundary offset, decoys, short payloads
+``test=seed``       ``+test=seed +seed=1``        one ONU back to back and the orders of the seed merge
+``test=fresh``      ``+test=fresh +seed=1``       ``seed_inval`` and never-written ONUs
+``test=nodelim``    ``+test=nodelim +seed=1``     bursts without a delimiter, late locks, engine A unlocked
+``test=resets``     ``+test=resets +seed=1``      a receive reset in mid-payload, a core reset in mid-payload
+``test=ahb``        ``+test=ahb +seed=1``         a new configuration used by traffic, a core reset
+``test=time``       ``+test=time +seed=1``        the PON count without a load, simultaneous bursts
+``test=reports``    ``+test=reports +seed=1``     one-word bursts behind a payload, two reports waiting,
+                                                  windows at the end of the payload before
+``test=hold``       ``+test=hold +seed=1``        contexts of many ONUs, phase 3, ``LOCK_CNT`` of 15,
+                                                  ``SIG_THR`` of 0, 597 us with ``rx_clk`` paused
+==================  ============================  =======================================================
+
+``make port-record`` records all ten again (7 s), and ``make port-record PORT_RUNS="fresh resets"`` the named
+ones, after a change to the top's bench or its vectors.
+
+Directed runs
+~~~~~~~~~~~~~
+
+``gen_directed.py`` writes the samples of each burst with ``model/channel.py`` and runs ``PortPath`` word by word
+to give each report: ONU, flags, state-valid, the 128-bit context, and the receive edge that registers the word
+holding the end of the delimiter. A run is a list of segments, each started by a core reset and a receive reset of
+16 clk_core cycles, with the PON count starting at a value of the segment's own. Every burst follows at least 20
+silent words, and its window opens 20 words before its preamble, so the result does not depend on the word at which
+acquisition starts.
+
+The bench offers the seeds in order, each from its own clk_core edge and until it is taken, and the
+configurations likewise. ``rpt_ready`` follows a schedule: high, low, high every other cycle, or high one cycle in
+40.
+
+==========================  ====================================================================================
+run                         cases
+==========================  ====================================================================================
+``test=directed_reports``   two segments in which ``rpt_ready`` is held low from the first burst's preamble for
+                            1800 words (about 3300 clk_core cycles) while three bursts end, so three reports
+                            wait in the partition, then taken one in 40 cycles in the first segment and every
+                            other cycle in the second; a fourth seed offered while they wait; four segments
+                            whose PON count passes 2^29, 2^30, 2^31 and 2^32 between the delimiters of two
+                            bursts, with a burst without a delimiter in each
+``test=directed_seeds``     one ONU with a valid seed, then a burst without a delimiter and a seed without a
+                            valid context (state from the first, statistics from the second of the two latest
+                            bursts), ``seed_inval`` with and without a valid context after bursts of the same
+                            ONU, a seed whose context the top changes while it waits, and one whose
+                            ``seed_valid`` falls for four cycles when ``seed_ready`` rises and which then
+                            carries another context; two configurations offered back to back, so the second
+                            waits on ``cfg_ready``, a receive reset of 12 words in mid-payload with the next
+                            seed pending, and a configuration offered during that reset; seeds whose
+                            statistics are at their limits (65,535 bursts and state bursts, 255 bursts
+                            without a delimiter)
+==========================  ====================================================================================
+
+Checks of the directed runs:
+
+* Reports are compared in order: ONU, flags, state-valid and the whole context exactly. Without a delimiter the
+  stamp is 0. Otherwise the stamp minus the PON count driven at the receive edge that registered the word holding
+  the end of the delimiter lies in -1 to +3. A report that the model does not give, or one that is missing at the
+  end of the run, fails, as does a burst cut by the receive reset that still reports.
+* While ``rpt_valid`` is high and the report is not taken, ``rpt_*`` hold their values.
+* ``seed_ready`` is low in every cycle in which two or more bursts have ended, 16 receive cycles after their last
+  word reached the pins, with their reports not taken.
+* A seed that waits on a report is taken after that report's transfer, and no later than a given clk_core edge
+  after it (``--seed-ready-edges``).
+* A forwarded seed must be taken after its context changed. ``seed_ready`` and ``cfg_ready`` are low while
+  ``rx_active`` is low. Every seed and configuration is taken by the end of the run.
+
+The runs print ``FIGURE stamp_offset_min``, ``FIGURE stamp_offset_max`` (the stamp minus the PON count, 0 and 1
+in both runs) and ``FIGURE seed_wait_max_cycles``.
+
+The interface gives ``seed_ready`` high once the older reports were taken two clk_core cycles before, so a seed that
+waits on the second of three reports must be taken by the third clk_core edge after that report's transfer. The
+partition takes it on the seventh in both segments, because the transfer crosses to the receive side and the
+permission crosses back. ``directed_reports`` fails on this check with the bound of 3 that the committed vectors
+carry (``seed 3 taken 7 core edges after report 1, allowed 3``, and the same for seed 8 after report 6). This is a
+listed miss of release 2.0.1 (``signoff/pending``): the RTL does not change in this release, and the fix, in the
+RTL or in the interface's rule, is the next functional change. The generator's ``--seed-ready-edges`` option
+(``PORT_SEED_READY_EDGES``) writes the same cases with another bound; with 10 the run passes, which the coverage and
+mutant figures below need.
+
+Results
+~~~~~~~
+
+The sign-off's bench, coverage and mutant groups (``--only lock,design,bench,coverage,mutants -j 3``, run b05) and
+its gate-level and power groups (runs b06 and b07) were run on this testbench with the directed vectors written with
+``PORT_SEED_READY_EDGES=10``. The draw is that of the partition's earlier sign-off, since the RTL is unchanged. The
+release run's own power figure is in the record of run s15.
+
+============================  ======================  ======================
+figure                        top's bench at port 0   partition testbench
+============================  ======================  ======================
+power at SS                   8.0702 mW               8.0707 mW
+lines covered                 99.0%                   99.7%
+branches covered              98.2%                   99.6%
+mutants caught, all modules   28 of 30                29 of 30
+mutants caught, control       18 of 20                19 of 20
+============================  ======================  ======================
+
+The workload replay ends where the top's run ends, and differs from port 0 of that run only in the first three
+clk_core cycles, where the top's reset synchronizer starts from a random state. Its power is within 0.01% of the
+top's figure. The branch left uncovered is a report sent from slot 2 (``port_burst_ctl``), which no input reaches.
+
+=======  ========================================================  ===========================================
+mutant   change                                                    caught by
+=======  ========================================================  ===========================================
+21       bit 29 of a stamp is stuck at 0                           ``directed_reports``, the stamp window at
+                                                                   counts above 2^29
+102      the report head counts as done while its request is in    ``directed_reports``, ``seed_ready`` high
+         flight                                                    with three reports waiting, and the replay
+                                                                   of ``reports``, ``seed_ready`` one cycle
+                                                                   early
+17       a burst end never marks slot 2 unsent                     survives: a grant reaches the pending slot
+                                                                   six receive cycles or more after the
+                                                                   previous start, so no third burst ends
+                                                                   while a report is on its way to the slicer
+103      the slots' stamps are not reset                           survives: a report is sent only from a slot
+                                                                   that a burst end has written since the reset
+=======  ========================================================  ===========================================
+
+Each check of the directed runs was seen to fail on a wrong input:
+
+==============================================  ==========================================  ==========================
+wrong input                                     first message                               run
+==============================================  ==========================================  ==========================
+mutant 21                                       ``report 8 (onu 3): stamp 0000017c, count   ``directed_reports``
+                                                2000017c at the delimiter's end``
+mutant 102                                      ``seed_ready high with 2 finished bursts    ``directed_reports``
+                                                whose reports wait``
+``seed_inval`` held at 0 in the seed bus        ``report 4: onu 33 flags d state_valid 1,  ``directed_seeds``
+                                                expected onu 33 flags 7 state_valid 1``
+``seed_ctx_valid`` held at 1 in the seed bus    ``report 3: onu 71 flags d ...``            both
+the seed taken on ``seed_ready`` alone          ``report 9 (onu 33): context ...``          both
+``cfg_ready`` without the reset terms           ``seed_ready 0 cfg_ready 1 while            both
+                                                rx_active is 0``
+the report withdrawn without ``rpt_ready``      ``a report changed or was withdrawn         ``directed_reports``
+                                                before its transfer``
+a bit of an expected context                    ``report 2 (onu 33): context ...``          ``directed_seeds``
+a forwarding delay longer than the wait         ``seed 7 taken before the top forwarded     ``directed_seeds``
+                                                its context``
+the stamp's word 12 receive edges late          ``report 11 (onu 90): stamp 1fffffff,       ``directed_reports``
+                                                count 20000004 ..., -5 counts apart``
+a bit of a recorded output or report            ``outputs e591759cbbd, expected ...``       ``workload``
+==============================================  ==========================================  ==========================
+
+Running outside sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make port-bench`` builds the bench with Verilator and runs the twelve runs, and ``make port-vectors`` writes all
+vectors again. ``+cases=DIR`` reads the vectors from another folder and ``+all_errors`` prints every mismatch
+rather than the first 20. In the sign-off's bench group the twelve runs took 1.14 s together, 0.82 s of it in the
+hold run.
 
 Mutants and coverage
 --------------------
 
-The sign-off draws its mutants at each level and runs the twelve runs against each of them. The figures below come
-from its bench and mutant groups on this testbench, run at each level on 4 cores with the draw of the whole runs (no
-other seed). The check took 747 s at the top and 231 s at the partition.
+The sign-off draws its mutants at each level and runs that level's twelve runs against each of them: the top's bench
+at the top and the partition testbench at the partition. The RTL is that of release 2.0, so the draw is the same
+as in run s14. The figures below come from the sign-off's bench, coverage and mutant groups (``--only
+lock,design,bench,coverage,mutants``), run b04 at the top (1,084 s for the mutants) and run b05 at the partition.
+The partition's coverage and mutant checks need every run to pass, so run b05 used the directed vectors written
+with the ``seed_ready`` bound at 10 clk_core edges (``make port-directed PORT_SEED_READY_EDGES=10``). With the
+committed bound of 3, ``directed_reports`` fails (Partition testbench) and the sign-off cannot judge either check,
+which ``signoff/pending`` lists.
 
-=========  ==============  =================================  ==================  ====
-level      draw            caught in the whole runs s04, s03  caught              bar
-=========  ==============  =================================  ==================  ====
-top        all modules     25 of 30                           26 of 30            26
-top        control logic   17 of 20                           17 of 20            14
-partition  all modules     26 of 30                           28 of 30            26
-partition  control logic   18 of 20                           18 of 20            14
-=========  ==============  =================================  ==================  ====
+=========  ==============  =======================================  ============  ====
+level      draw            release 2.0 (run s14, top's bench)       2.0.1         bar
+=========  ==============  =======================================  ============  ====
+top        all modules     27 of 30                                 28 of 30      26
+top        control logic   16 of 20                                 16 of 20      14
+partition  all modules     28 of 30                                 29 of 30      26
+partition  control logic   18 of 20                                 19 of 20      14
+=========  ==============  =======================================  ============  ====
 
-Top mutant 6 and partition mutant 34 miscount the reports not yet taken, so behind a burst end the partition refuses
-a new seed for one or more receive cycles that the interface does not allow. The grant timing check catches both. Top
-mutant 6 shows only in the reports run, whose windows open just after the payload before, with grants taken 4.8 to
-8.7 ns after the slot frees against a bound of 2.836 ns. Partition mutant 1 leaves the old word on ``pay_data`` through a reset, which the payload bus check catches
-in every run.
-
-Release 2.0's RTL change at the top (Design review, RTL change after the freeze) moved the top's draw: the
-sign-off's bench, mutant and coverage groups on the changed sources (trial b03, ``--only
-lock,design,bench,mutants,coverage -j 4``, 895 s for the mutants) passed all 24 bench items, caught 27 of 30
-mutants over all modules and 16 of 20 in control logic, and covered 99.3% of lines and 99.0% of branches. Two
-survivors lie in the new code, and the bench, locked for this release, cannot be improved to catch them; both are
-listed as weaknesses:
-
-* bit 7 of a group of the invalidated flags held at 0 when the group loads (``top_ctx_mem``, the flag of ONU 7 of
-  that group never sets): the twelve runs did not catch it;
-* ``pending_q`` held at 0 in the offered word's load condition (``top_slice_stage``): the word then reloads while
-  an earlier one is still offered, which can show only if a configuration write or a rise of receive activity
-  comes while the partition holds ``cfg_ready`` low; the twelve runs did not catch it.
-
-The sign-off does not try to prove a survivor equivalent at the top's size ("survivors were not tried for differences
-that no output uses: the design is too large"). Apart from partition mutants 21 and 102, which need a longer run or
-three reports waiting in one partition, no survivor changes an output in any cycle under inputs that the interface
-allows. For each of the top's seven survivors of release 1.1's draw, every output of the top in every clk_core and clk_fabric cycle of the
-twelve runs was the same as without the mutant.
+Top mutant 8 (the invalidated flag of ONU 7 of a group never sets) is now caught by ``fresh``, and partition mutants
+21 (bit 29 of a stamp) and 102 (the report head counted as done while its request is in flight) by
+``directed_reports``, 102 also by the replay of ``reports``. The sign-off does not try to prove a survivor
+equivalent at the top's size. Every reason below is a property of the interface or of the design under any input
+that the interface allows. None rests on what this top or this bench happens to drive.
 
 ==========  ======  =======================================================  ==================================================
 level       number  change                                                   reason no run catches it
 ==========  ======  =======================================================  ==================================================
-top         16      the elastic buffer writes when full                      no legal input fills it. While clk_core runs the
-                                                                             writer sees under five words in flight (three
-                                                                             in every run), and the RTL asserts that it
-                                                                             never writes when full. In a core reset the
-                                                                             receive side is in reset by the rx_clk edge at
-                                                                             which it first sees the cleared read pointer,
-                                                                             since the reset state crosses first through a
-                                                                             synchronizer of the same depth; the buffer
-                                                                             shows full there only while writes are held
-                                                                             off. In a receive reset writes stop at once,
-                                                                             and words and pointers are cleared before the
-                                                                             core side reads again. Only a stopped or slower
-                                                                             clk_core would fill it
-top         20      slice 0's invalidate bit resets to 1                     the bit is used only together with the command
-                                                                             bit, which resets to 0 and moves east beside
-                                                                             it, and every slice leaves reset on the same
-                                                                             edge, so the 1 never meets a command
-top         27      a statistics macro's read clock gate is always enabled   the macro reads only when its read enable is
-                                                                             high at the edge, which is exactly when the gate
-                                                                             passes the edge, so the read data never changes
+top         18      the elastic buffer writes when full (port 3)             no legal input fills it. With clk_core at
+                                                                             1.41 GHz the writer sees under five words in
+                                                                             flight (three in every run), and the RTL
+                                                                             asserts that it never writes when full. In a
+                                                                             core reset the receive side is in reset by the
+                                                                             rx_clk edge at which it first sees the cleared
+                                                                             read pointer, and in a receive reset words and
+                                                                             pointers are cleared before the core side reads
+                                                                             again. Only a stopped or slower clk_core, which
+                                                                             the interface excludes, would fill it
 top         29      the AHB bridge loads its held response on writes too     ``hrdata`` takes the held response only at the
                                                                              end of a read, and each read loads it with its
                                                                              own acknowledge, one access at a time, so
                                                                              ``hrdata`` is unchanged in every cycle (its
                                                                              value outside reads is specified and checked)
-top         94      slot 2's unsent bit is written only in reset             slot 2 never holds an unsent report: a grant
-                                                                             reaches the pending slot at least six receive
-                                                                             cycles after the previous start, so no third
-                                                                             burst ends within the four cycles that a report
-                                                                             takes to the slicer
-top         100     the third report entry is written on every report        it is read only when three reports wait, and the
-                                                                             report that makes three writes it
-top         106     the host read bit of the register file resets to 1       it is written with the command bit on every
+top         95      slot 2's unsent bit is written only in reset (port 1)    slot 2 never holds an unsent report. By the
+                                                                             Grants table a grant reaches the pending slot at
+                                                                             least six receive cycles after the previous
+                                                                             start, so no third burst ends within the four
+                                                                             cycles that a report takes to the slicer
+top         101     the third report entry is written on every report        it is read only when three reports wait in a
+                    (port 3)                                                 partition, and the top never lets that happen:
+                                                                             the write-back drops ``rpt_ready`` only while
+                                                                             its own two places for the port are in use, and
+                                                                             the report stream serves each port within eight
+                                                                             cycles. The partition testbench reaches the entry
+top         105     the offered configuration word reloads while an          it only skips a word that the host has already
+                    earlier one is still offered (``top_slice_stage``)       replaced, so the partition still ends on the
+                                                                             registers' current value. Outside a receive
+                                                                             reset no second write arrives before the
+                                                                             offered word is taken. In a receive reset the
+                                                                             skipped word would be in force for four receive
+                                                                             cycles after the rise of ``rx_active``, and the
+                                                                             first burst starts after it. The ``resets`` runs
+                                                                             exercise the case
+top         108     the host read bit of the register file resets to 1       it is written with the command bit on every
                                                                              command and read only with it
-partition   17      a burst end never marks slot 2 unsent                    as for top 94
-partition   21      bit 29 of a stamp is stuck at 0                          the raw count reaches bit 29 only 2^29 counts
-                                                                             (1.52 s) after a core reset
-partition   102     the report head counts as done while its request is in   the next report is requested at least two words
-                    flight                                                   later, after the core side has copied the
-                                                                             first, so reports still arrive in order; it
-                                                                             would show only with three reports waiting
+partition   17      a burst end never marks slot 2 unsent                    as for top 95; it survives the three reports
+                                                                             waiting of ``directed_reports`` too
 partition   103     the slots' stamps are not reset                          a report is sent only from a slot that a burst
                                                                              end has written since the reset
 ==========  ======  =======================================================  ==================================================
 
-The partition's interface allows three reports to wait in one partition, so the gap behind mutant 102 is a weakness
-of the bench. Under Partition ``bmrx_port`` the interface puts no bound on how long the top
-may hold ``rpt_ready`` low, and ``seed_ready`` counts only the reports older than the latest finished burst. A grant
-is therefore taken while the latest burst's report waits, and two more bursts can end behind it. The RTL provides
-for that case: ``port_burst_ctl`` sets ``allow`` while at most one report is untaken (lines 420 to 422),
-``port_report_xfer`` accepts a report while fewer than three are outstanding (line 36) and writes the third into
-queue entry 1 (lines 61 to 63). Only the top keeps the case away. ``top_writeback`` drops ``rpt_ready`` only while
-its own two places for the port are in use (lines 76 to 98), and the report stream serves each port within eight
-cycles, so the top never holds a report for the 18 or so core cycles that two more bursts need. The bench drives
-the top alone and cannot change in this release, so queue entry 1 and mutant 102 are verified by nothing.
+Coverage is 99.35% of lines and 99.01% of branches at the top (run b04), and 99.7% and 99.6% at the partition (run
+b05). Each point left was read against the interface:
 
-Coverage over the twelve runs is 99.3% of lines and 98.5% of branches at the top, and 99.0% and 97.4% at the
-partition. These points are not reached:
-
-* the 16-bit saturation of the statistics and of the low-margin count, and the 8-bit saturation of the bursts without
-  a delimiter;
-* three reports waiting in one partition (``port_report_xfer``, queue entry 1);
-* the last arm of the payload length, taken only by a grant of length 0, which the interface does not allow;
-* a report sent from slot 2, which no input leads to, as for top mutant 94;
-* the unused state code of the seed sequencer.
+* a report sent from slot 2 (``port_burst_ctl``), at both levels, which no input leads to, as for top mutant 95;
+* at the top, three reports waiting in one partition (``port_report_xfer``, queue entry 1 and the head's third
+  count), which the top never makes and the partition testbench reaches;
+* at the top, the last arm of the payload length, taken only by a grant of length 0, which the interface does not
+  allow;
+* at the top, the unused state code of the seed sequencer.
 
 Statistics counter clears
 -------------------------
 
 In release 1.1 each 16-bit counter of ``COUNT_A[p]`` and ``COUNT_B[p]`` is cleared by a host write with a one in
-its bit (bit 0 for the low counter, bit 16 for the high one). The changes to the model, the generator and the
-testbench are the patch ``eco/bench.patch``, which make applies with the RTL patch to a copy of the sources
-(``make eco-copy``), and the ECO's sign-off configuration runs the bench from that copy. The reference model clears its counters in
+its bit (bit 0 for the low counter, bit 16 for the high one). Release 1.1 made the model, generator and testbench
+changes as a patch beside its ECO; since release 2.0 they are in the main tree. The reference model clears its counters in
 ``TopPort.clear`` and ignores a clear during the core reset, which answers it with ERROR. The generator writes a
 clear as a host write and shifts it with the other host accesses in the four sets of delays, so a clear that
 could meet an event stops the generator. A context read may carry a clear, which the bench writes in the first
@@ -373,7 +577,7 @@ cycle after the command's response. Host accesses that follow back to back are s
 
 No case of release 1.0 writes to a ``COUNT`` word, so no expectation of release 1.0 changes. The vectors of the
 ``ahb``, ``resets``, ``fresh`` and ``hold`` cases are written again with
-``python3 model/gen_vectors.py ahb resets fresh hold`` (22 s), which ``make eco-copy`` runs in the copy. The other
+``python3 model/gen_vectors.py ahb resets fresh hold`` (22 s). The other
 six cases give the same files as before.
 
 Runs
@@ -465,8 +669,8 @@ a saturated counter is not cleared          ``hold``                            
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's mutant run with the top's configuration on a copy of the sources with both patches applied
-(``--only design,bench,mutants,coverage -j 4``) caught 26 of 30 mutants over all modules and 17 of 20 in control logic (bars 26 and 14), in 750 s. The survivors are top
+In release 1.1, the sign-off's mutant run with the top's configuration on a copy of the sources with both patches
+applied (``--only design,bench,mutants,coverage -j 4``) caught 26 of 30 mutants over all modules and 17 of 20 in control logic (bars 26 and 14), in 750 s. The survivors are top
 mutants 16, 20, 27, 29, 94, 100 and 106, the seven of release 1.0, for the reasons given under Mutants and
 coverage. Mutant 109 holds the count-write decode of the new clear logic at 1 and is caught by ``fresh``. Coverage is
 99.3% of lines and 98.9% of branches. The saturation of the statistics, of the low-margin count and of the bursts
@@ -487,7 +691,7 @@ Open points
   cycle" is not the cycle in which the bridge performs the write.
 * No access is made while ``hresetn`` is low.
 * The high half of ``COUNT_A`` is not swept, because the bench's own bursts write no state.
-* The ``hold`` run has not been run on a netlist.
+* The ``hold`` run passes on the synthesized and routed netlists of the top in the sign-off's gate-level check.
 
 Not covered
 -----------
@@ -495,7 +699,5 @@ Not covered
 The bench leaves these to other checks or leaves them open:
 
 * scan shift, which has its own simulation;
-* the saturation of the statistics and counters, which takes 255 bursts of one ONU without a delimiter or 65535
-  bursts or low-margin words, and payloads longer than 600 words;
-* three reports waiting in one partition, which needs the top to hold one of them for about 18 core cycles while
-  two more bursts end.
+* payloads longer than 600 words at the top (the partition testbench's seeds carry saturated statistics);
+* three reports waiting in one partition, which the top never makes; the partition testbench reaches it.
