@@ -155,17 +155,28 @@ power-sources: route-top
 # SIGNOFF_FLAGS passes --record after a change that moves the recorded figures, or --release for the release bars.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-port signoff-top
-signoff: signoff-port signoff-top checks measure equiv layout-sums
+.PHONY: signoff signoff-port signoff-top signoff-verdict
+signoff: signoff-port signoff-top signoff-verdict checks measure equiv layout-sums
+
+# Each level's verdict is kept in a file, so that the top is still judged when the partition has a miss; the make
+# fails afterwards, in signoff-verdict, if either level failed.
+SIGNOFF_STATUS = build/signoff/$(1).status
 
 signoff-port:
 	$(MAKE) route-port
-	$(SIGNOFF) run signoff/bmrx_port.toml $(SIGNOFF_FLAGS)
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/bmrx_port.toml $(SIGNOFF_FLAGS); echo $$? > $(call SIGNOFF_STATUS,bmrx_port)
 
 signoff-top: signoff-port
 	$(MAKE) route-top
 	$(MAKE) views-port-timing
-	$(SIGNOFF) run signoff/bmrx_top.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/bmrx_top.toml $(SIGNOFF_FLAGS); echo $$? > $(call SIGNOFF_STATUS,bmrx_top)
+
+signoff-verdict: signoff-port signoff-top
+	@failed=0; for level in bmrx_port bmrx_top; do \
+	  status=$$(cat build/signoff/$$level.status 2>/dev/null || echo missing); \
+	  echo "signoff $$level: exit status $$status"; test "$$status" = 0 || failed=1; \
+	done; exit $$failed
 
 # The release keeps run s14's layout: the routed databases, GDS, SPEF, netlists and the partition's timing views
 # must equal that run's files (GDS with its time stamps blanked). views-sums does the same for make views (run v07).
