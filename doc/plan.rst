@@ -496,7 +496,8 @@ delays, because the gate inference takes no enable at all beside such exceptions
 crossings in full.
 
 The partition's registers by unit are below, from the synthesized netlist, the synthesis register record and the
-sign-off of the release run s14 (the workload's activity and the power by instance at SS). A register is gated when
+sign-off of the release run s15 (the workload's activity, replayed at the partition's pins, and the power by
+instance at SS). A register is gated when
 the record puts it behind a clock gate. The duty is the share of clocks in which a gate's enable is high, weighted by
 the bits behind each gate. Cells that synthesis left without a unit's name are given to units as in the size table,
 the clock tree's buffers are found by their names, and the cells that the layout added are other cells. The total is
@@ -504,7 +505,7 @@ the sign-off's power figure. The gates are counted in their units, so the clock 
 sign-off's clock power (1.70 mW). Release 1.1's partition drew 10.14 mW on the same workload, 2.16 mW of it clock
 power (run s09, in the record of run s10).
 
-.. table:: Registers of the partition by unit in run s14 (make gating-units)
+.. table:: Registers of the partition by unit in run s15 (make gating-units)
 
    ==============  =========  =====  =====  =====  =====  ===============================================
    unit            registers  gated  gates  duty   mW     free registers and why
@@ -512,13 +513,13 @@ power (run s09, in the record of run s10).
    u_ffe               2,737     32      1  0.029  3.471  samples, products, partial sums and the output
                                                           load every receive cycle
    u_burst_ctl           712    686     28  0.066  0.072  slot fields and flags with enables under 4 bits
-   u_report_xfer         697    689     24  0.022  0.038  synchronizer stages
+   u_report_xfer         697    689     24  0.022  0.039  synchronizer stages
    u_sample_in           661      0      0     \-  0.917  the input pipeline loads every cycle
    u_elastic_buf         384    367     19  0.212  0.179  pointer synchronizers and the output valid
    u_arbiter             371      0      0     \-  0.382  selects, new state and samples load every cycle
    u_delim_corr          225      0      0     \-  0.488  the correlator window loads every cycle
    u_engine_a, _b        298    102     16  0.190  0.328  products and accumulators load every cycle
-   u_seed_xfer           146    138      5  0.024  0.017  synchronizer stages
+   u_seed_xfer           146    138      5  0.025  0.018  synchronizer stages
    u_cfg_xfer            111    105      4  0.020  0.011  synchronizer stages
    other units           193      0      0     \-  0.161  u_time_sync, u_slicer and u_reset_ctl:
                                                           synchronizers, the local count and the slicer's
@@ -526,7 +527,7 @@ power (run s09, in the record of run s10).
    clock tree                                      1.661  the trees' buffers, by name
    other cells                                     0.344  port buffers, repair and hold cells of the
                                                           layout
-   total               6,535  2,119     97  0.077  8.070
+   total               6,535  2,119     97  0.077  8.071
    ==============  =========  =====  =====  =====  =====  ===============================================
 
 At the top, release 2.0 began with 110 gates on 2,408 of the 12,056 registers (runs s10 and s11): the 32 statistics

@@ -457,8 +457,8 @@ mutant 21                                       ``report 8 (onu 3): stamp 000001
                                                 2000017c at the delimiter's end``
 mutant 102                                      ``seed_ready high with 2 finished bursts    ``directed_reports``
                                                 whose reports wait``
-``seed_inval`` held at 0 in the seed bus        ``report 4: onu 33 flags d state_valid 1,  ``directed_seeds``
-                                                expected onu 33 flags 7 state_valid 1``
+``seed_inval`` held at 0 in the seed bus        ``report 4: onu 33 flags d ...``,           ``directed_seeds``
+                                                expected flags 7
 ``seed_ctx_valid`` held at 1 in the seed bus    ``report 3: onu 71 flags d ...``            both
 the seed taken on ``seed_ready`` alone          ``report 9 (onu 33): context ...``          both
 ``cfg_ready`` without the reset terms           ``seed_ready 0 cfg_ready 1 while            both

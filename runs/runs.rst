@@ -68,6 +68,14 @@ s13     bmrx_top    b3f7032     routed        +21.1          0            +1.1  
 s14     bmrx_port   e969191     release       +92.0          0            +5.4      0          0           SIGNOFF PASS, 28 checks
 s14     bmrx_top    e969191     release       +70.7          0            +7.3      0          0           SIGNOFF PASS, 30 checks
 v07     both        e969191     views         n/a            n/a          n/a       n/a        n/a         16 views, 10 read-backs
+m05     both        3dcb08a     measured      n/a            n/a          +1.1      n/a        n/a         flow's shift timing at the top
+b04     bmrx_top    f778d4c     bench         n/a            n/a          n/a       n/a        n/a         mutants 28/30, 16/20
+b05     bmrx_port   436ee1f+    bench         n/a            n/a          n/a       n/a        n/a         partition tb, bound 10: 29/30, 19/20
+b06     bmrx_port   436ee1f+    gatesim       n/a            n/a          n/a       n/a        n/a         24 of 24, bound 10
+b07     bmrx_port   436ee1f+    power         n/a            n/a          n/a       n/a        n/a         8.0707 mW on the replay
+s15     bmrx_port   423d7c9     release       +92.0          0            +5.4      0          0           FAIL: the listed miss only
+s15     bmrx_top    423d7c9     release       +70.7          0            +7.3      0          0           FAIL: levels only
+v08     both        423d7c9     views         n/a            n/a          n/a       n/a        n/a         16 views, equal to v07's
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 
-Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst, s06_release.rst, v02_views_safe.rst (with s07), s08_s09_release_1_1.rst (with e01 and v03), s10_release_2_0_gating.rst (with g01 to g10, w01, w02, v04), s11_release_2_0_power.rst (with s11a to s12b, p2 to p7, px1, w03, v05), s12_release_2_0_goals.rst (with b00 to b03, p8, g1 to g8, v06; g1 to g8 are not s10's g01 to g10), s14_release_2_0.rst (with s13 and v07).
+Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst, s06_release.rst, v02_views_safe.rst (with s07), s08_s09_release_1_1.rst (with e01 and v03), s10_release_2_0_gating.rst (with g01 to g10, w01, w02, v04), s11_release_2_0_power.rst (with s11a to s12b, p2 to p7, px1, w03, v05), s12_release_2_0_goals.rst (with b00 to b03, p8, g1 to g8, v06; g1 to g8 are not s10's g01 to g10), s14_release_2_0.rst (with s13 and v07), s15_release_2_0_1.rst (with m05, b04 to b07 and v08).
