@@ -36,11 +36,13 @@ port             dir  width  function
 ===============  ===  =====  =====================================================================
 
 A grant is taken when ``gnt_valid`` and ``gnt_ready`` are both high at a clk_core edge. Each port holds two grants,
-counted from their transfer until they are delivered to the partition. ``gnt_ready`` is a register: it is low while
-two grants are held, while the core is in reset, and in the cycle after the port's ``rx_active`` falls; with one grant
-held and none delivered it is high every other cycle. A grant taken in the cycle in which ``rx_active`` falls is
-dropped with the rest of the port's queue. Grants of a port must be given in the order of their bursts, and a grant's
-window must open before its preamble arrives and not before the previous burst's payload has begun.
+counted from their transfer until they are delivered to the partition. ``gnt_ready`` is a register: it is low while two
+grants are held, while the core is in reset, and in the cycle after the port's ``rx_active`` falls. It stays high in the
+cycle after a grant is taken into a port that held none, so a second grant can be taken on the next edge, and with one
+grant held and none delivered it then alternates, high every other cycle. A grant taken in the cycle in which
+``rx_active`` falls is dropped with the rest of the port's queue. Grants of a port must be given in the order of their
+bursts, and a grant's window must open before its preamble arrives and not before the previous burst's payload has
+begun.
 
 Behind the two held grants the partition keeps one pending grant, whose slot frees when its burst starts. The burst's
 first word of acquisition is the word after the last payload word of the burst before when the window is already
@@ -58,13 +60,15 @@ next held grant delivered, ``gnt_ready[N]`` high   third clk_core edge after the
 a grant waiting on ``gnt_*`` taken                 fourth clk_core edge after the slot frees
 =================================================  ==================================================
 
-A synchronizer that resolves late adds one clk_core cycle to the last three rows. With two grants held,
-``gnt_ready[N]`` never rises earlier. The table holds while the top has taken the reports of all bursts before the one
-that has just ended and no host context command for the port is being performed. The report of the burst that has
-just ended does not hold the grant back, whether it is still at the slicer or on its way to the top. The earliest
-case is a window that opens with the payload of the burst before: the slot then frees two rx_clkN edges after the
-word that follows that payload reaches the pins, and a grant that the MAC already offers is taken on the fourth
-clk_core edge after that. A grant may be offered in any cycle, so offering it at the burst end loses no cycle.
+A synchronizer that resolves late adds one clk_core cycle to the last three rows. With two grants held, ``gnt_ready[N]``
+never rises earlier. The table holds while the top has taken the reports of all bursts before the one that has just
+ended and no host context command for the port is being performed. The report of the burst that has just ended does not
+hold the grant back, whether it is still at the slicer or on its way to the top. Its write-back holds the grant back
+when the next held grant has the same ONU and the write-back reaches the top between that grant's seed read and its
+delivery, because the top then reads the context again. In that case the last two rows come up to two clk_core cycles
+later. The earliest case is a window that opens with the payload of the burst before: the slot then frees two rx_clkN
+edges after the word that follows that payload reaches the pins, and a grant that the MAC already offers is taken on the
+fourth clk_core edge after that. A grant may be offered in any cycle, so offering it at the burst end loses no cycle.
 
 Payload
 ~~~~~~~
@@ -78,9 +82,15 @@ port             dir  width  function
 ===============  ===  =====  ===================================================
 
 Every receive cycle of a port produces one word, whether or not a burst is present, so ``pay_valid`` of a port is high
-in about 55% of clk_core cycles. There is no ready: the MAC takes every word. While ``pay_valid[p]`` is low,
-``pay_data`` and ``pay_tag`` of port p hold the last word delivered. A core reset, or a receive reset of port p, sets
-them and ``pay_valid[p]`` to 0 by the 13th clk_core cycle of the reset, and they stay 0 until the next word.
+in about 55% of clk_core cycles. There is no ready: the MAC takes every word. A word leaves on ``pay_*`` on the fifth
+clk_core edge after the rx_clkN edge that writes it into the elastic buffer, which is the eighth rx_clkN edge after the
+one that registers it at ``rx_dataN``, or one clk_core edge later when the write pointer's synchronizer resolves late.
+At the rated clocks that is 13.08 to 13.79 ns from pin to pin, and at most 14.49 ns with the late synchronizer.
+
+While ``pay_valid[p]`` is low, ``pay_data`` and ``pay_tag`` of port p hold the last word delivered. A core reset, or a
+receive reset of port p, sets them and ``pay_valid[p]`` to 0 by the 13th clk_core cycle of the reset, and they stay 0
+until the next word. The first word after the reset is that of input word 0, the first word that the port registers at
+``rx_dataN`` once its receive side has left reset.
 
 Reports
 ~~~~~~~
@@ -152,8 +162,10 @@ address   name            access  fields
 0x014     ``ACQ``         RW      2:0 ``DELIM_THR`` (2), 7:4 ``LOCK_CNT`` (4), 12:8 ``SIG_THR`` (4),
                                   23:16 ``MAX_ACQ`` (64); other bits read 0
 0x020     ``CTX_CMD``     WO      6:0 ONU, 10:8 port, 16 invalidate, 17 read
-0x024     ``CTX_STATUS``  RO      0 read pending, 1 valid flop of the context read last
-0x030     ``CTX_DATA0``   RO      context bits 31:0 of the last read (state half 31:0)
+0x024     ``CTX_STATUS``  RO      0 read pending, 1 valid flop of the context read last (0 after the core reset
+                                  until a read completes)
+0x030     ``CTX_DATA0``   RO      context bits 31:0 of the last read (state half 31:0), 0 after the core reset
+                                  until a read completes, as are the three words below
 0x034     ``CTX_DATA1``   RO      context bits 63:32
 0x038     ``CTX_DATA2``   RO      context bits 95:64 (statistics half 31:0)
 0x03C     ``CTX_DATA3``   RO      context bits 127:96
@@ -223,14 +235,22 @@ Resets seen at the ports
 =============  ==========================================================  ==============================================
 reset alone    what it does                                                first cycle after its release
 =============  ==========================================================  ==============================================
-core_rst_n     every partition and the top's core logic return to reset;   ``gnt_ready`` and ``ptm_ready`` rise five
-               counters, queues, valid flops and PON time clear; the AHB   clk_core edges after the first edge that
-               slave answers ERROR                                         samples the release; an AHB access gets ERROR
-                                                                           until the fabric side sees it (three to six
-                                                                           clk_fabric edges)
-rx_rstN_n      port N's receive side and crossings reset; its queued       ``gnt_ready[N]`` stays low until
-               grants are dropped and it sends no report for them; its     ``rx_active[N]`` rises, four or five clk_core
-               words stop; other ports are unaffected                      edges after the receive side leaves reset
+core_rst_n     every partition and the top's core logic return to reset;   ``ptm_ready`` rises five clk_core edges after
+               counters, queues, valid flops and PON time clear; the AHB   the first edge that samples the release, and
+               slave answers ERROR                                         ``gnt_ready[N]`` on the edge after
+                                                                           ``rx_active[N]``, which at the rated clocks
+                                                                           is the 21st to 24th edge after that first
+                                                                           edge (later when a synchronizer resolves
+                                                                           late); an AHB access gets ERROR until the
+                                                                           fabric side sees it (three to six clk_fabric
+                                                                           edges)
+rx_rstN_n      port N's receive side and crossings reset; its queued       ``gnt_ready[N]`` rises on the clk_core edge
+               grants are dropped; reports that the top has taken are      after ``rx_active[N]``, which rises four or
+               still sent, and the partition drops those it still holds;   five clk_core edges after the receive side
+               its words stop, and a burst still inside the partition      leaves reset
+               loses its report and every word that the core side has
+               not read from the elastic buffer when it sees the reset;
+               other ports are unaffected
 hresetn        AHB slave and bridge reset; an access whose response it     an access in the first cycle is taken
                cuts off may or may not have been performed; no other
                effect
