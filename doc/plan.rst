@@ -151,10 +151,11 @@ states: idle, acquisition and payload.
 * A new burst can start at the word after the last payload word, so the next burst's acquisition overlaps the drain of
   the previous payload through the pipeline.
 
-Because the window is opened by a count that crosses from the core clock, the word at which acquisition starts is
-known only to within a few words. The function does not depend on it while the samples before the preamble are silent
-(engines gate out zero samples), which is how the upstream line behaves. Only the tags of the silent words at the start
-of a window can be idle or preamble.
+The window is opened by a count that crosses from the core clock. When the grant is pending and the state idle before
+the window opens, the PON count at which the burst's first word of acquisition was at the sample pins is one count after
+the grant's start time (as a raw count), and at most two counts after when a synchronizer resolves late. The function
+does not depend on that word while the samples before the preamble are silent (engines gate out zero samples), which is
+how the upstream line behaves. Only the tags of the silent words at the start of a window can be idle or preamble.
 
 The stamp of a burst is the receive side's PON count (raw, without the offset) in the cycle in which the boundary is
 found. Every port uses the same synchronizer depth and pipeline, so bursts whose delimiters reach all ports at one
@@ -286,27 +287,34 @@ enter plain two-flop synchronizers, and each domain's clock must run while its r
 delivered, released on a clk_fabric edge.
 
 * Core reset: resets the whole top except the AHB slave, and each partition entirely. A partition's receive side learns
-  it through a synchronizer and stays in reset for four receive cycles after it sees the release. Its time synchronizer
-  is cleared with it and shows 0 for three cycles after the release, and a grant needs about five receive cycles to
-  reach the receive side, so no window can open on a count from before the reset. Until the receive side sees the core
-  reset (at most three receive cycles) it can see a seed or configuration bus already cleared by the core side. That
-  state never leaves the partition, because the receive reset follows before any report or word could be formed from
-  it. The AHB slave ends every access with an ERROR
-  response while the core is in reset, including the cycles until the release has been seen (up to three clk_fabric
-  cycles).
+  it through a synchronizer and stays in reset for four receive cycles after it sees the release, so input word 0 is the
+  word registered at the seventh rising edge of rx_clk after the clk_core edge on which the partition's core side clears
+  its reset state. That edge is the seventh after the first edge that samples the release at the block's ``core_rst_n``,
+  or up to two edges later after a reset of four or five cycles, so at the rated clocks word 0 is registered at the 10th
+  to 12th rising edge of rx_clkN after that first edge, later when a synchronizer resolves late. The receive side's time
+  synchronizer is cleared with it and shows 0 for three cycles after the release, and a grant needs about five receive
+  cycles to reach the receive side, so no window can open on a count from before the reset. Until the receive side sees
+  the core reset (at most three receive cycles) it can see a seed or configuration bus already cleared by the core side.
+  That state never leaves the partition, because the receive reset follows before any report or word could be formed
+  from it. The AHB slave ends every access with an ERROR response while the core is in reset, including the cycles until
+  the release has been seen (up to three clk_fabric cycles).
 * Receive reset of port N: the receive side sees the pin through its two-flop synchronizer and stays in reset four
   receive cycles after it sees the release, so input word 0 is the word registered at the seventh rising edge of
   rx_clk after the pin is released. The reset resets that partition's receive side, and the core halves of its crossings once the core
   side sees it. The receive side stops writing the elastic buffer and requesting at once, and clears its pointers and
   held buses four receive cycles later, after the core side has stopped reading them. The top then shows ``rx_active``
-  low for that port, holds ``gnt_ready`` low, drops the port's queued grants and its delivered-grant list, and sends no
-  report from it. Other ports are not affected.
+  low for that port, holds ``gnt_ready`` low, and drops the port's queued grants and its delivered-grant list. Reports
+  that the top has already taken are still sent, and the partition drops the reports that it still holds. A burst still
+  inside the partition therefore loses its report and every word that the core side has not read from the elastic
+  buffer by the time it sees the reset. Other ports are not affected.
 * hresetn: resets the AHB slave and the fabric half of the bridge; the core half follows through a synchronizer. An
   access in the first cycle after the release is taken and completes normally.
 
 Both halves of every elastic buffer and handshake are held in reset while either side is, and leave it together, so the
-core side never sees a pointer or held bus torn. A core reset is held until the receive side has been seen in reset, so
-even a one-cycle core reset reaches it, and a receive pin reset is stretched to four receive cycles for the same reason.
+core side never sees a pointer or held bus torn. A partition holds its core reset until its receive side has been seen
+in reset, so even a one-cycle pulse on the partition's ``core_rst_n``, which the top's synchronizer drives, reaches it,
+and a receive pin reset is stretched to four receive cycles for the same reason. The block's ``core_rst_n`` must still
+stay asserted for four clk_core cycles (Integration notes, Resets).
 After a receive reset the configuration returns to its defaults until the top sends it again, which it does when the
 port's ``rx_active`` rises. An interface refuses transfers while the logic behind it is in reset:
 ``gnt_ready`` and ``ptm_ready`` are low, and the AHB slave answers ERROR.
@@ -587,7 +595,8 @@ Each level is constrained in two modes, ``func`` and ``scan_shift``, by one SDC 
 files are in ps and fF. Both levels share ``bmrx_common.sdc``, which holds the derates, the drivers and loads at the
 ports, and the procedures that find crossing registers, and each level keeps its crossing exceptions in a file of its
 own that both of its modes read. Port delays count from the mean clock arrival at the level's registers
-(``at_mean_arrival``), so that they stay right once the clock tree is built.
+(``at_mean_arrival``), so that they stay right once the clock tree is built. The samples are the exception at both
+levels (Partition budgets).
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -615,8 +624,8 @@ Top-level budgets
 
 The top's pins take the budgets of the integration notes. ``hresetn`` is released on a clk_fabric edge and is timed
 with the AHB-Lite inputs at 1250 ps. The raw resets ``core_rst_n`` and ``rx_rst0_n`` to ``rx_rst7_n`` have no budget.
-Each is bounded by a maximum delay into its synchronizer, as the crossings below are. In ``func`` a scan output carries
-no data, but it is timed against the clock of its chain with a 284 ps budget so that no output is left untimed. In
+Each is bounded by a maximum delay into its synchronizer, as the crossings below are. In ``func`` the scan outputs
+carry no data, and every path to them is cut by a false path, because the chip samples them only in scan shift. In
 ``scan_shift`` every port other than the clocks, ``scan_en`` and the raw resets has 1000 ps each way against
 ``scan_clk``.
 
@@ -624,8 +633,10 @@ Partition budgets
 ~~~~~~~~~~~~~~~~~
 
 ``rx_data`` keeps the top's 576 ps, because the top takes ``rx_dataN`` from its south pins straight to the partition's
-south pins, which lie above them. The north ports are clk_core ports, registered on the top side in the port's slice
-of the strip. Their budgets are derived from the terms in the table, at the slow corner with the 5% derate.
+south pins, which lie above them. At both levels the 576 ps counts from the rx_clk pin edge, not from a mean arrival,
+because the top has no rx_clk register to take one from. The north ports are clk_core ports, registered on the top side
+in the port's slice of the strip. Their budgets are derived from the terms in the table, at the slow corner with the 5%
+derate.
 
 ======================================================================  =====  ======
 term                                                                    input  output
