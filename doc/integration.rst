@@ -117,13 +117,14 @@ are out of reset.
 =============  ==============================================================  ====================================
 reset alone    what it does                                                    after its release
 =============  ==============================================================  ====================================
-core_rst_n     every partition and the top's core logic return to reset;       ``gnt_ready`` and ``ptm_ready`` rise
-               counters, queues and PON time clear; AHB accesses end in ERROR  five clk_core edges after the
-                                                                               release is sampled
-rx_rstN_n      port N's receive side and its crossings reset; its queued       ``gnt_ready[N]`` rises with
-               grants are dropped without reports; other ports go on           ``rx_active[N]``, four or five
-                                                                               clk_core edges after the receive
-                                                                               side leaves reset
+core_rst_n     every partition and the top's core logic return to reset;       ``ptm_ready`` rises five clk_core
+               counters, queues and PON time clear; AHB accesses end in ERROR  edges after the release is sampled,
+                                                                               and ``gnt_ready[N]`` on the edge
+                                                                               after ``rx_active[N]``
+rx_rstN_n      port N's receive side and its crossings reset; its queued       ``gnt_ready[N]`` rises on the edge
+               grants are dropped; reports that the top has taken are still    after ``rx_active[N]``, which rises
+               sent, and those still in the partition are dropped; other       four or five clk_core edges after
+               ports go on                                                     the receive side leaves reset
 hresetn        the AHB slave and the bridge; no other effect                   an access in the first cycle is taken
 =============  ==============================================================  ====================================
 
@@ -190,8 +191,10 @@ ports                      clock           budget (delay outside the block)
 ``scan_*``                 shift clock     1000 ps each way, in scan shift only
 =========================  ==============  ======================================
 
-Budgets count from the mean clock arrival at the block's port registers. Every input is driven by a ``BUFx2`` in the
-block's constraints, and every output carries 5 fF.
+Budgets count from the mean clock arrival at the block's port registers, except the 576 ps of ``rx_data0..7``, which
+counts from the edge at the ``rx_clkN`` pin. The top has no rx_clk register to take a mean from, and the partition's
+constraints and sign-off configuration count the samples from its ``rx_clk`` pin as well. Every input is driven by a
+``BUFx2`` in the block's constraints, and every output carries 5 fF.
 
 Timing exceptions
 -----------------
