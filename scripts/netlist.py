@@ -16,6 +16,7 @@ BUFFER_CELL = re.compile(r"^(BUF|HB)")
 INVERTER_CELL = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE_CELL = re.compile(r"^ICG")
 FLAVOUR_SUFFIX = re.compile(r"_ASAP7_75t_\w+$")
+GATE_DRIVE = re.compile(r"^ICGx\w+?(?=_ASAP7_75t_)")
 
 
 class NetlistError(Exception):
@@ -455,8 +456,9 @@ class Flat:
 
 
 def gate_models(model_files, cells, out_dir):
-    """Models of the clock gate cells used, from the project's own files, a copy for each other threshold flavour.
-    Returns the files and the RVT names of the cells, which the kit's copies must leave out."""
+    """Models of the clock gate cells used, from the project's own files, a copy for each other threshold flavour
+    and for each drive strength that has no model of its own. Returns the files and the RVT names of the cells, which
+    the kit's copies must leave out."""
     sources = {}
     for path in model_files:
         path = Path(path)
@@ -469,11 +471,12 @@ def gate_models(model_files, cells, out_dir):
     replaced = set()
     missing = []
     for cell in sorted(cells):
-        base = FLAVOUR_SUFFIX.sub("_ASAP7_75t_R", cell)
+        own = FLAVOUR_SUFFIX.sub("_ASAP7_75t_R", cell)
+        base = own if own in sources else GATE_DRIVE.sub("ICGx1", own)
         if base not in sources:
             missing.append(cell)
             continue
-        replaced.add(base)
+        replaced.add(own)
         if cell == base:
             files.append(sources[base])
             continue
