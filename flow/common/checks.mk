@@ -23,9 +23,9 @@ RESET_TOP_AFTER ?= synth-port synth-top
 
 checks: check-scan check-scan-bad check-reset check-reset-bad
 
-# scan shift, on the stitched netlists of the placed databases (final.odb once routed)
-SCAN_PORT_DB ?= $(PORT_BUILD)/7_place.odb
-SCAN_TOP_DB ?= $(TOP_BUILD)/3_3_place.odb
+# scan shift on the routed database that is handed off, or on the placed one while the level has no routed one
+SCAN_PORT_DBS ?= $(PORT_BUILD)/final.odb $(PORT_BUILD)/7_place.odb
+SCAN_TOP_DBS ?= $(TOP_BUILD)/final.odb $(TOP_BUILD)/3_3_place.odb
 
 SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --lef $(CHECK_LEFS) --cell-models $(CELL_MODELS) \
   --gate-model $(GATE_MODEL) --flavours $(VT_TAGS) --simulator '$(SIM_NETLIST_RUN)' --timeout 1800
@@ -34,20 +34,23 @@ SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --lef $(CHECK_LEFS) --cell-models
 SCAN_PORT_CHAIN_CLOCKS := 0 rx_clk0 1 clk_core 2 rx_clk1 3 clk_core 4 rx_clk2 5 clk_core 6 rx_clk3 7 clk_core \
   8 rx_clk4 9 clk_core 10 rx_clk5 11 clk_core 12 rx_clk6 13 clk_core 14 rx_clk7 15 clk_core
 
-write_netlist = env CHECK_DB=$(1) CHECK_NETLIST=$(2) $(PNR_RUN) scripts/write_netlist.tcl > $(2:.v=.log)
+# The database is chosen by the shell, because a wildcard of make is read before the flow has written final.odb.
+write_netlist = db=""; for file in $(1); do if [ -f $$file ]; then db=$$file; break; fi; done; \
+  if [ -z "$$db" ]; then echo "none of $(1) exists"; exit 1; fi; \
+  echo "netlist of $$db"; env CHECK_DB=$$db CHECK_NETLIST=$(2) $(PNR_RUN) scripts/write_netlist.tcl > $(2:.v=.log)
 
 check-scan: check-scan-port check-scan-top
 
 check-scan-port: $(SCAN_CHECK_AFTER)
 	@mkdir -p $(CHECK_BUILD)/scan_port
-	$(call write_netlist,$(SCAN_PORT_DB),$(CHECK_BUILD)/scan_port/bmrx_port.v)
+	$(call write_netlist,$(SCAN_PORT_DBS),$(CHECK_BUILD)/scan_port/bmrx_port.v)
 	$(SCAN_SIM) --top bmrx_port --netlist $(CHECK_BUILD)/scan_port/bmrx_port.v --chain-clock $(SCAN_CHAINS) \
 	  --out $(CHECK_BUILD)/scan_port
 
 check-scan-top: $(SCAN_CHECK_AFTER)
 	@mkdir -p $(CHECK_BUILD)/scan_top
-	$(call write_netlist,$(SCAN_TOP_DB),$(CHECK_BUILD)/scan_top/bmrx_top.v)
-	$(call write_netlist,$(SCAN_PORT_DB),$(CHECK_BUILD)/scan_top/bmrx_port.v)
+	$(call write_netlist,$(SCAN_TOP_DBS),$(CHECK_BUILD)/scan_top/bmrx_top.v)
+	$(call write_netlist,$(SCAN_PORT_DBS),$(CHECK_BUILD)/scan_top/bmrx_port.v)
 	$(SCAN_SIM) --top bmrx_top --netlist $(CHECK_BUILD)/scan_top/bmrx_top.v $(CHECK_BUILD)/scan_top/bmrx_port.v \
 	  --model $(SRAM_MODEL) --chain-clock $(SCAN_PORT_CHAIN_CLOCKS) $(TOP_SCAN_CHAINS) --out $(CHECK_BUILD)/scan_top
 
@@ -58,7 +61,7 @@ GATE_CASES := tests/cases/gates
 
 check-scan-bad: $(SCAN_CHECK_AFTER)
 	@mkdir -p $(SCAN_BAD)
-	$(call write_netlist,$(SCAN_PORT_DB),$(SCAN_BAD)/bmrx_port.v)
+	$(call write_netlist,$(SCAN_PORT_DBS),$(SCAN_BAD)/bmrx_port.v)
 	$(PYTHON) scripts/break_netlist.py si --netlist $(SCAN_BAD)/bmrx_port.v --top bmrx_port --lef $(CHECK_LEFS) \
 	  --chain 0 --out $(SCAN_BAD)/si/bmrx_port.v
 	! $(SCAN_SIM) --top bmrx_port --netlist $(SCAN_BAD)/si/bmrx_port.v --chain-clock $(SCAN_CHAINS) \
