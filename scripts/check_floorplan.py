@@ -12,6 +12,17 @@ CHANNEL_LIMIT = 12.0
 TOP_LAYER = "M6"
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SOUTH_PORTS = [r"rx_data\[\d+\]", r"rx_clk", r"rx_rst_n"]
+TOP_SUPPLY_LAYER = "M9"
+BIT = r"(\[\d+\])?"
+TOP_EDGES = {
+    "south": [r"rx_data\d\[\d+\]", r"rx_clk\d", r"rx_rst\d_n"],
+    "north": [r"gnt_(valid|ready|onu|start|len)" + BIT, r"pay_(valid|data|tag)" + BIT,
+              r"rpt_(valid|port|onu|stamp|flags|acq|margin)" + BIT, r"ptm_(valid|ready|time)" + BIT, r"clk_core",
+              r"core_rst_n"],
+    "west": [r"h(sel|addr|trans|write|size|burst|prot|wdata|ready|readyout|resp|rdata)" + BIT, r"clk_fabric",
+             r"hresetn", r"scan_en", r"scan_(in|out)" + BIT],
+}
+TOP_PORT_BUSES = ["gnt_valid", "gnt_ready", "gnt_onu", "gnt_start", "gnt_len", "pay_valid", "pay_data", "pay_tag"]
 CLOCK_TREE_CELLS = ("BUF", "INV", "CKINV", "HB", "ICG")
 
 
@@ -257,9 +268,7 @@ def clock_port(design, macros, net, drivers, pin_net):
     return None
 
 
-def check_chains(design, macros, settings, failures, notes):
-    chains = settings.get("SCAN_CHAINS", "").split()
-    no_end = settings.get("SCAN_NO_CHAIN_END", "").split()
+def check_chains(design, macros, chains, no_end, failures, notes):
     flops = {name for name, entry in design.components.items() if entry["master"].startswith("SDFH")}
     if not flops:
         failures.append("no scan flops")
@@ -369,6 +378,132 @@ def check_top(design, macros, settings, failures, notes):
         failures.append(f"top signal layers {value or 'unset'}, not up to M7")
 
 
+def top_edge(design, location):
+    x0, y0, x1, y1 = design.die
+    tolerance = 0.2 * design.units
+    x, y = location
+    if abs(y - y0) < tolerance:
+        return "south"
+    if abs(y - y1) < tolerance:
+        return "north"
+    if abs(x - x0) < tolerance:
+        return "west"
+    if abs(x - x1) < tolerance:
+        return "east"
+    return "inside"
+
+
+def check_top_pins(design, macros, settings, failures, notes):
+    if design.die is None:
+        failures.append("no die area")
+        return
+    layers = {
+        "south": settings.get("TOP_PIN_LAYER_VERTICAL"),
+        "north": settings.get("TOP_PIN_LAYER_VERTICAL"),
+        "west": settings.get("TOP_PIN_LAYER_HORIZONTAL"),
+    }
+    counts = {edge: 0 for edge in TOP_EDGES}
+    for name, pin in sorted(design.pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            if set(pin["layers"]) != {TOP_SUPPLY_LAYER}:
+                layers_used = " ".join(sorted(set(pin["layers"])))
+                failures.append(f"supply pin {name} on {layers_used}, not {TOP_SUPPLY_LAYER}")
+            continue
+        wanted = [edge for edge, patterns in TOP_EDGES.items()
+                  if any(re.fullmatch(pattern, name) for pattern in patterns)]
+        if not wanted:
+            failures.append(f"pin {name} belongs to no edge's group")
+            continue
+        if pin["location"] is None:
+            failures.append(f"pin {name} is not placed")
+            continue
+        edge = top_edge(design, pin["location"])
+        if edge != wanted[0]:
+            failures.append(f"pin {name} is on the {edge} edge, not the {wanted[0]} edge")
+            continue
+        counts[edge] += 1
+        if any(layer != layers[edge] for layer in pin["layers"]):
+            failures.append(f"pin {name} on {' '.join(pin['layers'])}, not {layers[edge]}")
+
+    for name in ["clk_core", "core_rst_n", "clk_fabric", "hresetn", "scan_en"] + \
+            [f"{stem}{port}{tail}" for port in range(PARTITIONS) for stem, tail in (("rx_clk", ""), ("rx_rst", "_n"))]:
+        if name not in design.pins:
+            failures.append(f"no pin {name}")
+
+    # each port's samples under its partition, its grant and payload bits over it, clk_core between ports 3 and 4
+    spans = {}
+    for name, entry in design.components.items():
+        match = re.fullmatch(r"u_port(\d+)", name)
+        if match and entry["location"] is not None:
+            spans[int(match.group(1))] = entry["location"][0]
+    width = macros["bmrx_port"]["size"][0] * design.units if "bmrx_port" in macros else 0.0
+
+    def off_span(names, port):
+        x_low = spans[port]
+        x_high = x_low + width
+        return [name for name in names if not x_low <= design.pins[name]["location"][0] <= x_high]
+
+    if len(spans) == PARTITIONS and width > 0:
+        away = []
+        for port in range(PARTITIONS):
+            south = [name for name in design.pins
+                     if re.fullmatch(rf"rx_(data{port}\[\d+\]|clk{port}|rst{port}_n)", name)]
+            north = []
+            for bus in TOP_PORT_BUSES:
+                bits = sorted((name for name in design.pins if re.fullmatch(rf"{bus}\[\d+\]", name)), key=bit_index)
+                share = len(bits) // PARTITIONS
+                north += bits[port * share:(port + 1) * share]
+            away += [(name, port, "under") for name in off_span(south, port) if design.pins[name]["location"]]
+            away += [(name, port, "over") for name in off_span(north, port) if design.pins[name]["location"]]
+        for name, port, side in away[:8]:
+            failures.append(f"pin {name} is not {side} u_port{port}")
+        if len(away) > 8:
+            failures.append(f"{len(away) - 8} more port pins are away from their partitions")
+        middle = PARTITIONS // 2
+        clock = design.pins.get("clk_core", {}).get("location")
+        if clock and not spans[middle - 1] + width <= clock[0] <= spans[middle]:
+            failures.append(f"clk_core is not over the channel between u_port{middle - 1} and u_port{middle}")
+    notes.append(f"{sum(counts.values())} signal pins on their edges: "
+                 + ", ".join(f"{count} {edge}" for edge, count in counts.items()))
+
+
+def master_box(design, macros, entry):
+    width, height = macros[entry["master"]]["size"]
+    if entry["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = entry["location"]
+    return (x, y, x + width * design.units, y + height * design.units)
+
+
+def check_keepouts(design, macros, settings, failures, notes):
+    if "TOP_MACRO_HALO" not in settings:
+        failures.append("TOP_MACRO_HALO is not set")
+        return
+    halo = float(settings["TOP_MACRO_HALO"]) * design.units
+    keepouts = []
+    cells = []
+    for name, entry in design.components.items():
+        if entry["location"] is None:
+            continue
+        if entry["master"] not in macros:
+            failures.append(f"cell {entry['master']} of {name} is in no LEF")
+            continue
+        box = master_box(design, macros, entry)
+        if macros[entry["master"]]["class"].startswith("BLOCK"):
+            keepouts.append((name.replace("\\", ""), (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)))
+        else:
+            cells.append((name.replace("\\", ""), box))
+    inside = {}
+    for cell, (x0, y0, x1, y1) in cells:
+        for macro, (kx0, ky0, kx1, ky1) in keepouts:
+            if x0 < kx1 and x1 > kx0 and y0 < ky1 and y1 > ky0:
+                inside.setdefault(macro, []).append(cell)
+    for macro, names in sorted(inside.items()):
+        failures.append(f"{len(names)} cells in the keep-out of {macro}, first {names[0]}")
+    notes.append(f"keep-outs of {halo / design.units:.2f} um around {len(keepouts)} macros, "
+                 f"{sum(len(names) for names in inside.values())} of {len(cells)} cells in them")
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_path", required=True)
 parser.add_argument("--config", required=True)
@@ -386,10 +521,16 @@ if options.level == "partition":
     check_utilization(design, macros, failures, notes)
     check_partition_pins(design, settings, failures, notes)
     check_layers(design, settings, failures, notes)
-    check_chains(design, macros, settings, failures, notes)
+    check_chains(design, macros, settings.get("SCAN_CHAINS", "").split(),
+                 settings.get("SCAN_NO_CHAIN_END", "").split(), failures, notes)
     check_slvt(design, failures, notes)
 else:
     check_top(design, macros, settings, failures, notes)
+    check_top_pins(design, macros, settings, failures, notes)
+    check_chains(design, macros, settings.get("TOP_SCAN_CHAINS", "").split(),
+                 settings.get("TOP_SCAN_NO_CHAIN_END", "").split(), failures, notes)
+    check_keepouts(design, macros, settings, failures, notes)
+    check_slvt(design, failures, notes)
 
 for note in notes:
     print(f"note: {note}")
