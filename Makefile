@@ -47,21 +47,50 @@ flow:
 	$(if $(TOP_FRAGMENT),$(MAKE) route-top)
 
 CHECK_FLOORPLAN_AFTER ?= flow
+TOP_FLOORPLAN_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_SRAM_LEF) $(PORT_BUILD)/bmrx_port.lef
+check_top_floorplan = $(PYTHON) scripts/check_floorplan.py --def $(1) --config flow/bmrx_top/config.mk --level top \
+  --lef $(TOP_FLOORPLAN_LEFS)
 
+# the partition as placed, the top as placed and as routed
 check-floorplan: $(CHECK_FLOORPLAN_AFTER)
 	$(PYTHON) scripts/check_floorplan.py --def $(PORT_BUILD)/placed.def --config flow/bmrx_port/config.mk \
 	  --level partition --lef $(TECH_LEF) $(CELL_LEFS)
-	$(if $(TOP_FRAGMENT),$(PYTHON) scripts/check_floorplan.py --def $(TOP_PLACED_DEF) --config flow/bmrx_top/config.mk \
-	  --level top --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_SRAM_LEF) $(PORT_BUILD)/bmrx_port.lef)
+	$(if $(TOP_FRAGMENT),$(call check_top_floorplan,$(TOP_PLACED_DEF)))
+	$(if $(TOP_FRAGMENT),$(call check_top_floorplan,$(TOP_ROUTED_DEF)))
 
-# the check must refuse a partition whose sample pins sit on the wrong edge and out of lane order
-check-floorplan-bad:
-	@mkdir -p $(CI_BUILD)
+# The check must refuse a partition whose sample pins sit on the wrong edge and out of lane order, and copies of the
+# top's placed DEF with pins off their edge, partition or layer, chains 16 and 17 broken, cells in two keep-outs and
+# every cell in SLVT.
+TOP_FLOORPLAN_BAD := $(CI_BUILD)/floorplan_bad
+
+check-floorplan-bad: $(CHECK_FLOORPLAN_AFTER)
+	@mkdir -p $(TOP_FLOORPLAN_BAD)
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan/bad_pins.def \
 	  --config flow/bmrx_port/config.mk --level partition --lef $(TECH_LEF) $(CELL_LEFS) > $(CI_BUILD)/bad_pins.txt
 	grep -q "pin rx_data\[0\] is not on the south edge" $(CI_BUILD)/bad_pins.txt
 	grep -q "rx_data pins leave lane order" $(CI_BUILD)/bad_pins.txt
-	@echo "check-floorplan-bad: the bad pins were refused"
+	$(PYTHON) tests/cases/floorplan/bad_top.py --def $(TOP_PLACED_DEF) --out $(TOP_FLOORPLAN_BAD)
+	! $(call check_top_floorplan,$(TOP_FLOORPLAN_BAD)/bmrx_top_pins.def) > $(TOP_FLOORPLAN_BAD)/pins.txt
+	@cat $(TOP_FLOORPLAN_BAD)/pins.txt
+	grep -q "^FAIL: pin rx_data3\[0\] is on the north edge, not the south edge" $(TOP_FLOORPLAN_BAD)/pins.txt
+	grep -q "^FAIL: pin gnt_valid\[5\] is not over u_port5" $(TOP_FLOORPLAN_BAD)/pins.txt
+	grep -q "^FAIL: clk_core is not over the channel between u_port3 and u_port4" $(TOP_FLOORPLAN_BAD)/pins.txt
+	grep -q "^FAIL: pin hsel on M5, not M4" $(TOP_FLOORPLAN_BAD)/pins.txt
+	grep -q "^FAIL: supply pin VDD on M8 M9, not M9" $(TOP_FLOORPLAN_BAD)/pins.txt
+	grep -q "^FAIL: pin rx_clk6_spare belongs to no edge's group" $(TOP_FLOORPLAN_BAD)/pins.txt
+	grep -q "^FAIL: no pin rx_clk6$$" $(TOP_FLOORPLAN_BAD)/pins.txt
+	! $(call check_top_floorplan,$(TOP_FLOORPLAN_BAD)/bmrx_top_chains.def) > $(TOP_FLOORPLAN_BAD)/chains.txt
+	@cat $(TOP_FLOORPLAN_BAD)/chains.txt
+	grep -q "^FAIL: chain 16 does not end at scan_out\[16\]" $(TOP_FLOORPLAN_BAD)/chains.txt
+	grep -q "^FAIL: chain 17: 1 flops are not clocked by clk_fabric" $(TOP_FLOORPLAN_BAD)/chains.txt
+	! $(call check_top_floorplan,$(TOP_FLOORPLAN_BAD)/bmrx_top_keepouts.def) > $(TOP_FLOORPLAN_BAD)/keepouts.txt
+	@cat $(TOP_FLOORPLAN_BAD)/keepouts.txt
+	grep -q "^FAIL: 1 cells in the keep-out of g_slice\[2\].u_ctx_mem.u_state.u_macro" $(TOP_FLOORPLAN_BAD)/keepouts.txt
+	grep -q "^FAIL: 1 cells in the keep-out of u_port5" $(TOP_FLOORPLAN_BAD)/keepouts.txt
+	! $(call check_top_floorplan,$(TOP_FLOORPLAN_BAD)/bmrx_top_slvt.def) > $(TOP_FLOORPLAN_BAD)/slvt.txt
+	@cat $(TOP_FLOORPLAN_BAD)/slvt.txt
+	grep -q "^FAIL: slvt cells are 100.0%, over 32%" $(TOP_FLOORPLAN_BAD)/slvt.txt
+	@echo "check-floorplan-bad: the partition's bad pins and the top's pins, chains, keep-outs and SLVT share were refused"
 
 # CI runs independent targets side by side, at most CI_JOBS at a time, with the partition's and the top's steps each
 # after their own layout. Each target runs in a make of its own, started once the layouts that it
