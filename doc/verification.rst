@@ -701,3 +701,49 @@ The bench leaves these to other checks or leaves them open:
 * scan shift, which has its own simulation;
 * payloads longer than 600 words at the top (the partition testbench's seeds carry saturated statistics);
 * three reports waiting in one partition, which the top never makes; the partition testbench reaches it.
+
+Layout checks
+-------------
+
+The scan shift simulation (``make check-scan``) reads the netlist of each level's routed database, the one that is
+handed off, and the placed database only while a level has not been routed. It shifts a 256-bit pattern through
+every chain with ``scan_en`` high and the shift clock on every clock pin, and fails on a chain that is cut, forks or
+has the wrong parity, on a flop or register clock gate whose SE is not on ``scan_en``, on a flop that takes D and on
+a flop that sees an unknown clock. Clock gates of every drive strength run on the project's own gate model. The
+SRAM gates have no registers behind them and keep their own test enable. ``make check-scan-bad`` writes three bad
+netlists from the partition's database (chain 0 cut in its middle, one flop's SE tied low, one gate's SE tied low)
+and passes only if each is refused for its reason.
+
+``make check-floorplan`` holds the partition's placed DEF and the top's placed and routed DEFs to the floorplan.
+The top's checks are below. The pin groups and layers are those of the Integration notes (Pins).
+
+===============  =================================================================================================
+check            rule
+===============  =================================================================================================
+macros           SRAMs in R0 and MY pairs, partitions in R0 in one row, channels at most 12 um, signals up to M7
+pins             every signal pin on its group's edge and layer, each port's samples, clock and reset under its
+                 partition, its grant and payload bits over it, ``clk_core`` over the channel between ``u_port3``
+                 and ``u_port4``, supplies on M9
+chains           chain 16 on clk_core and chain 17 on clk_fabric from ``scan_in`` to ``scan_out``, every scan flop
+                 of the top on one of them, no chain ending on a synchronizer's first stage
+keep-outs        no cell within ``TOP_MACRO_HALO`` (1.08 um) of an SRAM or a partition
+SLVT             at most 32% of the cells
+===============  =================================================================================================
+
+``make check-floorplan-bad`` runs the check on ``tests/cases/floorplan/bad_pins.def`` (the partition's sample pins
+on the wrong edge and out of lane order) and on four copies of the top's placed DEF that
+``tests/cases/floorplan/bad_top.py`` writes: pins on the wrong edge, partition, channel and layer with one receive
+clock renamed, chain 16 cut and one flop of chain 17 on clk_core, a buffer under an SRAM and one under a partition,
+and every cell in SLVT. It passes only if each is refused with the expected findings.
+
+On the layout of commit f2e6ebe:
+
+=======================  ==========================================================================================
+check                    result
+=======================  ==========================================================================================
+scan shift, partition    routed: 2 chains, 6,535 scan flops, 2,119 behind 97 gates, every pattern intact (5 s)
+scan shift, top          routed: 18 chains, 64,346 scan flops, 25,332 behind 1,069 register gates, every pattern
+                         intact, no capture of D (simulation 377 s, against 138 s for the placed databases)
+floorplan, top           placed and routed pass: 2,567 signal pins on their edges, chains of 11,980 and 86 flops,
+                         no cell in a keep-out, SLVT 10.0% placed and 5.3% routed
+=======================  ==========================================================================================
