@@ -151,6 +151,7 @@ module bmrx_port
 
   // acquisition engines
   logic               acq;
+  logic               search;
   logic               start_valid;
   logic [STATE_W-1:0] start_state;
   logic [STATE_W-1:0] state_a;
@@ -203,7 +204,7 @@ module bmrx_port
   port_arbiter u_arbiter (
     .rx_clk           (rx_clk),
     .rx_rst           (rx_rst),
-    .acq              (acq),
+    .search           (search),
     .hit              (hit),
     .hit_any          (hit_any),
     .window           (window),
@@ -280,6 +281,7 @@ module bmrx_port
     .locked_a         (locked_a),
     .locked_b         (locked_b),
     .acq              (acq),
+    .search           (search),
     .start_valid      (start_valid),
     .start_state      (start_state),
     .tag              (tag),

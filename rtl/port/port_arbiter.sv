@@ -3,7 +3,7 @@ module port_arbiter
 (
   input  logic                                     rx_clk,
   input  logic                                     rx_rst,
-  input  logic                                     acq,
+  input  logic                                     search,
   input  logic [LANES-1:0]                         hit,
   input  logic                                     hit_any,
   input  logic [(LANES+TAPS)*SAMPLE_W-1:0]         window,
@@ -51,7 +51,7 @@ module port_arbiter
 
   // lowest offset that hits
   always_comb begin
-    boundary = acq & hit_any;
+    boundary = search & hit_any;
     offset = '0;
     for (int o = LANES - 1; o >= 0; o--) begin
       if (hit[o]) begin
@@ -90,7 +90,7 @@ module port_arbiter
       new_samples <= '0;
     end else begin
       for (int j = 0; j < LANES; j++) begin
-        select[TAPS*j +: TAPS] <= {TAPS{acq & reach[5][j]}};
+        select[TAPS*j +: TAPS] <= {TAPS{search & reach[5][j]}};
       end
       state_load <= boundary;
       new_state <= chosen_state;

@@ -20,6 +20,7 @@ module port_burst_ctl
   input  logic                                     locked_b,
 
   output logic                                     acq,
+  output logic                                     search,
   output logic                                     start_valid,
   output logic [TAPS*COEF_W+GAIN_W+PHASE_W-1:0]    start_state,
   output logic [TAG_W-1:0]                         tag,
@@ -59,6 +60,7 @@ module port_burst_ctl
 
   // running burst
   logic [1:0]         mode;
+  logic               acq_first;
   logic [7:0]         acq_index;
   logic [7:0]         acq_index_next;
   logic               acq_last;
@@ -177,6 +179,7 @@ module port_burst_ctl
   // word kind and burst end
   always_comb begin
     acq = (mode == MODE_ACQ);
+    search = acq & ~acq_first;
     in_payload = (mode == MODE_PAYLOAD);
     if (!hit_first) begin
       words_after = burst_len;
@@ -331,6 +334,15 @@ module port_burst_ctl
       for (int i = 0; i < MERGE_SLOTS; i++) begin
         slot_reusable[i] <= next_reusable[i] & ~(take & grant_inval & same_onu[i]);
       end
+    end
+  end
+
+  // a hit in the first word of acquisition compares samples from before the window, so it never counts
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      acq_first <= 1'b0;
+    end else begin
+      acq_first <= take;
     end
   end
 
