@@ -57,6 +57,8 @@ module port_burst_ctl
   logic [STATS_W-1:0] grant_stats;
   logic [TIME_W-1:0]  grant_age;
   logic               window_open;
+  logic               window_passed;
+  logic               grant_late;
 
   // running burst
   logic [1:0]         mode;
@@ -149,6 +151,7 @@ module port_burst_ctl
     if (rx_rst) begin
       grant_loaded <= 1'b0;
       grant_open <= 1'b0;
+      grant_late <= 1'b0;
       grant_onu <= '0;
       grant_start <= '0;
       grant_len <= '0;
@@ -159,6 +162,7 @@ module port_burst_ctl
     end else if (take) begin
       grant_loaded <= 1'b0;
       grant_open <= 1'b0;
+      grant_late <= 1'b0;
     end else if (pending && !grant_loaded) begin
       grant_loaded <= 1'b1;
       grant_onu <= pending_bus[184:178];
@@ -170,11 +174,13 @@ module port_burst_ctl
       grant_stats <= pending_bus[HALF_W +: STATS_W];
     end else begin
       grant_open <= grant_loaded & window_open;
+      grant_late <= grant_loaded & window_passed;
     end
   end
 
   assign grant_age = time_now - grant_start;
   assign window_open = ~grant_age[TIME_W-1];
+  assign window_passed = window_open & (grant_age[TIME_W-2:0] != '0);
 
   // word kind and burst end
   always_comb begin
@@ -189,7 +195,11 @@ module port_burst_ctl
       words_after = '0;
     end
     acq_index_next = acq_index + 8'd1;
-    timeout = acq & ~boundary & acq_last;
+
+    // an acquisition still running a PON count after the pending grant's window opened is of a burst that never came,
+    // because a window opens only once the payload before has begun. the extra count covers the time crossing, which
+    // can show the window open a word before that payload's boundary reaches burst control.
+    timeout = acq & ~boundary & (acq_last | grant_late);
     burst_end = timeout | (boundary & hit_first & len_short) | (in_payload & payload_last);
     idle_next = (mode == MODE_IDLE) | burst_end;
 
