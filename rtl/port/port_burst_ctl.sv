@@ -406,8 +406,10 @@ module port_burst_ctl
       burst_state <= chosen_state;
       burst_stamp <= time_now;
     end else if (acq) begin
+      // a limit at or below the words spent, from a MAX_ACQ lowered during the burst, ends it with the next word. MAX_ACQ
+      // 0 gives a limit of 255, so the index never wraps.
       acq_index <= acq_index_next;
-      acq_last <= (acq_index_next == max_acq - 8'd1);
+      acq_last <= (acq_index_next >= max_acq - 8'd1);
     end else if (in_payload) begin
       payload_left <= payload_left - LEN_W'(1);
       payload_last <= (payload_left == LEN_W'(1));
