@@ -341,8 +341,9 @@ module bmrx_port
     end
   end
 
-  // the boundary word leaves the slicer five edges after its hit vector
-  assert property (@(posedge rx_clk) disable iff (!checks_armed || rx_rst !== 1'b0)
+  // the boundary word leaves the slicer five edges after its hit vector. a boundary in the first cycle of a receive
+  // reset is cleared from the pipeline, so the check also waits for five cycles after every reset.
+  assert property (@(posedge rx_clk) disable iff (!checks_armed || rx_rst !== 1'b0 || checks_armed_history[4:0] != '0)
                    (word[TAG_W+LANES-1 -: 2] == KIND_FIRST) == $past(boundary, 5));
 
 endmodule

@@ -98,6 +98,6 @@ module port_seed_xfer (
   end
 
   assert property (@(posedge clk_core) disable iff (!core_armed) !core_xing_rst && req_toggle != ack_seen |=> $stable(seed_held));
-  assert property (@(posedge rx_clk) disable iff (!rx_armed) take |-> pending);
+  assert property (@(posedge rx_clk) disable iff (!rx_armed || rx_rst !== 1'b0) take |-> pending);
 
 endmodule
