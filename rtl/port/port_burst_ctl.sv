@@ -287,7 +287,8 @@ module port_burst_ctl
   end
 
   // seed merge with the two latest finished bursts of the same ONU; a seed
-  // with seed_inval set makes those bursts not reusable
+  // with seed_inval set makes those bursts not reusable. the statistics of a
+  // seed count without its valid bit, which guards the state alone.
   always_comb begin
     for (int i = 0; i < MERGE_SLOTS; i++) begin
       same_onu[i] = (next_onu[i] == grant_onu);
@@ -298,10 +299,8 @@ module port_burst_ctl
       merged_stats = next_stats[0];
     end else if (reuse[1]) begin
       merged_stats = next_stats[1];
-    end else if (grant_ctx_valid) begin
-      merged_stats = grant_stats;
     end else begin
-      merged_stats = '0;
+      merged_stats = grant_stats;
     end
 
     start_valid = 1'b1;
