@@ -64,7 +64,6 @@ module bmrx_port
   // crossings from the core side
   logic [TIME_W-1:0] time_now;
   logic [CFG_W-1:0]  cfg_rx;
-  logic              allow;
   logic              pending;
   logic [SEED_W-1:0] pending_bus;
   logic              take;
@@ -97,7 +96,7 @@ module bmrx_port
     .rx_clk        (rx_clk),
     .rx_rst        (rx_rst),
     .rx_xing_rst   (rx_xing_rst),
-    .allow         (allow),
+    .report_taken  (rpt_valid & rpt_ready),
     .pending       (pending),
     .pending_bus   (pending_bus),
     .take          (take)
@@ -272,7 +271,6 @@ module bmrx_port
     .pending          (pending),
     .pending_bus      (pending_bus),
     .take             (take),
-    .allow            (allow),
     .boundary         (boundary),
     .hit_first        (hit[0]),
     .offset           (offset),

@@ -9,7 +9,6 @@ module port_burst_ctl
   input  logic                                     pending,
   input  logic [184:0]                             pending_bus,
   output logic                                     take,
-  output logic                                     allow,
 
   input  logic                                     boundary,
   input  logic                                     hit_first,
@@ -119,8 +118,6 @@ module port_burst_ctl
   logic               reuse [MERGE_SLOTS];
 
   logic [1:0]         send_slot;
-  logic [2:0]         unsent_count;
-  logic [2:0]         untaken;
   logic [STATS_W-1:0] merged_stats;
   logic               margin_hit;
   logic [15:0]        margin_count;
@@ -436,13 +433,6 @@ module port_burst_ctl
     report_stats = {slot_flags[send_slot][0] ? margin_total : 16'd0, slot_stats[send_slot]};
     report = {slot_onu[send_slot], slot_stamp[send_slot], slot_flags[send_slot],
               slot_written[send_slot], report_stats, report_state};
-  end
-
-  // reports of finished bursts still at the slicer count as not taken
-  always_comb begin
-    unsent_count = 3'({2'b00, slot_unsent[0]} + {2'b00, slot_unsent[1]} + {2'b00, slot_unsent[2]});
-    untaken = {1'b0, outstanding} + unsent_count + {2'b00, burst_end};
-    allow = (untaken <= 3'd1);
   end
 
   // checks wait until the domain has been held in reset for 16 cycles, because a start from random state (gate-level

@@ -7,7 +7,7 @@ module port_seed_xfer (
   input  logic         rx_clk,
   input  logic         rx_rst,
   input  logic         rx_xing_rst,
-  input  logic         allow,
+  input  logic         report_taken,
   output logic         pending,
   output logic [184:0] pending_bus,
   input  logic         take
@@ -16,8 +16,9 @@ module port_seed_xfer (
   logic [184:0] seed_held;
   logic         req_toggle;
   logic         ack_seen;
-  logic         allow_seen;
-  logic         allow_state;
+  logic         core_running;
+  logic         report_counted;
+  logic [1:0]   unreported;
   logic         req_seen;
   logic         ack_toggle;
 
@@ -29,14 +30,23 @@ module port_seed_xfer (
     .q   (ack_seen)
   );
 
-  bmrx_sync u_allow_sync (
-    .clk (clk_core),
-    .rst (core_xing_rst),
-    .d   (allow_state),
-    .q   (allow_seen)
-  );
+  // every grant taken becomes a burst with one report, and its seed merges with the two latest bursts, so a seed
+  // waits only for the reports of the grants before those two. a report counts from the second cycle after its
+  // transfer, when the top has forwarded its write-back into the seed.
+  always_ff @(posedge clk_core) begin
+    if (core_xing_rst) begin
+      core_running <= 1'b0;
+      report_counted <= 1'b0;
+      unreported <= '0;
+    end else begin
+      core_running <= 1'b1;
+      report_counted <= report_taken;
+      unreported <= unreported + 2'(seed_valid && seed_ready) - 2'(report_counted);
+    end
+  end
 
-  assign seed_ready = ~core_xing_rst & (req_toggle == ack_seen) & allow_seen;
+  // core_running keeps seed_ready low in the first cycle after core_xing_rst falls, while rx_active is still low
+  assign seed_ready = core_running & ~core_xing_rst & (req_toggle == ack_seen) & (unreported != 2'd3);
 
   always_ff @(posedge clk_core) begin
     if (core_xing_rst) begin
@@ -49,14 +59,6 @@ module port_seed_xfer (
   end
 
   // receive side
-  always_ff @(posedge rx_clk) begin
-    if (rx_rst) begin
-      allow_state <= 1'b0;
-    end else begin
-      allow_state <= allow;
-    end
-  end
-
   bmrx_sync u_req_sync (
     .clk (rx_clk),
     .rst (rx_xing_rst),
@@ -98,6 +100,7 @@ module port_seed_xfer (
   end
 
   assert property (@(posedge clk_core) disable iff (!core_armed) !core_xing_rst && req_toggle != ack_seen |=> $stable(seed_held));
+  assert property (@(posedge clk_core) disable iff (!core_armed || core_xing_rst !== 1'b0) report_counted |-> unreported != '0);
   assert property (@(posedge rx_clk) disable iff (!rx_armed || rx_rst !== 1'b0) take |-> pending);
 
 endmodule
