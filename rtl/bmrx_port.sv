@@ -64,7 +64,6 @@ module bmrx_port
   // crossings from the core side
   logic [TIME_W-1:0] time_now;
   logic [CFG_W-1:0]  cfg_rx;
-  logic              allow;
   logic              pending;
   logic [SEED_W-1:0] pending_bus;
   logic              take;
@@ -97,7 +96,7 @@ module bmrx_port
     .rx_clk        (rx_clk),
     .rx_rst        (rx_rst),
     .rx_xing_rst   (rx_xing_rst),
-    .allow         (allow),
+    .report_taken  (rpt_valid & rpt_ready),
     .pending       (pending),
     .pending_bus   (pending_bus),
     .take          (take)
@@ -151,6 +150,7 @@ module bmrx_port
 
   // acquisition engines
   logic               acq;
+  logic               search;
   logic               start_valid;
   logic [STATE_W-1:0] start_state;
   logic [STATE_W-1:0] state_a;
@@ -203,7 +203,7 @@ module bmrx_port
   port_arbiter u_arbiter (
     .rx_clk           (rx_clk),
     .rx_rst           (rx_rst),
-    .acq              (acq),
+    .search           (search),
     .hit              (hit),
     .hit_any          (hit_any),
     .window           (window),
@@ -271,7 +271,6 @@ module bmrx_port
     .pending          (pending),
     .pending_bus      (pending_bus),
     .take             (take),
-    .allow            (allow),
     .boundary         (boundary),
     .hit_first        (hit[0]),
     .offset           (offset),
@@ -280,6 +279,7 @@ module bmrx_port
     .locked_a         (locked_a),
     .locked_b         (locked_b),
     .acq              (acq),
+    .search           (search),
     .start_valid      (start_valid),
     .start_state      (start_state),
     .tag              (tag),
@@ -339,8 +339,9 @@ module bmrx_port
     end
   end
 
-  // the boundary word leaves the slicer five edges after its hit vector
-  assert property (@(posedge rx_clk) disable iff (!checks_armed || rx_rst !== 1'b0)
+  // the boundary word leaves the slicer five edges after its hit vector. a boundary in the first cycle of a receive
+  // reset is cleared from the pipeline, so the check also waits for five cycles after every reset.
+  assert property (@(posedge rx_clk) disable iff (!checks_armed || rx_rst !== 1'b0 || checks_armed_history[4:0] != '0)
                    (word[TAG_W+LANES-1 -: 2] == KIND_FIRST) == $past(boundary, 5));
 
 endmodule

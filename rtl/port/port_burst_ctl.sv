@@ -9,7 +9,6 @@ module port_burst_ctl
   input  logic                                     pending,
   input  logic [184:0]                             pending_bus,
   output logic                                     take,
-  output logic                                     allow,
 
   input  logic                                     boundary,
   input  logic                                     hit_first,
@@ -20,6 +19,7 @@ module port_burst_ctl
   input  logic                                     locked_b,
 
   output logic                                     acq,
+  output logic                                     search,
   output logic                                     start_valid,
   output logic [TAPS*COEF_W+GAIN_W+PHASE_W-1:0]    start_state,
   output logic [TAG_W-1:0]                         tag,
@@ -56,9 +56,12 @@ module port_burst_ctl
   logic [STATS_W-1:0] grant_stats;
   logic [TIME_W-1:0]  grant_age;
   logic               window_open;
+  logic               window_passed;
+  logic               grant_late;
 
   // running burst
   logic [1:0]         mode;
+  logic               acq_first;
   logic [7:0]         acq_index;
   logic [7:0]         acq_index_next;
   logic               acq_last;
@@ -115,8 +118,6 @@ module port_burst_ctl
   logic               reuse [MERGE_SLOTS];
 
   logic [1:0]         send_slot;
-  logic [2:0]         unsent_count;
-  logic [2:0]         untaken;
   logic [STATS_W-1:0] merged_stats;
   logic               margin_hit;
   logic [15:0]        margin_count;
@@ -147,6 +148,7 @@ module port_burst_ctl
     if (rx_rst) begin
       grant_loaded <= 1'b0;
       grant_open <= 1'b0;
+      grant_late <= 1'b0;
       grant_onu <= '0;
       grant_start <= '0;
       grant_len <= '0;
@@ -157,6 +159,7 @@ module port_burst_ctl
     end else if (take) begin
       grant_loaded <= 1'b0;
       grant_open <= 1'b0;
+      grant_late <= 1'b0;
     end else if (pending && !grant_loaded) begin
       grant_loaded <= 1'b1;
       grant_onu <= pending_bus[184:178];
@@ -168,15 +171,18 @@ module port_burst_ctl
       grant_stats <= pending_bus[HALF_W +: STATS_W];
     end else begin
       grant_open <= grant_loaded & window_open;
+      grant_late <= grant_loaded & window_passed;
     end
   end
 
   assign grant_age = time_now - grant_start;
   assign window_open = ~grant_age[TIME_W-1];
+  assign window_passed = window_open & (grant_age[TIME_W-2:0] != '0);
 
   // word kind and burst end
   always_comb begin
     acq = (mode == MODE_ACQ);
+    search = acq & ~acq_first;
     in_payload = (mode == MODE_PAYLOAD);
     if (!hit_first) begin
       words_after = burst_len;
@@ -186,7 +192,11 @@ module port_burst_ctl
       words_after = '0;
     end
     acq_index_next = acq_index + 8'd1;
-    timeout = acq & ~boundary & acq_last;
+
+    // an acquisition still running a PON count after the pending grant's window opened is of a burst that never came,
+    // because a window opens only once the payload before has begun. the extra count covers the time crossing, which
+    // can show the window open a word before that payload's boundary reaches burst control.
+    timeout = acq & ~boundary & (acq_last | grant_late);
     burst_end = timeout | (boundary & hit_first & len_short) | (in_payload & payload_last);
     idle_next = (mode == MODE_IDLE) | burst_end;
 
@@ -274,7 +284,8 @@ module port_burst_ctl
   end
 
   // seed merge with the two latest finished bursts of the same ONU; a seed
-  // with seed_inval set makes those bursts not reusable
+  // with seed_inval set makes those bursts not reusable. the statistics of a
+  // seed count without its valid bit, which guards the state alone.
   always_comb begin
     for (int i = 0; i < MERGE_SLOTS; i++) begin
       same_onu[i] = (next_onu[i] == grant_onu);
@@ -285,10 +296,8 @@ module port_burst_ctl
       merged_stats = next_stats[0];
     end else if (reuse[1]) begin
       merged_stats = next_stats[1];
-    end else if (grant_ctx_valid) begin
-      merged_stats = grant_stats;
     end else begin
-      merged_stats = '0;
+      merged_stats = grant_stats;
     end
 
     start_valid = 1'b1;
@@ -331,6 +340,15 @@ module port_burst_ctl
       for (int i = 0; i < MERGE_SLOTS; i++) begin
         slot_reusable[i] <= next_reusable[i] & ~(take & grant_inval & same_onu[i]);
       end
+    end
+  end
+
+  // a hit in the first word of acquisition compares samples from before the window, so it never counts
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      acq_first <= 1'b0;
+    end else begin
+      acq_first <= take;
     end
   end
 
@@ -384,8 +402,10 @@ module port_burst_ctl
       burst_state <= chosen_state;
       burst_stamp <= time_now;
     end else if (acq) begin
+      // a limit at or below the words spent, from a MAX_ACQ lowered during the burst, ends it with the next word. MAX_ACQ
+      // 0 gives a limit of 255, so the index never wraps.
       acq_index <= acq_index_next;
-      acq_last <= (acq_index_next == max_acq - 8'd1);
+      acq_last <= (acq_index_next >= max_acq - 8'd1);
     end else if (in_payload) begin
       payload_left <= payload_left - LEN_W'(1);
       payload_last <= (payload_left == LEN_W'(1));
@@ -413,13 +433,6 @@ module port_burst_ctl
     report_stats = {slot_flags[send_slot][0] ? margin_total : 16'd0, slot_stats[send_slot]};
     report = {slot_onu[send_slot], slot_stamp[send_slot], slot_flags[send_slot],
               slot_written[send_slot], report_stats, report_state};
-  end
-
-  // reports of finished bursts still at the slicer count as not taken
-  always_comb begin
-    unsent_count = 3'({2'b00, slot_unsent[0]} + {2'b00, slot_unsent[1]} + {2'b00, slot_unsent[2]});
-    untaken = {1'b0, outstanding} + unsent_count + {2'b00, burst_end};
-    allow = (untaken <= 3'd1);
   end
 
   // checks wait until the domain has been held in reset for 16 cycles, because a start from random state (gate-level
