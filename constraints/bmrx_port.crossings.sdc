@@ -132,9 +132,6 @@ bound_crossing 600 [rtl_registers u_seed_xfer.req_toggle*] [rtl_data_pins u_seed
 # grant and seed acknowledge toggle
 bound_crossing 600 [rtl_registers u_seed_xfer.ack_toggle*] [rtl_data_pins u_seed_xfer.u_ack_sync.stage1*]
 
-# state of the pending slot, which lets the core side offer the next grant
-bound_crossing 600 [rtl_registers u_seed_xfer.allow_state*] [rtl_data_pins u_seed_xfer.u_allow_sync.stage1*]
-
 # held grant and seed, stable from the request toggle until the acknowledge
 bound_crossing 600 [rtl_registers u_seed_xfer.seed_held*] [rtl_data_pins u_burst_ctl.grant_*]
 

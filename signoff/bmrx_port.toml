@@ -94,8 +94,8 @@ reason = "elastic buffer words, read only below the synchronized write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_seed_xfer.req_toggle", "u_seed_xfer.ack_toggle", "u_seed_xfer.allow_state", "u_cfg_xfer.req_toggle", "u_cfg_xfer.ack_toggle", "u_report_xfer.req_toggle", "u_report_xfer.ack_toggle"]
-reason = "request and acknowledge toggles of the held buses, and the pending slot state"
+from = ["u_seed_xfer.req_toggle", "u_seed_xfer.ack_toggle", "u_cfg_xfer.req_toggle", "u_cfg_xfer.ack_toggle", "u_report_xfer.req_toggle", "u_report_xfer.ack_toggle"]
+reason = "request and acknowledge toggles of the held buses"
 gated_by = ["u_reset_ctl.*"]
 
 [[crossing]]
