@@ -286,7 +286,7 @@ class PortPath:
         if state is None and seed.ctx_valid:
             state = seed.state
         if stats is None:
-            stats = seed.stats if seed.ctx_valid else ZERO_STATS
+            stats = seed.stats
         return state, stats
 
     def start_burst(self, word):
@@ -341,6 +341,10 @@ class PortPath:
 
     def step(self, word):
         report = None
+        cut = None
+        # a burst still in acquisition when the pending grant's window opens has no delimiter to come
+        if self.mode == 'acq' and self.pending is not None and word >= self.pending.window:
+            cut = self.finish(word - 1, False)
         if self.mode == 'idle' and self.pending is not None and word >= self.pending.window:
             self.start_burst(word)
 
@@ -350,7 +354,8 @@ class PortPath:
 
         if self.mode == 'acq':
             run = self.running
-            hit = correlate(self.hard, word, self.cfg)
+            # in the first word of acquisition every offset reaches back into the word before the window
+            hit = correlate(self.hard, word, self.cfg) if word > run['start'] else None
             if hit is not None:
                 offset = hit
                 selected = self.engine_a if self.engine_a.lock else self.engine_b
@@ -375,6 +380,7 @@ class PortPath:
                 self.engine_a = engine_apply(self.engine_a, older[0], self.cfg)
                 self.engine_b = engine_apply(self.engine_b, older[1], self.cfg)
                 run['acq_words'] += 1
+                # a MAX_ACQ written during the acquisition at or below the words already spent ends it here
                 if run['acq_words'] >= self.cfg.acq_limit():
                     report = self.finish(word, False)
         elif self.mode == 'pay':
@@ -388,6 +394,11 @@ class PortPath:
             run['remaining'] -= 1
             if run['remaining'] == 0:
                 report = self.finish(word, True)
+
+        if cut is not None:
+            if report is not None:
+                raise ValueError(f'port {self.port}: two bursts end in word {word}')
+            report = cut
 
         data = 0
         for lane, value in enumerate(lanes):
@@ -425,6 +436,8 @@ class TopPort:
 
     def core_reset(self):
         self.valid = [False] * ONUS
+        # statistics count from the core reset or a host invalidate, with or without a state
+        self.counted = [False] * ONUS
         self.invalidated = [False] * ONUS
         self.count_reported = 0
         self.count_state = 0
@@ -443,11 +456,14 @@ class TopPort:
         self.invalidated[onu] = False
         self.delivered[grant.grant_id] = {'onu': onu, 'marked': False}
         return Seed(onu, grant.length, grant.window, self.valid[onu],
-                    ctx.state if self.valid[onu] else None,
-                    ctx.stats if self.valid[onu] else ZERO_STATS, inval, grant.grant_id)
+                    ctx.state if self.valid[onu] else None, self.stats_of(onu), inval, grant.grant_id)
+
+    def stats_of(self, onu):
+        return self.sram[onu].stats if self.counted[onu] else ZERO_STATS
 
     def invalidate(self, onu):
         self.valid[onu] = False
+        self.counted[onu] = False
         self.invalidated[onu] = onu not in self.lost_flags
         for item in self.delivered.values():
             if item['onu'] == onu:
@@ -467,11 +483,11 @@ class TopPort:
             self.valid[report.onu] = True
             self.count_state = min(self.count_state + 1, 0xFFFF)
         ctx.stats = report.stats
+        self.counted[report.onu] = True
         return True
 
     def host_read(self, onu):
-        ctx = self.sram[onu]
-        return self.valid[onu], ctx.state, ctx.stats
+        return self.valid[onu], self.sram[onu].state, self.stats_of(onu)
 
     def clear(self, word, data):
         # write-one-to-clear: bit 0 clears the low counter and bit 16 the high one, other bits are ignored

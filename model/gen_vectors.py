@@ -1143,13 +1143,14 @@ def case_reports():
     for group, word in ((1, 60), (2, 150), (3, 240)):
         simultaneous(case, word, group, rng, onus, length=24)
 
-    # a one-word burst right behind every payload, with no guard and no preamble, so that two bursts end two
-    # words apart and the partition holds two reports for the top
+    # a one-word burst right behind every payload, with no guard, so that two bursts end two or three words apart
+    # and the partition holds two reports for the top. behind a boundary offset other than 0 the delimiter would end
+    # in the first word of acquisition, where no hit counts, so odd ports put one word of preamble before it
     start = quiet_after(case, 20)
     for plan in case.ports:
         lane = 0 if plan.port % 2 == 0 else 3 + 4 * plan.port
         plan.burst(onus[plan.port][0], 24, 18, at=start * LANES + lane)
-        plan.burst(onus[plan.port][plan.port % 2], 1, 0, guard=0)
+        plan.burst(onus[plan.port][plan.port % 2], 1, plan.port % 2, guard=0)
 
     # one-word acquisitions without a delimiter, as fast as the reports can leave
     quiet = quiet_after(case)
@@ -1165,9 +1166,10 @@ def case_reports():
                    offer=quiet + 280)
         plan.burst(onus[plan.port][1], 20, 18)
 
-    # windows that open with the payload of the burst before, the earliest that the interface allows, or from one
-    # word before to four words after its last payload word, so that the pending slot frees while that burst's
-    # report is at the slicer or on its way to the top; three grants are queued behind each
+    # windows that open early in the payload of the burst before, or from one word before to four words after its
+    # last payload word, so that the pending slot frees while that burst's report is at the slicer or on its way to
+    # the top; three grants are queued behind each. a window that opened before the boundary would end that burst
+    # without a delimiter, so the earliest one stays clear of the model's early opening
     start = quiet_after(case, 20)
     for plan in case.ports:
         spare = [onu for onu in range(128) if onu not in onus[plan.port]]
@@ -1177,7 +1179,7 @@ def case_reports():
             prev = plan.last()
             last = (prev['end_sample'] - 1) // LANES
             shift = (i + plan.port) % 7
-            window = prev['payload_word'] if shift == 6 else last + shift - 1
+            window = prev['payload_word'] + WINDOW_EARLY + 1 if shift == 6 else last + shift - 1
             plan.burst(behind[(i + 1) % 3], 16, 16, at=(last + 26) * LANES + rng.randrange(LANES), window=window)
         for i in range(3):
             plan.burst(behind[(i + 8) % 3], rng.randint(16, 24), 16)

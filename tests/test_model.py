@@ -124,23 +124,18 @@ def random_port(seed, count=14):
 
 
 def expected_seed(reports, k):
-    # newest state of the ONU and the statistics of its newest burst
+    # newest state of the ONU and the statistics of its newest burst, with or without a state
     onu = reports[k].onu
     state = None
     stats = None
-    sram_valid = False
     for j in range(k - 1, -1, -1):
         r = reports[j]
         if r.onu != onu:
             continue
         if stats is None:
-            stats = r.stats if j >= k - 2 else ('sram', r.stats)
+            stats = r.stats
         if state is None and r.state_valid:
             state = r.state
-        if r.state_valid and j <= k - 3:
-            sram_valid = True
-    if isinstance(stats, tuple):
-        stats = stats[1] if sram_valid else ZERO_STATS
     return state, stats or ZERO_STATS
 
 
@@ -193,6 +188,76 @@ def test_burst_behind_payload():
         assert second.start_word == first.end_word + 1
         assert second.end_word == first.end_word + 2
         assert second.flags & 1
+
+
+def test_statistics_without_a_state():
+    # bursts of one ONU without a delimiter, far apart so that every seed comes from SRAM, count on
+    rng = random.Random(9)
+    x = samples(900)
+    grants = []
+    for i in range(5):
+        at = (60 + 160 * i) * LANES
+        render(x, at, [(preamble_bits(16), False), (random_bits(rng, 8 * LANES), True)], line_for(9, 0, 3), rng)
+        grants.append(Grant(0, 2 * i, 3, 8, at // LANES - 20, 0))
+        grants.append(Grant(0, 2 * i + 1, 4 + i, 8, at // LANES + 90, 0))
+    system = one_port(grants, x, Timing(), [{'word': 880, 'op': 'host_read', 'port': 0, 'onu': 3}])
+    assert [r.stats.bursts for r in system.reports[0] if r.onu == 3] == [1, 2, 3, 4, 5]
+    read = system.host[0]
+    assert not read['valid'] and read['stats'].bursts == 5 and read['stats'].no_delim == 5
+
+    # the core reset and a host invalidate start the counts again, and a read before any write-back gives 0
+    top = TopPort(0)
+    report = system.reports[0][-2]
+    top.delivered[report.grant_id] = {'onu': 3, 'marked': False}
+    top.write_back(report)
+    assert top.host_read(3)[2] == report.stats
+    top.invalidate(3)
+    assert top.host_read(3)[2] == ZERO_STATS
+    top.core_reset()
+    assert top.host_read(100)[2] == ZERO_STATS
+
+
+def test_no_hit_in_the_first_word():
+    # a payload that ends with the delimiter, then the next burst at the guard time with its window open: the
+    # first word of acquisition compares the previous payload's last word at offset 0 and must not hit
+    rng = random.Random(11)
+    x = samples(140)
+    at = 40 * LANES
+    payload = random_bits(rng, 19 * LANES) + delimiter_bits()
+    end = render(x, at, [(preamble_bits(18), False), (delimiter_bits(), False), (payload, True)],
+                 line_for(11, 0, 3), rng)
+    render(x, end + 64, [(preamble_bits(18), False), (delimiter_bits(), False), (random_bits(rng, 8 * LANES), True)],
+           line_for(11, 0, 4), rng)
+    grants = [Grant(0, 0, 3, 20, 20, 0), Grant(0, 1, 4, 8, 64, 0)]
+    first, second = one_port(grants, x, Timing()).reports[0]
+    assert second.start_word == first.end_word + 1
+    assert second.flags & 1 and second.boundary_word == (end + 64) // LANES + 19
+
+
+def test_window_ends_an_acquisition():
+    # the first grant's burst never comes; the second grant's window opens during its acquisition
+    rng = random.Random(13)
+    x = samples(200)
+    at = 80 * LANES + 5
+    render(x, at, [(preamble_bits(18), False), (delimiter_bits(), False), (random_bits(rng, 8 * LANES), True)],
+           line_for(13, 0, 4), rng)
+    grants = [Grant(0, 0, 3, 8, 40, 0), Grant(0, 1, 4, 8, 70, 0)]
+    for timing in (Timing(), Timing(window_shift=-3), Timing(window_shift=9)):
+        first, second = one_port(grants, x, timing).reports[0]
+        assert (first.onu, first.flags, first.stats.no_delim) == (3, 0, 1)
+        assert first.end_word == 69 + timing.window_shift and second.start_word == 70 + timing.window_shift
+        assert (second.onu, second.flags & 1, second.boundary_word) == (4, 1, 99)
+
+
+def test_max_acq_lowered_during_an_acquisition():
+    # 40 words into an acquisition of MAX_ACQ 200, a MAX_ACQ of 18 ends it in the word where it applies
+    x = samples(400)
+    grants = [Grant(0, 0, 3, 8, 20, 0)]
+    actions = [{'word': 10, 'op': 'config', 'delim': 0xB2C50FA1, 'acq': 0x00C80442},
+               {'word': 60, 'op': 'config', 'delim': 0xB2C50FA1, 'acq': 0x00120442}]
+    for delay in (0, 5):
+        report = one_port(grants, x, Timing(config_delay=delay), actions).reports[0][0]
+        assert report.start_word == 20 and report.end_word == 60 + delay and report.flags == 0
 
 
 def test_access_after_the_last_word():
