@@ -76,7 +76,7 @@ class PortPlan:
         return self.bursts[-1] if self.bursts and self.bursts[-1]['segment'] == self.segment else None
 
     def burst(self, onu, length, preamble=20, at=None, guard=64, kind='normal', data_words=16, window=None,
-              offer=0, group=0, delim=None, errors=0, line=None, flips=(), decoys=(), pattern=None):
+              offer=0, group=0, delim=None, errors=0, line=None, flips=(), decoys=(), pattern=None, tail=()):
         prev = self.last()
         if at is None:
             at = prev['end_sample'] + guard
@@ -101,7 +101,11 @@ class PortPlan:
             for i in flips:
                 bits[i] ^= 1
             sections.append((bits, False))
-            sections.append((random_bits(self.rng, LANES * length), True))
+            payload = random_bits(self.rng, LANES * length)
+            # the payload may end with given bits, such as part of the delimiter
+            if tail:
+                payload[-len(tail):] = list(tail)
+            sections.append((payload, True))
         end = render(self.x, at, sections, line, self.rng)
         # a pattern replaces the preamble samples, lane by lane
         if pattern is not None:
@@ -748,7 +752,7 @@ def flags_hidden(case, seconds, onus):
 
 
 def case_nodelim():
-    case = Case('nodelim', words=960, seed=53)
+    case = Case('nodelim', words=3200, seed=53)
     rng = random.Random(53)
     # port 0: ONU 20 never written; no delimiter, then again by SRAM and by the partition
     plan = case.ports[0]
@@ -811,8 +815,78 @@ def case_nodelim():
         case.ctx_read(word, p, onu, tag=f'end{p}_{onu}')
         word += 85
     case.counters(word, tag='final', ports=range(4))
+
+    # the bench reads the counters one after the other, so no new report may land before the last one
+    end = nodelim_tails(case, max(quiet_after(case, 30), word + 8 * ACCESS_WORDS), rng)
+    end = max_acq_lowered(case, end)
+    case.words = end + 60
     case.end_word = case.words - 40
     return case
+
+
+# (boundary offset of the burst before, bits of the delimiter that end its payload): each payload's end meets the
+# guard's silence so that some offset of the next burst's first word of acquisition compares within DELIM_THR
+PAYLOAD_TAILS = [(0, 32), (0, 31), (0, 30), (0, 28), (0, 27), (31, 31), (29, 29), (30, 27)]
+
+
+def nodelim_tails(case, start, rng):
+    """Per port: a payload that ends with the delimiter or part of it, then a burst at the guard time; a grant whose
+    burst never comes, then the next ONU's burst where the schedule puts it; on ports 0 and 4 five bursts of one ONU
+    without a delimiter, each followed by two other ONUs, then a read of its context."""
+    for p, plan in enumerate(case.ports):
+        offset, bits = PAYLOAD_TAILS[p]
+        first = start + 3 * p
+        if p in (0, 4):
+            # the seed of every burst of ONU 104 comes from SRAM; the next window opens once its acquisition is over
+            at = first
+            for _ in range(5):
+                alone = plan.burst(104, 16, 16, at=at * LANES + rng.randrange(LANES), kind='nodelim', data_words=8)
+                begin = alone['start_sample'] // LANES
+                plan.burst(105, 16, 16, at=(begin + 68) * LANES + rng.randrange(LANES), window=begin + 48)
+                plan.burst(106, rng.randint(12, 20), 16)
+                at = plan.last()['end_sample'] // LANES + 30
+            first = at
+        plan.burst(100, rng.randint(12, 20), 16, at=first * LANES + offset, tail=delimiter_bits()[:bits])
+        plan.burst(101, rng.randint(12, 20), 16)
+
+        # ONU 102 stays silent; 103's window opens where 102's payload would begin, which ends that acquisition,
+        # and 103's preamble follows at the guard time after 102's payload. the model opens a window up to nine words
+        # late, so the preamble must not come sooner than that, which needs a length of 8 or more
+        window = plan.last()['end_sample'] // LANES + 30
+        length = rng.randint(8, 12)
+        payload = window + 4 + 16 + 1
+        plan.phantom(102, length, window)
+        plan.burst(103, rng.randint(12, 20), 16, at=(payload + length + 1) * LANES + rng.randrange(LANES),
+                   window=payload)
+    # the silent ONU's context on two ports while ports 0 and 4 still run
+    word = max(case.ports[p].last()['end_sample'] for p in (1, 5)) // LANES + 20
+    for p in (1, 5):
+        case.ctx_read(word, p, 102, tag=f'silent{p}')
+        word += 85
+    word = max(word, quiet_after(case, 20))
+    for p in (0, 4):
+        case.ctx_read(word, p, 104, tag=f'alone{p}')
+        word += 85
+    case.counters(word, tag='tails')
+    return word + ACCESS_WORDS * 2 * PORTS
+
+
+def max_acq_lowered(case, start):
+    """A grant whose burst never comes on every port, with MAX_ACQ of 200 lowered to 18 some 40 words into its
+    acquisition. The counters are read after 230 words, when the old or the new limit has ended it, but an
+    acquisition that runs on to 274 words has not."""
+    long = 2 | (4 << 4) | (4 << 8) | (200 << 16)
+    short = 2 | (4 << 4) | (4 << 8) | (18 << 16)
+    case.config(start, DELIM_DEFAULT, long)
+    window = start + 30
+    for plan in case.ports:
+        plan.phantom(107, 8, window, offer=start + 10)
+    case.config(window + 40, DELIM_DEFAULT, short)
+    case.counters(window + 230, tag='max_acq', which='b')
+    case.config(window + 330, DELIM_DEFAULT, ACQ_DEFAULT)
+    for plan in case.ports:
+        plan.burst(108, 16, 16, at=(window + 370 + plan.port) * LANES + 7, offer=window + 340)
+    return quiet_after(case, 20)
 
 
 def traffic_through(plan, word, onus, rng, tail=60):
