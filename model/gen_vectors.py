@@ -20,6 +20,8 @@ OP_RX_RST = 0x03
 OP_RX_REL = 0x04
 OP_HRST = 0x05
 OP_HREL = 0x06
+OP_CORE_PULSE = 0x07
+OP_RX_PULSE = 0x08
 OP_WRITE = 0x10
 OP_READ = 0x11
 OP_POLL = 0x13
@@ -179,6 +181,15 @@ class Case:
 
     def clear(self, word, port, which, data, resp=RESP_OKAY):
         self.act(word, 'clear', port=port, which=which, data=data, resp=resp)
+
+    def core_pulse(self, word, cycles, load=None):
+        # the bench holds core_rst_n low for exactly that many clk_core cycles and releases it itself
+        self.act(word, 'core_reset', cycles=cycles, load=load)
+        self.act(word + 3 + cycles // 2, 'core_release', load=load, pulse=True)
+
+    def rx_pulse(self, word, port, cycles):
+        self.act(word, 'rx_reset', port=port, cycles=cycles)
+        self.act(word + 2 + cycles, 'rx_release', port=port, pulse=True)
 
     def invalidate(self, word, port, onu):
         self.act(word, 'invalidate', port=port, onu=onu)
@@ -396,15 +407,22 @@ def host_expectations(case, base):
                     actions.append(ahb_read(word, REG_COUNT_B + 4 * p, h['count_b'][p]))
         elif act['op'] == 'clear':
             actions.append(clear_write(word, act))
+        elif act['op'] == 'core_reset' and act.get('cycles'):
+            load = act.get('load')
+            actions.append(dict(op='bench', word=word, code=OP_CORE_PULSE, a=act['cycles'], b=load or 0,
+                                c=0 if load is None else 1, timed=True))
         elif act['op'] == 'core_reset':
             actions.append(dict(op='bench', word=word, code=OP_CORE_RST, timed=True))
-        elif act['op'] == 'core_release':
+        elif act['op'] == 'core_release' and not act.get('pulse'):
             load = act.get('load')
             actions.append(dict(op='bench', word=word, code=OP_CORE_REL, a=load or 0, c=0 if load is None else 1,
                                 timed=True))
+        elif act['op'] == 'rx_reset' and act.get('cycles'):
+            actions.append(dict(op='bench', word=word, code=OP_RX_PULSE, port=act['port'], a=act['cycles'],
+                                timed=True))
         elif act['op'] == 'rx_reset':
             actions.append(dict(op='bench', word=word, code=OP_RX_RST, port=act['port'], timed=True))
-        elif act['op'] == 'rx_release':
+        elif act['op'] == 'rx_release' and not act.get('pulse'):
             actions.append(dict(op='bench', word=word, code=OP_RX_REL, port=act['port'], timed=True))
     actions.append(dict(op='bench', word=case.end_word, code=OP_END))
     order = {id(a): i for i, a in enumerate(actions)}
@@ -414,7 +432,8 @@ def host_expectations(case, base):
 
 
 # upper bounds of the bench's own time for each operation, in receive words
-DURATION = {OP_CORE_RST: 4, OP_CORE_REL: 1, OP_RX_RST: 4, OP_RX_REL: 3, OP_HRST: 2, OP_HREL: 2,
+DURATION = {OP_CORE_RST: 4, OP_CORE_REL: 1, OP_RX_RST: 4, OP_RX_REL: 3, OP_HRST: 2, OP_HREL: 2, OP_CORE_PULSE: 9,
+            OP_RX_PULSE: 15,
             OP_WRITE: 9, OP_READ: 9, OP_POLL: 36, OP_PON_READ: 9, OP_LOAD: 2, OP_LOAD_ON_REPORT: 0, OP_HOLD_END: 0,
             OP_MEET: 0, OP_FLOOD: 0, OP_END: 0}
 
@@ -903,7 +922,7 @@ def traffic_through(plan, word, onus, rng, tail=60):
 
 
 def case_resets():
-    case = Case('resets', words=2200, seed=61)
+    case = Case('resets', words=5200, seed=61)
     rng = random.Random(61)
     onus = [[rng.randrange(128) for _ in range(3)] for _ in range(PORTS)]
     for p, plan in enumerate(case.ports):
@@ -999,9 +1018,66 @@ def case_resets():
         plan.burst(onus[p][0], rng.randint(20, 30), 18, delim=delim)
     case.read(quiet_after(case, 10), REG_DELIM, delim)
     case.read(quiet_after(case, 10), REG_ACQ, acq)
+
+    # a four-cycle core reset with every port idle and a grant offered from the first cycle after the release,
+    # whose window is already open
+    core = quiet_after(case, 40)
+    case.core_pulse(core, 4)
+    for p, plan in enumerate(case.ports):
+        plan.cut(core)
+        plan.burst(onus[p][2], 20, 18, at=(core + 40 + p) * LANES + rng.randrange(LANES), window=core + 4,
+                   offer=core)
+        plan.burst(onus[p][0], 20, 18)
+    start = pulse_sweep(case, quiet_after(case, 30), rng)
+
+    # a four-cycle core reset with a time load from the first cycle after the release, then bursts stamped with it
+    core = start
+    case.core_pulse(core, 4, load=0x7FFFFF00)
+    case.pon_read(core + 20)
+    for p, plan in enumerate(case.ports):
+        plan.cut(core)
+        plan.burst(onus[p][1], 20, 18, at=(core + 60 + p) * LANES + rng.randrange(LANES), offer=core)
     case.words = quiet_after(case, 60)
     case.end_word = case.words - 40
     return case
+
+
+def pulse_sweep(case, start, rng):
+    """Core resets of 4 to 11 clk_core cycles, then receive resets of 4 to 10 receive cycles, each while ports run
+    short bursts at the guard time with grants queued. Each reset falls within a few words of a window that opens
+    on an idle port (the grant's burst never comes), so that over the ports and resets its first cycle meets the
+    word in which burst control takes the grant. No report is on its way to the top when a reset starts."""
+    onus = (110, 111, 112, 113, 114)
+
+    def traffic(plan, first, window):
+        plan.burst(onus[0], rng.randint(12, 14), 16, at=first * LANES + rng.randrange(LANES))
+        plan.burst(onus[1], rng.randint(12, 14), 16)
+        if window is None:
+            window = plan.last()['end_sample'] // LANES + 30
+        plan.phantom(onus[2], 8, window)
+        plan.phantom(onus[3], 8, window + 40)
+        plan.phantom(onus[4], 8, window + 80)
+        return window
+
+    core = start + 120
+    for k, cycles in enumerate(range(4, 12)):
+        for p, plan in enumerate(case.ports):
+            traffic(plan, core - 110 + 2 * p, core - ((3 * k + p) % 12 - 4))
+        case.core_pulse(core, cycles)
+        for plan in case.ports:
+            plan.cut(core)
+        core += 160
+
+    begin = core - 60
+    for r in range(3):
+        for p, plan in enumerate(case.ports):
+            window = traffic(plan, begin + 230 * r + 28 * p, None)
+            reset = window + (5 * r + 3 * p) % 12 - 4
+            case.rx_pulse(reset, p, 4 + (3 * r + p) % 7)
+            plan.cut(reset)
+    for plan in case.ports:
+        plan.burst(onus[0], 16, 16, at=(begin + 690 + 28 * plan.port) * LANES + rng.randrange(LANES))
+    return quiet_after(case, 30)
 
 
 def quiet_after(case, gap=30):
