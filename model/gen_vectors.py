@@ -1020,12 +1020,13 @@ def case_resets():
     case.read(quiet_after(case, 10), REG_ACQ, acq)
 
     # a four-cycle core reset with every port idle and a grant offered from the first cycle after the release,
-    # whose window is already open
+    # whose window opens at the first count (the bench's own count restarts at the release, so the window word lies
+    # after it)
     core = quiet_after(case, 40)
     case.core_pulse(core, 4)
     for p, plan in enumerate(case.ports):
         plan.cut(core)
-        plan.burst(onus[p][2], 20, 18, at=(core + 40 + p) * LANES + rng.randrange(LANES), window=core + 4,
+        plan.burst(onus[p][2], 20, 18, at=(core + 40 + p) * LANES + rng.randrange(LANES), window=core + 8,
                    offer=core)
         plan.burst(onus[p][0], 20, 18)
     start = pulse_sweep(case, quiet_after(case, 30), rng)
