@@ -37,7 +37,11 @@ top read the seed again. It writes the last payload word before the freeing star
 the correlator at all 32 offsets, the engine pipeline rule, gating, the taps reaching both limits on silence, a burst
 right behind a payload, a host read after the last word, and random sequences of bursts of three ONUs (without a
 delimiter, with neither engine locked, and ordinary ones) in which the seed of every burst must be its ONU's newest
-state and statistics under three sets of delays. It runs with ``python3 tests/test_model.py``.
+state and statistics under three sets of delays. It also checks that a payload ending with the delimiter sets no
+boundary in the next burst's first word of acquisition, that a pending window ends an acquisition without a
+delimiter and starts the next one in the same word at any window delay, that statistics count over bursts that
+write no state and restart at the core reset and at an invalidate, and that a ``MAX_ACQ`` lowered below the words
+already spent ends the acquisition in the word where it applies. It runs with ``python3 tests/test_model.py``.
 
 Channel
 ~~~~~~~
@@ -73,8 +77,9 @@ one sample a word        a single positive sample at lane 0, which gives a small
                          engines settle, so that a run of 15 is reached
 phase ramp               lane 31 at 20 and every other lane at 10, on which the phase detector steps up in every
                          word, so that the phase reaches 3 and saturates there
-none                     a burst right behind a payload, with no guard and no preamble, whose acquisition starts
-                         in the word after that payload ends
+none                     a burst right behind a payload, with no guard, whose acquisition starts in the word after
+                         that payload ends; it has no preamble behind a boundary offset of 0 and one word
+                         otherwise, because a delimiter that ends in the first word of acquisition is not found
 =======================  ==========================================================================================
 
 A burst right behind a payload starts in a known word, so its training may begin at once. Every other burst follows
@@ -121,7 +126,8 @@ file                   one line holds
                        payload word before the start that lets it in 108:89
 ``reports_pN.hex``     a report: ONU 6:0, flags 19:16, acquisition count 27:20, margin 43:28, word holding the end
                        of the delimiter 63:44, group of simultaneous bursts 71:64, stamp checked 72
-``actions.hex``        an action at a word of port 0: resets, AHB-Lite reads, writes and polls with the expected
+``actions.hex``        an action at a word of port 0: resets, resets of an exact number of cycles that the bench
+                       releases itself, AHB-Lite reads, writes and polls with the expected
                        data, mask and response, time loads, PON time reads, the wait for the end of the
                        ``ptm_ready`` hold
 ``params.hex``         words, actions, throughput window, initial load and its value, grants and reports a port,
@@ -146,13 +152,19 @@ Checks
   to +4. The stamps of a group of simultaneous bursts lie within one count.
 * Registers are compared under a mask, with the response (OKAY, ERROR, or either in the first cycles after a core
   reset). A context read polls ``CTX_STATUS`` and then compares the valid bit and all four data words. The state half
-  of a context that was never written is not compared.
+  of a context that was never written is not compared. The statistics half of an ONU with no write-back since the
+  core reset or its last invalidate must read 0.
 * The first grant after any reset is taken within 40 core cycles, a time load within 64 cycles and every AHB-Lite
   access within 64 wait cycles. ``ptm_ready`` rises within 12 cycles of a core reset release. It stays low for
   32768 counts (131072 core cycles) after every load, and where a run waits for the end of that hold it must be high
   again within 16 cycles. ``gnt_ready`` and ``ptm_ready`` are low from the 13th core cycle of a core reset, and
   ``gnt_ready[N]`` from the 13th core cycle of a receive reset of port N. The control outputs are never unknown
   after the reset.
+* Neither ``ptm_ready`` nor ``gnt_ready`` is high on the five clk_core edges that follow the first edge that samples
+  a core reset release, and ``ptm_ready`` is high after the fifth. ``gnt_ready`` stays low for ten edges after a core
+  reset release, and ``gnt_ready[N]`` for ten cycles after a receive reset release of port N, because the receive
+  side needs at least that long to leave reset and raise ``rx_active``. Grants and loads are offered from the first
+  cycle after every release.
 * After a receive reset of port N the port delivers exactly one word for every receive cycle from the seventh rising
   edge of ``rx_clkN`` after the release: the synchronizer takes two edges and the receive side stays in reset for
   four cycles. The words delivered before the first non-silent word of the segment are counted against that edge.
@@ -162,7 +174,8 @@ Checks
   two receive edges after the edge that registered it at the pins. A marked grant whose burst never starts, or that
   was not waiting, fails.
 * In every clk_core cycle, ``pay_data`` and ``pay_tag`` of a port without a word equal its last word, and from the
-  13th cycle of a core reset or of the port's receive reset they and ``pay_valid`` are 0, until the next word. Every
+  13th cycle of a core reset or of the port's receive reset they and ``pay_valid`` are 0, until the next word. A
+  shorter reset may clear them up to 16 clk_core cycles after a core reset release or 24 after a receive one. Every
   ``rpt_*`` output is 0 while ``rpt_valid`` is low. In every clk_fabric cycle ``hrdata`` holds the data of the last
   read that ended with OKAY (0 after ``hresetn``) and changes only where the next one ends.
 
@@ -194,7 +207,8 @@ plusargs                    checks                                              
                             ONUs, read back and followed by the next burst from the partition and
                             from SRAM; delimiters with 2 and 3 bit errors; late locks on strong
                             lines; on every port a seeded engine A that does not lock while B locks
-                            late
+                            late; then payload tails, silent grants, statistics without a state and
+                            ``MAX_ACQ`` lowered during an acquisition (below)
 ``+test=resets +seed=1``    each receive reset alone in mid-payload with grants queued, status read    R3, R4, R5,
                             during it, the configuration written during one, a grant in the first      S2
                             cycle after it, the word count after it; core reset in mid-payload with
@@ -203,7 +217,8 @@ plusargs                    checks                                              
                             delimiter and acquisition setting written while ports 3 and 6 are in
                             reset, over one with ``MAX_ACQ`` of 1, the other ports' traffic on it
                             while theirs is still offered, their first bursts granted from the
-                            release, a delimiter with one bit error refused by ``DELIM_THR`` of 0
+                            release, a delimiter with one bit error refused by ``DELIM_THR`` of 0;
+                            then four-cycle core resets and short resets at burst starts (below)
 ``+test=resets +seed=2``    the same with other clock phases                                           R3
 ``+test=ahb +seed=1``       every register read and written, refused sizes and addresses, a new        R5
                             delimiter and acquisition setting used by traffic, core reset with
@@ -213,8 +228,8 @@ plusargs                    checks                                              
 ``+test=reports +seed=1``   reports of all ports in one cycle, a one-word burst right behind a         R13
                             payload on every port (two reports waiting in each partition), one-word
                             acquisitions without a delimiter as fast as the report path allows
-                            (``MAX_ACQ`` of 1); on every port seven windows that open with the
-                            payload before or from one word before to four words after its last
+                            (``MAX_ACQ`` of 1); on every port seven windows that open four words
+                            into the payload before or from one word before to four words after its last
                             payload word, each with three grants queued behind it, on which the
                             grant timing is checked while the report before is at the slicer or
                             on its way
@@ -273,12 +288,73 @@ refuse. The 1 to 2 receive cycles between the newest word and the first burst ho
 at once; with one that resolves late, the first burst could start on the held word, which zero-delay simulation
 cannot show.
 
+Payload tails and silent grants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second half of the ``nodelim`` run holds four phases.
+
+In the first, every port receives a burst whose payload ends with the delimiter or with its first bits, followed by
+a burst at the guard time whose window opened during that payload. Its first word of acquisition is the guard word,
+where one offset compares the end of the payload and the guard's silence (hard decision 1) against ``DELIM``:
+
+====  ========================  ==================  ==========================
+port  offset of the burst       bits of ``DELIM``   offset that compares
+      before                    ending the payload  within ``DELIM_THR``
+====  ========================  ==================  ==========================
+0     0                         32                  0
+1     0                         31                  1
+2     0                         30                  2
+3     0                         28                  4
+4     0                         27                  5
+5     31                        31                  0
+6     29                        29                  0
+7     30                        27                  3
+====  ========================  ==================  ==========================
+
+A hit there would tag the guard word first payload and lose the burst's own delimiter, which shows in its words and
+its report.
+
+In the second, ONU 102 is granted on every port (8 to 12 words) and sends nothing. ONU 103's window opens where
+102's payload would begin, and 103's preamble follows at the guard time after 102's payload. The window ends 102's
+acquisition, which reports no delimiter, and 103's burst is found under its own grant. The model opens a window up
+to nine words late, and an acquisition must start on silence to give one result, so 102's length is at least 8.
+The context of ONU 102 is read on ports 1 and 5 (valid bit 0, one burst without a delimiter).
+
+In the third, ports 0 and 4 receive five bursts of ONU 104 without a delimiter, each followed by bursts of ONUs 105
+and 106, so that every seed of 104 comes from SRAM with its valid bit clear. Its context must then read five bursts
+and five bursts without a delimiter.
+
+In the last, every port has a grant whose burst never comes, with ``MAX_ACQ`` of 200. ``ACQ`` is written with
+``MAX_ACQ`` of 18 forty words into the acquisition, and ``COUNT_B`` of every port is read 230 words after the
+window. The old limit ends the acquisition at word 200 and the new one where it applies, so either counts the burst,
+but an acquisition that runs on until its 8-bit count wraps (274 words) has not yet reported.
+
+Short resets
+~~~~~~~~~~~~
+
+The second half of both ``resets`` runs uses resets of an exact length, which the bench releases itself.
+
+A core reset of four clk_core cycles is made with every port idle and ``gnt_ready`` high, and each port is offered a
+grant from the first cycle after the release whose window opens at the first count. The grant may be refused until
+the receive side is up, or taken and kept, but its burst must run and report.
+
+Core resets of 4 to 11 cycles and then three rounds of receive resets of 4 to 10 cycles follow, one reset for
+every port and round. Each port runs two short bursts at the guard time, then has a pending grant whose burst never
+comes and two more queued behind it. Each reset falls from four words before to seven words after that pending
+grant's window, which spreads its first cycle over the word in which burst control takes the grant. No report is on
+its way to the top when a reset starts, so the model is exact. The RTL's assertions must not fire, and every check of
+the bench holds. A burst on every port follows the last round.
+
+A last core reset of four cycles carries a time load from the first cycle after the release. The load is taken only
+once ``ptm_ready`` rises on the fifth edge, ``PON_TIME`` then reads the loaded value and one burst on every port is
+stamped with it.
+
 Running outside sign-off
 ------------------------
 
 The runs build with Verilator from the repository root::
 
-    verilator --binary --timing -j 3 --timescale 1ns/1ps --top-module bmrx_tb -Mdir build/verif/obj \
+    verilator --binary --timing -Wno-fatal -j 3 --timescale 1ns/1ps --top-module bmrx_tb -Mdir build/verif/obj \
         rtl/bmrx_pkg.sv rtl/common/*.sv rtl/models/*.sv rtl/port/*.sv rtl/top/*.sv \
         rtl/bmrx_port.sv rtl/bmrx_top.sv tb/models/*.sv tb/bmrx_tb_rx.sv tb/bmrx_tb.sv
     build/verif/obj/Vbmrx_tb +test=workload +seed=1 +period_ns=0.709
