@@ -20,6 +20,8 @@ OP_RX_RST = 0x03
 OP_RX_REL = 0x04
 OP_HRST = 0x05
 OP_HREL = 0x06
+OP_CORE_PULSE = 0x07
+OP_RX_PULSE = 0x08
 OP_WRITE = 0x10
 OP_READ = 0x11
 OP_POLL = 0x13
@@ -76,7 +78,7 @@ class PortPlan:
         return self.bursts[-1] if self.bursts and self.bursts[-1]['segment'] == self.segment else None
 
     def burst(self, onu, length, preamble=20, at=None, guard=64, kind='normal', data_words=16, window=None,
-              offer=0, group=0, delim=None, errors=0, line=None, flips=(), decoys=(), pattern=None):
+              offer=0, group=0, delim=None, errors=0, line=None, flips=(), decoys=(), pattern=None, tail=()):
         prev = self.last()
         if at is None:
             at = prev['end_sample'] + guard
@@ -101,7 +103,11 @@ class PortPlan:
             for i in flips:
                 bits[i] ^= 1
             sections.append((bits, False))
-            sections.append((random_bits(self.rng, LANES * length), True))
+            payload = random_bits(self.rng, LANES * length)
+            # the payload may end with given bits, such as part of the delimiter
+            if tail:
+                payload[-len(tail):] = list(tail)
+            sections.append((payload, True))
         end = render(self.x, at, sections, line, self.rng)
         # a pattern replaces the preamble samples, lane by lane
         if pattern is not None:
@@ -175,6 +181,15 @@ class Case:
 
     def clear(self, word, port, which, data, resp=RESP_OKAY):
         self.act(word, 'clear', port=port, which=which, data=data, resp=resp)
+
+    def core_pulse(self, word, cycles, load=None):
+        # the bench holds core_rst_n low for exactly that many clk_core cycles and releases it itself
+        self.act(word, 'core_reset', cycles=cycles, load=load)
+        self.act(word + 3 + cycles // 2, 'core_release', load=load, pulse=True)
+
+    def rx_pulse(self, word, port, cycles):
+        self.act(word, 'rx_reset', port=port, cycles=cycles)
+        self.act(word + 2 + cycles, 'rx_release', port=port, pulse=True)
 
     def invalidate(self, word, port, onu):
         self.act(word, 'invalidate', port=port, onu=onu)
@@ -392,15 +407,22 @@ def host_expectations(case, base):
                     actions.append(ahb_read(word, REG_COUNT_B + 4 * p, h['count_b'][p]))
         elif act['op'] == 'clear':
             actions.append(clear_write(word, act))
+        elif act['op'] == 'core_reset' and act.get('cycles'):
+            load = act.get('load')
+            actions.append(dict(op='bench', word=word, code=OP_CORE_PULSE, a=act['cycles'], b=load or 0,
+                                c=0 if load is None else 1, timed=True))
         elif act['op'] == 'core_reset':
             actions.append(dict(op='bench', word=word, code=OP_CORE_RST, timed=True))
-        elif act['op'] == 'core_release':
+        elif act['op'] == 'core_release' and not act.get('pulse'):
             load = act.get('load')
             actions.append(dict(op='bench', word=word, code=OP_CORE_REL, a=load or 0, c=0 if load is None else 1,
                                 timed=True))
+        elif act['op'] == 'rx_reset' and act.get('cycles'):
+            actions.append(dict(op='bench', word=word, code=OP_RX_PULSE, port=act['port'], a=act['cycles'],
+                                timed=True))
         elif act['op'] == 'rx_reset':
             actions.append(dict(op='bench', word=word, code=OP_RX_RST, port=act['port'], timed=True))
-        elif act['op'] == 'rx_release':
+        elif act['op'] == 'rx_release' and not act.get('pulse'):
             actions.append(dict(op='bench', word=word, code=OP_RX_REL, port=act['port'], timed=True))
     actions.append(dict(op='bench', word=case.end_word, code=OP_END))
     order = {id(a): i for i, a in enumerate(actions)}
@@ -410,7 +432,8 @@ def host_expectations(case, base):
 
 
 # upper bounds of the bench's own time for each operation, in receive words
-DURATION = {OP_CORE_RST: 4, OP_CORE_REL: 1, OP_RX_RST: 4, OP_RX_REL: 3, OP_HRST: 2, OP_HREL: 2,
+DURATION = {OP_CORE_RST: 4, OP_CORE_REL: 1, OP_RX_RST: 4, OP_RX_REL: 3, OP_HRST: 2, OP_HREL: 2, OP_CORE_PULSE: 9,
+            OP_RX_PULSE: 15,
             OP_WRITE: 9, OP_READ: 9, OP_POLL: 36, OP_PON_READ: 9, OP_LOAD: 2, OP_LOAD_ON_REPORT: 0, OP_HOLD_END: 0,
             OP_MEET: 0, OP_FLOOD: 0, OP_END: 0}
 
@@ -748,7 +771,7 @@ def flags_hidden(case, seconds, onus):
 
 
 def case_nodelim():
-    case = Case('nodelim', words=960, seed=53)
+    case = Case('nodelim', words=3200, seed=53)
     rng = random.Random(53)
     # port 0: ONU 20 never written; no delimiter, then again by SRAM and by the partition
     plan = case.ports[0]
@@ -811,8 +834,78 @@ def case_nodelim():
         case.ctx_read(word, p, onu, tag=f'end{p}_{onu}')
         word += 85
     case.counters(word, tag='final', ports=range(4))
+
+    # the bench reads the counters one after the other, so no new report may land before the last one
+    end = nodelim_tails(case, max(quiet_after(case, 30), word + 8 * ACCESS_WORDS), rng)
+    end = max_acq_lowered(case, end)
+    case.words = end + 60
     case.end_word = case.words - 40
     return case
+
+
+# (boundary offset of the burst before, bits of the delimiter that end its payload): each payload's end meets the
+# guard's silence so that some offset of the next burst's first word of acquisition compares within DELIM_THR
+PAYLOAD_TAILS = [(0, 32), (0, 31), (0, 30), (0, 28), (0, 27), (31, 31), (29, 29), (30, 27)]
+
+
+def nodelim_tails(case, start, rng):
+    """Per port: a payload that ends with the delimiter or part of it, then a burst at the guard time; a grant whose
+    burst never comes, then the next ONU's burst where the schedule puts it; on ports 0 and 4 five bursts of one ONU
+    without a delimiter, each followed by two other ONUs, then a read of its context."""
+    for p, plan in enumerate(case.ports):
+        offset, bits = PAYLOAD_TAILS[p]
+        first = start + 3 * p
+        if p in (0, 4):
+            # the seed of every burst of ONU 104 comes from SRAM; the next window opens once its acquisition is over
+            at = first
+            for _ in range(5):
+                alone = plan.burst(104, 16, 16, at=at * LANES + rng.randrange(LANES), kind='nodelim', data_words=8)
+                begin = alone['start_sample'] // LANES
+                plan.burst(105, 16, 16, at=(begin + 68) * LANES + rng.randrange(LANES), window=begin + 48)
+                plan.burst(106, rng.randint(12, 20), 16)
+                at = plan.last()['end_sample'] // LANES + 30
+            first = at
+        plan.burst(100, rng.randint(12, 20), 16, at=first * LANES + offset, tail=delimiter_bits()[:bits])
+        plan.burst(101, rng.randint(12, 20), 16)
+
+        # ONU 102 stays silent; 103's window opens where 102's payload would begin, which ends that acquisition,
+        # and 103's preamble follows at the guard time after 102's payload. the model opens a window up to nine words
+        # late, so the preamble must not come sooner than that, which needs a length of 8 or more
+        window = plan.last()['end_sample'] // LANES + 30
+        length = rng.randint(8, 12)
+        payload = window + 4 + 16 + 1
+        plan.phantom(102, length, window)
+        plan.burst(103, rng.randint(12, 20), 16, at=(payload + length + 1) * LANES + rng.randrange(LANES),
+                   window=payload)
+    # the silent ONU's context on two ports while ports 0 and 4 still run
+    word = max(case.ports[p].last()['end_sample'] for p in (1, 5)) // LANES + 20
+    for p in (1, 5):
+        case.ctx_read(word, p, 102, tag=f'silent{p}')
+        word += 85
+    word = max(word, quiet_after(case, 20))
+    for p in (0, 4):
+        case.ctx_read(word, p, 104, tag=f'alone{p}')
+        word += 85
+    case.counters(word, tag='tails')
+    return word + ACCESS_WORDS * 2 * PORTS
+
+
+def max_acq_lowered(case, start):
+    """A grant whose burst never comes on every port, with MAX_ACQ of 200 lowered to 18 some 40 words into its
+    acquisition. The counters are read after 230 words, when the old or the new limit has ended it, but an
+    acquisition that runs on to 274 words has not."""
+    long = 2 | (4 << 4) | (4 << 8) | (200 << 16)
+    short = 2 | (4 << 4) | (4 << 8) | (18 << 16)
+    case.config(start, DELIM_DEFAULT, long)
+    window = start + 30
+    for plan in case.ports:
+        plan.phantom(107, 8, window, offer=start + 10)
+    case.config(window + 40, DELIM_DEFAULT, short)
+    case.counters(window + 230, tag='max_acq', which='b')
+    case.config(window + 330, DELIM_DEFAULT, ACQ_DEFAULT)
+    for plan in case.ports:
+        plan.burst(108, 16, 16, at=(window + 370 + plan.port) * LANES + 7, offer=window + 340)
+    return quiet_after(case, 20)
 
 
 def traffic_through(plan, word, onus, rng, tail=60):
@@ -829,7 +922,7 @@ def traffic_through(plan, word, onus, rng, tail=60):
 
 
 def case_resets():
-    case = Case('resets', words=2200, seed=61)
+    case = Case('resets', words=5200, seed=61)
     rng = random.Random(61)
     onus = [[rng.randrange(128) for _ in range(3)] for _ in range(PORTS)]
     for p, plan in enumerate(case.ports):
@@ -925,9 +1018,67 @@ def case_resets():
         plan.burst(onus[p][0], rng.randint(20, 30), 18, delim=delim)
     case.read(quiet_after(case, 10), REG_DELIM, delim)
     case.read(quiet_after(case, 10), REG_ACQ, acq)
+
+    # a four-cycle core reset with every port idle and a grant offered from the first cycle after the release,
+    # whose window opens at the first count (the bench's own count restarts at the release, so the window word lies
+    # after it)
+    core = quiet_after(case, 40)
+    case.core_pulse(core, 4)
+    for p, plan in enumerate(case.ports):
+        plan.cut(core)
+        plan.burst(onus[p][2], 20, 18, at=(core + 40 + p) * LANES + rng.randrange(LANES), window=core + 8,
+                   offer=core)
+        plan.burst(onus[p][0], 20, 18)
+    start = pulse_sweep(case, quiet_after(case, 30), rng)
+
+    # a four-cycle core reset with a time load from the first cycle after the release, then bursts stamped with it
+    core = start
+    case.core_pulse(core, 4, load=0x7FFFFF00)
+    case.pon_read(core + 20)
+    for p, plan in enumerate(case.ports):
+        plan.cut(core)
+        plan.burst(onus[p][1], 20, 18, at=(core + 60 + p) * LANES + rng.randrange(LANES), offer=core)
     case.words = quiet_after(case, 60)
     case.end_word = case.words - 40
     return case
+
+
+def pulse_sweep(case, start, rng):
+    """Core resets of 4 to 11 clk_core cycles, then receive resets of 4 to 10 receive cycles, each while ports run
+    short bursts at the guard time with grants queued. Each reset falls within a few words of a window that opens
+    on an idle port (the grant's burst never comes), so that over the ports and resets its first cycle meets the
+    word in which burst control takes the grant. No report is on its way to the top when a reset starts."""
+    onus = (110, 111, 112, 113, 114)
+
+    def traffic(plan, first, window):
+        plan.burst(onus[0], rng.randint(12, 14), 16, at=first * LANES + rng.randrange(LANES))
+        plan.burst(onus[1], rng.randint(12, 14), 16)
+        if window is None:
+            window = plan.last()['end_sample'] // LANES + 30
+        plan.phantom(onus[2], 8, window)
+        plan.phantom(onus[3], 8, window + 40)
+        plan.phantom(onus[4], 8, window + 80)
+        return window
+
+    core = start + 120
+    for k, cycles in enumerate(range(4, 12)):
+        for p, plan in enumerate(case.ports):
+            traffic(plan, core - 110 + 2 * p, core - ((3 * k + p) % 12 - 4))
+        case.core_pulse(core, cycles)
+        for plan in case.ports:
+            plan.cut(core)
+        core += 160
+
+    begin = core - 60
+    for r in range(3):
+        for p, plan in enumerate(case.ports):
+            window = traffic(plan, begin + 230 * r + 28 * p, None)
+            reset = window + (5 * r + 3 * p) % 12 - 4
+            case.rx_pulse(reset, p, 4 + (3 * r + p) % 7)
+            plan.cut(reset)
+    for plan in case.ports:
+        plan.burst(onus[0], 16, 16, at=(begin + 690 + 28 * plan.port) * LANES + rng.randrange(LANES))
+    return quiet_after(case, 30)
 
 
 def quiet_after(case, gap=30):
@@ -1143,13 +1294,14 @@ def case_reports():
     for group, word in ((1, 60), (2, 150), (3, 240)):
         simultaneous(case, word, group, rng, onus, length=24)
 
-    # a one-word burst right behind every payload, with no guard and no preamble, so that two bursts end two
-    # words apart and the partition holds two reports for the top
+    # a one-word burst right behind every payload, with no guard, so that two bursts end two or three words apart
+    # and the partition holds two reports for the top. behind a boundary offset other than 0 the delimiter would end
+    # in the first word of acquisition, where no hit counts, so odd ports put one word of preamble before it
     start = quiet_after(case, 20)
     for plan in case.ports:
         lane = 0 if plan.port % 2 == 0 else 3 + 4 * plan.port
         plan.burst(onus[plan.port][0], 24, 18, at=start * LANES + lane)
-        plan.burst(onus[plan.port][plan.port % 2], 1, 0, guard=0)
+        plan.burst(onus[plan.port][plan.port % 2], 1, plan.port % 2, guard=0)
 
     # one-word acquisitions without a delimiter, as fast as the reports can leave
     quiet = quiet_after(case)
@@ -1165,9 +1317,10 @@ def case_reports():
                    offer=quiet + 280)
         plan.burst(onus[plan.port][1], 20, 18)
 
-    # windows that open with the payload of the burst before, the earliest that the interface allows, or from one
-    # word before to four words after its last payload word, so that the pending slot frees while that burst's
-    # report is at the slicer or on its way to the top; three grants are queued behind each
+    # windows that open early in the payload of the burst before, or from one word before to four words after its
+    # last payload word, so that the pending slot frees while that burst's report is at the slicer or on its way to
+    # the top; three grants are queued behind each. a window that opened before the boundary would end that burst
+    # without a delimiter, so the earliest one stays clear of the model's early opening
     start = quiet_after(case, 20)
     for plan in case.ports:
         spare = [onu for onu in range(128) if onu not in onus[plan.port]]
@@ -1177,7 +1330,7 @@ def case_reports():
             prev = plan.last()
             last = (prev['end_sample'] - 1) // LANES
             shift = (i + plan.port) % 7
-            window = prev['payload_word'] if shift == 6 else last + shift - 1
+            window = prev['payload_word'] + WINDOW_EARLY + 1 if shift == 6 else last + shift - 1
             plan.burst(behind[(i + 1) % 3], 16, 16, at=(last + 26) * LANES + rng.randrange(LANES), window=window)
         for i in range(3):
             plan.burst(behind[(i + 8) % 3], rng.randint(16, 24), 16)
