@@ -17,6 +17,8 @@ module port_reset_ctl (
   logic [3:0] xing_delay;
   logic       core_rst_state;
   logic       rx_rst_seen;
+  logic       pin_rst_seen;
+  logic       pin_rst_state;
 
   // receive side
   bmrx_rst_sync u_pin_rst_sync (
@@ -76,8 +78,27 @@ module port_reset_ctl (
     end
   end
 
+  // the pin has a synchronizer of its own here, because the path through the receive side takes up to 8.6 ns,
+  // longer than a four-cycle receive reset. its state is held until the receive side is seen in reset, so the two
+  // paths overlap and the release still follows the receive side alone.
+  bmrx_rst_sync u_pin_core_sync (
+    .clk       (clk_core),
+    .rst_n_raw (rx_rst_n),
+    .rst       (pin_rst_seen)
+  );
+
   always_ff @(posedge clk_core) begin
-    core_xing_rst <= core_rst_state | rx_rst_seen;
+    if (!core_rst_n) begin
+      pin_rst_state <= 1'b0;
+    end else if (pin_rst_seen) begin
+      pin_rst_state <= 1'b1;
+    end else if (rx_rst_seen) begin
+      pin_rst_state <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    core_xing_rst <= core_rst_state | pin_rst_seen | pin_rst_state | rx_rst_seen;
     rx_active <= ~core_xing_rst;
   end
 
