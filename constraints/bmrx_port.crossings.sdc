@@ -88,8 +88,9 @@ proc bound_held_skew {limit toggle_pins data_pins} {
   }
 }
 
-# raw receive reset into its synchronizer, 350 ps here and 250 ps in the top's wire
+# raw receive reset into its synchronizers on both clocks, 350 ps here and 250 ps in the top's wire
 bound_crossing 350 [get_ports rx_rst_n] [rtl_data_pins u_reset_ctl.u_pin_rst_sync.stage1_n*]
+bound_crossing 350 [get_ports rx_rst_n] [rtl_data_pins u_reset_ctl.u_pin_core_sync.stage1_n*]
 
 # PON count in Gray code from the top's register, 350 ps here and 250 ps in the top
 bound_crossing 350 [get_ports ptm_gray*] [rtl_data_pins u_time_sync.u_time_sync.stage1*]
