@@ -68,7 +68,7 @@ load_ff = 5
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n"]
-reason = "raw receive reset pin into a plain two-flop synchronizer"
+reason = "raw receive reset pin into a plain two-flop synchronizer on each clock, one for the receive side and one that holds the core halves of the crossings"
 
 [[crossing]]
 scheme = "synchroniser"
