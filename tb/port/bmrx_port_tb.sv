@@ -148,10 +148,12 @@ module bmrx_port_tb;
   logic [127:0] expect_ctx [MAX_REPORTS];
   logic expect_delim [MAX_REPORTS];
   longint expect_stamp_edge [MAX_REPORTS];
-  longint expect_end_edge [MAX_REPORTS];
   int expect_count;
   int taken;
   longint taken_edge [MAX_REPORTS];
+  int grants_since_reset;
+  int reports_since_reset;
+  longint report_edge_since_reset [MAX_REPORTS];
   int stamp_min;
   int stamp_max;
 
@@ -358,6 +360,8 @@ module bmrx_port_tb;
     n = taken;
     taken_edge[n] = k;
     taken++;
+    report_edge_since_reset[reports_since_reset] = k;
+    reports_since_reset++;
     if (n >= expect_count) begin
       fail($sformatf("report %0d (onu %0d flags %h) beyond the %0d expected", n, onu, flags, expect_count));
       return;
@@ -397,7 +401,6 @@ module bmrx_port_tb;
 
   always @(negedge clk_core) begin
     longint k;
-    int finished;
     k = core_edges;
     if (directed && core_rst_n === 1'b1 && compare_from >= 0 && k > compare_from + 2) begin
       // transfers at the edge just passed
@@ -409,6 +412,7 @@ module bmrx_port_tb;
         end
       end
       if (seed_valid_prev && seed_ready_prev) begin
+        grants_since_reset++;
         if (seed_forward_after[seed_index] > 0 && !seed_forwarded) begin
           fail($sformatf("seed %0d taken before the top forwarded its context", seed_index));
         end
@@ -437,14 +441,18 @@ module bmrx_port_tb;
       if (rx_active !== 1'b1 && (seed_ready !== 1'b0 || cfg_ready !== 1'b0)) begin
         fail($sformatf("seed_ready %b cfg_ready %b while rx_active is %b", seed_ready, cfg_ready, rx_active));
       end
-      finished = 0;
-      for (int n = 0; n < expect_count; n++) begin
-        if (expect_end_edge[n] + 16 <= rx_edges) begin
-          finished++;
+      if (seed_ready === 1'b1) begin
+        int settled;
+        settled = 0;
+        for (int n = 0; n < reports_since_reset; n++) begin
+          if (report_edge_since_reset[n] <= k - 2) begin
+            settled++;
+          end
         end
-      end
-      if (finished - taken >= 2 && seed_ready !== 1'b0) begin
-        fail($sformatf("seed_ready high with %0d finished bursts whose reports wait", finished - taken));
+        if (settled < grants_since_reset - 2) begin
+          fail($sformatf("seed_ready high after %0d grants with %0d of their reports taken two cycles before",
+                         grants_since_reset, settled));
+        end
       end
 
       // next seed, forwarded or dropped while it waits
@@ -476,6 +484,12 @@ module bmrx_port_tb;
         cfg_valid = 1'b1;
         cfg_data = cfg_of[cfg_index];
       end
+    end
+
+    // every grant reports once, unless a reset drops it, and the reset clears the partition's counts too
+    if (directed && rx_active !== 1'b1) begin
+      grants_since_reset = 0;
+      reports_since_reset = 0;
     end
 
     if (directed) begin
@@ -525,9 +539,9 @@ module bmrx_port_tb;
     $fclose(fd);
     fd = open_stream("expect_reports.hex");
     expect_count = 0;
-    while ($fscanf(fd, "%h %h %h %h %h %h %h\n", expect_onu[expect_count], expect_flags[expect_count],
+    while ($fscanf(fd, "%h %h %h %h %h %h\n", expect_onu[expect_count], expect_flags[expect_count],
                    expect_state_valid[expect_count], expect_ctx[expect_count], expect_delim[expect_count],
-                   expect_stamp_edge[expect_count], expect_end_edge[expect_count]) == 7) begin
+                   expect_stamp_edge[expect_count]) == 6) begin
       expect_count++;
     end
     $fclose(fd);

@@ -19,8 +19,8 @@ RESET_CYCLES = 16
 SILENT_LEAD = 20
 MASK32 = 0xFFFFFFFF
 
-# seed_ready is high once the older report was taken two core cycles before, so a waiting seed transfers on the
-# third core edge after that report's transfer at the latest
+# seed_ready needs the report of every grant but the two latest taken two core cycles before, so a seed that waits
+# on one transfers on the third core edge after that report's transfer
 SEED_READY_EDGES = 3
 
 
@@ -189,8 +189,7 @@ class Run:
             delim = report.flags & 1
             stamp_edge = base + report.stamp_word if delim else 0
             ctx = pack_ctx(report.state if report.state_valid else None, report.stats)
-            self.reports.append((report.onu, report.flags, int(report.state_valid), ctx, delim, stamp_edge,
-                                 base + report.end_word))
+            self.reports.append((report.onu, report.flags, int(report.state_valid), ctx, delim, stamp_edge))
             self.note.append(f"report onu {report.onu} flags {report.flags:x} state {int(report.state_valid)} "
                              f"end word {report.end_word} count {count_at(report.stamp_word) if delim else 0:08x}")
 
@@ -240,7 +239,7 @@ class Run:
             f"{s[10]:032x} {s[11]:x} {s[12]:x}\n" for s in self.seeds))
         (folder / "configs.hex").write_text("".join(f"{k:x} {data:013x}\n" for k, data in self.configs))
         (folder / "expect_reports.hex").write_text("".join(
-            f"{r[0]:x} {r[1]:x} {r[2]:x} {r[3]:032x} {r[4]:x} {r[5]:x} {r[6]:x}\n" for r in self.reports))
+            f"{r[0]:x} {r[1]:x} {r[2]:x} {r[3]:032x} {r[4]:x} {r[5]:x}\n" for r in self.reports))
         return folder
 
 
@@ -254,6 +253,11 @@ def stats_of(seed):
     rng = random.Random(seed)
     return Stats(rng.randint(1, 900), rng.randint(1, 500), rng.randint(0, 200), rng.randint(0, 255),
                  rng.randint(0, 3000))
+
+
+def waits_on(grant):
+    # grant n of a segment waits on the report of grant n - 3, given from 1 as gate_report is
+    return grant - 2
 
 
 def three_waiting(toggle, onus, pon_start, seed, seed_ready_edges):
@@ -273,7 +277,7 @@ def three_waiting(toggle, onus, pon_start, seed, seed_ready_edges):
         Offer(onus[0], 12, bursts[0], offer_word=0),
         Offer(onus[1], 20, bursts[1], offer_word=1, ctx_valid=True, state=state_of(seed), stats=stats_of(seed)),
         Offer(onus[2], 28, bursts[2], offer_word=2),
-        Offer(onus[3], 16, bursts[3], offer_word=release - 40, gate_report=2, gate_within=seed_ready_edges),
+        Offer(onus[3], 16, bursts[3], offer_word=release - 40, gate_report=waits_on(3), gate_within=seed_ready_edges),
         Offer(onus[4], 10, bursts[4], offer_word=release - 30),
     ]
     segment.ready = [(low_from, 0)]
