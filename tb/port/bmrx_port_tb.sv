@@ -86,6 +86,7 @@ module bmrx_port_tb;
   real period_ns;
   bit directed;
   longint core_first_ps;
+  longint core_shift_ps;
   longint core_period_ps;
   longint end_ps;
   int errors;
@@ -247,7 +248,7 @@ module bmrx_port_tb;
 
   initial begin
     wait (core_period_ps > 0);
-    #(core_first_ps);
+    #(core_first_ps + core_shift_ps);
     forever begin
       clk_core = 1'b1;
       #(core_period_ps - core_period_ps / 2);
@@ -572,6 +573,9 @@ module bmrx_port_tb;
     end
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.709;
+    end
+    if (!$value$plusargs("core_shift_ps=%d", core_shift_ps)) begin
+      core_shift_ps = 0;
     end
     directed = test.len() > 8 && test.substr(0, 7) == "directed";
     params_file = open_stream("params.hex");

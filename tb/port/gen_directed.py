@@ -302,6 +302,28 @@ def pon_crossing(bit, onus, seed):
     return segment
 
 
+def coinciding_ends(seed):
+    # burst 1 ends in the receive cycle that starts burst 2, while burst 0's report waits and grant 3 is offered, so
+    # the slot frees in the cycle in which a second report starts to wait
+    segment = Segment(words=420, pon_start=0x00100000, seed=seed)
+    bursts = [Burst(5, 12, 40), Burst(9, 40, 110), Burst(5, 12, 180), Burst(9, 16, 330)]
+    segment.bursts = bursts
+    segment.offers = [
+        Offer(5, 12, bursts[0], offer_word=0),
+        Offer(9, 40, bursts[1], offer_word=1, ctx_valid=True, state=state_of(seed), stats=stats_of(seed)),
+        Offer(5, 12, bursts[2], offer_word=2),
+        Offer(9, 16, bursts[3], offer_word=150),
+    ]
+    segment.ready = [(0, 1), (50, 0), (250, 1)]
+    return segment
+
+
+def run_crossing():
+    run = Run("directed_xing")
+    run.add(coinciding_ends(61))
+    return run
+
+
 def run_reports(seed_ready_edges):
     run = Run("directed_reports")
     run.add(three_waiting(False, [5, 9, 5, 9, 5], 0x000001F0, 11, seed_ready_edges))
@@ -383,7 +405,7 @@ def main():
     parser.add_argument("--seed-ready-edges", type=int, default=SEED_READY_EDGES,
                         help="latest core edge, counted from a report's transfer, for a seed that waits on it")
     args = parser.parse_args()
-    for run in (run_reports(args.seed_ready_edges), run_seeds()):
+    for run in (run_reports(args.seed_ready_edges), run_seeds(), run_crossing()):
         folder = run.write(ROOT / args.out)
         print(f"{run.name}: {len(run.seeds)} seeds, {len(run.reports)} reports, {folder}")
         if args.notes:
