@@ -442,11 +442,12 @@ module bmrx_port_tb;
       if (rx_active !== 1'b1 && (seed_ready !== 1'b0 || cfg_ready !== 1'b0)) begin
         fail($sformatf("seed_ready %b cfg_ready %b while rx_active is %b", seed_ready, cfg_ready, rx_active));
       end
+      // a report transferred at edge t counts for a seed transferred from edge t + 2
       if (seed_ready === 1'b1) begin
         int settled;
         settled = 0;
         for (int n = 0; n < reports_since_reset; n++) begin
-          if (report_edge_since_reset[n] <= k - 2) begin
+          if (report_edge_since_reset[n] <= k - 1) begin
             settled++;
           end
         end

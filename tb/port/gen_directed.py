@@ -20,8 +20,8 @@ SILENT_LEAD = 20
 MASK32 = 0xFFFFFFFF
 
 # seed_ready needs the report of every grant but the two latest taken two core cycles before, so a seed that waits
-# on one transfers on the third core edge after that report's transfer
-SEED_READY_EDGES = 3
+# on one transfers on the second core edge after that report's transfer
+SEED_READY_EDGES = 2
 
 
 def core_edge_ps(k):
@@ -381,7 +381,7 @@ def run_seeds():
     ]
     segment.rx_reset = (190, 12)
     # the configuration is offered during the reset, so it waits for cfg_ready
-    segment.configs.append((193, 230, last))
+    segment.configs.append((196, 230, last))
     segment.ready = [(0, 1)]
     run.add(segment)
 

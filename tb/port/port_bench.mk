@@ -27,10 +27,10 @@ port-bench:
 	  printf '%-18s %s\n' $$run "$${result:-no result}"; test "$$result" = "BENCH PASS" || failed=1; \
 	done; exit $$failed
 
-# crossing runs, with tb/port/xing/bmrx_sync.sv in place of the RTL's synchronizer: 13 phases of clk_core with the
-# seed transfer's acknowledge and allow at 50 and 350 ps, then PORT_XING_DRAWS draws of every delay, each at the next
-# phase
-PORT_XING_RUNS := directed_xing
+# crossing runs, with tb/port/xing/bmrx_sync.sv in place of the RTL's synchronizer: each directed run at 13 phases of
+# clk_core with the seed transfer's acknowledge and allow at 50 and 350 ps, then PORT_XING_DRAWS draws of every delay,
+# each at the next phase
+PORT_XING_RUNS := directed_xing directed_reports directed_seeds
 PORT_XING_DRAWS ?= 65
 PORT_XING_SOURCES = rtl/bmrx_pkg.sv $(filter-out rtl/common/bmrx_sync.sv,$(wildcard rtl/common/*.sv)) \
   tb/port/xing/bmrx_sync.sv rtl/models/*.sv rtl/port/*.sv rtl/bmrx_port.sv tb/models/*.sv tb/port/bmrx_port_tb.sv
@@ -46,7 +46,8 @@ port-xing:
 	  for phase in $$(seq 0 12); do \
 	    $(PORT_TB_BUILD)/xing/Vbmrx_port_tb +test=$$run +period_ns=0.709 +core_shift_ps=$$(( phase * 709 / 13 )) \
 	      +xing_ps_u_seed_xfer.u_ack_sync=50 +xing_ps_u_seed_xfer.u_allow_sync=350 > $(PORT_TB_BUILD)/xing_$$run.log; \
-	    grep -q '^BENCH PASS' $(PORT_TB_BUILD)/xing_$$run.log || { fixed=$$(( fixed + 1 )); grep -m 1 '^ERROR' $(PORT_TB_BUILD)/xing_$$run.log; }; \
+	    grep -q '^BENCH PASS' $(PORT_TB_BUILD)/xing_$$run.log || { fixed=$$(( fixed + 1 )); \
+	      test $$fixed = 1 && grep -m 1 '^ERROR' $(PORT_TB_BUILD)/xing_$$run.log; }; \
 	  done; \
 	  for draw in $$(seq 1 $(PORT_XING_DRAWS)); do \
 	    $(PORT_TB_BUILD)/xing/Vbmrx_port_tb +test=$$run +period_ns=0.709 +core_shift_ps=$$(( draw % 13 * 709 / 13 )) \
