@@ -296,18 +296,21 @@ The partition is signed off with its own testbench, ``bmrx_port_tb``, in which `
 every input pin is driven by the bench. Ten runs replay port 0 of the top's runs at the partition's pins, cycle for
 cycle, and two directed runs build the cases that the top never makes: reports that wait in the partition, stamps at
 high PON counts, seed freshness and configuration at the pins. The replays keep the partition's power figure and
-its coverage of ordinary traffic, and the directed runs are judged against the reference model.
+its coverage of ordinary traffic, and the directed runs are judged against the reference model. A third directed
+run, ``directed_xing``, is run outside the sign-off with a model of the crossings (Crossing runs).
 
-============================  ==========================================================================
-file                          contents
-============================  ==========================================================================
-``tb/port/bmrx_port_tb.sv``   clocks and resets, the partition as ``dut``, replay of the input streams,
-                              seed, configuration and ``rpt_ready`` drivers of the directed runs, checks
-``tb/port/port_record.sv``    recording wrapper around ``bmrx_tb``, compiled by the recorder alone
-``tb/port/record_port.py``    runs the top's bench with the wrapper in the simulator and writes the replays
-``tb/port/gen_directed.py``   builds the directed cases and their expected reports with ``PortPath``
-``tb/port/port_bench.mk``     ``port-record``, ``port-directed``, ``port-vectors`` and ``port-bench``
-============================  ==========================================================================
+==============================  ==========================================================================
+file                            contents
+==============================  ==========================================================================
+``tb/port/bmrx_port_tb.sv``     clocks and resets, the partition as ``dut``, replay of the input streams,
+                                seed, configuration and ``rpt_ready`` drivers of the directed runs, checks
+``tb/port/port_record.sv``      recording wrapper around ``bmrx_tb``, compiled by the recorder alone
+``tb/port/record_port.py``      runs the top's bench with the wrapper in the simulator and writes the replays
+``tb/port/gen_directed.py``     builds the directed cases and their expected reports with ``PortPath``
+``tb/port/xing/bmrx_sync.sv``   crossing model of the synchronizer, compiled by ``port-xing`` alone
+``tb/port/port_bench.mk``       ``port-record``, ``port-directed``, ``port-vectors``, ``port-bench`` and
+                                ``port-xing``
+==============================  ==========================================================================
 
 Replays
 ~~~~~~~
@@ -389,33 +392,65 @@ Checks of the directed runs:
   the end of the delimiter lies in -1 to +3. A report that the model does not give, or one that is missing at the
   end of the run, fails, as does a burst cut by the receive reset that still reports.
 * While ``rpt_valid`` is high and the report is not taken, ``rpt_*`` hold their values.
-* ``seed_ready`` is low in every cycle in which two or more bursts have ended, 16 receive cycles after their last
-  word reached the pins, with their reports not taken.
-* A seed that waits on a report is taken after that report's transfer, and no later than a given clk_core edge
-  after it (``--seed-ready-edges``).
+* ``seed_ready`` keeps the interface's rule (Partition ``bmrx_port``). Whenever it is high, the top has taken the
+  report of every grant that the partition has taken except the two latest, each on a clk_core edge at least two
+  edges before the one that a seed would transfer on. Grants and reports are counted at the pins from the last
+  cycle in which ``rx_active`` was low, because a receive reset drops the grants that have not reported.
+* A seed that waits on a report is taken no later than the second clk_core edge after that report's transfer.
+  With the check above, that is exactly the second edge.
 * A forwarded seed must be taken after its context changed. ``seed_ready`` and ``cfg_ready`` are low while
   ``rx_active`` is low. Every seed and configuration is taken by the end of the run.
 
 The runs print ``FIGURE stamp_offset_min``, ``FIGURE stamp_offset_max`` (the stamp minus the PON count, 0 and 1
 in both runs) and ``FIGURE seed_wait_max_cycles``.
 
-The interface gives ``seed_ready`` high once the older reports were taken two clk_core cycles before, so a seed that
-waits on the second of three reports must be taken by the third clk_core edge after that report's transfer. The
-partition takes it on the seventh in both segments, because the transfer crosses to the receive side and the
-permission crosses back. ``directed_reports`` fails on this check with the bound of 3 that the committed vectors
-carry (``seed 3 taken 7 core edges after report 1, allowed 3``, and the same for seed 8 after report 6). This is a
-listed miss of release 2.0.1 (``signoff/pending``): the RTL does not change in this release, and the fix, in the
-RTL or in the interface's rule, is the next functional change. The generator's ``--seed-ready-edges`` option
-(``PORT_SEED_READY_EDGES``) writes the same cases with another bound; with 10 the run passes, which the coverage and
-mutant figures below need.
+In each three-reports segment of ``directed_reports`` the fourth seed is offered while the three reports wait.
+Three grants have been taken, so it waits on the first report, and the partition takes it on the second clk_core
+edge after that report's transfer (``seed 3 taken 2 core edges after report 0``, and the same for seed 8 after
+report 5).
+
+Crossing runs
+~~~~~~~~~~~~~
+
+In a zero-delay simulation every synchronizer passes its input on in exactly two edges, so two bits that change on
+one ``rx_clk`` edge always reach the core side on the same clk_core edge, and a decision that reads both can't go
+wrong. ``make port-xing`` builds the bench with ``tb/port/xing/bmrx_sync.sv`` in place of the RTL's synchronizer.
+Each instance sees its input after a delay of its own between 0 and 600 ps, the constraints' maximum for these
+paths, and a bit that changes in the 20 ps before an edge may resolve either way. Both are drawn from
+``+xing_seed``, so a run is repeatable. ``+xing_ps_<parent>.<instance>=PS`` sets one delay (for example
+``+xing_ps_u_seed_xfer.u_ack_sync=50``), and the bench's ``+core_shift_ps`` delays clk_core against the receive
+side.
+
+``directed_xing`` ends a burst in the receive cycle that starts the pending grant, while the report of the burst
+before waits and the next grant is offered, so the pending slot frees in the cycle in which a second report starts
+to wait. The target runs each of the three directed runs at 13 phases of clk_core, in steps of 709/13 ps, with the
+seed transfer's synchronizers of the free slot's acknowledge (``u_ack_sync``) and of ``allow`` (``u_allow_sync``) at
+50 and 350 ps, and then with 65 draws of every delay (``PORT_XING_DRAWS``), each at the next phase. It fails if any
+run fails, and takes about 16 s, 15 of them to build the bench. The checks are those of the directed runs.
+
+====================  =====================  ========================  ==========
+run                   RTL                    50 and 350 ps, 13 phases  65 draws
+====================  =====================  ========================  ==========
+``directed_xing``     release 2.0.1          6 fail                    5 fail
+``directed_xing``     mended seed transfer   all pass                  all pass
+``directed_reports``  release 2.0.1          13 fail                   65 fail
+``directed_reports``  mended seed transfer   all pass                  all pass
+``directed_seeds``    both                   all pass                  all pass
+====================  =====================  ========================  ==========
+
+On the RTL of release 2.0.1 every failing ``directed_xing`` run stops at ``seed_ready high after 3 grants with 0 of
+their reports taken two cycles before``. The free slot's acknowledge reaches the core side a clk_core cycle before
+``allow`` falls, and the fourth seed is taken while the first report still waits. With the two delays equal the
+run passes at all 13 phases. ``directed_reports`` fails there in every run on the bound of the waiting seed. The
+mended seed transfer counts grants against reports on the core side and has no ``allow``, so its setting is unused.
 
 Results
 ~~~~~~~
 
-The sign-off's bench, coverage and mutant groups (``--only lock,design,bench,coverage,mutants -j 3``, run b05) and
-its gate-level and power groups (runs b06 and b07) were run on this testbench with the directed vectors written with
-``PORT_SEED_READY_EDGES=10``. The draw is that of the partition's earlier sign-off, since the RTL is unchanged. The
-release run's own power figure is in the record of run s15.
+The figures below are those of release 2.0.1's RTL and bench: the sign-off's bench, coverage and mutant groups
+(``--only lock,design,bench,coverage,mutants -j 3``, run b05) and its gate-level and power groups (runs b06 and
+b07), with the bound on the waiting seed relaxed to 10 clk_core edges so that every run passed on that RTL. They
+have not been taken on the present RTL and bench. The release run's own power figure is in the record of run s15.
 
 ============================  ======================  ======================
 figure                        top's bench at port 0   partition testbench
@@ -455,8 +490,12 @@ wrong input                                     first message                   
 ==============================================  ==========================================  ==========================
 mutant 21                                       ``report 8 (onu 3): stamp 0000017c, count   ``directed_reports``
                                                 2000017c at the delimiter's end``
-mutant 102                                      ``seed_ready high with 2 finished bursts    ``directed_reports``
-                                                whose reports wait``
+2.0.1's RTL, crossing model at 50 and 350 ps    ``seed_ready high after 3 grants with 0     ``directed_xing``
+                                                of their reports taken two cycles before``
+release 2.0.1's RTL                             ``seed 3 taken 47 core edges after report   ``directed_reports``
+                                                0, allowed 2``
+the mended count taking reports an edge early   ``seed_ready high after 3 grants with 0     ``directed_reports``,
+                                                of their reports taken two cycles before``  ``directed_xing``
 ``seed_inval`` held at 0 in the seed bus        ``report 4: onu 33 flags d ...``,           ``directed_seeds``
                                                 expected flags 7
 ``seed_ctx_valid`` held at 1 in the seed bus    ``report 3: onu 71 flags d ...``            both
@@ -476,9 +515,9 @@ a bit of a recorded output or report            ``outputs e591759cbbd, expected 
 Running outside sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make port-bench`` builds the bench with Verilator and runs the twelve runs, and ``make port-vectors`` writes all
-vectors again. ``+cases=DIR`` reads the vectors from another folder and ``+all_errors`` prints every mismatch
-rather than the first 20. In the sign-off's bench group the twelve runs took 1.14 s together, 0.82 s of it in the
+``make port-bench`` builds the bench with Verilator and runs the twelve runs, ``make port-xing`` runs the crossing
+runs, and ``make port-vectors`` writes all vectors again. ``+cases=DIR`` reads the vectors from another folder and
+``+all_errors`` prints every mismatch rather than the first 20. In the sign-off's bench group the twelve runs took 1.14 s together, 0.82 s of it in the
 hold run.
 
 Mutants and coverage
@@ -488,10 +527,8 @@ The sign-off draws its mutants at each level and runs that level's twelve runs a
 at the top and the partition testbench at the partition. The RTL is that of release 2.0, so the draw is the same
 as in run s14. The figures below come from the sign-off's bench, coverage and mutant groups (``--only
 lock,design,bench,coverage,mutants``), run b04 at the top (1,084 s for the mutants) and run b05 at the partition.
-The partition's coverage and mutant checks need every run to pass, so run b05 used the directed vectors written
-with the ``seed_ready`` bound at 10 clk_core edges (``make port-directed PORT_SEED_READY_EDGES=10``). With the
-committed bound of 3, ``directed_reports`` fails (Partition testbench) and the sign-off cannot judge either check,
-which ``signoff/pending`` lists.
+The partition's coverage and mutant checks need every run to pass, so run b05 used directed vectors with the bound
+on the waiting seed relaxed to 10 clk_core edges, which release 2.0.1's RTL needed.
 
 =========  ==============  =======================================  ============  ====
 level      draw            release 2.0 (run s14, top's bench)       2.0.1         bar

@@ -260,7 +260,7 @@ def waits_on(grant):
     return grant - 2
 
 
-def three_waiting(toggle, onus, pon_start, seed, seed_ready_edges):
+def three_waiting(toggle, onus, pon_start, seed):
     # three bursts end behind a report that the top does not take, then the reports leave one at a time
     segment = Segment(words=2300, pon_start=pon_start, seed=seed)
     at = 60
@@ -277,7 +277,7 @@ def three_waiting(toggle, onus, pon_start, seed, seed_ready_edges):
         Offer(onus[0], 12, bursts[0], offer_word=0),
         Offer(onus[1], 20, bursts[1], offer_word=1, ctx_valid=True, state=state_of(seed), stats=stats_of(seed)),
         Offer(onus[2], 28, bursts[2], offer_word=2),
-        Offer(onus[3], 16, bursts[3], offer_word=release - 40, gate_report=waits_on(3), gate_within=seed_ready_edges),
+        Offer(onus[3], 16, bursts[3], offer_word=release - 40, gate_report=waits_on(3), gate_within=SEED_READY_EDGES),
         Offer(onus[4], 10, bursts[4], offer_word=release - 30),
     ]
     segment.ready = [(low_from, 0)]
@@ -324,10 +324,10 @@ def run_crossing():
     return run
 
 
-def run_reports(seed_ready_edges):
+def run_reports():
     run = Run("directed_reports")
-    run.add(three_waiting(False, [5, 9, 5, 9, 5], 0x000001F0, 11, seed_ready_edges))
-    run.add(three_waiting(True, [17, 17, 17, 3, 17], 0x1FFFFE00, 12, seed_ready_edges))
+    run.add(three_waiting(False, [5, 9, 5, 9, 5], 0x000001F0, 11))
+    run.add(three_waiting(True, [17, 17, 17, 3, 17], 0x1FFFFE00, 12))
     for bit, seed in ((29, 21), (30, 22), (31, 23), (32, 24)):
         run.add(pon_crossing(bit, [40 + bit, 90, 40 + bit], seed))
     return run
@@ -402,10 +402,8 @@ def main():
     parser = argparse.ArgumentParser(description="directed cases of the partition's bench, from the model")
     parser.add_argument("--out", default="tests/cases/port")
     parser.add_argument("--notes", action="store_true")
-    parser.add_argument("--seed-ready-edges", type=int, default=SEED_READY_EDGES,
-                        help="latest core edge, counted from a report's transfer, for a seed that waits on it")
     args = parser.parse_args()
-    for run in (run_reports(args.seed_ready_edges), run_seeds(), run_crossing()):
+    for run in (run_reports(), run_seeds(), run_crossing()):
         folder = run.write(ROOT / args.out)
         print(f"{run.name}: {len(run.seeds)} seeds, {len(run.reports)} reports, {folder}")
         if args.notes:

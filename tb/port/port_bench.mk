@@ -10,9 +10,8 @@ port-record:
 	$(PYTHON) tb/port/record_port.py --simulator '$(SIM_NETLIST_RUN)' --work $(PORT_TB_BUILD)/record \
 	  --jobs $(PORT_RECORD_JOBS) $(PORT_RUNS)
 
-# PORT_SEED_READY_EDGES replaces the interface's bound on a seed that waits on a report (3 core edges)
 port-directed:
-	$(PYTHON) tb/port/gen_directed.py $(if $(PORT_SEED_READY_EDGES),--seed-ready-edges $(PORT_SEED_READY_EDGES))
+	$(PYTHON) tb/port/gen_directed.py
 
 port-vectors: port-record port-directed
 
@@ -54,6 +53,7 @@ port-xing:
 	      +xing_seed=$$draw > $(PORT_TB_BUILD)/xing_$$run.log; \
 	    grep -q '^BENCH PASS' $(PORT_TB_BUILD)/xing_$$run.log || drawn=$$(( drawn + 1 )); \
 	  done; \
-	  printf '%-18s %s\n' $$run "50 and 350 ps: $$fixed of 13 phases failed, drawn delays: $$drawn of $(PORT_XING_DRAWS) failed"; \
+	  printf '%-18s 50 and 350 ps: %s of 13 phases failed, drawn delays: %s of %s failed\n' \
+	    $$run $$fixed $$drawn $(PORT_XING_DRAWS); \
 	  test $$(( fixed + drawn )) = 0 || failed=1; \
 	done; exit $$failed
