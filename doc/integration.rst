@@ -561,11 +561,6 @@ high.
 Open items
 ----------
 
-* The partition's ``seed_ready`` misses its interface rule when three reports wait in the partition: a seed that
-  waits on the second of them is taken 7 clk_core edges after that report's transfer, where the rule (Partition
-  ``bmrx_port``) allows 3. The top never holds ``rpt_ready`` low long enough to make the case, so ``bmrx_top`` is
-  not affected, but a different top that holds reports back must allow for the longer wait until the next release
-  (Verification notes, Partition testbench).
 * The timing views were compared with flat timing at two operating points only (0 ps with 5 fF, 40 ps with 20 fF).
   Elsewhere their tables carry the writer's own slopes with the same guard bands.
 * Every figure that involves ``fakeregfile_128x64`` is an estimate: the SRAM has one typical timing model, taken at
