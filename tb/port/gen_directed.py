@@ -19,9 +19,9 @@ RESET_CYCLES = 16
 SILENT_LEAD = 20
 MASK32 = 0xFFFFFFFF
 
-# seed_ready is high once the older report was taken two core cycles before, so a waiting seed transfers on the
-# third core edge after that report's transfer at the latest
-SEED_READY_EDGES = 3
+# seed_ready needs the report of every grant but the two latest taken two core cycles before, so a seed that waits
+# on one transfers on the second core edge after that report's transfer
+SEED_READY_EDGES = 2
 
 
 def core_edge_ps(k):
@@ -189,8 +189,7 @@ class Run:
             delim = report.flags & 1
             stamp_edge = base + report.stamp_word if delim else 0
             ctx = pack_ctx(report.state if report.state_valid else None, report.stats)
-            self.reports.append((report.onu, report.flags, int(report.state_valid), ctx, delim, stamp_edge,
-                                 base + report.end_word))
+            self.reports.append((report.onu, report.flags, int(report.state_valid), ctx, delim, stamp_edge))
             self.note.append(f"report onu {report.onu} flags {report.flags:x} state {int(report.state_valid)} "
                              f"end word {report.end_word} count {count_at(report.stamp_word) if delim else 0:08x}")
 
@@ -240,7 +239,7 @@ class Run:
             f"{s[10]:032x} {s[11]:x} {s[12]:x}\n" for s in self.seeds))
         (folder / "configs.hex").write_text("".join(f"{k:x} {data:013x}\n" for k, data in self.configs))
         (folder / "expect_reports.hex").write_text("".join(
-            f"{r[0]:x} {r[1]:x} {r[2]:x} {r[3]:032x} {r[4]:x} {r[5]:x} {r[6]:x}\n" for r in self.reports))
+            f"{r[0]:x} {r[1]:x} {r[2]:x} {r[3]:032x} {r[4]:x} {r[5]:x}\n" for r in self.reports))
         return folder
 
 
@@ -256,7 +255,12 @@ def stats_of(seed):
                  rng.randint(0, 3000))
 
 
-def three_waiting(toggle, onus, pon_start, seed, seed_ready_edges):
+def waits_on(grant):
+    # grant n of a segment waits on the report of grant n - 3, given from 1 as gate_report is
+    return grant - 2
+
+
+def three_waiting(toggle, onus, pon_start, seed):
     # three bursts end behind a report that the top does not take, then the reports leave one at a time
     segment = Segment(words=2300, pon_start=pon_start, seed=seed)
     at = 60
@@ -273,7 +277,7 @@ def three_waiting(toggle, onus, pon_start, seed, seed_ready_edges):
         Offer(onus[0], 12, bursts[0], offer_word=0),
         Offer(onus[1], 20, bursts[1], offer_word=1, ctx_valid=True, state=state_of(seed), stats=stats_of(seed)),
         Offer(onus[2], 28, bursts[2], offer_word=2),
-        Offer(onus[3], 16, bursts[3], offer_word=release - 40, gate_report=2, gate_within=seed_ready_edges),
+        Offer(onus[3], 16, bursts[3], offer_word=release - 40, gate_report=waits_on(3), gate_within=SEED_READY_EDGES),
         Offer(onus[4], 10, bursts[4], offer_word=release - 30),
     ]
     segment.ready = [(low_from, 0)]
@@ -298,10 +302,32 @@ def pon_crossing(bit, onus, seed):
     return segment
 
 
-def run_reports(seed_ready_edges):
+def coinciding_ends(seed):
+    # burst 1 ends in the receive cycle that starts burst 2, while burst 0's report waits and grant 3 is offered, so
+    # the slot frees in the cycle in which a second report starts to wait
+    segment = Segment(words=420, pon_start=0x00100000, seed=seed)
+    bursts = [Burst(5, 12, 40), Burst(9, 40, 110), Burst(5, 12, 180), Burst(9, 16, 330)]
+    segment.bursts = bursts
+    segment.offers = [
+        Offer(5, 12, bursts[0], offer_word=0),
+        Offer(9, 40, bursts[1], offer_word=1, ctx_valid=True, state=state_of(seed), stats=stats_of(seed)),
+        Offer(5, 12, bursts[2], offer_word=2),
+        Offer(9, 16, bursts[3], offer_word=150),
+    ]
+    segment.ready = [(0, 1), (50, 0), (250, 1)]
+    return segment
+
+
+def run_crossing():
+    run = Run("directed_xing")
+    run.add(coinciding_ends(61))
+    return run
+
+
+def run_reports():
     run = Run("directed_reports")
-    run.add(three_waiting(False, [5, 9, 5, 9, 5], 0x000001F0, 11, seed_ready_edges))
-    run.add(three_waiting(True, [17, 17, 17, 3, 17], 0x1FFFFE00, 12, seed_ready_edges))
+    run.add(three_waiting(False, [5, 9, 5, 9, 5], 0x000001F0, 11))
+    run.add(three_waiting(True, [17, 17, 17, 3, 17], 0x1FFFFE00, 12))
     for bit, seed in ((29, 21), (30, 22), (31, 23), (32, 24)):
         run.add(pon_crossing(bit, [40 + bit, 90, 40 + bit], seed))
     return run
@@ -355,7 +381,7 @@ def run_seeds():
     ]
     segment.rx_reset = (190, 12)
     # the configuration is offered during the reset, so it waits for cfg_ready
-    segment.configs.append((193, 230, last))
+    segment.configs.append((196, 230, last))
     segment.ready = [(0, 1)]
     run.add(segment)
 
@@ -376,10 +402,8 @@ def main():
     parser = argparse.ArgumentParser(description="directed cases of the partition's bench, from the model")
     parser.add_argument("--out", default="tests/cases/port")
     parser.add_argument("--notes", action="store_true")
-    parser.add_argument("--seed-ready-edges", type=int, default=SEED_READY_EDGES,
-                        help="latest core edge, counted from a report's transfer, for a seed that waits on it")
     args = parser.parse_args()
-    for run in (run_reports(args.seed_ready_edges), run_seeds()):
+    for run in (run_reports(), run_seeds(), run_crossing()):
         folder = run.write(ROOT / args.out)
         print(f"{run.name}: {len(run.seeds)} seeds, {len(run.reports)} reports, {folder}")
         if args.notes:
