@@ -126,10 +126,12 @@ ci-route-port:
 ci-route-top: ci-route-port
 	$(call ci_timed,$(MAKE) route-top)
 
-# lint, testbench, mutants, coverage and the lock of the limits and the bench at each level
+# lint, testbench, mutants, coverage and the lock of the limits and the bench at each level, and the partition's
+# crossing runs
 ci-bench-port:
 	@mkdir -p $(CI_BUILD)
-	$(call ci_timed,$(call ci_signoff,bmrx_port,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,$(CI_BENCH_THREADS),bench))
+	$(call ci_timed,$(call ci_signoff,bmrx_port,lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,$(CI_BENCH_THREADS),bench) \
+	  && $(MAKE) port-xing)
 
 ci-bench-top:
 	@mkdir -p $(CI_BUILD)
