@@ -91,9 +91,10 @@ Delimiter correlator
 The hard decision of a sample is ``h(n) = 1`` when ``x(n) >= 0``. For word ``w`` and each offset ``o`` from 0 to 31
 the correlator compares ``DELIM`` bit ``i`` with ``h(32(w-1) + o + i)`` for ``i`` from 0 to 31, so a delimiter that
 ends at lane ``o-1`` of word ``w`` (or at lane 31 of word ``w-1`` for ``o = 0``) is found at offset ``o``. Offset ``o``
-hits when the number of mismatches is at most ``DELIM_THR``. A hit counts only in a word in acquisition. The boundary
-is the lowest offset that hits, and each lane's select is the prefix OR of the hit vector: lanes at or above the
-boundary use the new state and lanes below it the old one.
+hits when the number of mismatches is at most ``DELIM_THR``. A hit counts only in a word in acquisition other than
+its first, because every offset of the first word compares samples from the word before the window. The boundary is
+the lowest offset that hits, and each lane's select is the prefix OR of the hit vector: lanes at or above the boundary
+use the new state and lanes below it the old one.
 
 Acquisition engines
 ~~~~~~~~~~~~~~~~~~~
@@ -144,8 +145,10 @@ states: idle, acquisition and payload.
 * A burst starts at the first word at which the state is idle, a grant is pending, and its window is open: the receive
   side's PON count has reached the grant's start time (``(now - start) mod 2^32 < 2^31``). That word is the burst's
   first word of acquisition, and the grant leaves the pending slot.
-* Acquisition ends at a boundary, which starts the payload, or after ``MAX_ACQ`` words without one (0 means 256), which
-  ends the burst without a delimiter.
+* Acquisition ends at a boundary, which starts the payload. Without one, it ends the burst without a delimiter after
+  ``MAX_ACQ`` words (0 means 256, and with 1 no delimiter can be found), or at the first word at which the pending
+  grant's window has been open for one count (``(now - start) mod 2^32`` from 1 to ``2^31 - 1``), whichever comes
+  first. A boundary in that word wins.
 * The payload lasts ``len`` words when the boundary offset is 0 and ``len + 1`` otherwise (``len`` is at least 1). The
   burst ends with its last payload word, and its report is sent when that word has left the slicer.
 * A new burst can start at the word after the last payload word, so the next burst's acquisition overlaps the drain of
@@ -153,9 +156,14 @@ states: idle, acquisition and payload.
 
 The window is opened by a count that crosses from the core clock. When the grant is pending and the state idle before
 the window opens, the PON count at which the burst's first word of acquisition was at the sample pins is one count after
-the grant's start time (as a raw count), and at most two counts after when a synchronizer resolves late. The function
-does not depend on that word while the samples before the preamble are silent (engines gate out zero samples), which is
-how the upstream line behaves. Only the tags of the silent words at the start of a window can be idle or preamble.
+the grant's start time (as a raw count), and at most two counts after when a synchronizer resolves late. When the grant
+is pending before its window opens and the window ends a burst still in acquisition, it is two counts after, and at most
+three. A window opens only once the payload before has begun, so an acquisition still running a count later belongs to a
+burst that never came. The margin of one count keeps a burst whose next window opened with its first payload word,
+because a count lasts more than two words and can reach burst control before that word's boundary does. The function
+does not depend on the first word of acquisition while the samples before the preamble are silent (engines gate out zero
+samples), which is how the upstream line behaves. Only the tags of the silent words at the start of a window can be idle
+or preamble.
 
 The stamp of a burst is the receive side's PON count (raw, without the offset) in the cycle in which the boundary is
 found. Every port uses the same synchronizer depth and pipeline, so bursts whose delimiters reach all ports at one
@@ -200,14 +208,16 @@ A seed is always its ONU's newest state. Three rules together give that:
 1. The top forwards every write-back into queued seeds of the same ONU, from the SRAM read until the seed is taken by
    the partition. A state write-back sets the seed's valid bit and replaces its state half; every write-back replaces
    its statistics half.
-2. The partition takes a new grant (``seed_ready``) only when its pending slot is empty and every report older than its
-   latest finished burst has been taken by the top at least two clk_core cycles before. Reports of the two latest
-   finished bursts may still be in flight. A burst counts as finished once its last word has passed burst control, and
-   the count of reports not yet taken includes those still waiting for their last word to leave the slicer.
+2. The partition takes a new grant (``seed_ready``) only when its pending slot is empty and the top has taken, at least
+   two clk_core cycles before, the report of every grant that the partition has taken except the two latest. Every
+   grant taken becomes one burst with one report, and its burst starts only after the burst of the grant before has
+   ended. When it starts, the two grants that the rule leaves out are therefore its two latest finished bursts, which
+   rule 3 merges, and rule 1 has brought the write-backs of every earlier grant into its seed. The partition counts
+   grants and reports on its core side, from the transfers at its pins.
 3. When a burst starts, the partition merges its seed with those of its two latest finished bursts that have the same
    ONU and are still reusable: the statistics come from the newest of these, and the state from the newest that wrote a
-   state (for the seed, when its valid bit is set). A seed without a valid bit has statistics of zero unless a local
-   burst replaces them, so statistics forwarded into such a seed by rule 1 are not used.
+   state. Without such a burst the statistics come from the seed, whatever its valid bit, and the state from the seed
+   when its valid bit is set.
 
 A seed that arrives with ``seed_inval`` set makes every saved burst of its ONU, and the running burst if it has the same
 ONU, not reusable. The top sets ``seed_inval`` on the first seed of an ONU delivered after a host invalidate.
@@ -217,12 +227,17 @@ The top and the host
 
 * Each port has 128 valid flops, cleared by the core reset and by a host invalidate, and set by a state write-back. A
   statistics-only write-back leaves the flop and the state half unchanged.
-* A host invalidate of ONU ``u`` of port ``p`` clears the valid flop and the valid bit of every seed of ``u`` queued in
-  the top, sets the ONU's invalidated flag, and marks every grant of ``u`` that was delivered to the partition and has
-  not yet reported. The write-back of a marked grant writes nothing, and is still reported to the MAC. A grant
-  delivered before the invalidate keeps the context it was sent with.
+* Each port also has 128 statistics flags, cleared in the same way and set by every write-back, statistics-only ones
+  included, unless it writes nothing. While an ONU's flag is clear, its seeds and host reads carry a statistics half
+  of 0, because the SRAM keeps the statistics across a reset or an invalidate.
+* A host invalidate of ONU ``u`` of port ``p`` clears the valid flop and the statistics flag, clears the valid bit and
+  the statistics half of every seed of ``u`` queued in the top, sets the ONU's invalidated flag, and marks every grant
+  of ``u`` that was delivered to the partition and has not yet reported. The write-back of a marked grant writes
+  nothing, and is still reported to the MAC. A grant delivered before the invalidate keeps the context it was sent
+  with.
 * A host context read is performed by the port's read port in a cycle in which no seed is read, and returns the
-  context as it is after every write-back accepted up to and including that cycle, with the valid flop.
+  context as it is after every write-back accepted up to and including that cycle, with the valid flop. Its
+  statistics half is 0 when the statistics flag is clear in that cycle.
 * A seed read and a write-back of one ONU in one cycle: the write data is forwarded to the read.
 * A host invalidate and a write-back of the same ONU in one cycle: the write-back belongs to a grant delivered before
   the invalidate, so it writes nothing.
@@ -317,7 +332,10 @@ and a receive pin reset is stretched to four receive cycles for the same reason.
 stay asserted for four clk_core cycles (Integration notes, Resets).
 After a receive reset the configuration returns to its defaults until the top sends it again, which it does when the
 port's ``rx_active`` rises. An interface refuses transfers while the logic behind it is in reset:
-``gnt_ready`` and ``ptm_ready`` are low, and the AHB slave answers ERROR.
+``gnt_ready`` and ``ptm_ready`` are low, and the AHB slave answers ERROR. The top's reset pipes reset the grant
+sequencers and PON time on the fifth clk_core edge after the first edge that samples ``core_rst_n`` low, so both ready
+registers fall two edges earlier, on the third, and the AHB bridge performs an access on the second at the latest. A
+transfer taken up to then is lost in the reset, and none is taken after it until its ready register rises again.
 
 Latency budget
 --------------
@@ -694,7 +712,6 @@ partition  ``u_elastic_buf.rd_gray``                      ``u_elastic_buf.u_rd_s
 partition  ``u_elastic_buf.word_held``                    ``u_elastic_buf.pay_data``, ``u_elastic_buf.pay_tag``    600
 partition  ``u_seed_xfer.req_toggle``                     ``u_seed_xfer.u_req_sync.stage1``                        600
 partition  ``u_seed_xfer.ack_toggle``                     ``u_seed_xfer.u_ack_sync.stage1``                        600
-partition  ``u_seed_xfer.allow_state``                    ``u_seed_xfer.u_allow_sync.stage1``                      600
 partition  ``u_seed_xfer.seed_held``                      ``u_burst_ctl.grant_*``                                  600
 partition  ``u_cfg_xfer.req_toggle``                      ``u_cfg_xfer.u_req_sync.stage1``                         600
 partition  ``u_cfg_xfer.ack_toggle``                      ``u_cfg_xfer.u_ack_sync.stage1``                         600
