@@ -42,13 +42,17 @@ cycle after a grant is taken into a port that held none, so a second grant can b
 grant held and none delivered it then alternates, high every other cycle. A grant taken in the cycle in which
 ``rx_active`` falls is dropped with the rest of the port's queue. Grants of a port must be given in the order of their
 bursts, and a grant's window must open before its preamble arrives and not before the previous burst's payload has
-begun.
+begun. A burst that is still in acquisition at the first word at which the pending grant's window has been open for
+one PON count is taken for one that never came, and ends with that word without a delimiter, as after ``MAX_ACQ``
+words, unless that word holds its boundary.
 
 Behind the two held grants the partition keeps one pending grant, whose slot frees when its burst starts. The burst's
-first word of acquisition is the word after the last payload word of the burst before when the window is already
-open, else the first word in which it is open; ``pay_tag`` later marks it as the first preamble or first payload word
-after the burst before. Delivery of the next held grant and ``gnt_ready`` follow at fixed edges, counted from the
-rx_clkN edge that registers that word at ``rx_dataN``:
+first word of acquisition is the word after the last word of the burst before when the window is already open by
+then, else the first word in which it is open. The last word of a burst is its last payload word, or its last word of
+acquisition when it ends without a delimiter. ``pay_tag`` later marks the first word of acquisition as the first
+preamble or first payload word after the burst before. A delimiter is found at the earliest in the second word of
+acquisition. Delivery of the next held grant and ``gnt_ready`` follow at fixed edges, counted from the rx_clkN edge
+that registers the first word of acquisition at ``rx_dataN``:
 
 =================================================  ==================================================
 event                                              edge
@@ -167,15 +171,18 @@ address   name            access  fields
 0x030     ``CTX_DATA0``   RO      context bits 31:0 of the last read (state half 31:0), 0 after the core reset
                                   until a read completes, as are the three words below
 0x034     ``CTX_DATA1``   RO      context bits 63:32
-0x038     ``CTX_DATA2``   RO      context bits 95:64 (statistics half 31:0)
+0x038     ``CTX_DATA2``   RO      context bits 95:64 (statistics half 31:0), the statistics half reading 0 until
+                                  a write-back writes it after the core reset or the ONU's last invalidate
 0x03C     ``CTX_DATA3``   RO      context bits 127:96
 0x040+4p  ``COUNT_A[p]``  RW1C    15:0 bursts reported by port p, 31:16 bursts that wrote a state
 0x060+4p  ``COUNT_B[p]``  RW1C    15:0 bursts without a delimiter, 31:16 write-backs discarded
 ========  ==============  ======  ==========================================================================
 
-A write to ``DELIM`` or ``ACQ`` sends the whole configuration to every port. A port applies it from a word boundary
-within eight receive cycles; a burst in progress may see the old or the new configuration, so the host changes it only
-while no burst is in progress.
+A write to ``DELIM`` or ``ACQ`` sends the whole configuration to every port, and may be made while bursts are in
+progress. Each port switches to the new configuration at one word boundary within eight receive cycles. Burst control
+reads ``MAX_ACQ`` one word ahead. If the first word to see a new value is word k of an acquisition (counted from 1), a
+new ``MAX_ACQ`` of k or less ends the acquisition with word k+1, without a delimiter, and a higher one (0 counts as
+256) ends it after ``MAX_ACQ`` words, unless the old value already made word k the last.
 
 Statistics counters
 ~~~~~~~~~~~~~~~~~~~
@@ -204,8 +211,10 @@ a clear meets another request, the outcome is:
 * A clear of a saturated counter: it reads 0 and counts again from the next event.
 * A clear while the core is in reset: the access gets the ERROR response and clears nothing; the reset clears the
   counters anyway. A clear already on its way through the bridge when ``core_rst_n`` falls may still be performed,
-  and may end with OKAY or ERROR; the counters read 0 after the reset either way. In the first cycles after the core reset ends, a write gets ERROR until the fabric side sees the
-  release (the resets table below), and the first write that is accepted clears as any other.
+  up to the second clk_core edge after the first one that samples it low, and may end with OKAY or ERROR. The
+  counters read 0 after the reset either way. In the first cycles after the core reset ends, a write gets ERROR
+  until the fabric side sees the release (the resets table below), and the first write that is accepted clears as
+  any other.
 * A clear whose response ``hresetn`` cuts off: the clear may or may not have been performed, so the host repeats it
   after the release.
 * A clear while a context read is pending: both are performed. The clear takes the bridge's one access slot for its
@@ -224,8 +233,8 @@ and then reads. The outcome against the port's other requests:
   the next cycle without a seed read.
 * A host read and a write-back of the same ONU in one cycle: the read returns the written context.
 * A host invalidate and a write-back of the same ONU in one cycle: the write-back writes nothing.
-* A host invalidate and a seed of the same ONU queued in the top: the seed is sent without a valid context and with
-  ``seed_inval`` set.
+* A host invalidate and a seed of the same ONU queued in the top: the seed is sent without a valid context, with a
+  statistics half of 0 and with ``seed_inval`` set.
 * A host invalidate and a grant of the same ONU already delivered to the partition: that burst uses the context it was
   sent with, its write-back writes nothing, and its report is sent.
 
@@ -236,14 +245,13 @@ Resets seen at the ports
 reset alone    what it does                                                first cycle after its release
 =============  ==========================================================  ==============================================
 core_rst_n     every partition and the top's core logic return to reset;   ``ptm_ready`` rises five clk_core edges after
-               counters, queues, valid flops and PON time clear; the AHB   the first edge that samples the release, and
-               slave answers ERROR                                         ``gnt_ready[N]`` on the edge after
-                                                                           ``rx_active[N]``, which at the rated clocks
-                                                                           is the 21st to 24th edge after that first
-                                                                           edge (later when a synchronizer resolves
-                                                                           late); an AHB access gets ERROR until the
-                                                                           fabric side sees it (three to six clk_fabric
-                                                                           edges)
+               counters, queues, valid flops and PON time clear, and       the first edge that samples the release, and
+               every context's statistics read as 0 until written again;   ``gnt_ready[N]`` on the edge after
+               ``gnt_ready`` and ``ptm_ready`` fall three clk_core edges   ``rx_active[N]``, which at the rated clocks is
+               after the first edge that samples the reset, and a          the 21st to 24th edge after that first edge
+               transfer taken up to then is lost; the AHB bridge performs  (later when a synchronizer resolves late); an
+               an access at the latest on the second edge after that       AHB access gets ERROR until the fabric side
+               first edge, and the slave answers ERROR                     sees it (three to six clk_fabric edges)
 rx_rstN_n      port N's receive side and crossings reset; its queued       ``gnt_ready[N]`` rises on the clk_core edge
                grants are dropped; reports that the top has taken are      after ``rx_active[N]``, which rises four or
                still sent, and the partition drops those it still holds;   five clk_core edges after the receive side
@@ -276,9 +284,10 @@ port                  dir  width  function
 ``seed_onu``          in   7      ONU
 ``seed_start``        in   32     start time, raw PON count
 ``seed_len``          in   16     payload words
-``seed_ctx_valid``    in   1      the context's valid flop
+``seed_ctx_valid``    in   1      the context's valid flop, which qualifies the state half alone
 ``seed_inval``        in   1      first seed of the ONU after a host invalidate
-``seed_ctx``          in   128    context, state half in 63:0
+``seed_ctx``          in   128    context, state half in 63:0, statistics half 0 until a write-back writes it
+                                  after the core reset or the ONU's last invalidate
 ``cfg_valid``         in   1      a configuration is offered
 ``cfg_ready``         out  1      the partition takes it in this cycle
 ``cfg_data``          in   52     31:0 DELIM, 34:32 DELIM_THR, 38:35 LOCK_CNT, 43:39 SIG_THR, 51:44 MAX_ACQ
@@ -303,7 +312,7 @@ holds ``rpt_*`` stable from valid until the transfer. The top may change the see
 high (forwarding), and may drop ``seed_valid`` for a few cycles without a transfer while it reads the context again.
 ``seed_ready`` and ``cfg_ready`` are low while ``rx_active`` is low.
 
-``seed_ready`` is high while the pending slot is free and at most one finished burst, the latest, has a report that the
-top has not taken at least two clk_core cycles before. A report still at the slicer counts as not taken. When the slot
-frees behind a burst start, ``seed_ready`` rises on the second clk_core edge after the rx_clk edge that frees it, as the
-table under Grants gives.
+``seed_ready`` is high while the pending slot is free and the top has taken, at least two clk_core cycles before, the
+report of every grant that the partition has taken except the two latest. A seed that waits on a report alone is
+taken on the second clk_core edge after that report's transfer. When the slot frees behind a burst start,
+``seed_ready`` rises on the second clk_core edge after the rx_clk edge that frees it, as the table under Grants gives.
