@@ -172,7 +172,8 @@ MAC side
 * ``pay_*`` and ``rpt_*`` have no ready. The MAC must take every word and every report in the cycle it is valid.
 * Grants of one port are given in the order of their bursts. A grant's start time must open its window before the
   preamble arrives, and at least eight receive words before it when the line is silent before the preamble; it must
-  not open before the previous burst's payload has begun. A start time in the past opens the window at once.
+  not open before the previous burst's payload has begun. A start time in the past opens the window at once. A burst
+  that never comes is ended by the next grant's window (Interface, Grants).
 * A grant may be offered in any cycle. Behind a burst start it is taken on the fourth clk_core edge after the port's
   pending slot frees, as the interface description gives.
 * A PON time load is taken only while ``ptm_ready`` is high. Grants taken in the cycle of a load and the two cycles
@@ -284,11 +285,6 @@ Partition ``bmrx_port``
      - ``u_seed_xfer.u_ack_sync.stage1/D``
      - func, scan_shift
      - grant and seed acknowledge toggle
-   * - max delay 600 ps without clock latency, no hold check
-     - ``u_seed_xfer.allow_state``
-     - ``u_seed_xfer.u_allow_sync.stage1/D``
-     - func, scan_shift
-     - state of the pending slot, which lets the core side offer the next grant
    * - max delay 600 ps without clock latency, no hold check
      - ``u_seed_xfer.seed_held[*]`` (137 cells)
      - ``u_burst_ctl.grant_ctx_valid/D``, ``u_burst_ctl.grant_inval/D``, ``u_burst_ctl.grant_len[*]/D`` and 6 more (139 pins)
