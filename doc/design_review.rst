@@ -100,7 +100,7 @@ Second round
    * - S1
      - high
      - Holding a seed back for a write-back still inside the partition misses the next burst; holding it only for write-backs at the top gives D of X,Y,Z,X a stale seed.
-     - A grant is never held for a write-back inside the partition. The partition takes a grant only with its pending slot empty and every report older than its latest finished burst taken by the top two cycles before; the merge covers its two latest bursts.
+     - A grant is never held for a write-back inside the partition. The partition takes a grant only with its pending slot empty and the report of every grant it has taken but the two latest taken by the top two cycles before, counted on its core side; the merge covers its two latest bursts.
      - bench run ``seed``: X,X back to back and X,Y,Z,X
    * - S2
      - high
@@ -110,7 +110,7 @@ Second round
    * - S3
      - high
      - A burst without a delimiter sets the valid flop, so the next grant seeds engine A from unwritten taps.
-     - Only a state write-back sets the valid flop; a statistics-only write-back writes the statistics half only.
+     - Only a state write-back sets the valid flop; a statistics-only write-back writes the statistics half only. The statistics half has a flag of its own, which every write-back sets, so its counts carry across bursts that write no state.
      - bench run ``nodelim``: host read and the next burst of the ONU
    * - S4
      - high
@@ -248,12 +248,12 @@ section and resets table.
      - bench run ``hold`` (as F3)
    * - F8
      - none
-     - A clear while the core is in reset, and in the first cycles after. While ``ahb_rst`` is high,
-       ``access_valid`` is low and the counters hold 0, and the write ends with ERROR in IDLE, LAUNCH or
-       WAIT_ACK. A write performed before ``ahb_rst`` rises can still end with ERROR, which the reset hides. After
+     - A clear while the core is in reset, and in the first cycles after. From two edges before ``ahb_rst`` rises until
+       it falls, ``access_valid`` is low, and while ``ahb_rst`` is high the counters hold 0. The write ends with ERROR
+       in IDLE, LAUNCH or WAIT_ACK. A write performed before then can still end with ERROR, which the reset hides. After
        the release the counters run from the edge at which ``ahb_rst`` falls, at least one edge before
-       ``core_rst_state_n`` rises, so the first write that the fabric side accepts clears as any other. The core
-       half leaves reset within 2.13 ns of ``fabric_rst_state_n`` rising, before the launch 2.5 ns later.
+       ``core_rst_state_n`` rises, so the first write that the fabric side accepts clears as any other. The core half
+       leaves reset within 2.13 ns of ``fabric_rst_state_n`` rising, before the launch 2.5 ns later.
      - None.
      - bench run ``ahb``: a core reset with a clear during it (ERROR) and two from its first cycle, then counting
        from 0
@@ -381,8 +381,8 @@ still to be made.
      - sign-off hold at FF in both modes; ``make check-scan``; not run
    * - G5
      - low
-     - Gray and held launches. No synchronizer stage, reset state, acknowledge toggle, ``allow_state`` or top
-       ``gray_q`` is gated. Gated launches are ``u_elastic_buf.wr_gray`` (``clockgate$_19``, with ``wr_ptr``),
+     - Gray and held launches. No synchronizer stage, reset state, acknowledge toggle or top ``gray_q`` is gated.
+       Gated launches are ``u_elastic_buf.wr_gray`` (``clockgate$_19``, with ``wr_ptr``),
        ``rd_gray`` (``clockgate$_2``), the request toggles of the seed, configuration and report transfers
        (``clockgate$_5``, ``$_2`` and ``$_12`` of their units, each with part of its held bus) and the AHB slave's
        ``req_toggle`` (``u_slave.clockgate$_2``). All bits of each Gray pointer share one gate, so the gate's delay is
