@@ -80,6 +80,9 @@ module bmrx_top
   logic                           centre_rst;
   logic                           ahb_rst;
   logic [PORTS-1:0]               slice_rst;
+  logic                           centre_hold;
+  logic                           ahb_hold;
+  logic [PORTS-1:0]               slice_hold;
   logic [PORTS-1:0]               port_rst_n;
 
   // partition pins
@@ -152,7 +155,8 @@ module bmrx_top
   logic [PORTS-1:0]               active_chain [PORTS];
 
   // core reset, synchronized at the centre; pipelines of one depth to the slices, the centre and
-  // the AHB unit make all core logic leave reset on the same edge
+  // the AHB unit make all core logic leave reset on the same edge. a pipe's hold is high while any
+  // of its stages is, and keeps the ready registers and the AHB bridge shut until that edge.
   bmrx_rst_sync u_core_rst_sync (
     .clk       (clk_core),
     .rst_n_raw (core_rst_n),
@@ -164,7 +168,8 @@ module bmrx_top
   ) u_rst_pipe_centre (
     .clk    (clk_core),
     .rst_in (core_rst),
-    .rst    (centre_rst)
+    .rst    (centre_rst),
+    .hold   (centre_hold)
   );
 
   top_rst_pipe #(
@@ -172,7 +177,8 @@ module bmrx_top
   ) u_rst_pipe_ahb (
     .clk    (clk_core),
     .rst_in (core_rst),
-    .rst    (ahb_rst)
+    .rst    (ahb_rst),
+    .hold   (ahb_hold)
   );
 
   assign port_rst_n = ~slice_rst;
@@ -181,6 +187,7 @@ module bmrx_top
   top_pon_time u_pon_time (
     .clk          (clk_core),
     .rst          (centre_rst),
+    .ready_hold   (centre_hold),
     .slice_rst    (slice_rst),
     .ptm_valid    (ptm_valid),
     .ptm_ready    (ptm_ready),
@@ -257,6 +264,7 @@ module bmrx_top
     .hrdata          (hrdata),
     .clk_core        (clk_core),
     .core_rst        (ahb_rst),
+    .core_hold       (ahb_hold),
     .cfg_send        (ahb_cfg_send),
     .cfg_data        (ahb_cfg_data),
     .host_cmd        (ahb_host_cmd),
@@ -333,7 +341,8 @@ module bmrx_top
     ) u_rst_pipe (
       .clk    (clk_core),
       .rst_in (core_rst),
-      .rst    (slice_rst[p])
+      .rst    (slice_rst[p]),
+      .hold   (slice_hold[p])
     );
 
     // neighbours
@@ -420,6 +429,7 @@ module bmrx_top
     top_grant_seq u_grant_seq (
       .clk            (clk_core),
       .rst            (slice_rst[p]),
+      .ready_hold     (slice_hold[p]),
       .scan_en        (scan_en),
       .rx_active      (rx_active[p]),
       .offset         (slice_offset[p]),

@@ -1,6 +1,6 @@
 module top_ahb_bridge_core (
   input  logic        clk_core,
-  input  logic        core_rst,
+  input  logic        core_hold,
 
   input  logic        fabric_rst_state_n,
   output logic        core_rst_state_n,
@@ -32,9 +32,11 @@ module top_ahb_bridge_core (
   );
 
   // The core reset state is held until the fabric half is seen in reset, so that a short core
-  // reset always reaches the fabric side. It is a flop because it feeds a synchronizer.
+  // reset always reaches the fabric side. It is a flop because it feeds a synchronizer. core_hold
+  // rises two edges before the register file's reset and falls with it, so an access that meets
+  // the reset on its way is dropped from then on and ends with ERROR.
   always_ff @(posedge clk_core) begin
-    if (core_rst) begin
+    if (core_hold) begin
       core_rst_state_n <= 1'b0;
     end else if (fabric_rst_seen) begin
       core_rst_state_n <= 1'b1;
@@ -54,7 +56,7 @@ module top_ahb_bridge_core (
   // The held request is copied once the synchronized toggle shows it, and performed in the next
   // cycle, so that only flop to flop paths cross. A core reset in that cycle drops the access
   // unacknowledged, and the fabric side ends it with ERROR.
-  assign take = (req_sync != ack_toggle) & ~access_taken & core_rst_state_n & ~core_rst;
+  assign take = (req_sync != ack_toggle) & ~access_taken & core_rst_state_n & ~core_hold;
 
   always_ff @(posedge clk_core) begin
     if (fabric_rst_seen) begin
@@ -72,7 +74,7 @@ module top_ahb_bridge_core (
     end
   end
 
-  assign access_valid = access_taken & ~core_rst;
+  assign access_valid = access_taken & ~core_hold;
 
   always_ff @(posedge clk_core) begin
     if (fabric_rst_seen) begin

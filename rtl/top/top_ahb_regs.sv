@@ -16,6 +16,7 @@ module top_ahb_regs (
 
   input  logic         clk_core,
   input  logic         core_rst,
+  input  logic         core_hold,
   output logic         cfg_send,
   output logic [51:0]  cfg_data,
   output logic         host_cmd,
@@ -78,7 +79,7 @@ module top_ahb_regs (
 
   top_ahb_bridge_core u_bridge_core (
     .clk_core           (clk_core),
-    .core_rst           (core_rst),
+    .core_hold          (core_hold),
     .fabric_rst_state_n (fabric_rst_state_n),
     .core_rst_state_n   (core_rst_state_n),
     .req_toggle         (req_toggle),

@@ -3,6 +3,7 @@ module top_grant_seq
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              ready_hold,
   input  logic              scan_en,
   input  logic              rx_active,
   input  logic [TIME_W-1:0] offset,
@@ -149,8 +150,10 @@ module top_grant_seq
   // is high, which leaves gnt_ready low every other cycle while one grant is queued.
   assign held = 3'(count_q) + 3'(conv_valid_q) + 3'(take) - 3'(deliver);
 
+  // ready_hold rises two edges ahead of rst and falls with it, so that gnt_ready is already low when the reset reaches
+  // the queue and no grant is taken while it lasts
   always_ff @(posedge clk) begin
-    if (rst || !rx_active) begin
+    if (rst || ready_hold || !rx_active) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= (held + 3'(ready_q) <= 3'(QUEUE - 1));
@@ -339,5 +342,7 @@ module top_grant_seq
     deliver |-> list_count_q != 3'(LIST));
   a_list_pop : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0 || !rx_active)
     report_pop |-> list_count_q != 3'd0);
+  a_ready_in_reset : assert property (@(posedge clk) disable iff (!checks_armed)
+    rst |-> !gnt_ready);
 
 endmodule

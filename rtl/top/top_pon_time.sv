@@ -3,6 +3,7 @@ module top_pon_time
 (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         ready_hold,
   input  logic [PORTS-1:0]             slice_rst,
 
   input  logic                         ptm_valid,
@@ -90,12 +91,20 @@ module top_pon_time
   assign load = in_valid_q & ready_seen_q;
   assign recent_next = load | (recent_q & ~elapsed_q[HOLD_BITS]);
 
+  // ready_hold rises two edges ahead of rst and falls with it, so that ptm_ready is already low when the reset reaches
+  // the offset and no load is taken while it lasts
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || ready_hold) begin
       ready_q <= 1'b0;
-      ready_seen_q <= 1'b0;
     end else begin
       ready_q <= ~recent_next & ~ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_seen_q <= 1'b0;
+    end else begin
       ready_seen_q <= ready_q;
     end
   end
@@ -227,5 +236,7 @@ module top_pon_time
     load |-> !recent_q);
   a_elapsed : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     recent_q |-> TIME_W'(elapsed_q) == raw_q - load_raw_q);
+  a_ready_in_reset : assert property (@(posedge clk) disable iff (!checks_armed)
+    rst |-> !ptm_ready);
 
 endmodule

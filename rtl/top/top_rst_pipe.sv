@@ -3,7 +3,8 @@ module top_rst_pipe #(
 ) (
   input  logic clk,
   input  logic rst_in,
-  output logic rst
+  output logic rst,
+  output logic hold
 );
 
   logic [DEPTH-1:0] stage;
@@ -14,5 +15,9 @@ module top_rst_pipe #(
   end
 
   assign rst = stage[DEPTH-1];
+
+  // high from the first stage on, so that the ready registers fall while the reset is still on its way and rise with
+  // the unit's own release
+  assign hold = |stage;
 
 endmodule
