@@ -43,25 +43,35 @@ module top_ctx_mem
   logic [1:0]         beat_q;
   logic               read_en;
   logic [ONU_W-1:0]   read_addr;
+  logic [CTX_W-1:0]   macro_ctx;
   logic [ONUS-1:0]    valid_q;
   logic [ONUS-1:0]    inval_q;
+  logic [ONUS-1:0]    stats_q;
   logic [ONUS-1:0]    set_hot;
+  logic [ONUS-1:0]    stats_hot;
   logic [ONUS-1:0]    inval_hot;
   logic [ONUS-1:0]    clear_hot;
   logic [ONUS-1:0]    valid_next;
   logic [ONUS-1:0]    inval_next;
   logic [ONUS-1:0]    inval_set;
+  logic [ONUS-1:0]    stats_next;
   logic [GROUPS-1:0]  group_load;
+  logic [GROUPS-1:0]  stats_load;
   logic [GROUPS-1:0]  host_group_q;
   logic [MEMBERS-1:0] host_member_q;
   logic [GROUPS-1:0]  host_group_valid;
+  logic [GROUPS-1:0]  host_group_stats;
   logic               host_valid_q;
+  logic               host_stats_q;
   logic [GROUPS-1:0]  seed_group_valid_q;
   logic [GROUPS-1:0]  seed_group_inval_q;
+  logic [GROUPS-1:0]  seed_group_stats_q;
   logic               seed_written;
+  logic               seed_stats_written;
   logic               seed_cleared;
   logic               seed_valid_q;
   logic               seed_inval_q;
+  logic               seed_stats_q;
 
   // read port: a seed read goes first. a host read also waits out any report transfer, as the
   // array returns the old word to a read that meets a write of its address; testing every
@@ -104,7 +114,7 @@ module top_ctx_mem
   assign read_busy = beating_q & (beat_q != 2'd3);
   assign host_beat = beating_q;
   assign host_first = beating_q & (beat_q == 2'd0);
-  assign host_data = read_ctx[32*beat_q +: 32];
+  assign host_data = macro_ctx[32*beat_q +: 32] & {32{~beat_q[1] | host_stats_q}};
 
   // context halves; the macros hold their read data until the next read
   ctx_sram u_state (
@@ -112,7 +122,7 @@ module top_ctx_mem
     .scan_en    (scan_en),
     .read_en    (read_en),
     .read_addr  (read_addr),
-    .read_data  (read_ctx[HALF_W-1:0]),
+    .read_data  (macro_ctx[HALF_W-1:0]),
     .write_en   (wb_write_state),
     .write_addr (wb_onu),
     .write_data (wb_ctx[HALF_W-1:0])
@@ -123,14 +133,15 @@ module top_ctx_mem
     .scan_en    (scan_en),
     .read_en    (read_en),
     .read_addr  (read_addr),
-    .read_data  (read_ctx[CTX_W-1:HALF_W]),
+    .read_data  (macro_ctx[CTX_W-1:HALF_W]),
     .write_en   (wb_write_stats),
     .write_addr (wb_onu),
     .write_data (wb_ctx[CTX_W-1:HALF_W])
   );
 
-  // valid flops and invalidated flags, an invalidate winning
+  // valid flops, statistics flops and invalidated flags, an invalidate winning
   assign set_hot = ONUS'(wb_write_state) << wb_onu;
+  assign stats_hot = ONUS'(wb_write_stats) << wb_onu;
   assign inval_hot = ONUS'(host_inval) << host_onu;
   assign clear_hot = ONUS'(deliver) << seed_onu;
 
@@ -163,6 +174,27 @@ module top_ctx_mem
   assign inval_next = (inval_q & ~clear_hot) | inval_hot;
   assign inval_set = inval_q | inval_hot;
 
+  // a statistics flag changes only on a write-back or an invalidate, never on a delivery, so its groups load without
+  // the offered seed and stay unclocked while a seed waits for the partition
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      stats_load[g] = (wb_accept & (wb_onu[ONU_W-1:MEMBER_W] == GROUP_W'(g)))
+                    | (host_inval & (host_onu[ONU_W-1:MEMBER_W] == GROUP_W'(g)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (rst) begin
+        stats_q[MEMBERS*g +: MEMBERS] <= '0;
+      end else if (stats_load[g]) begin
+        stats_q[MEMBERS*g +: MEMBERS] <= stats_next[MEMBERS*g +: MEMBERS];
+      end
+    end
+  end
+
+  assign stats_next = (stats_q | stats_hot) & ~inval_hot;
+
   // sampled with the first beat, after the invalidate of a command that also reads. the register
   // lags the flops by a cycle, which is safe because a host read issues only in a cycle without a
   // write-back and the next command waits for the read. the ONU is kept decoded to keep the
@@ -170,6 +202,7 @@ module top_ctx_mem
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       host_group_valid[g] = host_group_q[g] & ((valid_q[MEMBERS*g +: MEMBERS] & host_member_q) != '0);
+      host_group_stats[g] = host_group_q[g] & ((stats_q[MEMBERS*g +: MEMBERS] & host_member_q) != '0);
     end
   end
 
@@ -178,6 +211,16 @@ module top_ctx_mem
       host_valid_q <= 1'b0;
     end else begin
       host_valid_q <= (host_group_valid != '0);
+    end
+  end
+
+  // the statistics beats come two and three cycles after the first, so their flag is taken at the issue and held; a
+  // write-back during the beats changes the flops but not the array's read data
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_stats_q <= 1'b0;
+    end else if (host_issue) begin
+      host_stats_q <= (host_group_stats != '0);
     end
   end
 
@@ -200,21 +243,42 @@ module top_ctx_mem
     end
   end
 
+  // the statistics flags of the head take the same two steps, but load only with a seed read, which every head makes
+  // one cycle before it is offered, and with an invalidate. a write-back of the head's ONU needs no load of its own,
+  // because the sequencer then reads the seed again. the flags are therefore right while the seed is offered, not
+  // always two cycles after a change of head.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (rst) begin
+        seed_group_stats_q[g] <= 1'b0;
+      end else if (seed_read || host_inval) begin
+        seed_group_stats_q[g] <= stats_next[MEMBERS*g + int'(seed_onu[MEMBER_W-1:0])];
+      end
+    end
+  end
+
   assign seed_written = wb_write_state & (wb_onu == seed_onu);
+  assign seed_stats_written = wb_write_stats & (wb_onu == seed_onu);
   assign seed_cleared = host_inval & (host_onu == seed_onu);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       seed_valid_q <= 1'b0;
       seed_inval_q <= 1'b0;
+      seed_stats_q <= 1'b0;
     end else begin
       seed_valid_q <= (seed_group_valid_q[seed_onu[ONU_W-1:MEMBER_W]] | seed_written) & ~seed_cleared;
       seed_inval_q <= (seed_group_inval_q[seed_onu[ONU_W-1:MEMBER_W]] & ~deliver) | seed_cleared;
+      seed_stats_q <= (seed_group_stats_q[seed_onu[ONU_W-1:MEMBER_W]] | seed_stats_written) & ~seed_cleared;
     end
   end
 
   assign seed_ctx_valid = seed_valid_q;
   assign seed_inval = seed_inval_q;
+
+  // the array keeps the statistics of an ONU across a reset or an invalidate, so the seed shows them only behind its
+  // flag; the state half goes out as read and is guarded by seed_ctx_valid
+  assign read_ctx = {macro_ctx[CTX_W-1:HALF_W] & {HALF_W{seed_stats_q}}, macro_ctx[HALF_W-1:0]};
 
   // checks wait until the domain has been held in reset for 16 cycles, because a start from random state (gate-level
   // runs) shows short reset pulses from the synchronizer stages before the real reset arrives
@@ -234,5 +298,11 @@ module top_ctx_mem
   a_seed_flags : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     $stable(seed_onu) && $past(seed_onu, 2) == seed_onu && !$past(deliver, 2)
       |-> seed_valid_q == valid_q[seed_onu] && seed_inval_q == inval_q[seed_onu]);
+  a_host_stats : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
+    host_first |-> host_stats_q == stats_q[host_onu_q]);
+  a_seed_stats : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
+    seed_offer |-> seed_stats_q == stats_q[seed_onu]);
+  a_state_has_stats : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
+    (valid_q & ~stats_q) == '0);
 
 endmodule
