@@ -44,34 +44,29 @@ module top_ctx_mem
   logic               read_en;
   logic [ONU_W-1:0]   read_addr;
   logic [CTX_W-1:0]   macro_ctx;
+  logic               wb_valid;
+  logic               state_write;
+  logic               host_written_q;
+  logic [31:0]        host_mask;
   logic [ONUS-1:0]    valid_q;
   logic [ONUS-1:0]    inval_q;
-  logic [ONUS-1:0]    stats_q;
   logic [ONUS-1:0]    set_hot;
-  logic [ONUS-1:0]    stats_hot;
   logic [ONUS-1:0]    inval_hot;
   logic [ONUS-1:0]    clear_hot;
   logic [ONUS-1:0]    valid_next;
   logic [ONUS-1:0]    inval_next;
   logic [ONUS-1:0]    inval_set;
-  logic [ONUS-1:0]    stats_next;
   logic [GROUPS-1:0]  group_load;
-  logic [GROUPS-1:0]  stats_load;
   logic [GROUPS-1:0]  host_group_q;
   logic [MEMBERS-1:0] host_member_q;
   logic [GROUPS-1:0]  host_group_valid;
-  logic [GROUPS-1:0]  host_group_stats;
   logic               host_valid_q;
-  logic               host_stats_q;
   logic [GROUPS-1:0]  seed_group_valid_q;
   logic [GROUPS-1:0]  seed_group_inval_q;
-  logic [GROUPS-1:0]  seed_group_stats_q;
   logic               seed_written;
-  logic               seed_stats_written;
   logic               seed_cleared;
   logic               seed_valid_q;
   logic               seed_inval_q;
-  logic               seed_stats_q;
 
   // read port: a seed read goes first. a host read also waits out any report transfer, as the
   // array returns the old word to a read that meets a write of its address; testing every
@@ -114,7 +109,13 @@ module top_ctx_mem
   assign read_busy = beating_q & (beat_q != 2'd3);
   assign host_beat = beating_q;
   assign host_first = beating_q & (beat_q == 2'd0);
-  assign host_data = macro_ctx[32*beat_q +: 32] & {32{~beat_q[1] | host_stats_q}};
+  assign host_data = macro_ctx[32*beat_q +: 32] & host_mask;
+
+  // The valid flop of an ONU is set by its first write-back of either kind, and the state half then says in its top
+  // bit whether it holds a state. A statistics-only write-back into an ONU whose flop is clear therefore also writes
+  // the state half, with that bit low, while one into a written ONU leaves its state alone.
+  assign wb_valid = valid_q[wb_onu];
+  assign state_write = wb_write_state | (wb_write_stats & ~wb_valid);
 
   // context halves; the macros hold their read data until the next read
   ctx_sram u_state (
@@ -123,9 +124,9 @@ module top_ctx_mem
     .read_en    (read_en),
     .read_addr  (read_addr),
     .read_data  (macro_ctx[HALF_W-1:0]),
-    .write_en   (wb_write_state),
+    .write_en   (state_write),
     .write_addr (wb_onu),
-    .write_data (wb_ctx[HALF_W-1:0])
+    .write_data ({wb_write_state, wb_ctx[HALF_W-2:0]})
   );
 
   ctx_sram u_stats (
@@ -139,16 +140,15 @@ module top_ctx_mem
     .write_data (wb_ctx[CTX_W-1:HALF_W])
   );
 
-  // valid flops, statistics flops and invalidated flags, an invalidate winning
-  assign set_hot = ONUS'(wb_write_state) << wb_onu;
-  assign stats_hot = ONUS'(wb_write_stats) << wb_onu;
+  // valid flops and invalidated flags, an invalidate winning
+  assign set_hot = ONUS'(wb_write_stats) << wb_onu;
   assign inval_hot = ONUS'(host_inval) << host_onu;
   assign clear_hot = ONUS'(deliver) << seed_onu;
 
   // a group's flags change only when a write-back, an invalidate or a delivery names one of its ONUs, so each group
   // loads only then, which lets synthesis put the group's 32 flags behind a clock gate. the enable may be high more
   // often than a flag changes, since the flags' next state equals their state without a strobe, so it is taken early:
-  // any report transfer (wb_accept for wb_write_state) and an offered seed (seed_offer for deliver, which waits for the
+  // any report transfer (wb_accept for wb_write_stats) and an offered seed (seed_offer for deliver, which waits for the
   // partition's seed_ready), decoded from the high ONU bits, not from the one-hot vectors.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -174,27 +174,6 @@ module top_ctx_mem
   assign inval_next = (inval_q & ~clear_hot) | inval_hot;
   assign inval_set = inval_q | inval_hot;
 
-  // a statistics flag changes only on a write-back or an invalidate, never on a delivery, so its groups load without
-  // the offered seed and stay unclocked while a seed waits for the partition
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      stats_load[g] = (wb_accept & (wb_onu[ONU_W-1:MEMBER_W] == GROUP_W'(g)))
-                    | (host_inval & (host_onu[ONU_W-1:MEMBER_W] == GROUP_W'(g)));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      if (rst) begin
-        stats_q[MEMBERS*g +: MEMBERS] <= '0;
-      end else if (stats_load[g]) begin
-        stats_q[MEMBERS*g +: MEMBERS] <= stats_next[MEMBERS*g +: MEMBERS];
-      end
-    end
-  end
-
-  assign stats_next = (stats_q | stats_hot) & ~inval_hot;
-
   // sampled with the first beat, after the invalidate of a command that also reads. the register
   // lags the flops by a cycle, which is safe because a host read issues only in a cycle without a
   // write-back and the next command waits for the read. the ONU is kept decoded to keep the
@@ -202,7 +181,6 @@ module top_ctx_mem
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       host_group_valid[g] = host_group_q[g] & ((valid_q[MEMBERS*g +: MEMBERS] & host_member_q) != '0);
-      host_group_stats[g] = host_group_q[g] & ((stats_q[MEMBERS*g +: MEMBERS] & host_member_q) != '0);
     end
   end
 
@@ -214,17 +192,19 @@ module top_ctx_mem
     end
   end
 
-  // the statistics beats come two and three cycles after the first, so their flag is taken at the issue and held; a
+  // the statistics beats come two and three cycles after the first, so the flop is taken at the issue and held; a
   // write-back during the beats changes the flops but not the array's read data
   always_ff @(posedge clk) begin
     if (rst) begin
-      host_stats_q <= 1'b0;
+      host_written_q <= 1'b0;
     end else if (host_issue) begin
-      host_stats_q <= (host_group_stats != '0);
+      host_written_q <= (host_group_valid != '0);
     end
   end
 
-  assign host_valid = host_valid_q;
+  // the host sees the state flag as the context's valid bit and the statistics of an unwritten ONU as zero
+  assign host_valid = host_valid_q & macro_ctx[HALF_W-1];
+  assign host_mask = beat_q[1] ? {32{host_written_q}} : {~beat_q[0], 31'h7FFFFFFF};
 
   // the seed's flags go to the partition from registers, in two steps: the flops' next state for
   // the head's low ONU bits in each group, then the group with this cycle's updates. they are right
@@ -243,42 +223,22 @@ module top_ctx_mem
     end
   end
 
-  // the statistics flags of the head take the same two steps, but load only with a seed read, which every head makes
-  // one cycle before it is offered, and with an invalidate. a write-back of the head's ONU needs no load of its own,
-  // because the sequencer then reads the seed again. the flags are therefore right while the seed is offered, not
-  // always two cycles after a change of head.
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      if (rst) begin
-        seed_group_stats_q[g] <= 1'b0;
-      end else if (seed_read || host_inval) begin
-        seed_group_stats_q[g] <= stats_next[MEMBERS*g + int'(seed_onu[MEMBER_W-1:0])];
-      end
-    end
-  end
-
-  assign seed_written = wb_write_state & (wb_onu == seed_onu);
-  assign seed_stats_written = wb_write_stats & (wb_onu == seed_onu);
+  assign seed_written = wb_write_stats & (wb_onu == seed_onu);
   assign seed_cleared = host_inval & (host_onu == seed_onu);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       seed_valid_q <= 1'b0;
       seed_inval_q <= 1'b0;
-      seed_stats_q <= 1'b0;
     end else begin
       seed_valid_q <= (seed_group_valid_q[seed_onu[ONU_W-1:MEMBER_W]] | seed_written) & ~seed_cleared;
       seed_inval_q <= (seed_group_inval_q[seed_onu[ONU_W-1:MEMBER_W]] & ~deliver) | seed_cleared;
-      seed_stats_q <= (seed_group_stats_q[seed_onu[ONU_W-1:MEMBER_W]] | seed_stats_written) & ~seed_cleared;
     end
   end
 
   assign seed_ctx_valid = seed_valid_q;
+  assign read_ctx = macro_ctx;
   assign seed_inval = seed_inval_q;
-
-  // the array keeps the statistics of an ONU across a reset or an invalidate, so the seed shows them only behind its
-  // flag; the state half goes out as read and is guarded by seed_ctx_valid
-  assign read_ctx = {macro_ctx[CTX_W-1:HALF_W] & {HALF_W{seed_stats_q}}, macro_ctx[HALF_W-1:0]};
 
   // checks wait until the domain has been held in reset for 16 cycles, because a start from random state (gate-level
   // runs) shows short reset pulses from the synchronizer stages before the real reset arrives
@@ -298,11 +258,5 @@ module top_ctx_mem
   a_seed_flags : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     $stable(seed_onu) && $past(seed_onu, 2) == seed_onu && !$past(deliver, 2)
       |-> seed_valid_q == valid_q[seed_onu] && seed_inval_q == inval_q[seed_onu]);
-  a_host_stats : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
-    host_first |-> host_stats_q == stats_q[host_onu_q]);
-  a_seed_stats : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
-    seed_offer |-> seed_stats_q == stats_q[seed_onu]);
-  a_state_has_stats : assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
-    (valid_q & ~stats_q) == '0);
 
 endmodule
