@@ -51,6 +51,7 @@ module port_burst_ctl
   logic [TIME_W-1:0]  grant_start;
   logic [LEN_W-1:0]   grant_len;
   logic               grant_ctx_valid;
+  logic               grant_has_state;
   logic               grant_inval;
   logic [STATE_W-1:0] grant_state;
   logic [STATS_W-1:0] grant_stats;
@@ -153,6 +154,7 @@ module port_burst_ctl
       grant_start <= '0;
       grant_len <= '0;
       grant_ctx_valid <= 1'b0;
+      grant_has_state <= 1'b0;
       grant_inval <= 1'b0;
       grant_state <= '0;
       grant_stats <= '0;
@@ -166,6 +168,7 @@ module port_burst_ctl
       grant_start <= pending_bus[177:146];
       grant_len <= pending_bus[145:130];
       grant_ctx_valid <= pending_bus[129];
+      grant_has_state <= pending_bus[129] & pending_bus[HALF_W-1];
       grant_inval <= pending_bus[128];
       grant_state <= {pending_bus[49:48], pending_bus[47:42], pending_bus[TAPS_W-1:0]};
       grant_stats <= pending_bus[HALF_W +: STATS_W];
@@ -284,8 +287,8 @@ module port_burst_ctl
   end
 
   // seed merge with the two latest finished bursts of the same ONU; a seed
-  // with seed_inval set makes those bursts not reusable. the statistics of a
-  // seed count without its valid bit, which guards the state alone.
+  // with seed_inval set makes those bursts not reusable. a valid seed always
+  // holds statistics, and a state only where the top bit of its state half is set.
   always_comb begin
     for (int i = 0; i < MERGE_SLOTS; i++) begin
       same_onu[i] = (next_onu[i] == grant_onu);
@@ -296,8 +299,10 @@ module port_burst_ctl
       merged_stats = next_stats[0];
     end else if (reuse[1]) begin
       merged_stats = next_stats[1];
-    end else begin
+    end else if (grant_ctx_valid) begin
       merged_stats = grant_stats;
+    end else begin
+      merged_stats = '0;
     end
 
     start_valid = 1'b1;
@@ -305,7 +310,7 @@ module port_burst_ctl
       start_state = next_state[0];
     end else if (reuse[1] && next_written[1]) begin
       start_state = next_state[1];
-    end else if (grant_ctx_valid) begin
+    end else if (grant_has_state) begin
       start_state = grant_state;
     end else begin
       start_valid = 1'b0;
