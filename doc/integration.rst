@@ -246,6 +246,11 @@ Partition ``bmrx_port``
      - func, scan_shift
      - raw receive reset into its synchronizer, 350 ps here and 250 ps in the top's wire
    * - max delay 350 ps without clock latency, no hold check
+     - ``rx_rst_n``
+     - ``u_reset_ctl.u_pin_core_sync.stage1_n/D``
+     - func, scan_shift
+     - raw receive reset into the core side's synchronizer, 350 ps here and 250 ps in the top's wire
+   * - max delay 350 ps without clock latency, no hold check
      - ``ptm_gray[*]`` (32 ports)
      - ``u_time_sync.u_time_sync.stage1[*]/D`` (32 pins)
      - func, scan_shift

@@ -315,8 +315,9 @@ delivered, released on a clk_fabric edge.
   the release has been seen (up to three clk_fabric cycles).
 * Receive reset of port N: the receive side sees the pin through its two-flop synchronizer and stays in reset four
   receive cycles after it sees the release, so input word 0 is the word registered at the seventh rising edge of
-  rx_clk after the pin is released. The reset resets that partition's receive side, and the core halves of its crossings once the core
-  side sees it. The receive side stops writing the elastic buffer and requesting at once, and clears its pointers and
+  rx_clk after the pin is released. The core side also sees the pin through a synchronizer of its own and holds its
+  halves of the crossings in reset from then until the receive side's reset state has crossed back, so ``rx_active``
+  falls within the shortest legal pulse. The receive side stops writing the elastic buffer and requesting at once, and clears its pointers and
   held buses four receive cycles later, after the core side has stopped reading them. The top then shows ``rx_active``
   low for that port, holds ``gnt_ready`` low, and drops the port's queued grants and its delivered-grant list. Reports
   that the top has already taken are still sent, and the partition drops the reports that it still holds. A burst still
@@ -704,6 +705,7 @@ renamed register then makes the early sign-off run fail on a name that matches n
 level      launched by                                    captured by                                              ps
 =========  =============================================  =======================================================  ===
 partition  pin ``rx_rst_n``                               ``u_reset_ctl.u_pin_rst_sync.stage1_n``                  350
+partition  pin ``rx_rst_n``                               ``u_reset_ctl.u_pin_core_sync.stage1_n``                 350
 partition  pin ``ptm_gray``                               ``u_time_sync.u_time_sync.stage1``                       350
 partition  ``u_reset_ctl.core_rst_state``                 ``u_reset_ctl.u_core_state_sync.stage1``                 600
 partition  ``u_reset_ctl.rx_rst_state``                   ``u_reset_ctl.u_rx_state_sync.stage1``                   600
