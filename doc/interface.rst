@@ -252,18 +252,18 @@ core_rst_n     every partition and the top's core logic return to reset;   ``ptm
                transfer taken up to then is lost; the AHB bridge performs  (later when a synchronizer resolves late); an
                an access at the latest on the second edge after that       AHB access gets ERROR until the fabric side
                first edge, and the slave answers ERROR                     sees it (three to six clk_fabric edges)
-rx_rstN_n      port N's receive side and crossings reset; ``rx_active[N]`` ``gnt_ready[N]`` rises on the clk_core edge
-               falls on the third clk_core edge and ``gnt_ready[N]`` on    after ``rx_active[N]``, which rises four or
-               the fourth after the first edge whose synchronizer samples  five clk_core edges after the receive side
-               the reset (one edge later when it resolves late), 2.1 to    leaves reset
-               4.3 ns after the pin at the partition, so within the
-               shortest pulse; a grant taken up to then is dropped with
-               the queued grants; reports that the top has taken are
-               still sent, and the partition drops those it still holds;
-               its words stop, and a burst still inside the partition
-               loses its report and every word that the core side has
-               not read from the elastic buffer when it sees the reset;
-               other ports are unaffected
+rx_rstN_n      port N's receive side and crossings reset;                  ``gnt_ready[N]`` rises on the clk_core edge
+               ``rx_active[N]`` falls on the third clk_core edge and       after ``rx_active[N]``, which rises four or
+               ``gnt_ready[N]`` on the fourth after the first edge whose   five clk_core edges after the receive side
+               synchronizer samples the reset (one edge later when it      leaves reset
+               resolves late), 2.1 to 4.3 ns after the pin at the
+               partition, so within the shortest pulse; a grant taken up
+               to then is dropped with the queued grants; reports that
+               the top has taken are still sent, and the partition drops
+               those it still holds; its words stop, and a burst still
+               inside the partition loses its report and every word that
+               the core side has not read from the elastic buffer when it
+               sees the reset; other ports are unaffected
 hresetn        AHB slave and bridge reset; an access whose response it     an access in the first cycle is taken
                cuts off may or may not have been performed; no other
                effect
