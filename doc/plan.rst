@@ -99,9 +99,10 @@ use the new state and lanes below it the old one.
 Acquisition engines
 ~~~~~~~~~~~~~~~~~~~
 
-Engine A starts each burst from the seed (the ONU's stored context) when the seed is valid, and from the cold state
-otherwise. Engine B always starts from the cold state. Each engine also holds a lock flag, a run counter (4 bits), a
-phase accumulator (3-bit signed) and an acquisition counter (8 bits), all cleared at the start of a burst.
+Engine A starts each burst from the seed (the ONU's stored context) when the seed holds a state (Seed freshness), and
+from the cold state otherwise. Engine B always starts from the cold state. Each engine also holds a lock flag, a run
+counter (4 bits), a phase accumulator (3-bit signed) and an acquisition counter (8 bits), all cleared at the start of a
+burst.
 
 An engine uses one decimated sample a word, the one at lane 0, ``n = 32v`` for word ``v``. With its own phase ``p`` it
 forms ``xe(i) = xi_p(32v + i)`` for ``i`` from ``2 - TAPS`` to 1. The word is gated, and changes nothing, when
@@ -182,7 +183,8 @@ half   bits        field
 state  6k+5:6k     tap k, k from 0 to 6 (taps above ``TAPS-1`` are 0)
 state  47:42       gain
 state  49:48       phase
-state  63:50       0
+state  62:50       0
+state  63          state mark, written by the top (0 in a report)
 stats  15:0        bursts seen (saturating)
 stats  31:16       bursts that wrote a state (saturating)
 stats  39:32       bursts without a delimiter (saturating)
@@ -206,8 +208,7 @@ Seed freshness
 A seed is always its ONU's newest state. Three rules together give that:
 
 1. The top forwards every write-back into queued seeds of the same ONU, from the SRAM read until the seed is taken by
-   the partition. A state write-back sets the seed's valid bit and replaces its state half; every write-back replaces
-   its statistics half.
+   the partition. A seed therefore carries the context as the SRAM holds it and the ONU's valid flop as its valid bit.
 2. The partition takes a new grant (``seed_ready``) only when its pending slot is empty and the top has taken, at least
    two clk_core cycles before, the report of every grant that the partition has taken except the two latest. Every
    grant taken becomes one burst with one report, and its burst starts only after the burst of the grant before has
@@ -216,8 +217,9 @@ A seed is always its ONU's newest state. Three rules together give that:
    grants and reports on its core side, from the transfers at its pins.
 3. When a burst starts, the partition merges its seed with those of its two latest finished bursts that have the same
    ONU and are still reusable: the statistics come from the newest of these, and the state from the newest that wrote a
-   state. Without such a burst the statistics come from the seed, whatever its valid bit, and the state from the seed
-   when its valid bit is set.
+   state. Without such a burst the statistics come from the seed when its valid bit is set and are 0 otherwise.
+   Without one that wrote a state, the state comes from the seed when its valid bit and bit 63 of its state half are
+   both set, and engine A starts cold otherwise.
 
 A seed that arrives with ``seed_inval`` set makes every saved burst of its ONU, and the running burst if it has the same
 ONU, not reusable. The top sets ``seed_inval`` on the first seed of an ONU delivered after a host invalidate.
@@ -225,19 +227,20 @@ ONU, not reusable. The top sets ``seed_inval`` on the first seed of an ONU deliv
 The top and the host
 ~~~~~~~~~~~~~~~~~~~~
 
-* Each port has 128 valid flops, cleared by the core reset and by a host invalidate, and set by a state write-back. A
-  statistics-only write-back leaves the flop and the state half unchanged.
-* Each port also has 128 statistics flags, cleared in the same way and set by every write-back, statistics-only ones
-  included, unless it writes nothing. While an ONU's flag is clear, its seeds and host reads carry a statistics half
-  of 0, because the SRAM keeps the statistics across a reset or an invalidate.
-* A host invalidate of ONU ``u`` of port ``p`` clears the valid flop and the statistics flag, clears the valid bit and
-  the statistics half of every seed of ``u`` queued in the top, sets the ONU's invalidated flag, and marks every grant
-  of ``u`` that was delivered to the partition and has not yet reported. The write-back of a marked grant writes
-  nothing, and is still reported to the MAC. A grant delivered before the invalidate keeps the context it was sent
-  with.
+* Each port has 128 valid flops, cleared by the core reset and by a host invalidate, and set by every write-back that
+  writes, statistics-only ones included. A set flop means that the context holds statistics counted since the last
+  clear. Neither clear reaches the SRAM, so the words of a context whose flop is clear are old.
+* Bit 63 of the state half marks a state. A state write-back writes it as 1 with the state. A statistics-only
+  write-back into an ONU whose flop is clear also writes the state half, which is 0 in its report, so bit 63 is 0. One
+  into an ONU whose flop is set leaves the state half unchanged. A context holds a state when its flop and bit 63 are
+  both set.
+* A host invalidate of ONU ``u`` of port ``p`` clears the valid flop and the valid bit of every seed of ``u`` queued in
+  the top, sets the ONU's invalidated flag, and marks every grant of ``u`` that was delivered to the partition and has
+  not yet reported. The write-back of a marked grant writes nothing, and is still reported to the MAC. A grant
+  delivered before the invalidate keeps the context it was sent with.
 * A host context read is performed by the port's read port in a cycle in which no seed is read, and returns the
-  context as it is after every write-back accepted up to and including that cycle, with the valid flop. Its
-  statistics half is 0 when the statistics flag is clear in that cycle.
+  context as it is after every write-back accepted up to and including that cycle. Its valid bit is set when the
+  context holds a state, bit 63 reads 0, and the statistics half reads 0 when the valid flop is clear in that cycle.
 * A seed read and a write-back of one ONU in one cycle: the write data is forwarded to the read.
 * A host invalidate and a write-back of the same ONU in one cycle: the write-back belongs to a grant delivered before
   the invalidate, so it writes nothing.
