@@ -166,11 +166,12 @@ address   name            access  fields
 0x014     ``ACQ``         RW      2:0 ``DELIM_THR`` (2), 7:4 ``LOCK_CNT`` (4), 12:8 ``SIG_THR`` (4),
                                   23:16 ``MAX_ACQ`` (64); other bits read 0
 0x020     ``CTX_CMD``     WO      6:0 ONU, 10:8 port, 16 invalidate, 17 read
-0x024     ``CTX_STATUS``  RO      0 read pending, 1 valid flop of the context read last (0 after the core reset
-                                  until a read completes)
+0x024     ``CTX_STATUS``  RO      0 read pending, 1 the context read last holds a state written since the core
+                                  reset or the ONU's last invalidate (0 after the core reset until a read
+                                  completes)
 0x030     ``CTX_DATA0``   RO      context bits 31:0 of the last read (state half 31:0), 0 after the core reset
                                   until a read completes, as are the three words below
-0x034     ``CTX_DATA1``   RO      context bits 63:32
+0x034     ``CTX_DATA1``   RO      context bits 63:32, bit 31 reading 0
 0x038     ``CTX_DATA2``   RO      context bits 95:64 (statistics half 31:0), the statistics half reading 0 until
                                   a write-back writes it after the core reset or the ONU's last invalidate
 0x03C     ``CTX_DATA3``   RO      context bits 127:96
@@ -233,8 +234,9 @@ and then reads. The outcome against the port's other requests:
   the next cycle without a seed read.
 * A host read and a write-back of the same ONU in one cycle: the read returns the written context.
 * A host invalidate and a write-back of the same ONU in one cycle: the write-back writes nothing.
-* A host invalidate and a seed of the same ONU queued in the top: the seed is sent without a valid context, with a
-  statistics half of 0 and with ``seed_inval`` set.
+* A host invalidate and seeds of the same ONU queued in the top: the first of them is sent with ``seed_ctx_valid`` low
+  and ``seed_inval`` set, so the partition uses neither its state nor its statistics. A later one is sent with
+  ``seed_ctx_valid`` low unless a write-back of the ONU has written the context by then.
 * A host invalidate and a grant of the same ONU already delivered to the partition: that burst uses the context it was
   sent with, its write-back writes nothing, and its report is sent.
 
@@ -245,13 +247,13 @@ Resets seen at the ports
 reset alone    what it does                                                first cycle after its release
 =============  ==========================================================  ==============================================
 core_rst_n     every partition and the top's core logic return to reset;   ``ptm_ready`` rises five clk_core edges after
-               counters, queues, valid flops and PON time clear, and       the first edge that samples the release, and
-               every context's statistics read as 0 until written again;   ``gnt_ready[N]`` on the edge after
-               ``gnt_ready`` and ``ptm_ready`` fall three clk_core edges   ``rx_active[N]``, which at the rated clocks is
-               after the first edge that samples the reset, and a          the 21st to 24th edge after that first edge
-               transfer taken up to then is lost; the AHB bridge performs  (later when a synchronizer resolves late); an
-               an access at the latest on the second edge after that       AHB access gets ERROR until the fabric side
-               first edge, and the slave answers ERROR                     sees it (three to six clk_fabric edges)
+               counters, queues, valid flops and PON time clear, so every  the first edge that samples the release, and
+               context reads without a state and with statistics of 0      ``gnt_ready[N]`` on the edge after
+               until written again; ``gnt_ready`` and ``ptm_ready`` fall   ``rx_active[N]``, which at the rated clocks is
+               three clk_core edges after the first edge that samples the  the 21st to 24th edge after that first edge
+               reset, and a transfer taken up to then is lost; the AHB     (later when a synchronizer resolves late); an
+               bridge performs an access at the latest on the second edge  AHB access gets ERROR until the fabric side
+               after that first edge, and the slave answers ERROR          sees it (three to six clk_fabric edges)
 rx_rstN_n      port N's receive side and crossings reset; its queued       ``gnt_ready[N]`` rises on the clk_core edge
                grants are dropped; reports that the top has taken are      after ``rx_active[N]``, which rises four or
                still sent, and the partition drops those it still holds;   five clk_core edges after the receive side
@@ -284,10 +286,11 @@ port                  dir  width  function
 ``seed_onu``          in   7      ONU
 ``seed_start``        in   32     start time, raw PON count
 ``seed_len``          in   16     payload words
-``seed_ctx_valid``    in   1      the context's valid flop, which qualifies the state half alone
+``seed_ctx_valid``    in   1      the context has been written since the core reset or the ONU's last
+                                  invalidate, so its statistics half is used
 ``seed_inval``        in   1      first seed of the ONU after a host invalidate
-``seed_ctx``          in   128    context, state half in 63:0, statistics half 0 until a write-back writes it
-                                  after the core reset or the ONU's last invalidate
+``seed_ctx``          in   128    context as stored, state half in 63:0, which is used only when
+                                  ``seed_ctx_valid`` and bit 63 are both 1
 ``cfg_valid``         in   1      a configuration is offered
 ``cfg_ready``         out  1      the partition takes it in this cycle
 ``cfg_data``          in   52     31:0 DELIM, 34:32 DELIM_THR, 38:35 LOCK_CNT, 43:39 SIG_THR, 51:44 MAX_ACQ
