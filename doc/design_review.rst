@@ -109,8 +109,8 @@ Second round
      - bench run ``resets`` (core reset in mid-traffic, then a burst)
    * - S3
      - high
-     - A burst without a delimiter sets the valid flop, so the next grant seeds engine A from unwritten taps.
-     - Only a state write-back sets the valid flop; a statistics-only write-back writes the statistics half only. The statistics half has a flag of its own, which every write-back sets, so its counts carry across bursts that write no state.
+     - A valid flop set by a burst without a delimiter lets the next grant seed engine A from unwritten taps.
+     - Every write-back sets the valid flop, so statistics count across bursts that write no state. Bit 63 of the state half marks a state. A state write-back writes it as 1, and a statistics-only write-back into an ONU whose flop is clear writes the state half with it at 0. Engine A starts from the seed's state only when the valid flop and bit 63 are both set.
      - bench run ``nodelim``: host read and the next burst of the ONU
    * - S4
      - high
