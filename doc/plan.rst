@@ -241,7 +241,8 @@ The top and the host
 * A host context read is performed by the port's read port in a cycle in which no seed is read, and returns the
   context as it is after every write-back accepted up to and including that cycle. Its valid bit is set when the
   context holds a state, bit 63 reads 0, and the statistics half reads 0 when the valid flop is clear in that cycle.
-* A seed read and a write-back of one ONU in one cycle: the write data is forwarded to the read.
+* A seed read and a write-back of one ONU in one cycle: the sequencer reads the array again, so the seed carries the
+  written context.
 * A host invalidate and a write-back of the same ONU in one cycle: the write-back belongs to a grant delivered before
   the invalidate, so it writes nothing.
 
