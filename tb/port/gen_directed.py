@@ -19,6 +19,9 @@ RESET_CYCLES = 16
 SILENT_LEAD = 20
 MASK32 = 0xFFFFFFFF
 
+# bit 63 of a seed's state half, which no state uses, marks a state
+STATE_HELD = 1 << 63
+
 # seed_ready needs the report of every grant but the two latest taken two core cycles before, so a seed that waits
 # on one transfers on the second core edge after that report's transfer
 SEED_READY_EDGES = 2
@@ -51,7 +54,16 @@ def pack_ctx(state, stats):
 
 
 def ctx_of(state, stats):
-    return pack_ctx(state, stats if stats is not None else ZERO_STATS)
+    held = STATE_HELD | state.pack() if state is not None else 0
+    return ((stats if stats is not None else ZERO_STATS).pack() << 64) | held
+
+
+def model_seed(offer, state, stats, window):
+    # the partition counts on from a seed's statistics only when seed_ctx_valid is set, and starts engine A from its
+    # state only when bit 63 marks one as well
+    has_state = offer.written and state is not None
+    return Seed(offer.onu, offer.length, window, has_state, state if has_state else None,
+                stats if offer.written else ZERO_STATS, offer.inval, 0)
 
 
 @dataclass
@@ -69,7 +81,7 @@ class Offer:
     onu: int
     length: int
     burst: Burst
-    ctx_valid: bool = False
+    written: bool = False
     state: object = None
     stats: Stats = ZERO_STATS
     inval: bool = False
@@ -176,7 +188,7 @@ class Run:
                 if offer.drop_cycles:
                     state, stats = offer.drop_state, offer.drop_stats
                 window = offer.burst.at - SILENT_LEAD
-                path.deliver(Seed(offer.onu, offer.length, window, offer.ctx_valid, state, stats, offer.inval, 0))
+                path.deliver(model_seed(offer, state, stats, window))
             was = path.running
             _, _, report = path.step(w)
             if path.running is not None and path.running is not was:
@@ -196,7 +208,7 @@ class Run:
         for offer in segment.offers:
             start = count_at(offer.burst.at - SILENT_LEAD)
             cycle = core_edge_before(word_ps(offer.offer_word)) + 1
-            self.seeds.append((cycle, offer.onu, start, offer.length, int(offer.ctx_valid), int(offer.inval),
+            self.seeds.append((cycle, offer.onu, start, offer.length, int(offer.written), int(offer.inval),
                                ctx_of(offer.state, offer.stats), offer.forward_after,
                                ctx_of(offer.forward_state, offer.forward_stats), offer.drop_cycles,
                                ctx_of(offer.drop_state, offer.drop_stats),
@@ -275,7 +287,7 @@ def three_waiting(toggle, onus, pon_start, seed):
     segment.bursts = bursts
     segment.offers = [
         Offer(onus[0], 12, bursts[0], offer_word=0),
-        Offer(onus[1], 20, bursts[1], offer_word=1, ctx_valid=True, state=state_of(seed), stats=stats_of(seed)),
+        Offer(onus[1], 20, bursts[1], offer_word=1, written=True, state=state_of(seed), stats=stats_of(seed)),
         Offer(onus[2], 28, bursts[2], offer_word=2),
         Offer(onus[3], 16, bursts[3], offer_word=release - 40, gate_report=waits_on(3), gate_within=SEED_READY_EDGES),
         Offer(onus[4], 10, bursts[4], offer_word=release - 30),
@@ -310,7 +322,7 @@ def coinciding_ends(seed):
     segment.bursts = bursts
     segment.offers = [
         Offer(5, 12, bursts[0], offer_word=0),
-        Offer(9, 40, bursts[1], offer_word=1, ctx_valid=True, state=state_of(seed), stats=stats_of(seed)),
+        Offer(9, 40, bursts[1], offer_word=1, written=True, state=state_of(seed), stats=stats_of(seed)),
         Offer(5, 12, bursts[2], offer_word=2),
         Offer(9, 16, bursts[3], offer_word=150),
     ]
@@ -346,18 +358,18 @@ def run_seeds():
               Burst(u, 10, 670)]
     segment.bursts = bursts
     segment.offers = [
-        Offer(u, 12, bursts[0], offer_word=0, ctx_valid=True, state=s1, stats=t1),
-        Offer(u, 16, bursts[1], offer_word=1, ctx_valid=True, state=s2, stats=t2),
+        Offer(u, 12, bursts[0], offer_word=0, written=True, state=s1, stats=t1),
+        Offer(u, 16, bursts[1], offer_word=1, written=True, state=s2, stats=t2),
         Offer(u, 12, bursts[2], offer_word=2),
         Offer(v, 10, bursts[3], offer_word=3),
-        Offer(u, 12, bursts[4], offer_word=4, ctx_valid=True, state=s2, stats=t2, inval=True),
+        Offer(u, 12, bursts[4], offer_word=4, written=True, state=s2, stats=t2, inval=True),
         Offer(u, 20, bursts[5], offer_word=5),
         Offer(u, 12, bursts[6], offer_word=6, inval=True),
-        Offer(v, 12, bursts[7], offer_word=7, ctx_valid=True, state=s1, stats=t2,
+        Offer(v, 12, bursts[7], offer_word=7, written=True, state=s1, stats=t2,
               forward_after=20, forward_state=s2, forward_stats=t1),
-        Offer(u, 14, bursts[8], offer_word=8, ctx_valid=True, state=s1, stats=t1,
+        Offer(u, 14, bursts[8], offer_word=8, written=True, state=s1, stats=t1,
               drop_cycles=4, drop_state=s2, drop_stats=t2),
-        Offer(u, 10, bursts[9], offer_word=9, ctx_valid=True, state=s2, stats=t1),
+        Offer(u, 10, bursts[9], offer_word=9, written=True, state=s2, stats=t1),
     ]
     segment.ready = [(0, 1)]
     run.add(segment)
@@ -373,8 +385,8 @@ def run_seeds():
     segment.configs = [(2, 10, other), (3, 12, last)]
     segment.offers = [
         Offer(u, 12, bursts[0], offer_word=0),
-        Offer(v, 40, bursts[1], offer_word=1, ctx_valid=True, state=s1, stats=t1),
-        Offer(u, 12, bursts[2], offer_word=2, ctx_valid=True, state=s2, stats=t2),
+        Offer(v, 40, bursts[1], offer_word=1, written=True, state=s1, stats=t1),
+        Offer(u, 12, bursts[2], offer_word=2, written=True, state=s2, stats=t2),
         Offer(v, 12, bursts[3], offer_word=400),
         Offer(u, 12, bursts[4], offer_word=500),
         Offer(v, 10, bursts[5], offer_word=501),
@@ -390,8 +402,8 @@ def run_seeds():
     bursts = [Burst(u, 12, 40), Burst(v, 16, 110, nodelim=True)]
     segment.bursts = bursts
     segment.offers = [
-        Offer(u, 12, bursts[0], offer_word=0, ctx_valid=True, state=s1, stats=Stats(0xFFFF, 0xFFFF, 0xFF, 7, 100)),
-        Offer(v, 16, bursts[1], offer_word=1, ctx_valid=True, state=s2, stats=Stats(0xFFFF, 0xFFFE, 0xFF, 9, 5)),
+        Offer(u, 12, bursts[0], offer_word=0, written=True, state=s1, stats=Stats(0xFFFF, 0xFFFF, 0xFF, 7, 100)),
+        Offer(v, 16, bursts[1], offer_word=1, written=True, state=s2, stats=Stats(0xFFFF, 0xFFFE, 0xFF, 9, 5)),
     ]
     segment.ready = [(0, 1)]
     run.add(segment)
