@@ -351,7 +351,9 @@ def run_seeds():
     s1, s2 = state_of(31), state_of(32)
     t1, t2 = stats_of(31), stats_of(32)
 
-    # invalidate after two bursts of the ONU, with and without a valid context
+    # invalidate after two bursts of the ONU, with and without a written context, and an ONU with statistics but no
+    # state. the array keeps its words across a reset or an invalidate, so an unwritten ONU's seed can still hold an
+    # old state and statistics
     segment = Segment(words=1000, pon_start=0x00400000, seed=31)
     bursts = [Burst(u, 12, 40), Burst(u, 16, 110, nodelim=True), Burst(u, 12, 180), Burst(v, 10, 250),
               Burst(u, 12, 320), Burst(u, 20, 390), Burst(u, 12, 460), Burst(v, 12, 530), Burst(u, 14, 600),
@@ -361,10 +363,10 @@ def run_seeds():
         Offer(u, 12, bursts[0], offer_word=0, written=True, state=s1, stats=t1),
         Offer(u, 16, bursts[1], offer_word=1, written=True, state=s2, stats=t2),
         Offer(u, 12, bursts[2], offer_word=2),
-        Offer(v, 10, bursts[3], offer_word=3),
+        Offer(v, 10, bursts[3], offer_word=3, written=True, stats=t1),
         Offer(u, 12, bursts[4], offer_word=4, written=True, state=s2, stats=t2, inval=True),
         Offer(u, 20, bursts[5], offer_word=5),
-        Offer(u, 12, bursts[6], offer_word=6, inval=True),
+        Offer(u, 12, bursts[6], offer_word=6, state=s2, stats=t2, inval=True),
         Offer(v, 12, bursts[7], offer_word=7, written=True, state=s1, stats=t2,
               forward_after=20, forward_state=s2, forward_stats=t1),
         Offer(u, 14, bursts[8], offer_word=8, written=True, state=s1, stats=t1,
@@ -374,7 +376,8 @@ def run_seeds():
     segment.ready = [(0, 1)]
     run.add(segment)
 
-    # configuration while cfg_ready is low, a receive reset in mid-payload, and one during a configuration
+    # configuration while cfg_ready is low, a receive reset in mid-payload, and one during a configuration. the first
+    # seed after the reset is unwritten but holds a state and statistics
     other = Config(delim=0x5A3C96E1, delim_thr=1, lock_cnt=5, sig_thr=4, max_acq=48)
     last = Config(delim=0x3C5A69E1, delim_thr=2, lock_cnt=4, sig_thr=3, max_acq=60)
     segment = Segment(words=900, pon_start=0x00800000, seed=41)
@@ -387,7 +390,7 @@ def run_seeds():
         Offer(u, 12, bursts[0], offer_word=0),
         Offer(v, 40, bursts[1], offer_word=1, written=True, state=s1, stats=t1),
         Offer(u, 12, bursts[2], offer_word=2, written=True, state=s2, stats=t2),
-        Offer(v, 12, bursts[3], offer_word=400),
+        Offer(v, 12, bursts[3], offer_word=400, state=s1, stats=t1),
         Offer(u, 12, bursts[4], offer_word=500),
         Offer(v, 10, bursts[5], offer_word=501),
     ]
