@@ -440,6 +440,12 @@ The bench offers the seeds in order, each from its own clk_core edge and until i
 configurations likewise. ``rpt_ready`` follows a schedule: high, low, high every other cycle, or high one cycle in
 40.
 
+A seed is driven as the top delivers it. ``seed_ctx_valid`` is set when the ONU's context has been written since the
+core reset or the ONU's last invalidate, and bit 63 of ``seed_ctx`` is set when the state half holds a state. The
+expected reports take the seed's statistics only with ``seed_ctx_valid`` set, and its state only when bit 63 is set
+as well. A seed with ``seed_ctx_valid`` clear can still hold a state and statistics, because the SRAM keeps its
+words across a reset or an invalidate, and some directed seeds carry them to show that the partition ignores them.
+
 ==========================  ====================================================================================
 run                         cases
 ==========================  ====================================================================================
@@ -449,16 +455,17 @@ run                         cases
                             other cycle in the second; a fourth seed offered while they wait; four segments
                             whose PON count passes 2^29, 2^30, 2^31 and 2^32 between the delimiters of two
                             bursts, with a burst without a delimiter in each
-``test=directed_seeds``     one ONU with a valid seed, then a burst without a delimiter and a seed without a
-                            valid context (state from the first, statistics from the second of the two latest
-                            bursts), ``seed_inval`` with and without a valid context after bursts of the same
-                            ONU, a seed whose context the top changes while it waits, and one whose
-                            ``seed_valid`` falls for four cycles when ``seed_ready`` rises and which then
-                            carries another context; two configurations offered back to back, so the second
-                            waits on ``cfg_ready``, a receive reset of 12 words in mid-payload with the next
-                            seed pending, and a configuration offered during that reset; seeds whose
-                            statistics are at their limits (65,535 bursts and state bursts, 255 bursts
-                            without a delimiter)
+``test=directed_seeds``     one ONU with a seed that holds a state, then a burst without a delimiter and an
+                            unwritten seed (state from the first, statistics from the second of the two latest
+                            bursts), a second ONU's written seed with statistics and no state, ``seed_inval``
+                            on a written seed and on an unwritten one that holds an old state, after bursts
+                            of the same ONU, a seed whose context the top changes while it waits, and one
+                            whose ``seed_valid`` falls for four cycles when ``seed_ready`` rises and which
+                            then carries another context; two configurations offered back to back, so the
+                            second waits on ``cfg_ready``, a receive reset of 12 words in mid-payload with the
+                            next seed pending, a configuration offered during that reset, and an unwritten
+                            seed after it that holds an old state and statistics; seeds whose statistics are
+                            at their limits (65,535 bursts and state bursts, 255 bursts without a delimiter)
 ==========================  ====================================================================================
 
 Checks of the directed runs:
@@ -574,7 +581,11 @@ the mended count taking reports an edge early   ``seed_ready high after 3 grants
                                                 of their reports taken two cycles before``  ``directed_xing``
 ``seed_inval`` held at 0 in the seed bus        ``report 4: onu 33 flags d ...``,           ``directed_seeds``
                                                 expected flags 7
-``seed_ctx_valid`` held at 1 in the seed bus    ``report 3: onu 71 flags d ...``            both
+``seed_ctx_valid`` held at 1 in the seed bus    ``report 6 (onu 33): context ...``          ``directed_seeds``
+the seed's state on ``seed_ctx_valid`` alone    ``report 3: onu 71 flags d ...``,           ``directed_seeds``
+                                                expected flags 7
+the seed's state on bit 63 alone                ``report 6 (onu 33): context ...``          ``directed_seeds``
+seed statistics without ``seed_ctx_valid``      ``report 6 (onu 33): context ...``          ``directed_seeds``
 the seed taken on ``seed_ready`` alone          ``report 9 (onu 33): context ...``          both
 ``cfg_ready`` without the reset terms           ``seed_ready 0 cfg_ready 1 while            both
                                                 rx_active is 0``
@@ -587,6 +598,9 @@ the stamp's word 12 receive edges late          ``report 11 (onu 90): stamp 1fff
                                                 count 20000004 ..., -5 counts apart``
 a bit of a recorded output or report            ``outputs e591759cbbd, expected ...``       ``workload``
 ==============================================  ==========================================  ==========================
+
+The three rows on the seed's state and statistics change the seed merge in burst control, which takes them from the
+seed when no saved burst of the ONU is reused.
 
 Running outside sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
