@@ -229,10 +229,10 @@ plusargs                    checks                                              
                             payload on every port (two reports waiting in each partition), one-word
                             acquisitions without a delimiter as fast as the report path allows
                             (``MAX_ACQ`` of 1); on every port seven windows that open four words
-                            into the payload before or from one word before to four words after its last
-                            payload word, each with three grants queued behind it, on which the
-                            grant timing is checked while the report before is at the slicer or
-                            on its way
+                            into the payload before or from one word before to four words after
+                            its last payload word, each with three grants queued behind it, on
+                            which the grant timing is checked while the report before is at the
+                            slicer or on its way
 ``+test=hold +seed=1``      contexts written in every group of 16 ONUs on every port; phase 3 in the   R4, R5
                             payload; ``LOCK_CNT`` of 15, with engine A or engine B selected;
                             ``SIG_THR`` of 0 with ``MAX_ACQ`` of 256, on which the taps reach both
