@@ -139,6 +139,8 @@ export TOP_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_7
 # threshold recovery on the routed database: the least slack of a swapped cell and the least slack left, in ps
 export TOP_VT_RECOVER_MARGIN := 50
 export TOP_VT_RECOVER_FLOOR := 20
+# SLVT to LVT at the margin, then LVT to RVT where a cell keeps 90 ps, as in the partition
+export TOP_VT_RECOVER_PASSES := SL:L L:R:90
 # a path without a swapped cell near it may move this many ps through the coupling of swapped neighbours (trial g8:
 # 1.8 ps on a Gray bus check)
 export TOP_VT_RECOVER_COUPLING := 5

@@ -164,7 +164,7 @@ vt-top: fill-top
 	  --inputs $(TOP_BUILD)/5_3_fill.odb flow/bmrx_top/vt_recover.tcl flow/common/vt_recover.tcl \
 	    $(TOP_CORNER_TCL) $(TOP_RCX_RULES) \
 	  --outputs $(TOP_BUILD)/5_4_vt.odb \
-	  --variables TOP_VT_RECOVER_MARGIN TOP_VT_RECOVER_FLOOR TOP_VT_RECOVER_COUPLING -- \
+	  --variables TOP_VT_RECOVER_MARGIN TOP_VT_RECOVER_FLOOR TOP_VT_RECOVER_COUPLING TOP_VT_RECOVER_PASSES -- \
 	  $(call TOP_DB,5_3_fill,5_4_vt) $(PNR_RUN) flow/bmrx_top/vt_recover.tcl
 
 final-top: vt-top
