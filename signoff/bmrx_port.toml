@@ -105,7 +105,7 @@ reason = "held seed, configuration and report, stable from the request toggle un
 
 [[allow]]
 what = "unread_input"
-names = ["seed_ctx[24]", "seed_ctx[25]", "seed_ctx[26]", "seed_ctx[27]", "seed_ctx[28]", "seed_ctx[29]", "seed_ctx[30]", "seed_ctx[31]", "seed_ctx[32]", "seed_ctx[33]", "seed_ctx[34]", "seed_ctx[35]", "seed_ctx[36]", "seed_ctx[37]", "seed_ctx[38]", "seed_ctx[39]", "seed_ctx[40]", "seed_ctx[41]", "seed_ctx[50]", "seed_ctx[51]", "seed_ctx[52]", "seed_ctx[53]", "seed_ctx[54]", "seed_ctx[55]", "seed_ctx[56]", "seed_ctx[57]", "seed_ctx[58]", "seed_ctx[59]", "seed_ctx[60]", "seed_ctx[61]", "seed_ctx[62]", "seed_ctx[63]", "seed_ctx[112]", "seed_ctx[113]", "seed_ctx[114]", "seed_ctx[115]", "seed_ctx[116]", "seed_ctx[117]", "seed_ctx[118]", "seed_ctx[119]", "seed_ctx[120]", "seed_ctx[121]", "seed_ctx[122]", "seed_ctx[123]", "seed_ctx[124]", "seed_ctx[125]", "seed_ctx[126]", "seed_ctx[127]"]
+names = ["seed_ctx[24]", "seed_ctx[25]", "seed_ctx[26]", "seed_ctx[27]", "seed_ctx[28]", "seed_ctx[29]", "seed_ctx[30]", "seed_ctx[31]", "seed_ctx[32]", "seed_ctx[33]", "seed_ctx[34]", "seed_ctx[35]", "seed_ctx[36]", "seed_ctx[37]", "seed_ctx[38]", "seed_ctx[39]", "seed_ctx[40]", "seed_ctx[41]", "seed_ctx[50]", "seed_ctx[51]", "seed_ctx[52]", "seed_ctx[53]", "seed_ctx[54]", "seed_ctx[55]", "seed_ctx[56]", "seed_ctx[57]", "seed_ctx[58]", "seed_ctx[59]", "seed_ctx[60]", "seed_ctx[61]", "seed_ctx[62]", "seed_ctx[112]", "seed_ctx[113]", "seed_ctx[114]", "seed_ctx[115]", "seed_ctx[116]", "seed_ctx[117]", "seed_ctx[118]", "seed_ctx[119]", "seed_ctx[120]", "seed_ctx[121]", "seed_ctx[122]", "seed_ctx[123]", "seed_ctx[124]", "seed_ctx[125]", "seed_ctx[126]", "seed_ctx[127]"]
 reason = "taps above TAPS-1, the reserved state bits and the seed's low-margin count, which every burst replaces, are carried in the context word but never read by the partition"
 
 # Release 2.0 target: a fifth below release 1.1's 10.14 mW on the same workload at SS
