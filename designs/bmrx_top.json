@@ -124,18 +124,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=workload +seed=2",
-      "+test=offsets +seed=1",
-      "+test=seed +seed=1",
-      "+test=fresh +seed=1",
-      "+test=nodelim +seed=1",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=ahb +seed=1",
-      "+test=time +seed=1",
-      "+test=reports +seed=1",
-      "+test=hold +seed=1"
+      "+test=workload +seed=1 +verilator+rand+reset+2 +verilator+seed+101",
+      "+test=workload +seed=2 +verilator+rand+reset+2 +verilator+seed+102",
+      "+test=offsets +seed=1 +verilator+rand+reset+2 +verilator+seed+103",
+      "+test=seed +seed=1 +verilator+rand+reset+2 +verilator+seed+104",
+      "+test=fresh +seed=1 +verilator+rand+reset+2 +verilator+seed+105",
+      "+test=nodelim +seed=1 +verilator+rand+reset+2 +verilator+seed+106",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+107",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+108",
+      "+test=ahb +seed=1 +verilator+rand+reset+2 +verilator+seed+109",
+      "+test=time +seed=1 +verilator+rand+reset+2 +verilator+seed+110",
+      "+test=reports +seed=1 +verilator+rand+reset+2 +verilator+seed+111",
+      "+test=hold +seed=1 +verilator+rand+reset+2 +verilator+seed+112"
     ],
     "seconds": 4,
     "timescale": "1ns/1ps"

@@ -100,6 +100,9 @@ file                          contents
 
 Every receive clock runs at 1280 ps with its own phase, drawn from ``+seed``. clk_fabric runs at 2500 ps and clk_core
 at ``+period_ns``. All domains start in reset with their clocks running, and after 30 ns every reset is released.
+The design and the bench start from a random state, which each run draws from a seed of its own
+(``+verilator+rand+reset+2`` with ``+verilator+seed+101`` to ``+verilator+seed+112`` in the order of the table
+below), so that a flop left uncleared by the resets can show at the outputs.
 Every port starts its sample stream at 100 ns, so word k of every port reaches the pins within one receive cycle of
 the others. Inputs are driven and outputs sampled on the falling edge of their clock. Nothing is judged before the
 core reset has been released, and every comparison counts an unknown value as a mismatch.
