@@ -561,12 +561,6 @@ mutant   change                                                    caught by
          flight                                                    with three reports waiting, and the replay
                                                                    of ``reports``, ``seed_ready`` one cycle
                                                                    early
-17       a burst end never marks slot 2 unsent                     survives: a grant reaches the pending slot
-                                                                   six receive cycles or more after the
-                                                                   previous start, so no third burst ends
-                                                                   while a report is on its way to the slicer
-103      the slots' stamps are not reset                           survives: a report is sent only from a slot
-                                                                   that a burst end has written since the reset
 =======  ========================================================  ===========================================
 
 Each check of the directed runs was seen to fail on a wrong input:
@@ -617,26 +611,24 @@ Mutants and coverage
 --------------------
 
 The sign-off draws its mutants at each level and runs that level's twelve runs against each of them: the top's bench
-at the top and the partition testbench at the partition. The RTL is that of release 2.0, so the draw is the same
-as in run s14. The figures below come from the sign-off's bench, coverage and mutant groups (``--only
-lock,design,bench,coverage,mutants``), run b04 at the top (1,084 s for the mutants) and run b05 at the partition.
-The partition's coverage and mutant checks need every run to pass, so run b05 used directed vectors with the bound
-on the waiting seed relaxed to 10 clk_core edges, which release 2.0.1's RTL needed.
+at the top and the partition testbench at the partition. The figures below are those of run b08 on commit 2843a51
+(``--only lock,design,bench,coverage,mutants``). The sign-off proves a mutant equivalent only at the partition's
+size, where it replaced 6 of the first draw and 1 of the control draw. At the top every survivor stays in the count.
+The top's runs have started from random states since then (Testbench), so the top's figures are from before that.
 
-=========  ==============  =======================================  ============  ====
-level      draw            release 2.0 (run s14, top's bench)       2.0.1         bar
-=========  ==============  =======================================  ============  ====
-top        all modules     27 of 30                                 28 of 30      26
-top        control logic   16 of 20                                 16 of 20      14
-partition  all modules     28 of 30                                 29 of 30      26
-partition  control logic   18 of 20                                 19 of 20      14
-=========  ==============  =======================================  ============  ====
+=========  ==============  ============  ====
+level      draw            caught        bar
+=========  ==============  ============  ====
+top        all modules     28 of 30      26
+top        control logic   15 of 20      14
+partition  all modules     29 of 30      26
+partition  control logic   19 of 20      14
+=========  ==============  ============  ====
 
-Top mutant 8 (the invalidated flag of ONU 7 of a group never sets) is now caught by ``fresh``, and partition mutants
-21 (bit 29 of a stamp) and 102 (the report head counted as done while its request is in flight) by
-``directed_reports``, 102 also by the replay of ``reports``. The sign-off does not try to prove a survivor
-equivalent at the top's size. Every reason below is a property of the interface or of the design under any input
-that the interface allows. None rests on what this top or this bench happens to drive.
+Each survivor was read against the interface. Where no input that the interface allows changes an output, the reason
+below is a property of the interface or of the design under every such input. Top mutant 96 changes the outputs
+from a power-up state, and the random start is meant to catch it. Top mutant 106 can change an output only through
+the timing of a crossing.
 
 ==========  ======  =======================================================  ==================================================
 level       number  change                                                   reason no run catches it
@@ -656,43 +648,87 @@ top         29      the AHB bridge loads its held response on writes too     ``h
                                                                              own acknowledge, one access at a time, so
                                                                              ``hrdata`` is unchanged in every cycle (its
                                                                              value outside reads is specified and checked)
-top         95      slot 2's unsent bit is written only in reset (port 1)    slot 2 never holds an unsent report. By the
-                                                                             Grants table a grant reaches the pending slot at
-                                                                             least six receive cycles after the previous
-                                                                             start, so no third burst ends within the four
-                                                                             cycles that a report takes to the slicer
-top         101     the third report entry is written on every report        it is read only when three reports wait in a
-                    (port 3)                                                 partition, and the top never lets that happen:
-                                                                             the write-back drops ``rpt_ready`` only while
-                                                                             its own two places for the port are in use, and
-                                                                             the report stream serves each port within eight
-                                                                             cycles. The partition testbench reaches the entry
-top         105     the offered configuration word reloads while an          it only skips a word that the host has already
-                    earlier one is still offered (``top_slice_stage``)       replaced, so the partition still ends on the
-                                                                             registers' current value. Outside a receive
-                                                                             reset no second write arrives before the
-                                                                             offered word is taken. In a receive reset the
-                                                                             skipped word would be in force for four receive
-                                                                             cycles after the rise of ``rx_active``, and the
-                                                                             first burst starts after it. The ``resets`` runs
-                                                                             exercise the case
-top         108     the host read bit of the register file resets to 1       it is written with the command bit on every
-                                                                             command and read only with it
-partition   17      a burst end never marks slot 2 unsent                    as for top 95; it survives the three reports
-                                                                             waiting of ``directed_reports`` too
+top         95      ``seed_ready`` of port 5 is high in the first cycle      the top's seed sequencer returns to its idle
+                    after ``core_xing_rst`` falls                            state in every cycle in which it sees
+                                                                             ``rx_active`` low, so ``seed_valid`` is low in
+                                                                             that cycle and no seed can transfer. Nothing
+                                                                             else in the top reads ``seed_ready``
+top         96      slot 2's unsent bit of port 1 loads only during the      in operation the bit is never set, because a
+                    receive reset and holds outside it                       grant reaches the pending slot at least six
+                                                                             receive cycles after the previous start, so no
+                                                                             third burst ends within the four receive cycles
+                                                                             that a report takes to the slicer. A bit that
+                                                                             is set at power-up with ``word_end`` low is
+                                                                             kept through the reset, and port 1 then sends
+                                                                             slot 2 in place of every report. Run b08
+                                                                             started every run with every flop at 1, from
+                                                                             which the mutant passes (see below for the
+                                                                             random start)
+top         102     the third report entry of port 3 is written on every     the entry is read only when three reports wait
+                    report                                                   and the head is done, and the report count
+                                                                             reaches 3 only through a report accepted with
+                                                                             two outstanding, which writes the entry in both
+                                                                             designs. No report is accepted with fewer than
+                                                                             two outstanding until that read, so the entry
+                                                                             holds the same report whenever it is read
+top         106     the offered configuration word of slice 3 reloads while  it only replaces a word that the host has
+                    an earlier word is still offered                         already overwritten. Outside a receive reset
+                                                                             each access waits four or more clk_fabric
+                                                                             cycles for the core side, so two writes reach
+                                                                             the slice at least 10 ns apart, while a word is
+                                                                             taken and ``cfg_ready`` rises again within
+                                                                             three receive and three clk_core cycles (about
+                                                                             6 ns). In a receive reset the replaced word is
+                                                                             in force for four receive cycles after the rise
+                                                                             of ``rx_active``, and the earliest first burst
+                                                                             starts after them, so the ``resets`` runs show
+                                                                             no difference. A configuration synchronizer that
+                                                                             resolves a cycle late could let that burst start
+                                                                             under the replaced word, which zero-delay
+                                                                             simulation cannot show
+top         109     the host read bit of the register file resets to 1       it is written together with the command bit on
+                                                                             every command, and the slices load it only with
+                                                                             that bit
+partition   17      a burst end never marks slot 2 unsent                    as for the bit of top mutant 96 in operation.
+                                                                             It survives the three reports waiting of
+                                                                             ``directed_reports`` too
 partition   103     the slots' stamps are not reset                          a report is sent only from a slot that a burst
                                                                              end has written since the reset
 ==========  ======  =======================================================  ==================================================
 
-Coverage is 99.35% of lines and 99.01% of branches at the top (run b04), and 99.7% and 99.6% at the partition (run
-b05). Each point left was read against the interface:
+Top mutant 96 was applied to a scratch copy of the RTL (port 1 alone), and the bench was built with the simulator's
+assertions off, as in the mutant runs. With every flop at 1 the ``reports`` run passes on it. With the random start
+of each run, 4 of the 12 runs fail on it (``workload`` with seed 2, ``nodelim``, ``time`` and ``reports``), the
+``reports`` run first at ``read 0x044: 0x000f001a, expected 0x0011001a`` and then on every report of port 1
+(``port 1 report 0: onu 0 flags 0 acq 0 margin 0, model onu 95 flags 7 acq 4 margin 4``). The RTL passes all 12.
+The mutant runs use the flattened netlist, whose flops draw other start values from the same seeds, so the catch is
+likely but is seen only in the next mutant run.
 
-* a report sent from slot 2 (``port_burst_ctl``), at both levels, which no input leads to, as for top mutant 95;
-* at the top, three reports waiting in one partition (``port_report_xfer``, queue entry 1 and the head's third
-  count), which the top never makes and the partition testbench reaches;
-* at the top, the last arm of the payload length, taken only by a grant of length 0, which the interface does not
-  allow;
-* at the top, the unused state code of the seed sequencer.
+Coverage in run b08 is 99.17% of lines (1,558 of 1,571) and 98.84% of branches (510 of 516) at the top, and 99.75% and
+99.57% at the partition. With the random start the top reads 99.68% of lines and 99.61% of branches, because the
+start state reaches some of the points below for a cycle or two before the resets take effect. That is no evidence
+of operation, so the list is that of run b08. Each point was read against the interface:
+
+====================================  =========  ==============================================================
+place                                 level      reading
+====================================  =========  ==============================================================
+``port_burst_ctl.sv`` 239 and 240     both       a report sent from slot 2, which no legal input leads to, as
+                                                 for top mutant 96
+``port_burst_ctl.sv`` 192, 194, 195   top        the last arm of the payload length, taken only by a grant of
+                                                 length 0, which the interface does not allow
+``port_report_xfer.sv`` 58, 59, 61,   top        three reports waiting in one partition (queue entry 1 and the
+62                                               shift into the head's place). The write-back drops
+                                                 ``rpt_ready`` only while its own two places for the port are in
+                                                 use, and the report stream serves each port within eight
+                                                 cycles, so the top never makes it. The partition testbench
+                                                 reaches it
+``port_sample_in.sv`` 35              top        interpolation at phase step 0, which the design never asks for,
+                                                 because the engines' points are taken at steps 1 to 3
+``top_ahb_slave.sv`` 114 to 116       top        a core reset that arrives while an access waits for its
+                                                 acknowledge. The interface allows it and answers it with ERROR.
+                                                 No run makes it, so this response is unchecked
+``top_grant_seq.sv`` 250 and 251      top        the unused state code of the seed sequencer
+====================================  =========  ==============================================================
 
 Statistics counter clears
 -------------------------
@@ -801,8 +837,7 @@ Mutants and coverage
 
 In release 1.1, the sign-off's mutant run with the top's configuration on a copy of the sources with both patches
 applied (``--only design,bench,mutants,coverage -j 4``) caught 26 of 30 mutants over all modules and 17 of 20 in control logic (bars 26 and 14), in 750 s. The survivors are top
-mutants 16, 20, 27, 29, 94, 100 and 106, the seven of release 1.0, for the reasons given under Mutants and
-coverage. Mutant 109 holds the count-write decode of the new clear logic at 1 and is caught by ``fresh``. Coverage is
+mutants 16, 20, 27, 29, 94, 100 and 106, the seven of release 1.0. Mutant 109 holds the count-write decode of the new clear logic at 1 and is caught by ``fresh``. Coverage is
 99.3% of lines and 98.9% of branches. The saturation of the statistics, of the low-margin count and of the bursts
 without a delimiter is now reached. The points left are those of release 1.0 apart from the saturation.
 
