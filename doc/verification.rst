@@ -649,10 +649,14 @@ top         29      the AHB bridge loads its held response on writes too     ``h
                                                                              ``hrdata`` is unchanged in every cycle (its
                                                                              value outside reads is specified and checked)
 top         95      ``seed_ready`` of port 5 is high in the first cycle      the top's seed sequencer returns to its idle
-                    after ``core_xing_rst`` falls                            state in every cycle in which it sees
-                                                                             ``rx_active`` low, so ``seed_valid`` is low in
-                                                                             that cycle and no seed can transfer. Nothing
-                                                                             else in the top reads ``seed_ready``
+                    after ``core_xing_rst`` falls                            state at every edge at which it sees
+                                                                             ``rx_active`` low. ``core_xing_rst`` is high for
+                                                                             more than one cycle (it holds until the core
+                                                                             side sees the receive reset end), so
+                                                                             ``rx_active`` has been low for a cycle or more,
+                                                                             ``seed_valid`` is low in that cycle and no seed
+                                                                             can transfer. Nothing else in the top reads
+                                                                             ``seed_ready``
 top         96      slot 2's unsent bit of port 1 loads only during the      in operation the bit is never set, because a
                     receive reset and holds outside it                       grant reaches the pending slot at least six
                                                                              receive cycles after the previous start, so no
