@@ -146,10 +146,11 @@ module top_ctx_mem
   assign clear_hot = ONUS'(deliver) << seed_onu;
 
   // a group's flags change only when a write-back, an invalidate or a delivery names one of its ONUs, so each group
-  // loads only then, which lets synthesis put the group's 32 flags behind a clock gate. the enable may be high more
-  // often than a flag changes, since the flags' next state equals their state without a strobe, so it is taken early:
-  // any report transfer (wb_accept for wb_write_stats) and an offered seed (seed_offer for deliver, which waits for the
-  // partition's seed_ready), decoded from the high ONU bits, not from the one-hot vectors.
+  // is clocked only then, through a gate of its own. the enable may be high more often than a flag changes, since the
+  // flags' next state equals their state without a strobe, so it is taken early: any report transfer (wb_accept for
+  // wb_write_stats) and an offered seed (seed_offer for deliver, which waits for the partition's seed_ready), decoded
+  // from the high ONU bits, not from the one-hot vectors. The gates are written out, because synthesis split some
+  // groups over two inferred gates once the valid flops were also read for the array's write enable.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       group_load[g] = (wb_accept & (wb_onu[ONU_W-1:MEMBER_W] == GROUP_W'(g)))
@@ -158,12 +159,21 @@ module top_ctx_mem
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
+  for (genvar g = 0; g < GROUPS; g++) begin : g_flags
+    logic group_clk;
+
+    bmrx_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | group_load[g]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
       if (rst) begin
         valid_q[MEMBERS*g +: MEMBERS] <= '0;
         inval_q[MEMBERS*g +: MEMBERS] <= '0;
-      end else if (group_load[g]) begin
+      end else begin
         valid_q[MEMBERS*g +: MEMBERS] <= valid_next[MEMBERS*g +: MEMBERS];
         inval_q[MEMBERS*g +: MEMBERS] <= inval_next[MEMBERS*g +: MEMBERS];
       end
