@@ -209,10 +209,10 @@ signoff-verdict: signoff-port signoff-top
 	  echo "signoff $$level: exit status $$status"; test "$$status" = 0 || failed=1; \
 	done; exit $$failed
 
-# The layout must equal run l01's files: the routed databases, GDS, SPEF, netlists and the partition's timing views
+# The layout must equal run l02's files: the routed databases, GDS, SPEF, netlists and the partition's timing views
 # (GDS with its time stamps blanked). views-sums does the same for make views (run v07, release 2.0's views).
 LAYOUT_SUMS := $(PYTHON) scripts/layout_sums.py
-LAYOUT_REFERENCE := runs/l01_layout.sha256
+LAYOUT_REFERENCE := runs/l02_layout.sha256
 VIEWS_REFERENCE := runs/v07_views.sha256
 
 .PHONY: layout-sums layout-sums-bad views-sums
