@@ -210,10 +210,10 @@ signoff-verdict: signoff-port signoff-top
 	done; exit $$failed
 
 # The layout must equal run l02's files: the routed databases, GDS, SPEF, netlists and the partition's timing views
-# (GDS with its time stamps blanked). views-sums does the same for make views (run v07, release 2.0's views).
+# (GDS with its time stamps blanked). views-sums does the same for make views (run v09, release 2.1's views).
 LAYOUT_SUMS := $(PYTHON) scripts/layout_sums.py
 LAYOUT_REFERENCE := runs/l02_layout.sha256
-VIEWS_REFERENCE := runs/v07_views.sha256
+VIEWS_REFERENCE := runs/v09_views.sha256
 
 .PHONY: layout-sums layout-sums-bad views-sums
 layout-sums: signoff-top
