@@ -1,3 +1,4 @@
+import re
 import os
 import shlex
 import subprocess
@@ -168,9 +169,33 @@ def spef_references(path):
     return found, {plain(port) for port in ports}
 
 
-def boundary_gaps(parasitics):
+def unloaded_pins(netlist, instances):
+    """Pins (instance, pin) of the named instances whose net in the top's netlist reaches no other pin or port. Such
+    a net has no parasitics in the top's SPEF, and it has no half to miss."""
+    text = open(need_file(netlist, "top netlist")).read()
+    body = re.sub(r"^\s*(wire|input|output|inout)\b[^;]*;", "", text, flags=re.M)
+    counts = {}
+    for token in re.findall(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?", body):
+        counts[token] = counts.get(token, 0) + 1
+    found = set()
+    for instance in instances:
+        match = re.search(r"\s" + re.escape(instance) + r"\s*\((.*?)\);", text, re.S)
+        if not match:
+            raise MeasureError(f"{netlist} has no instance {instance}")
+        for pin, expression in re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,\s*\.|$)", match.group(1), re.S):
+            nets = [item.strip() for item in expression.strip("{}").split(",")] if expression.startswith("{") \
+                else [expression]
+            for index, net in enumerate(nets):
+                name = f"{pin}[{len(nets) - 1 - index}]" if len(nets) > 1 or expression.startswith("{") else pin
+                if net and counts.get(net, 0) <= 1:
+                    found.add((instance, name))
+    return found
+
+
+def boundary_gaps(parasitics, netlist=None):
     """Partition pins whose net has parasitics on one side of the boundary only, from the SPEFs of a flat session.
-    The timer counts such a net as annotated, so only the two files can show a missing half."""
+    The timer counts such a net as annotated, so only the two files can show a missing half. A partition output that
+    the top leaves unconnected is counted apart, given the top's netlist."""
     pairs = list(zip(parasitics[::2], parasitics[1::2]))
     top = [spef for instance, spef in pairs if instance == ""]
     if len(top) != 1:
@@ -179,16 +204,21 @@ def boundary_gaps(parasitics):
     inside = {}
     gaps = []
     joined = 0
+    instances = [instance for instance, _ in pairs if instance != ""]
+    unloaded = unloaded_pins(netlist, instances) if netlist else set()
+    unconnected = set()
     for instance, spef in pairs:
         if instance == "":
             continue
         if spef not in inside:
             inside[spef] = spef_references(spef)[1]
         top_pins = {pin for owner, pin in outside if owner == instance}
-        gaps += [f"{instance}/{pin} (no top net)" for pin in sorted(inside[spef] - top_pins)]
+        unconnected.update(pin for pin in inside[spef] - top_pins if (instance, pin) in unloaded)
+        gaps += [f"{instance}/{pin} (no top net)" for pin in sorted(inside[spef] - top_pins)
+                 if (instance, pin) not in unloaded]
         gaps += [f"{instance}/{pin} (no partition net)" for pin in sorted(top_pins - inside[spef])]
         joined += len(top_pins & inside[spef])
-    return joined, gaps
+    return joined, gaps, sorted(unconnected)
 
 
 def max_delay_ps(limits_path):

@@ -25,7 +25,7 @@ try:
     lines = run_session("measure_timing.tcl", settings, options.out, options.timer, options.timeout)
     parasitics = annotation(options.out)
     annotated = read_annotation(options.out)
-    joined, gaps = boundary_gaps(settings["parasitics"])
+    joined, gaps, unconnected = boundary_gaps(settings["parasitics"], settings["netlists"][0])
 except MeasureError as error:
     cannot_run(NAME, error)
 
@@ -76,6 +76,8 @@ if missing:
     failures.append(f"{len(missing)} {drivers} without parasitics: {', '.join(missing[:5])}"
                     f"{' and more' if len(missing) > 5 else ''} (list in {options.out}/annotation.rpt)")
 parasitics.append(f"parasitics: partition pins with a net annotated on both sides {joined}")
+parasitics.append(f"parasitics: partition outputs that the top leaves unconnected {len(unconnected)}"
+                  f"{' (' + ', '.join(unconnected) + ' of each partition)' if unconnected else ''}")
 if gaps:
     pins = "partition pin" if len(gaps) == 1 else "partition pins"
     failures.append(f"{len(gaps)} {pins} with parasitics on one side only: {', '.join(gaps[:5])}"
