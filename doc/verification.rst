@@ -611,24 +611,24 @@ Mutants and coverage
 --------------------
 
 The sign-off draws its mutants at each level and runs that level's twelve runs against each of them: the top's bench
-at the top and the partition testbench at the partition. The figures below are those of run b08 on commit 2843a51
-(``--only lock,design,bench,coverage,mutants``). The sign-off proves a mutant equivalent only at the partition's
-size, where it replaced 6 of the first draw and 1 of the control draw. At the top every survivor stays in the count.
-The top's runs have started from random states since then (Testbench), so the top's figures are from before that.
+at the top and the partition testbench at the partition. The figures below are those of the release run s16 (commit 2186c37), in which every top run starts from a random
+state (Testbench). The sign-off proves a mutant equivalent only at the partition's size, where it replaced 6 of the
+first draw and 1 of the control draw. At the top every survivor stays in the count.
 
 =========  ==============  ============  ====
 level      draw            caught        bar
 =========  ==============  ============  ====
 top        all modules     28 of 30      26
-top        control logic   15 of 20      14
+top        control logic   16 of 20      14
 partition  all modules     29 of 30      26
 partition  control logic   19 of 20      14
 =========  ==============  ============  ====
 
 Each survivor was read against the interface. Where no input that the interface allows changes an output, the reason
-below is a property of the interface or of the design under every such input. Top mutant 96 changes the outputs
-from a power-up state, and the random start is meant to catch it. Top mutant 106 can change an output only through
-the timing of a crossing.
+below is a property of the interface or of the design under every such input. Top mutant 96 (slot 2's unsent bit of
+port 1 loads only during the receive reset) changes the outputs only from a power-up state with that bit set, and
+the ``time`` run catches it from its random start. Top mutant 106 can change an output only through the timing of a
+crossing.
 
 ==========  ======  =======================================================  ==================================================
 level       number  change                                                   reason no run catches it
@@ -657,17 +657,6 @@ top         95      ``seed_ready`` of port 5 is high in the first cycle      the
                                                                              ``seed_valid`` is low in that cycle and no seed
                                                                              can transfer. Nothing else in the top reads
                                                                              ``seed_ready``
-top         96      slot 2's unsent bit of port 1 loads only during the      in operation the bit is never set, because a
-                    receive reset and holds outside it                       grant reaches the pending slot at least six
-                                                                             receive cycles after the previous start, so no
-                                                                             third burst ends within the four receive cycles
-                                                                             that a report takes to the slicer. A bit that
-                                                                             is set at power-up with ``word_end`` low is
-                                                                             kept through the reset, and port 1 then sends
-                                                                             slot 2 in place of every report. Run b08
-                                                                             started every run with every flop at 1, from
-                                                                             which the mutant passes (see below for the
-                                                                             random start)
 top         102     the third report entry of port 3 is written on every     the entry is read only when three reports wait
                     report                                                   and the head is done, and the report count
                                                                              reaches 3 only through a report accepted with
@@ -693,31 +682,30 @@ top         106     the offered configuration word of slice 3 reloads while  it 
 top         109     the host read bit of the register file resets to 1       it is written together with the command bit on
                                                                              every command, and the slices load it only with
                                                                              that bit
-partition   17      a burst end never marks slot 2 unsent                    as for the bit of top mutant 96 in operation.
-                                                                             It survives the three reports waiting of
+partition   17      a burst end never marks slot 2 unsent                    a grant reaches the pending slot at least six
+                                                                             receive cycles after the previous start, so no
+                                                                             third burst ends within the four receive cycles
+                                                                             that a report takes to the slicer. It survives
+                                                                             the three reports waiting of
                                                                              ``directed_reports`` too
 partition   103     the slots' stamps are not reset                          a report is sent only from a slot that a burst
                                                                              end has written since the reset
 ==========  ======  =======================================================  ==================================================
 
-Top mutant 96 was applied to a scratch copy of the RTL (port 1 alone), and the bench was built with the simulator's
-assertions off, as in the mutant runs. With every flop at 1 the ``reports`` run passes on it. With the random start
-of each run, 4 of the 12 runs fail on it (``workload`` with seed 2, ``nodelim``, ``time`` and ``reports``), the
-``reports`` run first at ``read 0x044: 0x000f001a, expected 0x0011001a`` and then on every report of port 1
-(``port 1 report 0: onu 0 flags 0 acq 0 margin 0, model onu 95 flags 7 acq 4 margin 4``). The RTL passes all 12.
-The mutant runs use the flattened netlist, whose flops draw other start values from the same seeds, so the catch is
-likely but is seen only in the next mutant run.
+Before the random start, top mutant 96 survived (run b08, every flop starting at 1). On a scratch copy of the RTL
+with the mutant on port 1 alone, 4 of the 12 runs failed from their random starts (``workload`` with seed 2,
+``nodelim``, ``time`` and ``reports``). In run s16's mutant check, on the flattened netlist, ``time`` caught it.
 
-Coverage in run b08 is 99.17% of lines (1,558 of 1,571) and 98.84% of branches (510 of 516) at the top, and 99.75% and
-99.57% at the partition. With the random start the top reads 99.68% of lines and 99.61% of branches, because the
-start state reaches some of the points below for a cycle or two before the resets take effect. That is no evidence
-of operation, so the list is that of run b08. Each point was read against the interface:
+Coverage in run s16 is 99.68% of lines (1,565 of 1,570) and 99.61% of branches (513 of 515) at the top, and
+99.75% (811 of 813) and 99.57% (233 of 234) at the partition. From the random start some points are reached for a
+cycle or two before the resets take effect, which is no evidence of operation: run b08, with every flop starting at
+1, left 13 lines and 6 branches at the top. Each point was read against the interface:
 
 ====================================  =========  ==============================================================
 place                                 level      reading
 ====================================  =========  ==============================================================
 ``port_burst_ctl.sv`` 239 and 240     both       a report sent from slot 2, which no legal input leads to, as
-                                                 for top mutant 96
+                                                 for partition mutant 17
 ``port_burst_ctl.sv`` 192, 194, 195   top        the last arm of the payload length, taken only by a grant of
                                                  length 0, which the interface does not allow
 ``port_report_xfer.sv`` 58, 59, 61,   top        three reports waiting in one partition (queue entry 1 and the
