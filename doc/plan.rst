@@ -370,42 +370,42 @@ Size
 ----
 
 The block was estimated at 36,000 cells a partition and 30,000 at the top, about 320,000 in all. In the release run
-s14 the partition synthesizes to 34,495 cells (4,651 um2) at ``TAPS`` = 4 and the top to 41,356, as the sign-off
-counts them (``synth_cells``). The block is therefore 317,316 standard cells (8 x 34,495 + 41,356) with the 16 SRAMs
+s16 the partition synthesizes to 34,277 cells (4,649 um2) at ``TAPS`` = 4 and the top to 42,392, as the sign-off
+counts them (``synth_cells``). The block is therefore 316,608 standard cells (8 x 34,277 + 42,392) with the 16 SRAMs
 besides, so it stays at the size the requirements give. The sign-off's own total for the block (``all_levels_cells``)
-is 317,273, which is 43 lower because it leaves out buffers and ties (3 in each partition and 19 at the top).
+is 316,565, which is 43 lower because it leaves out buffers and ties (3 in each partition and 19 at the top).
 Release 1.1 had 35,194 cells a partition and 41,138 at the top (run s09). The top is 38% over its own estimate, for
 the reasons below.
 
-The top's cells by unit are below. The count is the synthesis count (41,380), which takes the 16 SRAMs and the eight
+The top's cells by unit are below. The count is the synthesis count (42,416), which takes the 16 SRAMs and the eight
 partition instances as cells and is therefore 24 over ``synth_cells``. Synthesis leaves some cells at the top level
 without a unit's name. A cell that drives only registers of one unit, such as a synchronous reset or load gate, is
 given to that unit. Any other, mostly an inverter on the output of a flop that has only QN, is given to the unit that
 drives it, or else to one that it drives. Both kinds are counted in the unit's "joined" column.
 
-.. table:: Cells of the top by unit in run s14 (make top-units)
+.. table:: Cells of the top by unit in run s16 (make top-units)
 
    ==============================================  ======  =========  ======  ======
    unit                                            cells   registers  joined  share
    ==============================================  ======  =========  ======  ======
-   grant sequencers (8)                             7,255      2,240     518   17.5%
-   context memory wrappers (8, with the 16 SRAMs)  13,858      2,480      10   33.5%
-   write-back (8)                                   5,129      1,952   1,176   12.4%
-   slice stages (8)                                 3,800      1,420     567    9.2%
-   output pipelines (8)                             1,600        640     320    3.9%
-   lane and credit pipes of the outer slices          560        276     280    1.4%
-   reset pipes and core reset synchronizer            134         32      81    0.3%
-   report stream                                    2,930      1,110      71    7.1%
-   PON time                                         2,592        946     261    6.3%
-   AHB-Lite statistics counters (32)                2,080        512       0    5.0%
-   AHB-Lite unit, the rest                          1,431        458      68    3.5%
+   grant sequencers (8)                             7,139      2,240     518   16.8%
+   context memory wrappers (8, with the 16 SRAMs)  15,034      2,488       2   35.4%
+   write-back (8)                                   5,094      1,944   1,157   12.0%
+   slice stages (8)                                 3,798      1,420     565    9.0%
+   output pipelines (8)                             1,600        640     320    3.8%
+   lane and credit pipes of the outer slices          560        276     280    1.3%
+   reset pipes and core reset synchronizer            132         32      81    0.3%
+   report stream                                    2,923      1,110      71    6.9%
+   PON time                                         2,588        946     262    6.1%
+   AHB-Lite statistics counters (32)                2,060        512       0    4.9%
+   AHB-Lite unit, the rest                          1,477        458      66    3.5%
    partitions (8 instances)                             8          0       0    0.0%
    top-level glue                                       3          0       0    0.0%
-   total                                           41,380     12,066   3,352  100.0%
+   total                                           42,416     12,066   3,322  100.0%
    ==============================================  ======  =========  ======  ======
 
 Most of the excess lies in the state that the top keeps for each port's 128 ONUs and queued grants. The context
-memory wrappers hold a valid flag and an invalidated flag for every ONU of their port (2,048 of their 2,480
+memory wrappers hold a valid flag and an invalidated flag for every ONU of their port (2,048 of their 2,488
 registers), with the one-hot updates and the 128-way selects that read them in one cycle, besides the read and write
 steering of their two SRAMs. The grant sequencers hold the grant queue, the list of delivered grants and the start
 time arithmetic, and the write-back units hold each port's waiting report, its copy of the partition's report and the
@@ -527,38 +527,38 @@ delays, because the gate inference takes no enable at all beside such exceptions
 crossings in full.
 
 The partition's registers by unit are below, from the synthesized netlist, the synthesis register record and the
-sign-off of the release run s15 (the workload's activity, replayed at the partition's pins, and the power by
+sign-off of the release run s16 (the workload's activity, replayed at the partition's pins, and the power by
 instance at SS). A register is gated when
 the record puts it behind a clock gate. The duty is the share of clocks in which a gate's enable is high, weighted by
 the bits behind each gate. Cells that synthesis left without a unit's name are given to units as in the size table,
 the clock tree's buffers are found by their names, and the cells that the layout added are other cells. The total is
 the sign-off's power figure. The gates are counted in their units, so the clock tree row is 0.04 mW under the
-sign-off's clock power (1.70 mW). Release 1.1's partition drew 10.14 mW on the same workload, 2.16 mW of it clock
+sign-off's clock power (1.65 mW). Release 1.1's partition drew 10.14 mW on the same workload, 2.16 mW of it clock
 power (run s09, in the record of run s10).
 
-.. table:: Registers of the partition by unit in run s15 (make gating-units)
+.. table:: Registers of the partition by unit in run s16 (make gating-units)
 
    ==============  =========  =====  =====  =====  =====  ===============================================
    unit            registers  gated  gates  duty   mW     free registers and why
    ==============  =========  =====  =====  =====  =====  ===============================================
-   u_ffe               2,737     32      1  0.029  3.471  samples, products, partial sums and the output
+   u_ffe               2,737     32      1  0.029  3.467  samples, products, partial sums and the output
                                                           load every receive cycle
-   u_burst_ctl           712    686     28  0.066  0.072  slot fields and flags with enables under 4 bits
-   u_report_xfer         697    689     24  0.022  0.039  synchronizer stages
-   u_sample_in           661      0      0     \-  0.917  the input pipeline loads every cycle
-   u_elastic_buf         384    367     19  0.212  0.179  pointer synchronizers and the output valid
-   u_arbiter             371      0      0     \-  0.382  selects, new state and samples load every cycle
-   u_delim_corr          225      0      0     \-  0.488  the correlator window loads every cycle
-   u_engine_a, _b        298    102     16  0.190  0.328  products and accumulators load every cycle
-   u_seed_xfer           146    138      5  0.025  0.018  synchronizer stages
-   u_cfg_xfer            111    105      4  0.020  0.011  synchronizer stages
-   other units           193      0      0     \-  0.161  u_time_sync, u_slicer and u_reset_ctl:
+   u_burst_ctl           715    687     28  0.065  0.074  slot fields and flags with enables under 4 bits
+   u_report_xfer         697    689     24  0.022  0.062  synchronizer stages
+   u_sample_in           661      0      0     \-  0.905  the input pipeline loads every cycle
+   u_elastic_buf         384    367     19  0.212  0.193  pointer synchronizers and the output valid
+   u_arbiter             371      0      0     \-  0.381  selects, new state and samples load every cycle
+   u_delim_corr          225      0      0     \-  0.498  the correlator window loads every cycle
+   u_engine_a, _b        298    102     16  0.190  0.326  products and accumulators load every cycle
+   u_seed_xfer           148    139      5  0.025  0.021  synchronizer stages
+   u_cfg_xfer            111    105      4  0.020  0.012  synchronizer stages
+   other units           196      0      0     \-  0.165  u_time_sync, u_slicer and u_reset_ctl:
                                                           synchronizers, the local count and the slicer's
                                                           output
-   clock tree                                      1.661  the trees' buffers, by name
-   other cells                                     0.344  port buffers, repair and hold cells of the
+   clock tree                                      1.611  the trees' buffers, by name
+   other cells                                     0.362  port buffers, repair and hold cells of the
                                                           layout
-   total               6,535  2,119     97  0.077  8.071
+   total               6,543  2,121     97  0.077  8.076
    ==============  =========  =====  =====  =====  =====  ===============================================
 
 At the top, release 2.0 began with 110 gates on 2,408 of the 12,056 registers (runs s10 and s11): the 32 statistics
@@ -570,7 +570,7 @@ loaded them every cycle, or gave them enables that read a partition pin, which h
 synthesis put no gate on them. After run s11 the RTL gained load enables on those registers and RTL gates
 (``bmrx_clk_gate``) where synthesis infers none (Design review, RTL change after the freeze). Synthesis now puts 8,380
 of the top's 12,066 registers behind 293 gates: 189 inferred in the flat top, 9 in each of the eight context memory
-wrappers (the 256 flags by groups of 16 ONUs, and the host read registers), and four RTL gates a slice (the grant
+wrappers (an RTL gate for each group of 16 ONUs' 32 flags, and one inferred for the host read registers), and four RTL gates a slice (the grant
 queue, the delivered list, the offered configuration word and the read beat). Still free: the PON counts' Gray
 registers and the binary count, the payload pipelines (their outputs are the block's pins, and the payload is valid on
 54% of core cycles), the count pulses, the report stream's pipeline, the write-back units' copy of the partition's
@@ -606,6 +606,14 @@ save little. Each attempt was measured by the sign-off's power check:
    cost 0.13 mW a partition, most of it in the receive tree over the wider area, and 0.27 mW of top cells: the
    release run s14 signed off 8.07 mW against 8.1 and 107.38 mW against 107.7 (8 x 8.07 mW partitions, 24 mW of
    SRAMs, 18.8 mW of top cells), with 0.4% and 0.3% to spare.
+
+Release 2.1's mends add little logic, but its first layout (run l01) took 0.55 mW more at the top than release 2.0's
+RTL laid out on the same machine, most of it in the clk_core tree's leaf buffers, and the die read 107.98 mW.
+Threshold recovery at the top now also turns LVT cells with 90 ps to spare into RVT, as in the partition (0.09 mW),
+and each context memory wrapper's flag groups have one RTL gate each, because synthesis had split two of the eight
+groups over two inferred gates once the valid flops were also read for the array's write enable. Lowering the
+recovery margins gained nothing, since the SLVT cells left sit on paths that a swap takes below the floor. Run s16
+signed off 8.08 mW a partition and 107.42 mW for the die (run record s16).
 
 An enable on the write-back units' copy of the partition's report (1,376 flops, about 1.7 mW) was tried and taken
 out: its gate's enable is the partition pin ``rpt_valid``, which reaches the gate too late for its setup (-133 ps at
