@@ -76,6 +76,13 @@ b07     bmrx_port   436ee1f+    power         n/a            n/a          n/a   
 s15     bmrx_port   423d7c9     release       +92.0          0            +5.4      0          0           FAIL: the listed miss only
 s15     bmrx_top    423d7c9     release       +70.7          0            +7.3      0          0           FAIL: levels only
 v08     both        423d7c9     views         n/a            n/a          n/a       n/a        n/a         16 views, equal to v07's
+t06     bmrx_top    819d55b+    routed        +3.4           0            +0.1      0          0           statistics flags: 45.07 mW top
+l01     both        b44ae00     routed        +17.0          0            +1.4      0          0           sign-off top 43.37 mW
+b08     both        2843a51     bench         n/a            n/a          n/a       n/a        n/a         mutants 28/30, 15/20; 29/30, 19/20
+l02     both        ae31454     routed        +16.3          0            +2.9      0          0           sign-off top 42.81 mW
+s16     bmrx_port   2186c37     release       +83.4          0            +8.7      0          0           SIGNOFF PASS, 27 checks
+s16     bmrx_top    2186c37     release       +75.0          0            +8.5      0          0           SIGNOFF PASS, 29 checks
+v09     both        2186c37     views         n/a            n/a          n/a       n/a        n/a         16 views, 6,352 arcs safe
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 
-Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst, s06_release.rst, v02_views_safe.rst (with s07), s08_s09_release_1_1.rst (with e01 and v03), s10_release_2_0_gating.rst (with g01 to g10, w01, w02, v04), s11_release_2_0_power.rst (with s11a to s12b, p2 to p7, px1, w03, v05), s12_release_2_0_goals.rst (with b00 to b03, p8, g1 to g8, v06; g1 to g8 are not s10's g01 to g10), s14_release_2_0.rst (with s13 and v07), s15_release_2_0_1.rst (with m05, b04 to b07 and v08).
+Records: p02_taps.rst, t01_top_placement.rst, p03_port_routed.rst, t02_top_routed.rst, s01_s02_signoff.rst, m01_measure.rst, t03_top_fixes.rst, s03_port_pass.rst, t04_top_grid.rst, t05_rail_ends.rst, m02_measure.rst, s04_top.rst, v01_views.rst, m03_flat_annotation.rst, m04_gray_skew.rst, s06_release.rst, v02_views_safe.rst (with s07), s08_s09_release_1_1.rst (with e01 and v03), s10_release_2_0_gating.rst (with g01 to g10, w01, w02, v04), s11_release_2_0_power.rst (with s11a to s12b, p2 to p7, px1, w03, v05), s12_release_2_0_goals.rst (with b00 to b03, p8, g1 to g8, v06; g1 to g8 are not s10's g01 to g10), s14_release_2_0.rst (with s13 and v07), s15_release_2_0_1.rst (with m05, b04 to b07 and v08), s16_release_2_1.rst (with t06, l01, l02, b08 and v09).
