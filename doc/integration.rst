@@ -1,9 +1,44 @@
 Integration notes
 =================
 
-Aracaju-BMRX is delivered as one hard macro, ``bmrx_top``, of 736.128 x 153.63 um (release 2.0), which contains eight copies of the
+Aracaju-BMRX is delivered as one hard macro, ``bmrx_top``, of 736.128 x 153.63 um (releases 2.0 and 2.1), which contains eight copies of the
 hardened partition ``bmrx_port`` and 16 ``fakeregfile_128x64`` SRAMs. This page gives what the chip around it must
 provide, what it can rely on, and the views that make writes for it.
+
+Release 2.1
+-----------
+
+Release 2.1 changes the block's behaviour at its pins where release 2.0.1 was wrong (README, Release 2.1), and lays
+both levels out again in the same outline with the same pins. What the chip around it sees:
+
+* ``gnt_ready`` and ``ptm_ready`` fall on the third clk_core edge after the first that samples ``core_rst_n`` low,
+  and ``rx_active[N]`` and ``gnt_ready[N]`` fall within the shortest legal receive reset, so no transfer is taken
+  into logic in reset.
+* A burst still in acquisition when the next grant's window has been open for one count ends there without a
+  delimiter. A grant's window must still open before its preamble and not before the previous payload has begun.
+* ``MAX_ACQ`` may be written while bursts run; each port switches at one word boundary.
+* An ONU's statistics count from the core reset or its last invalidate whether or not a state was written.
+  ``CTX_STATUS`` bit 1 says that the context holds a state, and bit 31 of ``CTX_DATA1`` reads 0.
+* At the partition's pins (for a user of ``bmrx_port`` alone), ``seed_ready`` follows a count of seeds taken against
+  reports taken, ``seed_ctx_valid`` marks a written context and bit 63 of ``seed_ctx`` a state.
+
+The figures below are those of run s16 (clean checkout of commit 2186c37) and of the views written from the same
+layout (run v09).
+
+=============================  ===========================================================================
+item                           release 2.1 (run s16)
+=============================  ===========================================================================
+outline and pins               736.128 x 153.630 um and partitions of 82.134 x 102.06 um, as in release 2.0;
+                               2,567 signal pins on their edges (floorplan check)
+``bmrx_top_*.lib``             every read-back passed (5,076 arcs against flat timing at each corner and
+                               operating point, none optimistic), with no guard band
+power at SS on the workload    107.42 mW: partitions 8 x 8.08 mW, SRAMs 24 mW, top cells 18.8 mW
+static drop                    partition VDD 0.20%, VSS 0.19% (share 0.5%); top VDD 1.52%, VSS 1.79%
+                               (share 2.5%)
+clocks                         clk_core 351.9 ps of insertion and 36.7 ps of skew across the die at SS;
+                               receive trees 194.4 ps at SS
+threshold flavours             0.9% of the partition's cells and 6.7% of the top's are SLVT
+=============================  ===========================================================================
 
 Release 2.0
 -----------
@@ -140,9 +175,9 @@ be 0 in functional mode. While it is high the SRAMs are not written.
 =========  ==========  ======  ==============  ========================================
 chain      clock       flops   parity          cells
 =========  ==========  ======  ==============  ========================================
-2p         rx_clkp     6,100   non-inverting   port p's receive side (p = 0 to 7)
-2p + 1     clk_core    435     inverting       port p's core side
-16         clk_core    11,970  non-inverting   the top's core logic
+2p         rx_clkp     6,102   non-inverting   port p's receive side (p = 0 to 7)
+2p + 1     clk_core    441     inverting       port p's core side
+16         clk_core    11,980  non-inverting   the top's core logic
 17         clk_fabric  86      non-inverting   the AHB unit
 =========  ==========  ======  ==============  ========================================
 

@@ -154,65 +154,66 @@ it counts a bit's own difference between late and early. The data checks take th
 the common part of their clock paths, and compare each bit only with the others. The report ends on the synchronizer
 D pins, the data checks one gate earlier.
 
-Run s14, the release run, measured the routed levels of its clean build at commit e969191 (``make measure-gray
-MEASURE_RUN=s14`` in its checkout wrote the table). Every bus passes at both corners. The widest spread is
-``ptm_gray2`` at SS, 52.2 ps between bits 0 and 23, and the latest arrival is bit 22 of ``ptm_gray7`` at SS,
-173.4 ps. The eight partitions give the same pointer figures because they share one layout. The limits are 150 ps
-of spread and 600 ps of arrival. Release 1.0's run s06 had 83.8 ps and 210.1 ps.
+Run s16, the release run, measured the routed levels of its clean build of commit 2186c37 (``make measure
+MEASURE_RUN=s16`` in its checkout at commit 117fc7c, whose changes after 2186c37 touch the measurement scripts only,
+wrote the table). Every bus passes at both corners. The widest spread and the latest arrival are both ``ptm_gray7``
+at SS, 60.0 ps (bits 9 and 5) and 173.2 ps (bit 5). The eight partitions give the same pointer figures because they
+share one layout. The limits are 150 ps of spread and 600 ps of arrival. Release 2.0's run s14 had 52.2 ps and
+173.4 ps.
 
-.. table:: Gray bus skew at the first synchronizer stage, run s14, commit e969191
+.. table:: Gray bus skew at the first synchronizer stage, run s16, commit 117fc7c
 
    =========  ======  ====  =============  ===========  ======  ======
    bus        corner  bits  earliest, bit  latest, bit  spread  result
    =========  ======  ====  =============  ===========  ======  ======
-   ptm_gray0  SS      32    112.3, 18      158.4, 11    46.2    pass
-   ptm_gray0  FF      32    58.8, 4        90.7, 11     31.8    pass
-   wr_gray0   SS      4     93.2, 1        116.6, 0     23.3    pass
-   wr_gray0   FF      4     45.5, 1        53.7, 0      8.3     pass
-   rd_gray0   SS      4     127.3, 3       165.5, 0     38.2    pass
-   rd_gray0   FF      4     61.6, 3        77.9, 0      16.3    pass
-   ptm_gray1  SS      32    109.9, 31      137.1, 23    27.3    pass
-   ptm_gray1  FF      32    57.6, 31       69.5, 23     11.9    pass
-   wr_gray1   SS      4     93.2, 1        116.6, 0     23.3    pass
-   wr_gray1   FF      4     45.5, 1        53.7, 0      8.3     pass
-   rd_gray1   SS      4     127.3, 3       165.5, 0     38.2    pass
-   rd_gray1   FF      4     61.6, 3        77.9, 0      16.3    pass
-   ptm_gray2  SS      32    120.0, 0       172.2, 23    52.2    pass
-   ptm_gray2  FF      32    62.6, 0        83.2, 23     20.6    pass
-   wr_gray2   SS      4     93.2, 1        116.6, 0     23.3    pass
-   wr_gray2   FF      4     45.5, 1        53.7, 0      8.3     pass
-   rd_gray2   SS      4     127.3, 3       165.5, 0     38.2    pass
-   rd_gray2   FF      4     61.6, 3        77.9, 0      16.3    pass
-   ptm_gray3  SS      32    114.4, 8       160.9, 15    46.5    pass
-   ptm_gray3  FF      32    59.9, 8        78.4, 15     18.5    pass
-   wr_gray3   SS      4     93.2, 1        116.6, 0     23.3    pass
-   wr_gray3   FF      4     45.5, 1        53.7, 0      8.3     pass
-   rd_gray3   SS      4     127.3, 3       165.5, 0     38.2    pass
-   rd_gray3   FF      4     61.6, 3        77.9, 0      16.3    pass
-   ptm_gray4  SS      32    121.8, 17      155.1, 11    33.4    pass
-   ptm_gray4  FF      32    63.7, 17       76.5, 11     12.8    pass
-   wr_gray4   SS      4     93.2, 1        116.6, 0     23.3    pass
-   wr_gray4   FF      4     45.5, 1        53.7, 0      8.3     pass
-   rd_gray4   SS      4     127.3, 3       165.5, 0     38.2    pass
-   rd_gray4   FF      4     61.6, 3        77.9, 0      16.3    pass
-   ptm_gray5  SS      32    120.5, 31      157.2, 11    36.6    pass
-   ptm_gray5  FF      32    63.1, 31       77.3, 11     14.2    pass
-   wr_gray5   SS      4     93.2, 1        116.6, 0     23.3    pass
-   wr_gray5   FF      4     45.5, 1        53.7, 0      8.3     pass
-   rd_gray5   SS      4     127.3, 3       165.5, 0     38.2    pass
-   rd_gray5   FF      4     61.6, 3        77.9, 0      16.3    pass
-   ptm_gray6  SS      32    120.1, 3       158.3, 11    38.2    pass
-   ptm_gray6  FF      32    62.7, 3        77.7, 11     15.0    pass
-   wr_gray6   SS      4     93.2, 1        116.6, 0     23.3    pass
-   wr_gray6   FF      4     45.5, 1        53.7, 0      8.3     pass
-   rd_gray6   SS      4     127.3, 3       165.5, 0     38.2    pass
-   rd_gray6   FF      4     61.6, 3        77.9, 0      16.3    pass
-   ptm_gray7  SS      32    123.4, 17      173.4, 22    50.0    pass
-   ptm_gray7  FF      32    64.5, 17       89.7, 22     25.1    pass
-   wr_gray7   SS      4     93.2, 1        116.6, 0     23.3    pass
-   wr_gray7   FF      4     45.5, 1        53.7, 0      8.3     pass
-   rd_gray7   SS      4     127.3, 3       165.5, 0     38.2    pass
-   rd_gray7   FF      4     61.6, 3        77.9, 0      16.3    pass
+   ptm_gray0  SS      32    116.3, 21      155.6, 1     39.3    pass
+   ptm_gray0  FF      32    61.2, 21       81.4, 1      20.2    pass
+   wr_gray0   SS      4     89.9, 3        115.8, 0     25.9    pass
+   wr_gray0   FF      4     43.9, 3        53.2, 0      9.3     pass
+   rd_gray0   SS      4     110.9, 2       143.9, 0     33.0    pass
+   rd_gray0   FF      4     54.0, 2        67.4, 0      13.4    pass
+   ptm_gray1  SS      32    108.4, 30      130.8, 31    22.4    pass
+   ptm_gray1  FF      32    56.6, 14       67.3, 31     10.6    pass
+   wr_gray1   SS      4     89.9, 3        115.8, 0     25.9    pass
+   wr_gray1   FF      4     43.9, 3        53.2, 0      9.3     pass
+   rd_gray1   SS      4     110.9, 2       143.9, 0     33.0    pass
+   rd_gray1   FF      4     54.0, 2        67.4, 0      13.4    pass
+   ptm_gray2  SS      32    109.7, 27      141.7, 12    32.0    pass
+   ptm_gray2  FF      32    57.5, 27       71.1, 12     13.6    pass
+   wr_gray2   SS      4     89.9, 3        115.8, 0     25.9    pass
+   wr_gray2   FF      4     43.9, 3        53.2, 0      9.3     pass
+   rd_gray2   SS      4     110.9, 2       143.9, 0     33.0    pass
+   rd_gray2   FF      4     54.0, 2        67.4, 0      13.4    pass
+   ptm_gray3  SS      32    110.4, 29      134.3, 5     23.9    pass
+   ptm_gray3  FF      32    57.7, 29       68.6, 5      10.9    pass
+   wr_gray3   SS      4     89.9, 3        115.8, 0     25.9    pass
+   wr_gray3   FF      4     43.9, 3        53.2, 0      9.3     pass
+   rd_gray3   SS      4     110.9, 2       143.9, 0     33.0    pass
+   rd_gray3   FF      4     54.0, 2        67.4, 0      13.4    pass
+   ptm_gray4  SS      32    110.4, 28      132.3, 14    21.8    pass
+   ptm_gray4  FF      32    57.9, 28       67.6, 0      9.7     pass
+   wr_gray4   SS      4     89.9, 3        115.8, 0     25.9    pass
+   wr_gray4   FF      4     43.9, 3        53.2, 0      9.3     pass
+   rd_gray4   SS      4     110.9, 2       143.9, 0     33.0    pass
+   rd_gray4   FF      4     54.0, 2        67.4, 0      13.4    pass
+   ptm_gray5  SS      32    109.4, 17      130.9, 14    21.5    pass
+   ptm_gray5  FF      32    57.3, 17       67.1, 14     9.8     pass
+   wr_gray5   SS      4     89.9, 3        115.8, 0     25.9    pass
+   wr_gray5   FF      4     43.9, 3        53.2, 0      9.3     pass
+   rd_gray5   SS      4     110.9, 2       143.9, 0     33.0    pass
+   rd_gray5   FF      4     54.0, 2        67.4, 0      13.4    pass
+   ptm_gray6  SS      32    109.9, 17      132.8, 8     22.9    pass
+   ptm_gray6  FF      32    57.6, 18       67.7, 8      10.1    pass
+   wr_gray6   SS      4     89.9, 3        115.8, 0     25.9    pass
+   wr_gray6   FF      4     43.9, 3        53.2, 0      9.3     pass
+   rd_gray6   SS      4     110.9, 2       143.9, 0     33.0    pass
+   rd_gray6   FF      4     54.0, 2        67.4, 0      13.4    pass
+   ptm_gray7  SS      32    113.2, 9       173.2, 5     60.0    pass
+   ptm_gray7  FF      32    59.1, 9        87.3, 5      28.2    pass
+   wr_gray7   SS      4     89.9, 3        115.8, 0     25.9    pass
+   wr_gray7   FF      4     43.9, 3        53.2, 0      9.3     pass
+   rd_gray7   SS      4     110.9, 2       143.9, 0     33.0    pass
+   rd_gray7   FF      4     54.0, 2        67.4, 0      13.4    pass
    =========  ======  ====  =============  ===========  ======  ======
 
 That the burst stamps of all ports agree within one count is checked by the testbench (``+test=time``), not by
