@@ -326,8 +326,8 @@ Partition ``bmrx_port``
      - func, scan_shift
      - grant and seed acknowledge toggle
    * - max delay 600 ps without clock latency, no hold check
-     - ``u_seed_xfer.seed_held[*]`` (137 cells)
-     - ``u_burst_ctl.grant_ctx_valid/D``, ``u_burst_ctl.grant_inval/D``, ``u_burst_ctl.grant_len[*]/D`` and 6 more (139 pins)
+     - ``u_seed_xfer.seed_held[*]`` (138 cells)
+     - ``u_burst_ctl.grant_ctx_valid/D``, ``u_burst_ctl.grant_inval/D``, ``u_burst_ctl.grant_len[*]/D`` and 8 more (141 pins)
      - func, scan_shift
      - held grant and seed, stable from the request toggle until the acknowledge
    * - max delay 600 ps without clock latency, no hold check
