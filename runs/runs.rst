@@ -80,8 +80,8 @@ t06     bmrx_top    819d55b+    routed        +3.4           0            +0.1  
 l01     both        b44ae00     routed        +17.0          0            +1.4      0          0           sign-off top 43.37 mW
 b08     both        2843a51     bench         n/a            n/a          n/a       n/a        n/a         mutants 28/30, 15/20; 29/30, 19/20
 l02     both        ae31454     routed        +16.3          0            +2.9      0          0           sign-off top 42.81 mW
-s16     bmrx_port   2186c37     release       +83.4          0            +8.7      0          0           SIGNOFF PASS, 27 checks
-s16     bmrx_top    2186c37     release       +75.0          0            +8.5      0          0           SIGNOFF PASS, 29 checks
+s16     bmrx_port   2186c37     release       +83.4          0            +8.7      0          0           SIGNOFF PASS, 28 checks
+s16     bmrx_top    2186c37     release       +75.0          0            +8.5      0          0           SIGNOFF PASS, 30 checks
 v09     both        2186c37     views         n/a            n/a          n/a       n/a        n/a         16 views, 6,352 arcs safe
 ======  ==========  ==========  ============  =============  ===========  ========  =========  ==========  =====================
 

@@ -94,6 +94,12 @@ gate-level runs                        24 of 24                        24 of 24
     SIGNOFF PASS bmrx_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS bmrx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+With the record committed (commit c22b55b), the sign-off of both levels with ``--release`` on the same build
+read SIGNOFF PASS with 28 checks at the partition and 30 at the top, the record check included::
+
+    SIGNOFF PASS bmrx_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bmrx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The layout equals run l02's, 12 of 12 files (``layout-sums``), so a clean checkout rebuilds the release byte for byte.
 Scan shift on both routed levels, the reset checks, equivalence of both routed netlists and the floorplan check with
 its bad copies passed. Flat timing first failed on its boundary check: the top no longer reads ``rpt_ctx[63]``, so
@@ -109,7 +115,6 @@ draw on the RTL of commit 2843a51 in which every flop started at 1 (run b08); ru
 Not checked or left open
 ------------------------
 
-* The release bars (``--release``) were not applied in a run of their own after the record was written.
 * A core reset that arrives while an AHB access waits for its acknowledge is allowed and answered with ERROR, but no
   run makes it (``top_ahb_slave.sv`` 114 to 116 uncovered).
 * A receive reset glitch shorter than one rx_clk cycle, which the integration notes forbid, can be seen by the core
